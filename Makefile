@@ -15,7 +15,8 @@ SETUP := flow/setup.tcl
 SESSION := flow/setup.tcl flow/session.tcl
 
 .PHONY: all synth floorplan pdn global place image ci ci-function ci-layout front early check-floorplan check-floorplan-fault \
-        model-test frame-table frame-table-fault reset-x reset-x-fault clean FORCE
+        model-test frame-table frame-table-fault reset-x reset-x-fault feed-points feed-points-check \
+        signoff signoff-run check-final clean FORCE
 
 all: place
 
@@ -137,6 +138,41 @@ ci:
 	passed=$$(cat build/ci/ci-*.result | grep -c '^passed'); failed=$$(cat build/ci/ci-*.result | grep -c '^failed'); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# POWER FEED POINTS
+# The [power] sources in signoff/pic.toml are generated from the grid. The check fails when the grid has
+# moved under them.
+feed-points: $(BUILD_DIR)/pdn.odb
+	@FEED_DB=$< $(OPENROAD) scripts/feed_points.tcl 2>&1 | grep -E '^(# V|sources)'
+
+feed-points-check: $(BUILD_DIR)/pdn.odb
+	@FEED_DB=$< $(OPENROAD) scripts/feed_points.tcl 2>&1 | grep -E '^(# V|sources)' > $(BUILD_DIR)/feed_points.toml
+	@grep -E '^(# V|sources)' signoff/pic.toml | diff - $(BUILD_DIR)/feed_points.toml && \
+	  echo "the feed points in signoff/pic.toml match the grid"
+
+# SIGN-OFF
+# The whole flow from a clean checkout, the sign-off command and the project's own checks. Every step runs
+# even when an earlier one failed, so one run lists every miss. The result of each step stands in
+# $(BUILD_DIR)/signoff.result and its log beside it.
+SIGNOFF_STEPS := signoff-run check-final scan-shift scan-shift-fault reset-x reset-x-fault clock-report \
+                 clock-report-fault feed-points-check views
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+signoff-run: $(BUILD_DIR)/final.gds
+	$(SIGNOFF) run signoff/pic.toml -j 8 $(SIGNOFF_FLAGS)
+
+check-final: $(BUILD_DIR)/final.odb
+	FLOORPLAN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+signoff: $(BUILD_DIR)/final.gds
+	@mkdir -p $(BUILD_DIR)/signoff-logs; : > $(BUILD_DIR)/signoff.result; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD_DIR)/signoff-logs/$$step.log 2>&1; then echo "passed $$step" >> $(BUILD_DIR)/signoff.result; \
+	  else echo "failed $$step" >> $(BUILD_DIR)/signoff.result; fi; \
+	  echo "=== $$step"; tail -25 $(BUILD_DIR)/signoff-logs/$$step.log; \
+	done; \
+	cat $(BUILD_DIR)/signoff.result; \
+	! grep -q '^failed' $(BUILD_DIR)/signoff.result
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -495,6 +495,12 @@ Power
 -----
 
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps that carry no signals,
-with macro grids on M5 over the SRAMs' M4 pins. The modem's grid feeds the block from its M9 straps at
-the points that ``signoff/pic.toml`` lists under ``[power]``. Static drop is within 3% per rail with
-4 mW per SRAM.
+with macro grids on M5 over the SRAMs' M4 pins. Static drop is within 3% per rail with 4 mW per SRAM.
+
+The modem's bumps feed the block from above. They stand on a lattice whose columns lie over the block's
+M9 strap pairs, 21.6 um apart, and whose rows are 43.2 um apart, the first 10.8 um above the core's
+lower edge. VDD and VSS alternate along every row and every column, so each rail has a bump every 43.2 um
+along a row and every 86.4 um along a column. Each bump's 16 um pad lands on its own rail's M9 strap, and
+the drop analysis feeds each pad at three points 7 um apart along that strap. The points are generated
+from the power grid by ``scripts/feed_points.tcl`` and stand under ``[power]`` in the sign-off
+configuration, 22 bumps a rail on the current outline.

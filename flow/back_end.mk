@@ -1,13 +1,16 @@
-.PHONY: cts route finish clock-report clock-report-fault
+.PHONY: cts route eco finish clock-report clock-report-fault
 
 # STAGE INPUTS
 $(BUILD_DIR)/cts.sha256: $(BUILD_DIR)/placed.odb FORCE
-	@$(call stamp,$< $(SESSION) flow/cts.tcl $(SDC_FILES))
+	@$(call stamp,$< $(SESSION) flow/scan.tcl flow/chains.tcl flow/cts.tcl $(SDC_FILES))
 
 $(BUILD_DIR)/route.sha256: $(BUILD_DIR)/cts.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/route.tcl $(SDC_FILES))
 
-$(BUILD_DIR)/final.sha256: $(BUILD_DIR)/route.odb FORCE
+$(BUILD_DIR)/eco.sha256: $(BUILD_DIR)/route.odb FORCE
+	@$(call stamp,$< $(SESSION) flow/eco.tcl $(SDC_FILES))
+
+$(BUILD_DIR)/final.sha256: $(BUILD_DIR)/eco.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/finish.tcl $(SDC_FILES))
 
 # STAGES
@@ -17,11 +20,15 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sha256
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha256
 	$(call run,$(OPENROAD) flow/route.tcl,route)
 
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha256
+	$(call run,$(OPENROAD) flow/eco.tcl,eco)
+
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DIR)/final.sha256
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.gds
 
 # CLOCK AND PORT REPORT

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/session.tcl
 source flow/report.tcl
+source flow/chains.tcl
 open_stage placed
 
 set block [ord::get_db_block]
@@ -10,30 +11,71 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
 # BRANCH GATES
-# The lane, re-estimation and normalization gates each drive a thousand registers or more. They take the
-# strongest gate of the kit and stand at the centre of their registers, so that each branch starts high in
-# the tree and its own tree spreads from the middle.
+# The lane, re-estimation and normalization gates each drive a thousand registers or more. Each is cloned
+# until no copy drives more than 600 loads, the loads split in halves across their longer side, and every
+# copy takes the strongest gate of the kit at the centre of its own loads. The branches then start high
+# in the tree with shallow trees of their own.
 set branch_gate_cell ICGx8DC_ASAP7_75t_L
+set branch_gate_loads 600
 set branch_gates [lmap inst [$block getInsts] {
   expr {[string match ICG* [[$inst getMaster] getName]] && [string match *_gate.gate [$inst getName]] ? $inst : [continue]}
 }]
 if {[llength $branch_gates] != 3} {
   error "expected the three branch clock gates, found [llength $branch_gates]"
 }
-foreach gate $branch_gates {
-  $gate swapMaster [[ord::get_db] findMaster $branch_gate_cell]
+
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set points [lmap term $loads { lrange [$term getAvgXY] 1 2 }]
+  set xs [lsort -real [lmap point $points { lindex $point 0 }]]
+  set ys [lsort -real [lmap point $points { lindex $point 1 }]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lmap pair [lsort -real -index 0 [lmap term $loads point $points { list [lindex $point $axis] $term }]] { lindex $pair 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 $half-1] $limit] [split_loads [lrange $sorted $half end] $limit]]
+}
+
+proc place_at_centre {inst loads} {
   set x 0.0
   set y 0.0
-  set loads [lmap term [[[$gate findITerm GCLK] getNet] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
   foreach term $loads {
     lassign [$term getAvgXY] found term_x term_y
-    set x [expr {$x + $term_x}]
-    set y [expr {$y + $term_y}]
+    set x [expr {$x + $term_x / [llength $loads]}]
+    set y [expr {$y + $term_y / [llength $loads]}]
   }
-  $gate setLocation [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]
-  $gate setPlacementStatus PLACED
-  puts "[$gate getName]: $branch_gate_cell at the centre of [llength $loads] loads"
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
 }
+
+set gate_master [[ord::get_db] findMaster $branch_gate_cell]
+set clones {}
+foreach gate $branch_gates {
+  $gate swapMaster $gate_master
+  set loads [lmap term [[[$gate findITerm GCLK] getNet] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+  set groups [split_loads $loads $branch_gate_loads]
+  place_at_centre $gate [lindex $groups 0]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block $gate_master [$gate getName]_$index]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_$index]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach term $group {
+      $term disconnect
+      $term connect $clone_net
+    }
+    place_at_centre $clone $group
+    lappend clones $clone
+  }
+  puts "[$gate getName]: [llength $groups] copies of $branch_gate_cell over [llength $loads] loads"
+}
+lappend branch_gates {*}$clones
 detailed_placement
 
 # SRAM CLOCK PINS
@@ -123,6 +165,25 @@ foreach {term net} $sram_clocks {
   $sram_buffer setPlacementStatus PLACED
   puts [format "%s clock from a buffer beside it, fed beside %s" $name [$best getName]]
 }
+detailed_placement
+
+# CLOCK PORT BUFFER
+# The clock port's outside driver is weak, and the tree builder's root buffers stand far inside the block.
+# A buffer right at the pin takes the long wire to them.
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_port]
+set root_net [odb::dbNet_create $block clknet_port]
+$root_net setSigType CLOCK
+foreach term [$port_net getITerms] {
+  $term disconnect
+  $term connect $root_net
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $root_net
+set pin_box [$clock_port getBBox]
+$port_buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [[$block getCoreArea] yMin]
+$port_buffer setPlacementStatus PLACED
 detailed_placement
 
 # PORT BUDGETS ON THE TREE
@@ -259,6 +320,46 @@ foreach cell [dict keys $slvt] {
 puts "[dict size $slvt] clock buffers on SLVT"
 estimate_parasitics -placement
 report_tree "tree built"
+
+# SCAN ENABLE AT THE BRANCH GATES
+# The branch gates sit high in the tree, so they are clocked about 250 ps before the registers whose mean
+# arrival the scan_en budget counts from. Their test enables therefore leave the large scan_en tree and
+# take a path of their own: a strong buffer at the port and one at the gates' centre.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set enable_source $scan_enable_net
+set port_loads [lmap term [$scan_enable_net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set enable_source [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+set gate_enables [lmap gate $branch_gates { $gate findITerm SE }]
+set port_box [[$block findBTerm scan_en] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMax]}]
+set enable_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set near_port [odb::dbInst_create $block $enable_master scan_enable_port_buffer]
+set trunk_net [odb::dbNet_create $block scan_enable_trunk]
+set near_gates [odb::dbInst_create $block $enable_master scan_enable_gate_buffer]
+set gate_net [odb::dbNet_create $block scan_enable_gates]
+[$near_port findITerm A] connect $enable_source
+[$near_port findITerm Y] connect $trunk_net
+[$near_gates findITerm A] connect $trunk_net
+[$near_gates findITerm Y] connect $gate_net
+foreach term $gate_enables {
+  $term disconnect
+  $term connect $gate_net
+}
+$near_port setLocation [expr {round($port_x)}] [expr {round($port_y)}]
+$near_port setPlacementStatus PLACED
+place_at_centre $near_gates $gate_enables
+detailed_placement
+
+# SCAN CHAINS BY LEAF
+# The long hops between leaves that the new order makes get their buffers from the electrical repair.
+restitch_scan_chains
+global_connect
+estimate_parasitics -placement
+repair_design
+detailed_placement
 
 # SETUP REPAIR
 # REPAIR_ITERATIONS bounds the optimizer's moves for a trial run on a database whose timing is still open.

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/session.tcl
 set ::clock_tree_built 1
-open_stage route
+open_stage eco
 
 # FILLERS
 # Plain fillers only, because decap cells placed among routed wires break the spacing to them. Each

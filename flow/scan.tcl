@@ -100,7 +100,7 @@ proc clock_source {inst} {
   set net [[$inst findITerm CLK] getNet]
   set path {}
   set port ""
-  for {set depth 0} {$depth < 16 && $port eq ""} {incr depth} {
+  for {set depth 0} {$depth < 64 && $port eq ""} {incr depth} {
     set name [$net getName]
     if {[dict exists $clock_of_net $name]} {
       set port [dict get $clock_of_net $name]
@@ -222,12 +222,11 @@ proc stitch_chain {index flops} {
   $buffer setPlacementStatus PLACED
 }
 
-proc stitch_scan_chains {} {
-  global scan_chains
+# Segments of flops that must stay in order, by the clock port that drives them. Each segment is its
+# flops, then the x and y of its first flop.
+proc scan_segments {} {
   set block [ord::get_db_block]
   set flops [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }]
-
-  # Segments of flops that must stay in order
   set clock [dict create]
   foreach inst $flops {
     dict set clock $inst [clock_source $inst]
@@ -241,7 +240,7 @@ proc stitch_scan_chains {} {
       dict set led $next 1
     }
   }
-  set segments {core {} apb {}}
+  set segments {clk {} pclk {}}
   foreach inst $flops {
     if {[dict exists $led $inst]} continue
     set members [list $inst]
@@ -249,12 +248,18 @@ proc stitch_scan_chains {} {
       lappend members [dict get $follower [lindex $members end]]
     }
     lassign [[lindex $members 0] getLocation] x y
-    set domain [dict get {clk core pclk apb} [dict get $clock $inst]]
-    dict lappend segments $domain [list $members $x $y]
+    dict lappend segments [dict get $clock $inst] [list $members $x $y]
   }
+  return $segments
+}
+
+proc stitch_scan_chains {} {
+  global scan_chains
+  set block [ord::get_db_block]
+  set segments [scan_segments]
 
   # Core chains over equal shares of the flops, strip by strip from the west
-  set core [lsort -real -index 1 [dict get $segments core]]
+  set core [lsort -real -index 1 [dict get $segments clk]]
   set total [tcl::mathop::+ 0 {*}[lmap segment $core { llength [lindex $segment 0] }]]
   set core_chains [expr {$scan_chains - 1}]
   set chain 0
@@ -279,7 +284,7 @@ proc stitch_scan_chains {} {
   stitch_chain $chain $members
   lappend lengths [llength $members]
 
-  set members [concat {*}[lmap s [order_segments [dict get $segments apb]] { lindex $s 0 }]]
+  set members [concat {*}[lmap s [order_segments [dict get $segments pclk]] { lindex $s 0 }]]
   stitch_chain $core_chains $members
   lappend lengths [llength $members]
   puts "stitched [llength $lengths] chains of [join $lengths {, }] flops"

@@ -100,3 +100,24 @@ proc check_supplies {} {
     error "$open supply pins are unconnected"
   }
 }
+
+# Detailed route with the markers written to the report. Antenna violations are repaired with diodes and
+# the route is run again. Returns the number of violations left.
+proc route_details {report} {
+  global route_threads
+  set_thread_count $route_threads
+  for {set round 0} {$round < 2} {incr round} {
+    file delete $report
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    if {![file exists $report]} {
+      error "detailed route wrote no violation report $report"
+    }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    puts "detailed route: $count violations"
+    if {$round || ![check_antennas]} break
+    repair_antennas -iterations 5 -ratio_margin 10
+  }
+  return $count
+}
