@@ -209,7 +209,10 @@ proc stitch_chain {index flops} {
     if {$driver ne "" && ![string match TIE* [[$driver getMaster] getName]]} {
       error "scan_out\[$index\] is driven by [$driver getName], not by a tie"
     }
+    # The tie net keeps its other loads, so it gives up the port's name, which the netlist writer would
+    # otherwise join to the port again.
     $port disconnect
+    $out_net rename scan_out_tie_$index
     drop_unloaded_tie $out_net
     set out_net [odb::dbNet_create $block scan_out_net_$index]
     $port connect $out_net
