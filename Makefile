@@ -16,7 +16,7 @@ SESSION := flow/setup.tcl flow/session.tcl
 
 .PHONY: all synth floorplan pdn global place image ci ci-function ci-layout front early check-floorplan check-floorplan-fault \
         model-test frame-table frame-table-fault reset-x reset-x-fault feed-points feed-points-check \
-        signoff signoff-run check-final clean FORCE
+        signoff signoff-run check-final scan-shift scan-shift-fault clean FORCE
 
 all: place
 
@@ -138,6 +138,21 @@ ci:
 	passed=$$(cat build/ci/ci-*.result | grep -c '^passed'); failed=$$(cat build/ci/ci-*.result | grep -c '^failed'); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# SCAN SHIFT SIMULATION
+scan-shift: $(BUILD_DIR)/final.v
+	scripts/run_scan_shift.sh $< $(BUILD_DIR)/reports/scan_chains.txt $(BUILD_DIR)/scan_shift
+
+# The fault makes chain 5 skip one flop, so the run must fail on chain 5 alone, with the pattern one edge
+# early. A pass, a build error or a failure of another chain is an error here.
+scan-shift-fault: $(BUILD_DIR)/final.v
+	@mkdir -p $(BUILD_DIR)/scan_shift_fault
+	python3 tests/faults/scan_shift_skipped_flop.py $< $(BUILD_DIR)/scan_shift_fault/final.v
+	@log=$(BUILD_DIR)/scan_shift_fault/run.log; length=$$(awk '$$2 == 5 { print $$6 }' $(BUILD_DIR)/reports/scan_chains.txt); \
+	  scripts/run_scan_shift.sh $(BUILD_DIR)/scan_shift_fault/final.v $(BUILD_DIR)/reports/scan_chains.txt \
+	    $(BUILD_DIR)/scan_shift_fault/run > $$log 2>&1; status=$$?; cat $$log; \
+	  [ $$status -eq 1 ] && grep -q "^chain 5: $$length flops, FAIL .* shows after $$((length - 1)) edges" $$log && \
+	  [ $$(grep -c '^chain [0-9]*: [0-9]* flops, PASS' $$log) -eq 15 ]
 
 # POWER FEED POINTS
 # The [power] sources in signoff/pic.toml are generated from the grid. The check fails when the grid has

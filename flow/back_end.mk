@@ -1,8 +1,11 @@
-.PHONY: cts route eco finish clock-report clock-report-fault
+.PHONY: tree cts route eco finish clock-report clock-report-fault
 
 # STAGE INPUTS
-$(BUILD_DIR)/cts.sha256: $(BUILD_DIR)/placed.odb FORCE
+$(BUILD_DIR)/tree.sha256: $(BUILD_DIR)/placed.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/scan.tcl flow/chains.tcl flow/cts.tcl $(SDC_FILES))
+
+$(BUILD_DIR)/cts.sha256: $(BUILD_DIR)/tree.odb FORCE
+	@$(call stamp,$< $(SESSION) flow/cts_repair.tcl $(SDC_FILES))
 
 $(BUILD_DIR)/route.sha256: $(BUILD_DIR)/cts.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/route.tcl $(SDC_FILES))
@@ -14,8 +17,11 @@ $(BUILD_DIR)/final.sha256: $(BUILD_DIR)/eco.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/finish.tcl $(SDC_FILES))
 
 # STAGES
+$(BUILD_DIR)/tree.odb: $(BUILD_DIR)/tree.sha256
+	$(call run,$(OPENROAD) flow/cts.tcl,tree)
+
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sha256
-	$(call run,$(OPENROAD) flow/cts.tcl,cts)
+	$(call run,$(OPENROAD) flow/cts_repair.tcl,cts)
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha256
 	$(call run,$(OPENROAD) flow/route.tcl,route)
@@ -26,6 +32,7 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha256
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DIR)/final.sha256
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)
 
+tree: $(BUILD_DIR)/tree.odb
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb

@@ -194,43 +194,6 @@ read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# INSERTION DELAY
-# The latency of a sink is the mean of its early and late arrival at the slow corner, in ps, by the sink's
-# instance.
-proc slow_latencies {clock} {
-  worst_slack -max
-  set latencies [dict create]
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match ICG* [get_property $cell ref_name]]} continue
-    set vertex [lindex [$pin vertices] 0]
-    set times {}
-    foreach side {min max} {
-      set paths [$vertex path_iterator rise $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {[lindex [$path tag] 1] eq "slow" && [lindex [$path tag] 3] eq $clock} {
-          lappend times [$path arrival]
-        }
-      }
-      $paths finish
-    }
-    if {[llength $times]} {
-      dict set latencies [sta::sta_to_db_inst $cell] [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e12}]
-    }
-  }
-  return $latencies
-}
-
-proc report_tree {label} {
-  set latencies [dict values [slow_latencies clk]]
-  set latest [tcl::mathfunc::max {*}$latencies]
-  set earliest [tcl::mathfunc::min {*}$latencies]
-  puts [format "%s: slow corner insertion %.1f ps, skew %.1f ps over %d sinks" $label $latest \
-    [expr {$latest - $earliest}] [llength $latencies]]
-  return $latest
-}
-
 # DELAY BUFFER TRIM
 # The tree builder pads the free register branch and parts of the gate tree with delay buffers to meet
 # its own estimate of the gated branches. Here that estimate is high, so the free registers end latest.
@@ -354,69 +317,11 @@ place_at_centre $near_gates $gate_enables
 detailed_placement
 
 # SCAN CHAINS BY LEAF
-# The long hops between leaves that the new order makes get their buffers from the electrical repair.
 restitch_scan_chains
 global_connect
-estimate_parasitics -placement
-repair_design
 detailed_placement
-
-# SETUP REPAIR
-# REPAIR_ITERATIONS bounds the optimizer's moves for a trial run on a database whose timing is still open.
-set repair_limit {}
-if {[info exists ::env(REPAIR_ITERATIONS)]} {
-  set repair_limit [list -max_iterations $::env(REPAIR_ITERATIONS)]
-}
-repair_timing -setup -repair_tns 100 {*}$repair_limit
-
-# HOLD REPAIR
-# Hold is repaired with 10 ps to spare at both corners, for the routed parasitics and for flat timing at
-# the top level. Most of it lands on the SRAM inputs, which need about 50 ps at the fast corner.
-set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
-puts "hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
-
-# LEGAL PLACEMENT
-detailed_placement
-check_placement -verbose
-global_connect
-
-# TRUNK RULE
-# Nets of the tree that drive only buffers and gates form the trunk, which routes at twice the width and
-# spacing of each clock layer.
-set ndr_widths {}
-set ndr_spacings {}
-foreach name {M4 M5 M6 M7} {
-  set layer [[ord::get_db_tech] findLayer $name]
-  set width [ord::dbu_to_microns [expr {2 * [$layer getWidth]}]]
-  set spacing [ord::dbu_to_microns [expr {2 * [$layer getSpacing]}]]
-  lappend ndr_widths $name $width
-  lappend ndr_spacings $name $spacing
-}
-create_ndr -name clock_trunk -width $ndr_widths -spacing $ndr_spacings
-set trunk 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
-  set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
-  if {![llength $loads]} continue
-  set inner 1
-  foreach term $loads {
-    if {![regexp {^(BUF|ICG)} [[[$term getInst] getMaster] getName]]} {
-      set inner 0
-      break
-    }
-  }
-  if {$inner} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk
-  }
-}
-puts "$trunk trunk nets on the double rule"
 
 # CHECKS
-check_constraints
 check_supplies
 check_macros
-save_stage cts
-report_tree "cts"
-report_stage cts
+save_stage tree

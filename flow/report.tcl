@@ -35,3 +35,40 @@ proc report_units {report} {
   puts $file ""
   close $file
 }
+
+# INSERTION DELAY
+# The latency of a sink is the mean of its early and late arrival at the slow corner, in ps, by the sink's
+# instance.
+proc slow_latencies {clock} {
+  worst_slack -max
+  set latencies [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[lindex [$path tag] 1] eq "slow" && [lindex [$path tag] 3] eq $clock} {
+          lappend times [$path arrival]
+        }
+      }
+      $paths finish
+    }
+    if {[llength $times]} {
+      dict set latencies [sta::sta_to_db_inst $cell] [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e12}]
+    }
+  }
+  return $latencies
+}
+
+proc report_tree {label} {
+  set latencies [dict values [slow_latencies clk]]
+  set latest [tcl::mathfunc::max {*}$latencies]
+  set earliest [tcl::mathfunc::min {*}$latencies]
+  puts [format "%s: slow corner insertion %.1f ps, skew %.1f ps over %d sinks" $label $latest \
+    [expr {$latest - $earliest}] [llength $latencies]]
+  return $latest
+}

@@ -1,0 +1,75 @@
+source flow/setup.tcl
+source flow/session.tcl
+source flow/report.tcl
+set ::clock_tree_built 1
+open_stage tree
+
+set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_tree "tree"
+
+# ELECTRICAL REPAIR
+# The chains restitched by leaf make long hops between leaves, which get their buffers here.
+repair_design
+
+# SETUP REPAIR
+# REPAIR_ITERATIONS bounds the optimizer's moves for a trial run on a database whose timing is still open.
+set repair_limit {}
+if {[info exists ::env(REPAIR_ITERATIONS)]} {
+  set repair_limit [list -max_iterations $::env(REPAIR_ITERATIONS)]
+}
+repair_timing -setup -repair_tns 100 {*}$repair_limit
+
+# HOLD REPAIR
+# Hold is repaired with 10 ps to spare at both corners, for the routed parasitics and for flat timing at
+# the top level. Most of it lands on the SRAM inputs, which need about 50 ps at the fast corner.
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 10
+puts "hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
+# LEGAL PLACEMENT
+detailed_placement
+check_placement -verbose
+global_connect
+
+# TRUNK RULE
+# Nets of the tree that drive only buffers and gates form the trunk, which routes at twice the width and
+# spacing of each clock layer.
+set ndr_widths {}
+set ndr_spacings {}
+foreach name {M4 M5 M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  set width [ord::dbu_to_microns [expr {2 * [$layer getWidth]}]]
+  set spacing [ord::dbu_to_microns [expr {2 * [$layer getSpacing]}]]
+  lappend ndr_widths $name $width
+  lappend ndr_spacings $name $spacing
+}
+create_ndr -name clock_trunk -width $ndr_widths -spacing $ndr_spacings
+set trunk 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+  set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+  if {![llength $loads]} continue
+  set inner 1
+  foreach term $loads {
+    if {![regexp {^(BUF|ICG)} [[[$term getInst] getMaster] getName]]} {
+      set inner 0
+      break
+    }
+  }
+  if {$inner} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk
+  }
+}
+puts "$trunk trunk nets on the double rule"
+
+# CHECKS
+check_constraints
+check_supplies
+check_macros
+save_stage cts
+estimate_parasitics -placement
+report_tree "cts"
+report_stage cts
