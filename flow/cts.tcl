@@ -284,17 +284,18 @@ puts "[dict size $slvt] clock buffers on SLVT"
 estimate_parasitics -placement
 report_tree "tree built"
 
-# SCAN ENABLE AT THE BRANCH GATES
-# The branch gates sit high in the tree, so they are clocked about 250 ps before the registers whose mean
-# arrival the scan_en budget counts from. Their test enables therefore leave the large scan_en tree and
-# take a path of their own: a strong buffer at the port and one at the gates' centre.
+# SCAN ENABLE AT THE CLOCK GATES
+# The clock gates sit high in the tree, so they are clocked 150 to 250 ps before the registers whose mean
+# arrival the scan_en budget counts from, and they need about 90 ps of setup on their test enable. Their
+# test enables therefore leave the large scan_en tree and take a path of their own: a strong buffer at the
+# port and one at the gates' centre, from which the electrical repair builds their tree.
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set enable_source $scan_enable_net
 set port_loads [lmap term [$scan_enable_net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
 if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
   set enable_source [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
 }
-set gate_enables [lmap gate $branch_gates { $gate findITerm SE }]
+set gate_enables [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm SE] : [continue]} }]
 set port_box [[$block findBTerm scan_en] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {[$port_box yMax]}]
