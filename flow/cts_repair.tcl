@@ -34,16 +34,15 @@ check_placement -verbose
 global_connect
 
 # TRUNK RULE
-# Nets of the tree that drive only buffers and gates form the trunk, which routes at twice the width and
-# spacing of each clock layer.
+# Nets of the tree that drive only buffers and gates form the trunk, which routes at twice the spacing of
+# each clock layer. The width stays the layer's own, because M4 to M7 allow rectangles only and every
+# joint of a wide wire with a via or a normal wire broke that rule (about 12,000 markers on a trial route).
 set ndr_widths {}
 set ndr_spacings {}
 foreach name {M4 M5 M6 M7} {
   set layer [[ord::get_db_tech] findLayer $name]
-  set width [ord::dbu_to_microns [expr {2 * [$layer getWidth]}]]
-  set spacing [ord::dbu_to_microns [expr {2 * [$layer getSpacing]}]]
-  lappend ndr_widths $name $width
-  lappend ndr_spacings $name $spacing
+  lappend ndr_widths $name [ord::dbu_to_microns [$layer getWidth]]
+  lappend ndr_spacings $name [ord::dbu_to_microns [expr {2 * [$layer getSpacing]}]]
 }
 create_ndr -name clock_trunk -width $ndr_widths -spacing $ndr_spacings
 set trunk 0
