@@ -14,7 +14,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 SETUP := flow/setup.tcl
 SESSION := flow/setup.tcl flow/session.tcl
 
-.PHONY: all synth floorplan pdn global place image ci ci-function ci-layout front early check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan pdn global place image image-final ci ci-function ci-layout front early check-floorplan check-floorplan-fault \
         model-test frame-table frame-table-fault reset-x reset-x-fault feed-points feed-points-check \
         signoff signoff-run check-final scan-shift scan-shift-fault clean FORCE
 
@@ -72,6 +72,10 @@ include flow/back_end.mk
 # The GUI draws into a virtual display.
 image: $(BUILD_DIR)/placed.odb
 	$(call run,xvfb-run -a openroad -no_init -gui flow/image.tcl,image)
+	cp $(BUILD_DIR)/layout.png doc/layout.png
+
+image-final: $(BUILD_DIR)/final.odb
+	$(call run,IMAGE_STAGE=final xvfb-run -a openroad -no_init -gui flow/image.tcl,image_final)
 	cp $(BUILD_DIR)/layout.png doc/layout.png
 
 # CHECKS

@@ -416,6 +416,12 @@ while its domain's reset is asserted, so gated registers take their synchronous 
 and ``res_valid`` stay on the free-running clock. Clock insertion delay is at most 350 ps and skew at
 most 80 ps at both corners.
 
+In the layout the clock pin drives one buffer beside it, which carries the long wire to the tree's
+root. The three branch gates are cloned until no copy drives more than 600 loads, each copy at the
+centre of its own loads, and the SRAM clock pins hang on the register tree. Every clock gate's test
+enable takes a ``scan_en`` path of its own, because the gates are clocked 150 to 250 ps ahead of the
+registers whose mean arrival the ``scan_en`` budget counts from.
+
 Each domain has its own reset synchronizer (``pic_reset_sync``: asynchronous assertion, two-flop
 release). All other registers take the synchronized reset synchronously, because ASAP7 scan flops have no
 reset.
@@ -467,7 +473,9 @@ Test
 
 Scan replaces every flop but the reset synchronizers' with ``SDFHx1`` (QN only, so chains invert) and
 stitches 16 chains by location after placement, 15 on ``clk`` of nearly equal length and one on
-``pclk``. No chain crosses a clock and no chain ends on a synchronizer's first stage. Shift runs at
+``pclk``. After the clock tree the chains are stitched again leaf by leaf, so neighbours in a chain
+share a clock leaf where they can. No chain crosses a clock and no chain ends on a synchronizer's first
+stage. Shift runs at
 250 MHz with ``scan_en`` high. The scan ports stand in the RTL with ``scan_out`` tied low.
 
 Floorplan
