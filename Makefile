@@ -68,6 +68,9 @@ place: $(BUILD_DIR)/placed.odb
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/back_end.mk
 
+# HAND-OFF VIEWS
+include flow/views.mk
+
 # PICTURES
 # The GUI draws into a virtual display.
 image: $(BUILD_DIR)/placed.odb
@@ -174,7 +177,7 @@ feed-points-check: $(BUILD_DIR)/pdn.odb
 # even when an earlier one failed, so one run lists every miss. The result of each step stands in
 # $(BUILD_DIR)/signoff.result and its log beside it.
 SIGNOFF_STEPS := signoff-run check-final scan-shift scan-shift-fault reset-x reset-x-fault clock-report \
-                 clock-report-fault feed-points-check views
+                 clock-report-fault feed-points-check views views-fault
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff-run: $(BUILD_DIR)/final.gds
