@@ -35,16 +35,17 @@ proc cell_state {} {
 set before [cell_state]
 
 # REPAIR
-# Buffer removal and pin swaps are left out: both rewire nets whose wires would then no longer match
-# them. Every other change adds a cell or moves or resizes one, and only the nets on those cells are routed
+# Setup is repaired by sizing and threshold swaps alone. Buffer removal and pin swaps rewire nets whose
+# wires would then no longer match them, and new buffering stops on the routed nets' guides (RSZ-0074).
+# Hold buffers are added at the failing pins. Only the nets on added, moved or resized cells are routed
 # again.
 global_route -start_incremental
-set repair_options {-skip_buffer_removal -skip_pin_swap}
 if {$setup_before < 0} {
-  repair_timing -setup -repair_tns 100 -max_iterations $route_repair_iterations {*}$repair_options
+  repair_timing -setup -repair_tns 100 -max_iterations $route_repair_iterations \
+    -skip_buffer_removal -skip_pin_swap -skip_buffering -skip_gate_cloning
 }
 if {[worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin 5 {*}$repair_options
+  repair_timing -hold -hold_margin 5 -skip_buffer_removal -skip_pin_swap
 }
 detailed_placement
 check_placement -verbose
