@@ -174,10 +174,14 @@ feed-points-check: $(BUILD_DIR)/pdn.odb
 
 # SIGN-OFF
 # The whole flow from a clean checkout, the sign-off command and the project's own checks. Every step runs
-# even when an earlier one failed, so one run lists every miss. The result of each step stands in
-# $(BUILD_DIR)/signoff.result and its log beside it.
-SIGNOFF_STEPS := signoff-run check-final scan-shift scan-shift-fault reset-x reset-x-fault clock-report \
-                 clock-report-fault feed-points-check views views-fault
+# even when an earlier one failed, so one run lists every miss. The groups on one line run side by side,
+# each in order; the views come last, because they copy the sign-off and clock reports. The result of
+# each step stands in $(BUILD_DIR)/signoff.result and its log beside it.
+SIGNOFF_GROUPS := signoff-run \
+                  clock-report,clock-report-fault \
+                  scan-shift,scan-shift-fault \
+                  check-final,reset-x,reset-x-fault,feed-points-check
+SIGNOFF_LAST := views views-fault
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff-run: $(BUILD_DIR)/final.gds
@@ -186,13 +190,16 @@ signoff-run: $(BUILD_DIR)/final.gds
 check-final: $(BUILD_DIR)/final.odb
 	FLOORPLAN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
+run_step = if $(MAKE) --no-print-directory $(1) > $(BUILD_DIR)/signoff-logs/$(1).log 2>&1; \
+	then echo "passed $(1)" >> $(BUILD_DIR)/signoff.result; else echo "failed $(1)" >> $(BUILD_DIR)/signoff.result; fi
+
 signoff: $(BUILD_DIR)/final.gds
 	@mkdir -p $(BUILD_DIR)/signoff-logs; : > $(BUILD_DIR)/signoff.result; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step > $(BUILD_DIR)/signoff-logs/$$step.log 2>&1; then echo "passed $$step" >> $(BUILD_DIR)/signoff.result; \
-	  else echo "failed $$step" >> $(BUILD_DIR)/signoff.result; fi; \
-	  echo "=== $$step"; tail -25 $(BUILD_DIR)/signoff-logs/$$step.log; \
-	done; \
+	for group in $(SIGNOFF_GROUPS); do \
+	  ( for step in $${group//,/ }; do $(call run_step,$$step); done ) & \
+	done; wait; \
+	for step in $(SIGNOFF_LAST); do $(call run_step,$$step); done; \
+	for log in $(BUILD_DIR)/signoff-logs/*.log; do echo "=== $$log"; tail -15 $$log; done; \
 	cat $(BUILD_DIR)/signoff.result; \
 	! grep -q '^failed' $(BUILD_DIR)/signoff.result
 
