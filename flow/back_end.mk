@@ -11,7 +11,7 @@ $(BUILD_DIR)/route.sha256: $(BUILD_DIR)/cts.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/route.tcl $(SDC_FILES))
 
 $(BUILD_DIR)/eco.sha256: $(BUILD_DIR)/route.odb FORCE
-	@$(call stamp,$< $(SESSION) flow/eco.tcl $(SDC_FILES))
+	@$(call stamp,$< $(SESSION) flow/eco.tcl flow/eco_apply.tcl $(SDC_FILES))
 
 $(BUILD_DIR)/final.sha256: $(BUILD_DIR)/eco.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/finish.tcl $(SDC_FILES))
@@ -28,6 +28,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha256
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha256
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
+	$(call run,$(OPENROAD) flow/eco_apply.tcl,eco_apply)
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DIR)/final.sha256
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)

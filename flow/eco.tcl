@@ -18,79 +18,52 @@ set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "routed: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup_before [total_negative_slack -max] $hold_before]
 
+# The extraction drops the router's patches from this session's database, so this session only finds the
+# swaps and writes them out. flow/eco_apply.tcl makes them on the routed database in a session of its own.
+set swap_list $build_dir/eco_swaps.txt
 if {$setup_before >= 0 && $hold_before >= 0} {
-  save_stage eco
+  close [open $swap_list w]
   puts "eco: nothing to repair"
   exit
 }
 
-# PLACEMENT BEFORE THE REPAIR
-proc cell_state {} {
-  set state [dict create]
+# REPAIR BY THRESHOLD
+# Only threshold swaps are made. An LVT cell and its SLVT twin share footprint and pins, so the routed
+# wires stay as they are and no cell moves. Rebuffering on the routed database stopped on RSZ-0074, and an
+# incremental detailed route of the changed nets left about a million markers on a trial, so neither is
+# used here. Hold needs new cells, so a hold miss is left to the route stage's repair.
+proc cell_masters {} {
+  set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    dict set masters $inst [$inst getMaster]
   }
-  return $state
+  return $masters
 }
-set before [cell_state]
-
-# REPAIR
-# Setup is repaired by sizing and threshold swaps alone. Buffer removal and pin swaps rewire nets whose
-# wires would then no longer match them, and new buffering stops on the routed nets' guides (RSZ-0074).
-# Hold buffers are added at the failing pins. Only the nets on added, moved or resized cells are routed
-# again.
-global_route -start_incremental
+set before [cell_masters]
 if {$setup_before < 0} {
-  repair_timing -setup -repair_tns 100 -max_iterations $route_repair_iterations \
-    -skip_buffer_removal -skip_pin_swap -skip_buffering -skip_gate_cloning
+  repair_timing -setup -repair_tns 100 -sequence vt_swap -max_iterations $route_repair_iterations
 }
-if {[worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin 5 -skip_buffer_removal -skip_pin_swap
-}
-detailed_placement
-check_placement -verbose
-
-# WIRES OF THE CHANGED CELLS
-set after [cell_state]
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set changed_nets $net 1
+set swapped 0
+set file [open $swap_list w]
+dict for {inst master} [cell_masters] {
+  if {![dict exists $before $inst]} {
+    error "the repair added [$inst getName]"
   }
-}
-set cleared 0
-foreach net [dict keys $changed_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
+  set old [dict get $before $inst]
+  if {$master eq $old} continue
+  if {[$master getWidth] != [$old getWidth] || [string map {_SL _L} [$master getName]] ne [string map {_SL _L} [$old getName]]} {
+    error "the repair changed [$inst getName] from [$old getName] to [$master getName]"
   }
+  puts $file "[$inst getName] [$master getName]"
+  incr swapped
 }
-puts "[dict size $changed_nets] nets on changed cells, $cleared wires cleared"
-global_route -end_incremental
-
-# DETAILED ROUTE
-set drc_report $report_dir/eco_drc.rpt
-set violations [route_details $drc_report]
-
-# CHECKS
-global_connect
-check_supplies
-check_macros
-save_stage eco
-if {$violations} {
-  puts "the ECO route ends with $violations violations, markers in $drc_report"
+close $file
+if {[dict size $before] != [llength [[ord::get_db_block] getInsts]]} {
+  error "the repair removed cells"
 }
+puts "$swapped cells swapped to another threshold"
 
 # TIMING AFTER THE ECO
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $build_dir/eco_after.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# The wires are unchanged, so the extracted parasitics still hold.
 puts [format "eco: setup WNS %.1f ps (%.1f before), TNS %.1f ps, hold WNS %.1f ps (%.1f before)" [worst_slack -max] \
   $setup_before [total_negative_slack -max] [worst_slack -min] $hold_before]

@@ -1,0 +1,27 @@
+source flow/setup.tcl
+source flow/session.tcl
+open_stage route
+
+# THRESHOLD SWAPS
+set block [ord::get_db_block]
+set file [open $build_dir/eco_swaps.txt]
+set swaps [lsearch -all -inline -not -exact [split [read $file] \n] {}]
+close $file
+foreach line $swaps {
+  if {[llength $line] != 2} {
+    error "eco_swaps.txt: line not understood: $line"
+  }
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco_swaps.txt: no instance $name or master $master_name"
+  }
+  $inst swapMaster $master
+}
+puts "[llength $swaps] threshold swaps made on the routed database"
+
+# CHECKS
+check_supplies
+check_macros
+save_stage eco
