@@ -29,9 +29,11 @@ if {$setup_before >= 0 && $hold_before >= 0} {
 
 # REPAIR BY THRESHOLD
 # Only threshold swaps are made. An LVT cell and its SLVT twin share footprint and pins, so the routed
-# wires stay as they are and no cell moves. Rebuffering on the routed database stopped on RSZ-0074, and an
-# incremental detailed route of the changed nets left about a million markers on a trial, so neither is
-# used here. Hold needs new cells, so a hold miss is left to the route stage's repair.
+# wires stay as they are and no cell moves. Rebuffering on the routed database stopped on RSZ-0074, an
+# incremental detailed route of the changed nets left about a million markers on a trial, and
+# repair_timing restricted to threshold swaps crashed, so the swaps are made here: each round moves every
+# LVT cell on the worst failing paths, launch register included, to SLVT. Hold needs new cells, so a hold
+# miss is left to the route stage's repair.
 proc cell_masters {} {
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -40,8 +42,25 @@ proc cell_masters {} {
   return $masters
 }
 set before [cell_masters]
-if {$setup_before < 0} {
-  repair_timing -setup -repair_tns 100 -sequence vt_swap -max_iterations $route_repair_iterations
+set eco_rounds 8
+set eco_paths 500
+for {set round 0} {$round < $eco_rounds && [worst_slack -max] < 0} {incr round} {
+  set moved 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_paths -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set cells [get_cells -of_objects $pin]
+      if {![llength $cells]} continue
+      set inst [sta::sta_to_db_inst $cells]
+      set name [[$inst getMaster] getName]
+      if {![string match *_ASAP7_75t_L $name] || [sta::is_clock [get_pins [get_full_name $pin]]]} continue
+      set twin [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} $name]]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      incr moved
+    }
+  }
+  puts [format "eco round %d: %d cells to SLVT, setup WNS %.1f ps" $round $moved [worst_slack -max]]
+  if {!$moved} break
 }
 set swapped 0
 set file [open $swap_list w]
