@@ -80,6 +80,56 @@ stage that gives the figure was not reached.
      -
      - 13,225
      - r07
+   * - D, tree trials G and H
+     - ``004c497``
+     - clock tree (not repaired)
+     - insertion 410.4 and 384.3 ps
+     -
+     -
+     -
+     -
+     -
+     - r08
+   * - E
+     - ``2d06b9b``
+     - placement
+     - -14.3
+     - -0.03
+     - -12.2
+     -
+     -
+     - 11,663
+     - r09
+   * - E
+     - ``e0e947a``
+     - clock tree
+     - -58.6
+     - -1.71
+     - 7.5
+     -
+     -
+     - 12,861
+     - r09
+   * - E
+     - ``e0e947a``
+     - detailed route (extracted)
+     - -71.7
+     - -1.81
+     - 0.7
+     - 0
+     - 0
+     - 12,904
+     - r09
+   * - E
+     - ``5ddd7da``
+     - ECO (extracted)
+     - -49.5
+     - -0.75
+     - 0.7
+     - 0
+     - 0
+     - 12,904
+     - r09
 
 Function runs: r01 (the RTL as Yosys reads it, and the part-select fix), r03 (gate simulation of the
 first synthesized netlist).
