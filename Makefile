@@ -23,8 +23,9 @@ all: place
 # STAGE INPUTS
 # A stage reruns only when the sha256 of its inputs changes, so a touched file with the same content or a
 # rebuilt earlier stage with the same result costs nothing. The report procedures in flow/report.tcl are
-# left out on purpose: a new report format does not rebuild the design.
-stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# left out on purpose: a new report format does not rebuild the design. The new sum is written under
+# the shell's process number, because make signoff runs several makes side by side over the same stamps.
+stamp = mkdir -p $(@D) && sha256sum $(1) > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 run = mkdir -p $(BUILD_DIR)/logs && $(1) > $(BUILD_DIR)/logs/$(2).log 2>&1 || { tail -40 $(BUILD_DIR)/logs/$(2).log; exit 1; }
 
 $(BUILD_DIR)/synth.sha256: FORCE
