@@ -275,10 +275,11 @@ proc clock_port {inst} {
   return none
 }
 
-# The next scan flop or the scan output after a net, through any buffers that repair has added
+# The next scan flop or the scan output after a net, through any buffers that repair has added. Hold
+# repair strings a dozen buffers or more on some shift paths.
 proc chain_step {net chain} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set following {}
     foreach net $nets {
       foreach port [$net getBTerms] {
