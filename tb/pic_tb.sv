@@ -368,8 +368,10 @@ module pic_tb;
     if (monitors_on && !quiet) begin
       if ($isunknown({tone_ready, chan_ready, soft_ready, res_valid}))
         fail("core handshake output unknown after reset");
-      if (scan_out !== 16'h0000)
-        fail($sformatf("scan_out is %h, expected tied low", scan_out));
+      // scan_out is tied low in the RTL and carries the chains' last flops once they are stitched, so
+      // a netlist is held only to a known value.
+      if ($isunknown(scan_out))
+        fail($sformatf("scan_out is %h, unknown after reset", scan_out));
       if (res_valid && $isunknown(res_data))
         fail("res_data unknown with res_valid high");
     end
