@@ -43,9 +43,9 @@ the route and ECO figures use extracted parasitics, the earlier ones estimated.
      -
      -
    * - ECO, extracted
-     - @ECO_SETUP@
-     - @ECO_TNS@
-     - @ECO_HOLD@
+     - -49.5
+     - -0.75
+     - 0.7
      -
      -
 
@@ -70,10 +70,81 @@ The worst setup path runs inside lane 3, from the combine register to a product 
 The data path takes 854 ps, inside the period, but the capture register is clocked 61 ps before the
 launch register. Both hang on the lane gate's tree; the two registers sit under different copies of
 the gate and different synthesis clock gates. Balancing the capture side of this stage, or useful skew
-on the product registers, is the fix; neither was tried. The ECO sized and swapped threshold only, since
-rebuffering on the routed database stopped on RSZ-0074, and moved the worst path by less than 1 ps.
+on the product registers, is the fix; neither was tried. The ECO then moved 81 cells on the worst paths to
+SLVT, most of them launch registers, which took the worst slack from -71.7 to -49.5 ps.
+
+ECO
+---
+
+The ECO stage went through three forms in this run, each stopped by the tool:
+
+- ``repair_timing`` on the routed database with incremental global routing stopped with RSZ-0074 (no
+  tree from the global routes for a net it rebuffered).
+- Restricted to sizing and threshold swaps, it changed 182 cells and gained nothing, and the incremental
+  detailed route of their nets reported a million markers in its first iteration (about 980,000 at
+  half way), on run E and on a trial alike. The run was stopped.
+- ``repair_timing -sequence vt_swap`` crashed in ``repairSetup_Legacy``.
+
+The stage now swaps LVT cells on the 500 worst failing paths to their SLVT twins itself, in rounds, in a
+session that has the extracted parasitics, and makes the swaps on the routed database in a fresh
+session, since the extraction drops the router's patches. Twins share footprint and pins, so no wire
+changes::
+
+    routed: setup WNS -71.7 ps, TNS -1806.0 ps, hold WNS 0.7 ps
+    eco round 0: 79 cells to SLVT, setup WNS -49.5 ps
+    eco round 1: 2 cells to SLVT, setup WNS -49.5 ps
+    81 threshold swaps made on the routed database
 
 Sign-off
 --------
 
-@SIGNOFF@
+``make signoff`` ran the sign-off command beside the project's checks. A first start lost three steps to
+a race between the parallel makes on the stage sums; with the sums written under each shell's process
+number it ran through. Its results, with the checks that were run again after a fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure or cause
+   * - size, design, bench, coverage, mutants
+     - pass
+     - 74,569 synthesized cells
+   * - equiv, placement, macros, grid, routing, antenna, drc, lvs, parasitics, corners
+     - pass
+     - failed only on the old rows of ``signoff/pending``, which are removed
+   * - gatesim
+     - pass after a bench fix
+     - every final-netlist run failed at core cycle 49 on the bench's check that ``scan_out`` stays low,
+       which holds only before the chains are stitched; with the check moved to a known value, all 24
+       runs passed (``--only bench,gatesim,power,ir``, commit ``c86da25``)
+   * - power, ir
+     - pass after the bench fix
+     - 80.0 mW on the workload at TT; drop VDD 1.92% (13.4 mV), VSS 1.70%, against 3%
+   * - structure, crossings
+     - pass after new entries
+     - 11 constant ``apb_rdata`` bits, 18 unread APB inputs and 85 crossings had no entry; with them both
+       passed (``--only structure,crossings``, commit ``957dc8c``)
+   * - slack
+     - open
+     - setup -49.5 ps at SS in ``func``, 52 endpoints; hold met everywhere
+   * - electrical
+     - open
+     - 26 ``scan_en`` leaf pins over 320 ps at SS, worst 335.4 ps
+   * - rtl
+     - open
+     - 108 registers of two-dimensional arrays unpaired, 1290 registers read as different
+   * - constrained
+     - open
+     - ``scan_en``'s cut crossing
+   * - clocks, sdc, exceptions, goals, record
+     - see the verdict below
+     -
+
+The project's checks: the scan shift simulation passed all 16 chains of the final netlist (7 minutes)
+and its fault failed on chain 5 alone; the four-state reset simulation and its two faults, the feed-point
+check and the clock report's fault behaved as they must. The floorplan check failed on the chain walk,
+which stopped after 8 buffers where hold repair strings more; mended (``957dc8c``), it passed every item
+on the final database. The clock report failed on the insertion at SS, 356.0 ps against 350 ps, with
+every register-file port inside its slack at both corners.
