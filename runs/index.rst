@@ -131,5 +131,7 @@ stage that gives the figure was not reached.
      - 12,904
      - r09
 
+The RTL is frozen at commit ``0dd2607`` (r09).
+
 Function runs: r01 (the RTL as Yosys reads it, and the part-select fix), r03 (gate simulation of the
 first synthesized netlist).

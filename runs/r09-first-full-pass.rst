@@ -138,9 +138,36 @@ number it ran through. Its results, with the checks that were run again after a 
    * - constrained
      - open
      - ``scan_en``'s cut crossing
-   * - clocks, sdc, exceptions, goals, record
-     - see the verdict below
-     -
+   * - clocks
+     - open
+     - 4 of 11,989 clock pins over the 60 ps slew limit at TT, worst 63.6 ps; registers at ports within
+       their window of the mean arrival
+   * - sdc, exceptions, goals
+     - pass
+     - ``bench_tone_cycles`` 13; goals failed only on an old pending row
+   * - record
+     - written
+     - 13 figures written to ``runs/signoff.csv`` by ``--record``
+
+The verdict line of the run::
+
+    SIGNOFF FAIL pic (not signed off): 7 passed; failed: equiv, placement, macros, grid, routing, antenna,
+    drc, lvs, corners, parasitics, goals, record; open: gatesim, rtl, structure, crossings, power, ir,
+    slack, clocks, electrical, constrained; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check listed as failed there failed only because ``signoff/pending`` still held a row for it from
+before the layout existed. With those rows gone and the fixes above, the open checks are slack,
+electrical, clocks, rtl and constrained, each with its row. A whole run on the current commit was not
+made again.
+
+From the clock report on the final database (extracted, each corner in a session of its own)::
+
+    SS clk insertion_ps                 356.0  limit   350  FAIL  (11811 sinks, earliest 284.6)
+    SS clk skew_ps                       71.4  limit    80  PASS
+    SS write_0 setup_slack_ps            17.8  limit     0  PASS  (501 endpoints)
+    FF clk insertion_ps                 241.2  limit   350  PASS  (11811 sinks, earliest 190.8)
+    FF clk skew_ps                       50.4  limit    80  PASS
+    FF broadcast_e hold_slack_ps          4.8  limit     0  PASS  (128 endpoints)
 
 The project's checks: the scan shift simulation passed all 16 chains of the final netlist (7 minutes)
 and its fault failed on chain 5 alone; the four-state reset simulation and its two faults, the feed-point
@@ -148,3 +175,11 @@ check and the clock report's fault behaved as they must. The floorplan check fai
 which stopped after 8 buffers where hold repair strings more; mended (``957dc8c``), it passed every item
 on the final database. The clock report failed on the insertion at SS, 356.0 ps against 350 ps, with
 every register-file port inside its slack at both corners.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0dd2607``, the RTL of run E. The outline measured on run E's final
+database is a 226.8 x 162.0 um die and a 226.8 x 161.46 um core, 1.400, at 52.1% starting
+utilization and 59.1% after routing.
+
