@@ -174,7 +174,10 @@ and its fault failed on chain 5 alone; the four-state reset simulation and its t
 check and the clock report's fault behaved as they must. The floorplan check failed on the chain walk,
 which stopped after 8 buffers where hold repair strings more; mended (``957dc8c``), it passed every item
 on the final database. The clock report failed on the insertion at SS, 356.0 ps against 350 ps, with
-every register-file port inside its slack at both corners.
+every register-file port inside its slack at both corners. The hand-off views were all written and read
+back (netlist, LEF, Liberty at SS and FF, SDC for both modes, SPEF, GDS and the two reports), and their
+faulty SDC and LEF were refused (``make views``, ``views-fault``). CI on commit ``f321b8a``, with the
+bench fix, passed all ten steps, mutants included.
 
 RTL freeze
 ----------
