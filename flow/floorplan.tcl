@@ -16,7 +16,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at the starting utilization, 1.4 times as wide as tall.
+# The core stops one row short of the north and south edges, because pdngen drops the vias of a rail that
+# lies on the die edge. The die height is a multiple of 2.16 um, where rows (0.27 um) and M4 tracks
+# (0.048 um) meet, so the pairs that stand flush north keep their pins on track.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,14 +37,14 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# The height is a multiple of 2.16 um, where rows (0.27 um) and M4 tracks (0.048 um) meet, so the pairs that
-# stand flush north keep their pins on track. The core stops one row short of the north and south edges,
-# because pdngen drops the vias of a rail that lies on the die edge.
-set height [expr {round((sqrt($core_area / $aspect_ratio) + $row_height) / 2.16) * 2.16}]
-set width [expr {round($height * $aspect_ratio / $site_width) * $site_width}]
-puts [format "cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um" $cell_area $macro_area $width $height]
+lassign $die_size width height
+set start_utilization [expr {($cell_area + $macro_area) / ($width * ($height - 2 * $row_height))}]
+puts [format "cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um, starting utilization %.1f%%" \
+  $cell_area $macro_area $width $height [expr {100 * $start_utilization}]]
+if {round(100 * $start_utilization) > round(100 * $utilization)} {
+  error [format "the cells need %.1f%% of the fixed core, over the starting utilization of %.0f%%" \
+    [expr {100 * $start_utilization}] [expr {100 * $utilization}]]
+}
 
 initialize_floorplan -site $site_name -die_area "0 0 $width $height" \
   -core_area "0 $row_height $width [expr {$height - $row_height}]"

@@ -13,6 +13,10 @@ set macro_masters {fakeram_256x128 fakeram7_64x256}
 set site_name asap7sc7p5t
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
+# CONSTRAINTS
+# SDC_FILE names another file for a trial, such as the broken copy that shows the flow stops on it.
+set constraint_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/pic_func.sdc"}]
+
 # SYNTHESIS
 set clock_period 889
 set logic_delay 550             ;# ABC's goal: the period less wires, derates, clock-to-output and setup
@@ -24,6 +28,9 @@ set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 set port_load 4
 
 # FLOORPLAN
+# The outline was fixed at the RTL freeze. The floorplan stops when the synthesized cells and the macros
+# no longer fit the core at the starting utilization, to the percent that the specification states it.
+set die_size {226.8 162.0}
 set utilization 0.52           ;# cells and macros over the core
 set aspect_ratio 1.4           ;# width over height
 set west_band 14

@@ -130,3 +130,7 @@ max = 13.0
 [[goal]]
 figure = "macro_area_um2"      # four 256x128 and two 64x256 SRAMs
 min = 8730.0
+
+[[goal]]
+figure = "die_area_um2"        # outline frozen with the RTL: 226.8 x 162.0 um, 1.4:1 at 52% starting utilization
+max = 36742.0
