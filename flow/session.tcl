@@ -11,10 +11,22 @@ proc read_kit {} {
   }
 }
 
-proc read_constraints {} {
-  global dont_use_cells
-  with_output_to_variable messages { read_sdc constraints/pic_func.sdc }
+# The messages are captured for the matching check below. OpenROAD's with_output_to_variable would also
+# swallow a Tcl error in the SDC, so the capture is opened and closed here and the error raised again.
+proc capture_output {script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $script} result]
+  set messages [sta::redirect_string_end]
   puts $messages
+  if {$failed} {
+    error "$result"
+  }
+  return $messages
+}
+
+proc read_constraints {} {
+  global dont_use_cells constraint_file
+  set messages [capture_output [list read_sdc $constraint_file]]
   foreach line [split $messages \n] {
     if {[regexp {not found|matches nothing|no objects? (match|found)} $line]} {
       error "a constraint matches nothing: $line"
@@ -33,10 +45,9 @@ proc set_layers {} {
 }
 
 proc check_constraints {} {
-  with_output_to_variable messages {
+  set messages [capture_output {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-  }
-  puts $messages
+  }]
   if {[string trim $messages] ne ""} {
     error "the constraints leave paths unconstrained"
   }

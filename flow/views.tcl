@@ -8,15 +8,10 @@ file mkdir $view_dir
 set_thread_count $thread_count
 source $platform_dir/liberty_suppressions.tcl
 
-# A read that names an object the design lacks only warns, so its messages are searched. The
-# messages are caught by hand, because with_output_to_variable also swallows an error.
+# A read that names an object the design lacks only warns, so its messages are searched.
 proc read_strictly {args} {
-  sta::redirect_string_begin
-  set failed [catch { uplevel #0 $args } result]
-  set messages [sta::redirect_string_end]
-  puts $messages
-  if {$failed} {
-    error "[lindex $args 0] [file tail [lindex $args end]] failed: $result"
+  if {[catch {capture_output [list uplevel #0 $args]} messages]} {
+    error "[lindex $args 0] [file tail [lindex $args end]] failed: $messages"
   }
   foreach line [split $messages \n] {
     if {[regexp -nocase {not found|matches nothing|no objects? (match|found)|error} $line]} {
