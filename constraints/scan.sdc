@@ -13,12 +13,7 @@ set_output_delay {*}$apb_outside -max $scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 
 # SCAN ENABLE
+# scan_en is timed on clk alone. Its paths to the APB domain's scan flops and clock gates are clk to pclk
+# crossings, so they keep that crossing's bound, and the shift mode holds it at 1.
 set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$apb_outside -max $scan_budget -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
-
-# scan_en carries an input delay on each clock that it reaches. The copy on the other clock describes no
-# launch towards that domain, so it is cut between the two clocks, and each domain keeps its own budget.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
