@@ -24,6 +24,36 @@ if {[llength $branch_gates] != 3} {
   error "expected the three branch clock gates, found [llength $branch_gates]"
 }
 
+# ONE GATING LEVEL
+# Synthesis gates register groups below the branch gates too, so those registers sat two gates deep and
+# the tree padded every other branch to that depth. Each such gate now takes the clock above its branch
+# gate, with the AND of both enables. Both latches sample at the same rising edge, so the gated clock is
+# the same.
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set merged 0
+foreach gate $branch_gates {
+  set branch_clock [[$gate findITerm CLK] getNet]
+  set branch_enable [[$gate findITerm ENA] getNet]
+  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+    set inner [$term getInst]
+    if {![$term isInputSignal] || ![string match ICG* [[$inner getMaster] getName]]} continue
+    set enable_pin [$inner findITerm ENA]
+    set both [odb::dbInst_create $block $and_master clock_enable_merge_$merged]
+    set both_net [odb::dbNet_create $block clock_enable_merge_$merged]
+    [$both findITerm A] connect $branch_enable
+    [$both findITerm B] connect [$enable_pin getNet]
+    [$both findITerm Y] connect $both_net
+    $enable_pin disconnect
+    $enable_pin connect $both_net
+    $term disconnect
+    $term connect $branch_clock
+    $both setLocation {*}[$inner getLocation]
+    $both setPlacementStatus PLACED
+    incr merged
+  }
+}
+puts "$merged clock gates moved above their branch gates"
+
 proc split_loads {loads limit} {
   if {[llength $loads] <= $limit} {
     return [list $loads]
@@ -105,9 +135,9 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # SRAM CLOCKS ON THE REGISTER TREE
-# Each SRAM clock pin gets a buffer of its own beside it, fed from the net above the nearest register leaf
-# of the net that it left. The SRAM then sits at the leaf level of the tree, and its 25 fF and the wire to
-# it stay off the registers' leaf.
+# Each SRAM clock pin gets a strong buffer of its own beside it, fed from the net above the nearest
+# register leaf of the net that it left. The SRAM then sits at the leaf level of the tree, and its 25 fF
+# and the wire to it stay off the registers' leaf.
 proc tree_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} {
@@ -155,7 +185,7 @@ foreach {term net} $sram_clocks {
     error "no register leaf of [$net getName] found for [[$term getInst] getName]"
   }
   set name [[$term getInst] getName]
-  set sram_buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_[string map {. _} $name]]
+  set sram_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_sram_[string map {. _} $name]]
   set sram_net [odb::dbNet_create $block clknet_sram_[string map {. _} $name]]
   $sram_net setSigType CLOCK
   [$sram_buffer findITerm A] connect [[$best findITerm A] getNet]
@@ -165,6 +195,34 @@ foreach {term net} $sram_clocks {
   $sram_buffer setPlacementStatus PLACED
   puts [format "%s clock from a buffer beside it, fed beside %s" $name [$best getName]]
 }
+detailed_placement
+
+# LEAF BUFFERS AT THEIR SINKS
+# The tree builder can leave a leaf buffer at its branch point, far from a few registers that it drives,
+# and the long leaf wire then breaks the clock pin slew limit once routed. A leaf buffer more than 20 um
+# from the centre of its registers moves to that centre.
+set leaf_reach 20.0
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set flops [lmap term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    expr {[$term isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]] ? $term : [continue]}
+  }]
+  if {![llength $flops]} continue
+  set buffer [$driver getInst]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  place_at_centre $buffer $flops
+  lassign [$buffer getLocation] centre_x centre_y
+  if {hypot($centre_x - $buffer_x, $centre_y - $buffer_y) > $leaf_reach * [$block getDbUnitsPerMicron]} {
+    incr moved
+  } else {
+    $buffer setLocation $buffer_x $buffer_y
+  }
+}
+puts "$moved clock leaf buffers moved to their registers"
 detailed_placement
 
 # CLOCK PORT BUFFER
@@ -266,13 +324,14 @@ puts "$trimmed delay buffers taken out"
 report_tree "trimmed"
 
 # SLVT WHERE THE CAP IS MISSED
-# LVT buffers come first. Every LVT buffer on the path to a sink later than the cap moves to SLVT.
-set insertion_cap 350
+# LVT buffers and gates come first. Every LVT buffer and clock gate on the path to a sink later than the
+# target moves to SLVT. The target keeps 20 ps of the 350 ps cap for the routed clock wires and the ECO.
+set insertion_target 330
 set slvt [dict create]
 dict for {sink latency} [slow_latencies clk] {
-  if {$latency <= $insertion_cap} continue
+  if {$latency <= $insertion_target} continue
   foreach cell [clock_path $sink] {
-    if {[string match BUF*_ASAP7_75t_L [[$cell getMaster] getName]]} {
+    if {[regexp {^(BUF|ICG).*_ASAP7_75t_L$} [[$cell getMaster] getName]]} {
       dict set slvt $cell 1
     }
   }
@@ -280,8 +339,42 @@ dict for {sink latency} [slow_latencies clk] {
 foreach cell [dict keys $slvt] {
   $cell swapMaster [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [[$cell getMaster] getName]]]
 }
-puts "[dict size $slvt] clock buffers on SLVT"
+puts "[dict size $slvt] clock buffers and gates on SLVT"
 estimate_parasitics -placement
+
+# LEAF SLEW
+# A leaf whose clock pins see more than 50 ps at the slow corner gets the next stronger buffer, so that
+# the routed tree keeps under the 60 ps limit at the typical corner. Leaves of a few distant registers,
+# such as the loader's channel word, are the ones that reach it.
+set leaf_slew_target 50
+set upsized 0
+for {set round 0} {$round < 3} {incr round} {
+  set drivers [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_property $pin slew_max] <= $leaf_slew_target} continue
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [$driver getInst] 1
+    }
+  }
+  if {![dict size $drivers]} break
+  set stronger {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+  set changed 0
+  foreach buffer [dict keys $drivers] {
+    set name [[$buffer getMaster] getName]
+    if {![dict exists $stronger $name]} {
+      puts "clock leaf [$buffer getName] ($name) has no stronger buffer"
+      continue
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [dict get $stronger $name]]
+    incr changed
+  }
+  if {!$changed} break
+  incr upsized $changed
+  estimate_parasitics -placement
+}
+puts "$upsized clock leaf buffers made stronger"
 report_tree "tree built"
 
 # SCAN ENABLE AT THE CLOCK GATES
@@ -295,26 +388,51 @@ set port_loads [lmap term [$scan_enable_net getITerms] { expr {[$term isInputSig
 if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
   set enable_source [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
 }
-set gate_enables [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm SE] : [continue]} }]
+# The APB domain's scan flops and clock gates see scan_en across the clk to pclk bound, which leaves about
+# 120 ps from the pin, so they take a third path: one strong buffer at their centre, fed beside the port.
+set apb_cells [dict create]
+foreach cell [all_registers -clock pclk -cells] {
+  dict set apb_cells [sta::sta_to_db_inst $cell] 1
+}
+set gate_enables {}
+set apb_enables {}
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SE]
+  if {$enable eq "NULL" || [$enable getNet] eq "NULL"} continue
+  if {[dict exists $apb_cells $inst]} {
+    lappend apb_enables $enable
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]
+    lappend [expr {"pclk" in $clocks ? "apb_enables" : "gate_enables"}] $enable
+  }
+}
+puts "scan_en: [llength $gate_enables] clock gates on clk, [llength $apb_enables] scan flops and clock gates on pclk"
+
 set port_box [[$block findBTerm scan_en] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {[$port_box yMax]}]
 set enable_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set near_port [odb::dbInst_create $block $enable_master scan_enable_port_buffer]
 set trunk_net [odb::dbNet_create $block scan_enable_trunk]
-set near_gates [odb::dbInst_create $block $enable_master scan_enable_gate_buffer]
-set gate_net [odb::dbNet_create $block scan_enable_gates]
 [$near_port findITerm A] connect $enable_source
 [$near_port findITerm Y] connect $trunk_net
-[$near_gates findITerm A] connect $trunk_net
-[$near_gates findITerm Y] connect $gate_net
-foreach term $gate_enables {
-  $term disconnect
-  $term connect $gate_net
-}
 $near_port setLocation [expr {round($port_x)}] [expr {round($port_y)}]
 $near_port setPlacementStatus PLACED
-place_at_centre $near_gates $gate_enables
+
+proc scan_enable_branch {name source loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  foreach term $loads {
+    $term disconnect
+    $term connect $net
+  }
+  place_at_centre $buffer $loads
+}
+scan_enable_branch scan_enable_gates $trunk_net $gate_enables
+scan_enable_branch scan_enable_apb $enable_source $apb_enables
 detailed_placement
 
 # SCAN CHAINS BY LEAF

@@ -10,8 +10,10 @@ estimate_parasitics -placement
 report_tree "tree"
 
 # ELECTRICAL REPAIR
-# The chains restitched by leaf make long hops between leaves, which get their buffers here.
-repair_design
+# The chains restitched by leaf make long hops between leaves, which get their buffers here. Long nets of
+# many loads, such as the scan_en leaves, read about twice the placement estimate's slew once extracted,
+# so the repair keeps a margin.
+repair_design -slew_margin 20 -cap_margin 10
 
 # SETUP REPAIR
 # REPAIR_ITERATIONS bounds the optimizer's moves for a trial run on a database whose timing is still open.
@@ -19,7 +21,9 @@ set repair_limit {}
 if {[info exists ::env(REPAIR_ITERATIONS)]} {
   set repair_limit [list -max_iterations $::env(REPAIR_ITERATIONS)]
 }
-repair_timing -setup -repair_tns 100 {*}$repair_limit
+# The margin is for the routed wires, which cost run E about 15 ps, and lets the repair move more cells to
+# SLVT, of which the routed block used 5.7% against the 25% allowed.
+repair_timing -setup -setup_margin 20 -repair_tns 100 {*}$repair_limit
 
 # HOLD REPAIR
 # Hold is repaired with 10 ps to spare at both corners, for the routed parasitics and for flat timing at

@@ -34,7 +34,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 10
   if {[worst_slack -max] < 0} {
     set iterations [expr {[info exists ::env(REPAIR_ITERATIONS)] ? $::env(REPAIR_ITERATIONS) : $route_repair_iterations}]
     repair_timing -setup -repair_tns 100 -max_iterations $iterations
