@@ -1,0 +1,345 @@
+Holsworthy-PIC integration notes
+================================
+
+``pic`` is a flat hard block on ASAP7, placed six times in the modem. Each instance takes its tones and
+channel estimates from the front end on the west edge, soft symbols from the decoder on the north edge,
+and gives results to the demapper on the east edge. APB, clocks, resets and scan enter on the south edge.
+These notes give what the modem's top level must provide and may assume. Figures come from run E, the
+last complete layout run, unless another source is named. The block is not signed off, and its open
+items stand at the end.
+
+Outline and placement
+---------------------
+
+- The die is 226.8 x 162.0 um (1.4:1), fixed at the RTL freeze. The rows span the full width and stop
+  0.27 um short of the north and south edges (core 226.8 x 161.46 um).
+- The block was built, timed and analysed for drop in R0 only. Another orientation moves the link edges
+  away from their neighbours and the M9 straps under the bump lattice, and was not checked.
+- The abstract obstructs M1 to M9 and the threshold layers over the whole outline, so the top routes
+  nothing across the block and reaches it at its pins only. Inside, signals use M1 to M7 (the router
+  M2 to M7), and M8 and M9 carry power alone.
+- The port budgets assume a ``BUFx2_ASAP7_75t_L`` driver and 4 fF of load at every pin, so the top's
+  drivers and loads must stand close to the pins. We set no halo for the instance, and its abutment with
+  the top's cells was not checked by DRC.
+
+Every signal pin stands on the outline, 0.024 um wide and 0.084 um deep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - span along the edge (um)
+   * - ``tone_valid``, ``tone_ready``, ``tone_data[127:0]``
+     - west
+     - M4
+     - y 79.1 to 91.5
+   * - ``chan_valid``, ``chan_ready``, ``chan_data[127:0]``
+     - west
+     - M4
+     - y 33.4 to 45.8
+   * - ``soft_valid``, ``soft_ready``, ``soft_data[111:0]``
+     - north
+     - M5
+     - x 194.2 to 205.0
+   * - ``res_valid``, ``res_ready``, ``res_data[47:0]``
+     - east
+     - M4
+     - y 72.3 to 77.0
+   * - ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     - south
+     - M5
+     - x 113.5 to 124.8
+
+Clocks
+------
+
+``clk`` (889 ps) drives the core and ``pclk`` (5 ns) the APB slave. The two are asynchronous. Inside
+the block every crossing is a two-flop synchronizer, or data held still behind a synchronized request.
+``clk`` enters one ``BUFx12f`` beside its pin. Measured on run E's final database with extracted
+parasitics (``make clock-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - insertion (ps)
+     - skew (ps)
+     - mean register arrival (ps)
+     - sinks
+   * - ``clk``, SS
+     - 356.0 (limit 350)
+     - 71.4
+     - 320.0
+     - 11,811
+   * - ``clk``, FF
+     - 241.2
+     - 50.4
+     - 212.9
+     - 11,811
+   * - ``pclk``, SS
+     - 147.0
+     - 15.0
+     - 140.3
+     - 184
+   * - ``pclk``, FF
+     - 86.8
+     - 10.2
+     - 82.5
+     - 184
+
+The front end and the demapper are balanced to the same insertion, so these are the figures to balance
+to. The insertion at SS is 6 ps over the specification's cap (open). The mean register arrival is the
+sign-off's, and every port budget below counts from it. The block's registers on port paths lie within
+35.9 ps of that mean (sign-off ``clocks``, run E).
+
+Port budgets
+------------
+
+Every port is registered inside the block. The budgets are those of the interface specification
+(section Ports), and the top must honour them. Input and output delays count from the block's mean
+register arrival on the named clock, with a minimum of 0 in both directions. At the top this means that an
+input may change at the block's mean clock arrival but not before, and must be settled at the pin the
+budget later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, in and out (ps)
+     - shift (ps)
+     - register at the port
+   * - ``tone_data``, ``tone_valid``, ``tone_ready``
+     - ``clk``
+     - 356
+     - 1,600
+     - ``loader.tone_write_data`` and the loader's control and ready flops
+   * - ``chan_data``, ``chan_valid``, ``chan_ready``
+     - ``clk``
+     - 356
+     - 1,600
+     - ``loader.chan_write_word`` and the loader's control and ready flops
+   * - ``soft_data``, ``soft_valid``, ``soft_ready``
+     - ``clk``
+     - 445
+     - 1,600
+     - ``soft_writer.soft_write_data`` and the writer's ready flop
+   * - ``res_data``, ``res_valid``, ``res_ready``
+     - ``clk``
+     - 356
+     - 1,600
+     - ``result_fifo.res_data_q``, ``result_fifo.res_valid_q``, the FIFO pointers
+   * - ``apb_*``
+     - ``pclk``
+     - 2,250
+     - 1,600
+     - ``apb.apb_rdata``, ``apb.apb_slverr`` and the programming registers, with ``apb_ready`` from
+       ``apb_reset_sync``
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``, ``scan_en``
+     - ``clk``
+     - 356
+     - 1,600
+     - the first and last flop of each chain, and for ``scan_en`` every scan flop and clock gate
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 356
+     - 1,600
+     - the first and last flop of chain 15
+   * - ``rst_n``, ``presetn``
+     - none
+     - ``set_max_delay`` 889 to the synchronizer
+     - the same
+     - ``core_reset_sync``, ``apb_reset_sync``
+
+The ready and valid outputs are ANDed with the inverse of the core's synchronized reset after their
+registers, so they fall with ``rst_n``. The block closed these budgets in run E with its own hold cells:
+1,744 of the 7,561 after the clock tree sit on port inputs, because of the zero minimum (r14).
+
+Resets and programming
+----------------------
+
+Each reset asserts asynchronously and releases through a two-flop synchronizer on its own clock. A reset
+pin reaches only its synchronizer's two flops, bounded at 889 ps with 867 ps to spare at SS, and has no
+hold check. The top needs no timing relation between a reset's release and either clock. What each
+reset alone does, and the first cycles after it, are given in the specification (section Clocks and
+resets, with Reset of one domain alone and Link restart rule) and in the interface specification
+(section Where requests meet). In short:
+
+- From ``rst_n`` low until two ``clk`` edges after it rises, no link takes or offers a beat. The tone and
+  channel links then stay closed until the core holds a configuration.
+- From ``presetn`` low until two ``pclk`` edges after it rises, ``apb_ready`` is low.
+- ``rst_n`` is asserted only with a restart of the front end, the decoder and the demapper at a window
+  boundary, because the links carry no markers.
+
+Software follows the configuration transfer of the specification (section Configuration transfer) and
+the register map of the interface specification (section APB):
+
+- Write PASSES, BLEND and NOISE0 to NOISE3, then COMMIT. A commit answered with ``apb_slverr`` while
+  STATUS shows BUSY changed nothing and is repeated.
+- Noise and blend weight may be committed at any time and apply from the next window start.
+- A new pass count needs the drain: stop the front end, wait for STATUS IDLE, commit, wait for STATUS
+  APPLIED, and then let the front end send the next window.
+
+Power
+-----
+
+The block is fed from the modem's bumps straight onto its M9 straps, which the abstract gives as the
+VDD and VSS pins: 11 straps a rail, 1.6 um wide, running the full height. We assumed the lattice of the
+specification (section Power): bump columns over the block's M9 strap pairs, 21.6 um apart, rows 43.2 um
+apart from 10.8 um above the core's lower edge, VDD and VSS alternating along rows and columns, 22 bumps
+a rail. Each 16 um pad is modelled as three feed points 7 um apart along its strap. The points are
+generated from the grid by ``scripts/feed_points.tcl`` and stand under ``[power]`` in the sign-off
+configuration. An instance must therefore sit where the modem's lattice falls on its strap pairs.
+
+The drop analysis (sign-off ``ir`` on commit ``c86da25``, run E's layout) takes the workload's power at
+TT and adds 4 mW for each SRAM, the specification's figure. The block's own static drop against the
+specification's 3% per rail, and what that leaves to the modem's grid between the bumps and the straps,
+since the two levels' drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block (run E)
+     - left to the modem's grid
+   * - VDD
+     - 1.92% (13.4 mV)
+     - 1.08%
+   * - VSS
+     - 1.70%
+     - 1.30%
+
+Workload power at TT is 80.0 mW an instance, 42.9 mW of it in the SRAMs (sign-off ``power`` on commit
+``c86da25``, run E's final netlist). The SRAM share and the 4 mW per SRAM rest on the typical-only
+SRAM model and the specification's assumption, so the power and the drop are estimates.
+
+Scan
+----
+
+Every flop but the reset synchronizers' is an ``SDFHx1`` scan flop with QN only, so each chain inverts.
+The chains were stitched again leaf by leaf after the clock tree (``build/pic/reports/scan_chains.txt``,
+run E):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 6, 10 to 13
+     - ``clk``
+     - 787
+   * - 7, 14
+     - ``clk``
+     - 786
+   * - 8
+     - ``clk``
+     - 789
+   * - 9
+     - ``clk``
+     - 785
+   * - 15
+     - ``pclk``
+     - 182
+
+Shift runs both clocks at 250 MHz (4 ns) with ``scan_en`` high, and ``scan_en`` also opens every clock
+gate. The top drives it as a ``clk`` input of the block: it changes no earlier than the block's mean
+register arrival and is settled at the pin 356 ps after it. It stays high through every shift and low
+in mission mode.
+
+In func ``scan_en`` is timed on ``clk`` alone. Its paths into the APB domain (the SE pins of chain 15
+and of the APB clock gates, 187 pins) are ``clk`` to ``pclk`` crossings under the 889 ps crossing
+bound, and the shift mode holds it at 1. On run E's layout those paths miss the bound by up to 251.2 ps
+at SS (r13), so ``scan_en`` reaches the APB domain up to 1.08 ns after the ``clk`` edge at the block's
+pin. No capture mode is constrained, so the edge of ``scan_en`` between shift and capture is covered
+only by these func figures.
+
+A flat shift analysis at the top must read ``pic_shift.sdc`` with SEQ Liberty files whose clock gate
+arcs carry no ``(ENA) + (!ENA * SE)`` condition, as the sign-off's copies do. With the kit's own files
+the case analysis on ``scan_en`` stops the clock at every gate and only 1,859 of 25,220 endpoints are
+timed (r13). The block's Liberty models are written in func mode only.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of ``build/pic/final.odb`` under ``build/pic/views``. Each is written in
+an OpenROAD session of its own and read back in a fresh one on top of the netlist, and ``make views-fault``
+shows that the read-back refuses an SDC that names a missing port and a LEF that lacks a pin. The two
+reports are copied only when they were made from the same ``final.odb``, so ``make clock-report`` and
+the sign-off run come first (``make signoff`` runs them in that order).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - how it is made
+   * - netlist
+     - ``pic.v``
+     - ``write_verilog``, with fillers, decaps and taps left out
+   * - abstract
+     - ``pic.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - timing models, SS and FF
+     - ``pic_ss.lib``, ``pic_ff.lib``
+     - ``write_timing_model`` in func mode on extracted parasitics, without the input driving cells,
+       which the top adds again
+   * - constraints, func and shift
+     - ``pic_func.sdc``, ``pic_shift.sdc``
+     - ``write_sdc`` of the committed constraints, read on the final database with its parasitics, so
+       the reference registers of the budgets are resolved
+   * - parasitics
+     - ``pic.spef``
+     - OpenRCX, one rule set for every corner
+   * - layout
+     - ``pic.gds``
+     - a copy of ``final.gds`` from ``make finish``
+   * - reports
+     - ``clock_and_ports.txt``, ``signoff_report.json``
+     - ``make clock-report`` and ``signoff run signoff/pic.toml``
+
+Run E's views were all written and read back (r09). They carry the constraints of run E, in which
+``scan_en`` was cut between the two clocks. The views of the next run carry the present ones.
+
+Open items
+----------
+
+Each stands in ``signoff/pending`` or in the runs with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure (run E)
+     - limit
+   * - setup at SS, func
+     - -49.5 ps on 52 endpoints, TNS -0.77 ns
+     - 0
+   * - ``clk`` insertion at SS
+     - 356.0 ps
+     - 350 ps
+   * - ``scan_en`` leaf transition at SS
+     - 335.4 ps, 26 pins over (FF 343.7 ps, 37 pins)
+     - 320 ps
+   * - clock pin slew at TT
+     - 63.6 ps on 4 of 11,989 pins
+     - 60 ps
+   * - ``scan_en`` into the APB domain
+     - cut between the clocks in run E, which the sign-off refuses. Under the present constraints
+       -251.2 ps on 187 endpoints (r13)
+     - 889 ps bound
+   * - register names in the ``rtl`` check
+     - 108 registers unpaired, 1,290 read as different
+     - all paired and equal
+   * - surviving mutants
+     - 5 in the first set of runs, each shown by reasoning to change no port output
+     - a better test for each
+   * - size
+     - 94,135 cells after the layout, 74,563 synthesized
+     - about 50,000 placed
+   * - CI time
+     - about 27 minutes
+     - 20 minutes
