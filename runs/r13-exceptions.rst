@@ -64,8 +64,22 @@ and the shift mode adds its case analysis.
      - every SE pin taken out of timing: 11,803 scan flops and 148 clock gates on ``clk``, 182 scan flops
        and 5 clock gates on ``pclk``
 
-Each exception's written reason stands above it in the constraints. The timed endpoints are 37,358 in
-func and 25,220 in shift (37,358 without the case analysis), the same as run E's sign-off counted.
+The written reasons, in short:
+
+- Core to APB: the status bits and the acknowledge enter two-flop synchronizers on ``pclk``, and the
+  bound keeps their skew within one core period. The scan constraints add that ``scan_en``'s paths to
+  the APB domain's scan flops and clock gates are crossings of this kind and keep this bound.
+- APB to core: the request enters a two-flop synchronizer on ``clk`` and the held copy stays still while
+  it is raised. The bound keeps the copy settled before the synchronized request can be seen.
+- Resets: both assert asynchronously and release through the reset synchronizers, so their paths get
+  one core period.
+- Each hold cut: the two clocks are asynchronous, or the reset inputs have no clock, so no hold
+  relation exists.
+- Case analysis: every scan flop is held on its scan input and every clock gate is open, which is what
+  shift means.
+
+The timed endpoints are 37,358 in func and 25,220 in shift (37,358 without the case analysis), the same
+as run E's sign-off counted.
 
 The slack under each bound, at SS (``report_checks -format end``, worst endpoint of each group)::
 
