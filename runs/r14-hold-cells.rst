@@ -150,12 +150,34 @@ flops on one leaf and none of them needs a hold cell. The other 2,086 cross from
      - +1.0
 
 Chain order is the cause, but not through the skew between launch and capture. The hops that need cells
-have a median mean-arrival difference of 1.0 ps, and 340 of them are captured earlier than launched. Two
-neighbours on different leaves part near the root, so the hold check takes the launch's early and the
-capture's late arrival along the whole branch below the parting buffer (5% each way), and the clock
-reconvergence pessimism gives back only the shared top. Against the 8 ps uncertainty, a hold time of
-about 5 ps and the 10 ps margin, the 30 ps from the clock to QN and a few microns of wire fall short.
-In the example below the two mean arrivals differ by 0.5 ps::
+have a median mean-arrival difference of 1.0 ps, and 340 of them are captured earlier than launched.
+What sets them apart is where the two clock paths part. The hold check takes the launch's early and the
+capture's late arrival (5% each way) on every clock cell below the parting point, and the clock
+reconvergence pessimism gives back only the shared part. Counted in buffers and gates from the clock
+pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hops across leaves
+     - hops
+     - shared cells, median
+     - unshared cells on each side, median
+     - most common parting cells
+   * - under 10 ps
+     - 846
+     - 4
+     - 9
+     - ``clkbuf_0_clk`` (228), ``clkbuf_1_1__f_reest.clk`` (140), ``clkbuf_port`` (83)
+   * - 10 ps or more
+     - 1,240
+     - 12
+     - 2
+     - spread over the lower tree
+
+Against the 8 ps uncertainty, a hold time of about 5 ps and the 10 ps margin, the 30 ps from the clock to
+QN and a few microns of wire then fall short. In the example below the two mean arrivals differ by
+0.5 ps::
 
      0.60  214.01 ^ loader.chan_write_word[494]/CLK (SDFHx1_ASAP7_75t_L)
     ...
@@ -172,9 +194,9 @@ The launch runs through ``clkbuf_leaf_9_clk`` and a synthesis gate, the capture 
 ``clkbuf_leaf_1_clk`` and another gate. They share the clock only down to ``clkbuf_1_0_0_clk``.
 
 The 1,507 clock leaves put a floor of about 1,500 on the hops across leaves, so the number of such hops
-can fall little. What can change is which leaves meet. Joining leaves under the same gate and trunk
-buffer would move the parting buffer down the tree and return most of the pessimism. That order, or a
-lock-up latch on the hops that part near the root, was not tried.
+can fall little. What can change is which leaves meet. An order that joins leaves under the same gate
+and trunk buffer would move the parting point down the tree, where the hops that need no cells already
+part. That order, or a lock-up latch on the hops that part near the root, was not tried.
 
 Not checked
 -----------
