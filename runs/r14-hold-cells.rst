@@ -2,13 +2,14 @@ R14: where run E's hold cells went
 ==================================
 
 Hold repair after the clock tree added 7,561 ``BUFx2`` cells in run E, the ``hold*`` instances of
-``cts.odb`` that ``tree.odb`` lacks (the stage's log reads ``Inserted 7561 hold buffers``). To see what each one serves we
-rebuilt the state that the repair saw. In an OpenROAD session on ``cts.odb`` with run E's constraints, every
-hold buffer was taken out and its loads joined to its input net, and the parasitics were estimated as
-the stage does (clock wires on M5). The endpoints under the repair's 10 ps margin were then listed with
-both corners read, as in the stage, and again at FF and at SS alone for the clock arrivals. This gives
-2,988 endpoints against the repair's own ``Found 3012 endpoints with hold violations``. The
-difference is most likely the legal placement after the repair, which moved cells since.
+``cts.odb`` that ``tree.odb`` lacks (the stage's log reads ``Inserted 7561 hold buffers``). To see what
+each one serves we rebuilt the state that the repair saw. In an OpenROAD session on ``cts.odb`` with run
+E's constraints, every hold buffer was taken out and its loads joined to its input net, and the
+parasitics were estimated as the stage does (clock wires on M5). The endpoints under the repair's 10 ps
+margin were then listed with both corners read, as in the stage, and again at FF and at SS alone for the
+clock arrivals. This gives 2,988 endpoints against the repair's own ``Found 3012 endpoints with hold
+violations``. The difference is most likely the legal placement after the repair, which moved cells
+since.
 
 Each buffer was given the endpoints in its fanout that lie under the margin, and counted for the worst
 of them. 243 buffers reach endpoints of two classes. 43 reach none, because their endpoints stand at 10.0
