@@ -223,6 +223,32 @@ foreach net [$block getNets] {
   }
 }
 puts "$moved clock leaf buffers moved to their registers"
+
+# The same holds one level up: a buffer left beside one register of its cluster can drive its other
+# loads, leaf buffers, across half the block. A buffer of the tree more than 30 um from the centre of
+# its loads moves there, from the lower levels up, and the clock port's buffer stays at its pin.
+set branch_reach 30.0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+    if {![llength [lmap term $loads { expr {[regexp {^(BUF|ICG)} [[[$term getInst] getMaster] getName]] ? $term : [continue]} }]]} continue
+    set buffer [$driver getInst]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    place_at_centre $buffer $loads
+    lassign [$buffer getLocation] centre_x centre_y
+    if {abs($centre_x - $buffer_x) + abs($centre_y - $buffer_y) > $branch_reach * [$block getDbUnitsPerMicron]} {
+      incr moved
+    } else {
+      $buffer setLocation $buffer_x $buffer_y
+    }
+  }
+  puts "pass $pass: $moved clock branch buffers moved to their loads"
+  if {!$moved} break
+}
 detailed_placement
 
 # CLOCK PORT BUFFER
@@ -253,10 +279,10 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # DELAY BUFFER TRIM
-# The tree builder pads the free register branch and parts of the gate tree with delay buffers to meet
-# its own estimate of the gated branches. Here that estimate is high, so the free registers end latest.
-# Delay buffers are taken out one at a time, the one above the latest sinks first, as long as no sink
-# below it falls under the earliest sink.
+# The tree builder pads branches with delay buffers to meet its own estimate of the gated branches, and
+# here that estimate is high, so the padded branches end latest. Each round takes out the delay buffer
+# whose removal gives the smallest skew, reckoned from the latencies of the sinks below it less its own
+# delay, as long as the skew falls.
 proc clock_path {inst} {
   set path {}
   set term [$inst findITerm [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]]
@@ -285,37 +311,57 @@ proc remove_buffer {buffer} {
   odb::dbNet_destroy $output
 }
 
+proc sinks_below {latencies pattern} {
+  set below [dict create]
+  dict for {sink latency} $latencies {
+    foreach cell [clock_path $sink] {
+      if {[regexp $pattern [$cell getName]/[[$cell getMaster] getName]]} {
+        dict lappend below $cell $sink
+      }
+    }
+  }
+  return $below
+}
+
+proc buffer_delay {buffer} {
+  set name [$buffer getName]
+  return [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+}
+
 set skew_target 60         ;# below the 80 ps limit, leaving room for the routed clock
 set trimmed 0
-for {set round 0} {$round < 20} {incr round} {
+for {set round 0} {$round < 40} {incr round} {
   set latencies [slow_latencies clk]
   set latest [tcl::mathfunc::max {*}[dict values $latencies]]
   set earliest [tcl::mathfunc::min {*}[dict values $latencies]]
   if {$latest - $earliest <= $skew_target} break
-  set below_min [dict create]
-  set below_max [dict create]
-  dict for {sink latency} $latencies {
-    foreach cell [clock_path $sink] {
-      if {![string match delaybuf* [$cell getName]]} continue
-      if {![dict exists $below_min $cell] || $latency < [dict get $below_min $cell]} {
-        dict set below_min $cell $latency
-      }
-      if {![dict exists $below_max $cell] || $latency > [dict get $below_max $cell]} {
-        dict set below_max $cell $latency
-      }
-    }
-  }
+  set by_latency [lsort -real -decreasing -stride 2 -index 1 $latencies]
   set best ""
-  dict for {cell lowest} $below_min {
-    set name [$cell getName]
-    set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-    if {$lowest - $delay < $earliest} continue
-    if {$best eq "" || [dict get $below_max $cell] > [dict get $below_max $best]} {
+  set best_skew [expr {$latest - $earliest - 1.0}]
+  dict for {cell sinks} [sinks_below $latencies {^delaybuf}] {
+    set values [lmap sink $sinks { dict get $latencies $sink }]
+    set under_max [tcl::mathfunc::max {*}$values]
+    if {$under_max < $latest - 1.0} continue
+    set members [dict create]
+    foreach sink $sinks {
+      dict set members $sink 1
+    }
+    set outside $earliest
+    foreach {sink latency} $by_latency {
+      if {![dict exists $members $sink]} {
+        set outside $latency
+        break
+      }
+    }
+    set delay [buffer_delay $cell]
+    set skew [expr {max($outside, $under_max - $delay) - min($earliest, [tcl::mathfunc::min {*}$values] - $delay)}]
+    if {$skew < $best_skew} {
       set best $cell
+      set best_skew $skew
     }
   }
-  if {$best eq "" || [dict get $below_max $best] < $latest - 1.0} break
-  puts [format "taking out %s above sinks at %.1f to %.1f ps" [$best getName] [dict get $below_min $best] [dict get $below_max $best]]
+  if {$best eq ""} break
+  puts [format "taking out %s, skew %.1f to %.1f ps" [$best getName] [expr {$latest - $earliest}] $best_skew]
   remove_buffer $best
   incr trimmed
   estimate_parasitics -placement
@@ -324,23 +370,106 @@ puts "$trimmed delay buffers taken out"
 report_tree "trimmed"
 
 # SLVT WHERE THE CAP IS MISSED
-# LVT buffers and gates come first. Every LVT buffer and clock gate on the path to a sink later than the
-# target moves to SLVT. The target keeps 20 ps of the 350 ps cap for the routed clock wires and the ECO.
+# LVT buffers and gates come first. An LVT cell moves to SLVT when a sink below it is later than the
+# target and every sink below it is more than 15 ps after the earliest, so that the swap cuts the skew
+# too. Where no such cell is left, every LVT cell on the path to a late sink moves. The target keeps
+# 20 ps of the 350 ps cap for the routed clock wires and the ECO.
 set insertion_target 330
-set slvt [dict create]
-dict for {sink latency} [slow_latencies clk] {
-  if {$latency <= $insertion_target} continue
-  foreach cell [clock_path $sink] {
-    if {[regexp {^(BUF|ICG).*_ASAP7_75t_L$} [[$cell getMaster] getName]]} {
-      dict set slvt $cell 1
+set swapped 0
+for {set round 0} {$round < 6} {incr round} {
+  set latencies [slow_latencies clk]
+  set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+  set earliest [tcl::mathfunc::min {*}[dict values $latencies]]
+  if {$latest <= $insertion_target} break
+  set late {}
+  set late_apart {}
+  dict for {cell sinks} [sinks_below $latencies {/(BUF|ICG).*_ASAP7_75t_L$}] {
+    set values [lmap sink $sinks { dict get $latencies $sink }]
+    if {[tcl::mathfunc::max {*}$values] <= $insertion_target} continue
+    lappend late $cell
+    if {[tcl::mathfunc::min {*}$values] > $earliest + 15.0} {
+      lappend late_apart $cell
     }
   }
+  set cells [expr {[llength $late_apart] ? $late_apart : $late}]
+  if {![llength $cells]} break
+  foreach cell $cells {
+    $cell swapMaster [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [[$cell getMaster] getName]]]
+  }
+  incr swapped [llength $cells]
+  estimate_parasitics -placement
 }
-foreach cell [dict keys $slvt] {
-  $cell swapMaster [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [[$cell getMaster] getName]]]
+puts "$swapped clock buffers and gates on SLVT"
+
+# EARLY BRANCHES
+# What is left of the skew lies in branches that end early, mostly under the branch gates, whose own
+# trees are shallow, and in registers that the tree builder hung on an upper level beside its buffers.
+# The highest cell whose sinks all end more than the skew target before the latest sink, and each such
+# register, gets delay buffers in front of its clock input, about 15 ps each, until it reaches the window.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set padded 0
+proc pad_clock_input {input lowest window} {
+  global padded delay_master
+  set block [ord::get_db_block]
+  set buffers [expr {min(4, int(ceil(($window - $lowest) / 15.0)))}]
+  lassign [$input getAvgXY] found x y
+  for {set index 0} {$index < $buffers} {incr index} {
+    set buffer [odb::dbInst_create $block $delay_master clock_pad_$padded]
+    set net [odb::dbNet_create $block clock_pad_$padded]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    incr padded
+  }
 }
-puts "[dict size $slvt] clock buffers and gates on SLVT"
-estimate_parasitics -placement
+
+proc drives_tree {net} {
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [regexp {^(BUF|ICG)} [[[$term getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  set latencies [slow_latencies clk]
+  set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+  set earliest [tcl::mathfunc::min {*}[dict values $latencies]]
+  if {$latest - $earliest <= $skew_target} break
+  set window [expr {$latest - $skew_target}]
+  set early [dict create]
+  dict for {cell sinks} [sinks_below $latencies {/(BUF|ICG)}] {
+    set values [lmap sink $sinks { dict get $latencies $sink }]
+    if {[tcl::mathfunc::max {*}$values] < $window} {
+      dict set early $cell [tcl::mathfunc::min {*}$values]
+    }
+  }
+  set count 0
+  dict for {cell lowest} $early {
+    set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+    set parent [[$input getNet] getFirstOutput]
+    if {$parent ne "NULL" && [dict exists $early [$parent getInst]]} continue
+    pad_clock_input $input $lowest $window
+    incr count
+  }
+  dict for {sink latency} $latencies {
+    if {$latency >= $window} continue
+    set input [$sink findITerm [expr {[[$sink getMaster] isBlock] ? "clk" : "CLK"}]]
+    if {![drives_tree [$input getNet]]} continue
+    pad_clock_input $input $latency $window
+    incr count
+  }
+  puts [format "round %d: %d early branches and registers padded, skew %.1f ps" $round $count [expr {$latest - $earliest}]]
+  if {!$count} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "$padded delay buffers in front of early branches and registers"
 
 # LEAF SLEW
 # A leaf whose clock pins see more than 50 ps at the slow corner gets the next stronger buffer, so that
