@@ -14,6 +14,15 @@ foreach lib [concat $lvt_libs [macro_libs]] {
 read_slang --top $design_name --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design_name
 
+# ARRAYS
+# Unpacked arrays are read as memories. They become flops here, one word per element, as the sign-off RTL
+# comparison maps them, because that comparison pairs registers by name. The generic memory pass would join
+# constant-address elements into wider words (seed_q[2] and seed_q[3] into seed_q[1]) and merge address
+# flops into read ports, which leaves unnamed copies.
+yosys proc
+memory_collect
+memory_map
+
 # UNSCANNED INSTANCES
 # The elaborated module names carry their instance paths, which become the flat name prefixes.
 set unscanned [open $build_dir/unscanned.txt w]
