@@ -417,10 +417,38 @@ and ``res_valid`` stay on the free-running clock. Clock insertion delay is at mo
 most 80 ps at both corners.
 
 In the layout the clock pin drives one buffer beside it, which carries the long wire to the tree's
-root. The three branch gates are cloned until no copy drives more than 600 loads, each copy at the
-centre of its own loads, and the SRAM clock pins hang on the register tree. Every clock gate's test
-enable takes a ``scan_en`` path of its own, because the gates are clocked 150 to 250 ps ahead of the
-registers whose mean arrival the ``scan_en`` budget counts from.
+root. No register sits under more than one clock gate: a synthesis gate below a branch gate takes the
+clock above it, with the AND of both enables. The three branch gates are cloned until no copy drives
+more than 600 loads, each copy at the centre of its own loads, and the SRAM clock pins hang on the
+register tree, each behind a buffer of its own. The clock gates' test enables take a ``scan_en`` path of
+their own, because the gates are clocked 150 to 250 ps ahead of the registers whose mean arrival the
+``scan_en`` budget counts from. The ``pclk`` domain's scan flops and gates take a third path, because
+``scan_en`` is timed on ``clk`` alone and reaches them across the 889 ps crossing bound.
+
+The tree is balanced to a 60 ps skew target at the slow corner before routing, and SLVT buffers and
+gates go first where every sink below them ends late. Early branches get delay buffers in front of their
+clock input. The insertion delay is budgeted as follows at SS (run F's tree, estimated before routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget (ps)
+   * - clock pin to the clock gates' inputs, or to the free register tree's root
+     - 190
+   * - clock gate
+     - 25
+   * - gated branch to the register clock pins
+     - 115
+   * - routed clock wires and the ECO
+     - 20
+   * - total, the specification's cap
+     - 350
+
+SLVT may take at most 25% of the cells, which the floorplan check holds on the final database. Every
+repair of the flow may use it on failing paths up to that limit and no further share is reserved,
+because the lane stage from the complex combine to the product needs SLVT on almost every cell of its
+worst paths (runs/r10).
 
 Each domain has its own reset synchronizer (``pic_reset_sync``: asynchronous assertion, two-flop
 release). All other registers take the synchronized reset synchronously, because ASAP7 scan flops have no
@@ -482,8 +510,9 @@ Floorplan
 ---------
 
 The outline is 1.4:1, wider than tall, at 52% starting utilization (cells and macros over the core).
-The six macros take 8,730 um2. At the first synthesis the cell estimate is replaced by the synthesized
-area, and the outline is fixed at RTL freeze. The floorplan table (x east, y north, um) is kept with the
+The six macros take 8,730 um2. The outline was fixed at the RTL freeze at 226.8 x 162.0 um (die), with
+the core one row short of the north and south edges, and the floorplan stops when the synthesized cells
+and the macros need more than 52% of the core, to the percent. The floorplan table (x east, y north, um) is kept with the
 flow in ``flow/floorplan.tcl``, which places every macro by query, and the measured outline stands in the
 README.
 
