@@ -14,8 +14,9 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 SETUP := flow/setup.tcl
 SESSION := flow/setup.tcl flow/session.tcl
 
-.PHONY: all synth floorplan pdn global place image image-final ci ci-function ci-layout front early check-floorplan check-floorplan-fault \
-        model-test frame-table frame-table-fault reset-x reset-x-fault feed-points feed-points-check \
+.PHONY: all synth floorplan pdn global place image image-final ci front early check-floorplan check-floorplan-fault \
+        model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault \
+        feed-points feed-points-check \
         signoff signoff-run check-final scan-shift scan-shift-fault clean FORCE
 
 all: place
@@ -96,7 +97,7 @@ check-floorplan-fault: $(BUILD_DIR)/global.odb
 	  echo "the floorplan check fails on the faulty settings, as it must"
 
 front:
-	$(SIGNOFF) run signoff/pic.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/front
+	$(SIGNOFF) run signoff/pic.toml --only lock,design,bench,coverage,mutants -j $(CI_FRONT_JOBS) --out build/ci/front
 
 # MODEL AND FRAME TABLE
 model-test:
@@ -111,6 +112,19 @@ frame-table-fault:
 	  status=$$?; cat build/frame_table_fault.log; \
 	  [ $$status -eq 1 ] && grep -q "^frame table: FAIL" build/frame_table_fault.log
 
+# MUTANT PROOFS
+# Survivors of the mutant check that are equivalent in pic, proved on the units around them.
+mutant-proofs:
+	tests/mutants/prove_mutant.py --blocks config_sync,seq --patch tests/mutants/seq_passes_cycle10.patch \
+	  --differ seq.passes_q --invariants tests/mutants/seq_passes_cycle10.sv build/mutant_proofs/seq_passes_cycle10
+
+# A mutant that moves the accumulator load by a cycle must be found different, so a proof or a crash here is
+# an error.
+mutant-proofs-fault:
+	@tests/mutants/prove_mutant.py --blocks config_sync,seq --patch tests/mutants/seq_z_load_early.patch \
+	  build/mutant_proofs/seq_z_load_early > build/mutant_proofs_fault.log 2>&1; status=$$?; \
+	  cat build/mutant_proofs_fault.log; [ $$status -eq 2 ] && grep -q "^prove_mutant: DIFFERENT" build/mutant_proofs_fault.log
+
 # FOUR-STATE RESET SIMULATION
 reset-x:
 	scripts/run_reset_x.sh build/reset_x
@@ -124,28 +138,44 @@ reset-x-fault:
 	done
 
 early: $(BUILD_DIR)/global.odb
-	$(SIGNOFF) run signoff/pic.toml --early $< --out build/ci/early
+	$(SIGNOFF) run signoff/pic.toml --early $< -j $(CI_EARLY_JOBS) --out build/ci/early
 
 # CI
-# Two lanes run side by side: the function checks and the layout through global placement. Every step runs
-# even when an earlier one failed, so one run reports every failure.
-FUNCTION_STEPS := front model-test frame-table frame-table-fault reset-x reset-x-fault
-LAYOUT_STEPS := global early check-floorplan check-floorplan-fault
+# Global placement is the long pole, so everything else runs beside it: the function checks in one lane
+# (the sign-off front end, then the short checks in turn) and the layout in another. The three checks of
+# the placed design start together when global placement ends. A step runs even when another failed, so
+# one run reports every failure. The sign-off front end takes 4 cores and the early run one per mode
+# and corner, which with global placement's 4 threads makes 9 at the peak.
+CI_FRONT_JOBS ?= 4
+CI_EARLY_JOBS ?= 4
+SHORT_STEPS := model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault
+PLACED_STEPS := early check-floorplan check-floorplan-fault
+CI_STEPS := front $(SHORT_STEPS) global $(PLACED_STEPS)
 
-ci-function ci-layout:
-	@mkdir -p build/ci; : > build/ci/$@.result; \
-	for step in $(if $(filter ci-function,$@),$(FUNCTION_STEPS),$(LAYOUT_STEPS)); do \
-	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then echo "passed $$step" >> build/ci/$@.result; \
-	  else echo "failed $$step" >> build/ci/$@.result; fi; \
-	  echo "=== $$step"; tail -25 build/ci/$$step.log; \
-	done
+ci-step-%:
+	@start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $* > build/ci/$*.log 2>&1; then result=passed; else result=failed; fi; \
+	  echo "$$result $* $$(( $$(date +%s) - start )) s" >> build/ci/ci.result
+
+# short checks one after another, after the front end
+ci-step-model-test: | ci-step-front
+ci-step-frame-table: | ci-step-model-test
+ci-step-frame-table-fault: | ci-step-frame-table
+ci-step-reset-x: | ci-step-frame-table-fault
+ci-step-reset-x-fault: | ci-step-reset-x
+ci-step-mutant-proofs: | ci-step-reset-x-fault
+ci-step-mutant-proofs-fault: | ci-step-mutant-proofs
+
+$(addprefix ci-step-,$(PLACED_STEPS)): | ci-step-global
 
 ci:
-	@$(MAKE) --no-print-directory -j2 ci-function ci-layout; \
-	cat build/ci/ci-function.result build/ci/ci-layout.result; \
-	passed=$$(cat build/ci/ci-*.result | grep -c '^passed'); failed=$$(cat build/ci/ci-*.result | grep -c '^failed'); \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@mkdir -p build/ci; : > build/ci/ci.result; start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 6 $(addprefix ci-step-,$(CI_STEPS)); \
+	for step in $(CI_STEPS); do echo "=== $$step"; tail -25 build/ci/$$step.log; done; \
+	cat build/ci/ci.result; \
+	passed=$$(grep -c '^passed' build/ci/ci.result); failed=$$(grep -c '^failed' build/ci/ci.result); \
+	echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_STEPS)) ]
 
 # SCAN SHIFT SIMULATION
 scan-shift: $(BUILD_DIR)/final.v

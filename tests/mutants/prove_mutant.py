@@ -1,0 +1,305 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+TOP = ROOT / "rtl/pic.sv"
+CLOCK_GATE_MODEL = ROOT / "tests/reset_x/ICGx1_ASAP7_75t_L.v"
+PORT = re.compile(r"^\s*(input|output)\s+logic\s*(\[[^\]]+\])?\s*(\w+)\s*,?\s*(//.*)?$")
+DECLARATION = re.compile(r"^\s*logic\s*(\[[^\]]+\])?\s*(\w+)\s*;")
+MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
+INSTANCE = re.compile(r"^  (\w+)(?:\s*#\(.*\))?\s+(\w+)\s*\($")
+LOOP = re.compile(r"^  for \(genvar .*begin : (\w+)$")
+CONNECTION = re.compile(r"^\s*\.(\w+)\s*\((.*)\),?\s*$")
+WORD = re.compile(r"\b[A-Za-z_]\w*\b")
+
+
+def fail(message):
+    print(f"prove_mutant: FAIL {message}")
+    sys.exit(1)
+
+
+def run(command, log, cwd, limit):
+    with open(log, "w") as handle:
+        try:
+            return subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
+                                  timeout=limit).returncode
+        except subprocess.TimeoutExpired:
+            fail(f"time-out after {limit} s, see {log}")
+
+
+def rename_modules(text, names):
+    for name in names:
+        text = re.sub(rf"\b{name}\b", f"{name}_mutant", text)
+    return text
+
+
+def module_ports(files):
+    ports = {}
+    for path in files:
+        current = None
+        for line in path.read_text().splitlines():
+            header = MODULE.match(line)
+            if header:
+                current = ports.setdefault(header.group(1), {})
+                continue
+            match = PORT.match(line)
+            if current is not None and match:
+                current[match.group(3)] = match.group(1)
+            if line.startswith(");"):
+                current = None
+    return ports
+
+
+def blocks_of_top(lines):
+    # Every instance of pic and the lane loop, by name, with its lines.
+    blocks = {}
+    index = 0
+    while index < len(lines):
+        instance = INSTANCE.match(lines[index])
+        loop = LOOP.match(lines[index])
+        if instance or loop:
+            end = index
+            closing = "  );" if instance else "  end"
+            while lines[end].rstrip() != closing:
+                end += 1
+            name = instance.group(2) if instance else loop.group(1)
+            blocks[name] = lines[index:end + 1]
+            index = end
+        index += 1
+    return blocks
+
+
+def connections(block, ports):
+    # Signals read and driven by a block, from its port connections.
+    module = None
+    read, driven = set(), set()
+    for line in block:
+        instance = INSTANCE.match(line) or re.match(r"^\s+(\w+)(?:\s*#\(.*\))?\s+(\w+)\s*\($", line)
+        if instance and instance.group(1) in ports:
+            module = instance.group(1)
+            continue
+        match = CONNECTION.match(line)
+        if match and module:
+            names = set(WORD.findall(match.group(2)))
+            direction = ports[module].get(match.group(1))
+            if direction is None:
+                fail(f"no port {match.group(1)} on {module}")
+            (driven if direction == "output" else read).update(names)
+    return read, driven
+
+
+def build_unit(blocks_wanted, ties, rtl, out):
+    # The unit is pic cut down to the named blocks, wired as pic wires them. A signal that the blocks read
+    # and do not drive becomes an input, and one that they drive and pic reads elsewhere an output.
+    lines = TOP.read_text().splitlines()
+    ports = module_ports(rtl)
+    widths = {}
+    for line in lines:
+        match = PORT.match(line) or DECLARATION.match(line)
+        if match:
+            name = match.group(3) if match.re is PORT else match.group(2)
+            width = match.group(2) if match.re is PORT else match.group(1)
+            widths[name] = width or ""
+    lanes = re.search(r"parameter int LANES = (\d+)", TOP.read_text()).group(1)
+    blocks = blocks_of_top(lines)
+    missing = [name for name in blocks_wanted if name not in blocks]
+    if missing:
+        fail(f"no block {', '.join(missing)} in {TOP}")
+    read, driven = set(), set()
+    for name in blocks_wanted:
+        block_read, block_driven = connections(blocks[name], ports)
+        read |= block_read
+        driven |= block_driven
+    outside = set()
+    for name, block in blocks.items():
+        if name not in blocks_wanted:
+            outside |= connections(block, ports)[0]
+    for line in lines:
+        assignment = re.match(r"^\s*assign\s+(\w+)\s*=\s*(.*);", line)
+        if assignment:
+            outside |= set(WORD.findall(assignment.group(2)))
+    top_outputs = {name for name, direction in ports["pic"].items() if direction == "output"}
+    signals = set(widths)
+    inputs = sorted((read - driven - set(ties)) & signals)
+    outputs = sorted(driven & (outside | top_outputs) & signals)
+    internal = sorted(((read | driven) & signals) - set(inputs) - set(outputs))
+    if "rst" in inputs:
+        inputs[inputs.index("rst")] = "reset"
+        internal.append("rst")
+    port_lines = ["    input  logic clk"] if "clk" in inputs else []
+    port_lines += [f"    input  logic {widths[name]} {name}" for name in inputs if name not in ("clk", "reset")]
+    port_lines += ["    input  logic reset"] if "reset" in inputs else []
+    port_lines += [f"    output logic {widths[name]} {name}" for name in outputs]
+    text = ["// Part of pic for the mutant proofs, generated by tests/mutants/prove_mutant.py from rtl/pic.sv.",
+            "module pic_unit (", ",\n".join(port_lines), ");", "", f"  localparam int LANES = {lanes};", ""]
+    text += [f"  logic {widths[name]} {name};" for name in internal if name != "clk"]
+    for name, value in ties.items():
+        text.append(f"  logic {name};")
+        text.append(f"  assign {name} = {value};")
+    if "reset" in inputs:
+        text += ["", "  // The first cycle is in reset, so every proof starts from the reset state.",
+                 "  logic started_q = 1'b0;", "", "  always_ff @(posedge clk)", "    started_q <= 1'b1;", "",
+                 "  assign rst = reset | ~started_q;"]
+    for name in blocks_wanted:
+        text += [""] + blocks[name]
+    text += ["", "endmodule"]
+    unit = out / "pic_unit.sv"
+    unit.write_text("\n".join(text) + "\n")
+    return unit, outputs
+
+
+def registers(unit, rtl, out):
+    # Every register and latch of the unit, by its name after flattening, from a Yosys pass.
+    listing = out / "registers.txt"
+    script = out / "registers.ys"
+    script.write_text("\n".join([
+        f"read_slang --top pic_unit --ignore-assertions {unit} {CLOCK_GATE_MODEL} " + " ".join(map(str, rtl)),
+        "proc", "flatten", "memory_collect", "opt_clean",
+        f"tee -q -o {listing} select -list t:$*dff* %x:+[Q] t:$*dff* %d",
+        f"tee -q -a {listing} select -list t:$mem_v2",
+        f"tee -q -a {listing} select -list t:$*dlatch* %x:+[Q] t:$*dlatch* %d",
+    ]) + "\n")
+    if run(["yosys", "-q", str(script)], out / "registers.log", out, 600) != 0:
+        fail(f"the unit does not elaborate, see {out / 'registers.log'}")
+    names = set()
+    for line in listing.read_text().splitlines():
+        name = line.split("/", 1)[-1].strip()
+        if name and not name.startswith("$"):
+            names.add(name)
+    return sorted(names)
+
+
+def pairs(text):
+    return dict(item.split("=", 1) for item in text.split(",") if item)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--blocks", required=True, help="instances of pic that form the unit, comma separated")
+    parser.add_argument("--patch", required=True, type=Path)
+    parser.add_argument("--tie", default="scan_en=1'b0", help="inputs held at a value, NAME=VALUE comma separated")
+    parser.add_argument("--qualify", default="", help="outputs compared only with their valid, DATA=VALID")
+    parser.add_argument("--differ", default="", help="registers that may differ, comma separated")
+    parser.add_argument("--invariants", type=Path)
+    parser.add_argument("--depth", type=int, default=16)
+    parser.add_argument("--limit", type=int, default=1800)
+    parser.add_argument("--search", action="store_true",
+                        help="look for a difference of the outputs up to --depth cycles, and prove nothing")
+    parser.add_argument("out", type=Path)
+    args = parser.parse_args()
+
+    for path in (TOP, args.patch, CLOCK_GATE_MODEL):
+        if not path.is_file():
+            fail(f"missing {path}")
+    if args.invariants and not args.invariants.is_file():
+        fail(f"missing {args.invariants}")
+    for tool in ("yosys", "sby", "patch"):
+        if shutil.which(tool) is None:
+            fail(f"{tool} not found")
+
+    # SOURCES
+    # The mutant is a patched copy whose modules carry a suffix, so both sides elaborate together.
+    out = args.out.resolve()
+    shutil.rmtree(out, ignore_errors=True)
+    (out / "mutant").mkdir(parents=True)
+    design = json.loads((ROOT / "design.json").read_text())
+    rtl = [ROOT / name for name in design["files"]]
+    for path in rtl:
+        if not path.is_file():
+            fail(f"missing {path}")
+        target = out / "mutant" / path.relative_to(ROOT)
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(path, target)
+    patch_log = out / "patch.log"
+    if run(["patch", "-p1", "--no-backup-if-mismatch", "-i", str(args.patch.resolve())], patch_log,
+           out / "mutant", 60) != 0:
+        fail(f"the patch does not apply, see {patch_log}")
+    mutant_rtl = [out / "mutant" / path.relative_to(ROOT) for path in rtl]
+    if all(a.read_text() == b.read_text() for a, b in zip(rtl, mutant_rtl)):
+        fail("the patch changes nothing")
+    unit, outputs = build_unit(args.blocks.split(","), pairs(args.tie), rtl, out)
+    names = sorted(set(MODULE.findall("\n".join(p.read_text() for p in rtl + [unit]))), key=len, reverse=True)
+    for path in mutant_rtl:
+        path.write_text(rename_modules(path.read_text(), names))
+    mutant_unit = out / "pic_unit_mutant.sv"
+    mutant_unit.write_text(rename_modules(unit.read_text(), names))
+
+    # MITER
+    # Both sides take the same inputs. Every output is compared in every cycle, and every register
+    # outside the --differ list is held equal, so that the check is inductive.
+    qualify = pairs(args.qualify)
+    differ = {name for name in args.differ.split(",") if name}
+    unit_registers = registers(unit, rtl, out)
+    missing = differ - set(unit_registers)
+    if missing:
+        fail(f"no register {', '.join(sorted(missing))} in the unit")
+    missing = (set(qualify) | set(qualify.values())) - set(outputs)
+    if missing:
+        fail(f"no output {', '.join(sorted(missing))} of the unit")
+    unit_ports = [PORT.match(line) for line in unit.read_text().splitlines()]
+    unit_ports = [(match.group(1), match.group(2) or "", match.group(3)) for match in unit_ports if match]
+    lines = ["module mutant_miter ("]
+    lines.append(",\n".join(f"  input logic {width} {name}" for kind, width, name in unit_ports if kind == "input"))
+    lines.append(");")
+    lines.append("")
+    for kind, width, name in unit_ports:
+        if kind == "output":
+            lines.append(f"  logic {width} original_{name};")
+            lines.append(f"  logic {width} mutant_{name};")
+    for side, module in (("original", "pic_unit"), ("mutant", "pic_unit_mutant")):
+        wiring = [f"    .{name}({name if kind == 'input' else side + '_' + name})" for kind, _, name in unit_ports]
+        lines.append(f"\n  {module} {side} (\n" + ",\n".join(wiring) + "\n  );")
+    lines.append("\n  // OUTPUTS AND REGISTERS")
+    lines.append("  always_comb begin")
+    for name in outputs:
+        if name in qualify:
+            valid = qualify[name]
+            lines.append(f"    if (original_{valid}) assert (original_{name} == mutant_{name});")
+        else:
+            lines.append(f"    assert (original_{name} == mutant_{name});")
+    for name in [] if args.search else unit_registers:
+        if name not in differ:
+            lines.append(f"    assert (original.{name} == mutant.{name});")
+    lines.append("  end")
+    if args.invariants:
+        lines.append("\n  // INVARIANTS")
+        lines.append(f"  `include \"{args.invariants.resolve()}\"")
+    lines.append("\nendmodule")
+    (out / "mutant_miter.sv").write_text("\n".join(lines) + "\n")
+
+    # PROOF
+    # k-induction from the reset state: the base case runs from the unit's first cycle, which is in reset,
+    # with the registers that have no reset at zero on both sides. Behind a clock gate the registers
+    # become logic on a free clock (multiclock), which allows every waveform that the real clock has.
+    sources = [unit, mutant_unit, CLOCK_GATE_MODEL, out / "mutant_miter.sv"] + rtl + mutant_rtl
+    clocking = "multiclock on\n" if "pic_clock_gate" in unit.read_text() else ""
+    (out / "proof.sby").write_text(
+        "[options]\nmode %s\ndepth %d\n%s\n[engines]\nsmtbmc yices\n\n[script]\n"
+        "read_slang --top mutant_miter %s\nprep -top mutant_miter\nsetundef -zero -init\n"
+        % ("bmc" if args.search else "prove", args.depth, clocking, " ".join(str(path) for path in sources)))
+    status = run(["sby", "-f", "proof.sby"], out / "proof.log", out, args.limit)
+    summary = (out / "proof.log").read_text()
+    verdict = re.findall(r"DONE \((\w+), rc=", summary)
+    if args.search and status == 0 and verdict == ["PASS"]:
+        print(f"prove_mutant: no output differs in {args.depth} cycles from reset (a search, no proof)")
+        return 1
+    if status == 0 and verdict == ["PASS"]:
+        print(f"prove_mutant: PROVED {args.patch.stem} changes no output of {args.blocks} in any cycle")
+        return 0
+    if verdict == ["FAIL"]:
+        miter = (out / "mutant_miter.sv").read_text().splitlines()
+        for number, step in sorted(set(re.findall(r"mutant_miter\.sv:(\d+)\.\d+-\S+ step (\d+)", summary))):
+            print(f"prove_mutant: step {step}: {miter[int(number) - 1].strip()}")
+        print(f"prove_mutant: DIFFERENT {args.patch.stem}: an assertion fails, see {out / 'proof.log'}")
+        return 2
+    fail(f"undecided ({', '.join(verdict) or 'no verdict'}), see {out / 'proof.log'}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
