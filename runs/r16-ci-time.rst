@@ -1,0 +1,100 @@
+R16: CI time
+============
+
+CI runs over the 20-minute aim. We timed every step of
+``make ci`` alone, from an empty ``build/`` at commit ``30d6a43``, on the shared build machine with
+other jobs running, and with at most 4 threads in any step: the front end and the early run with
+``-j 4``, OpenROAD with ``-threads 4``. Until now CI ran the front end with ``-j 6``.
+
+Where the time goes
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+     - lane
+   * - synthesis
+     - 227.5
+     - layout
+   * - floorplan
+     - 41.3
+     - layout
+   * - power grid
+     - 132.2
+     - layout
+   * - global placement
+     - 565.8
+     - layout
+   * - early sign-off (``--early`` on the global database)
+     - 190.3
+     - layout
+   * - floorplan and scan check
+     - 74.2
+     - layout
+   * - its fault
+     - 74.4
+     - layout
+   * - front end (``--only lock,design,bench,coverage,mutants``)
+     - 565.9
+     - function
+   * - model, frame table and its fault
+     - 17.0
+     - function
+   * - four-state reset simulation and its faults
+     - 54.7
+     - function
+   * - mutant proofs and their fault (new, see R15)
+     - 10.6
+     - function
+
+The flow through global placement takes 967 s, and nothing that CI checks on the layout can start
+before it ends. The old ``ci`` ran two lanes, each in order, so the early run and both floorplan checks
+followed one another after global placement: 1306 s in the layout lane against 638 s in the function
+lane. The CI log of commit ``f321b8a`` agrees, with 1368 s from the first step to the last.
+
+Change
+------
+
+The three checks of the placed design read ``global.odb`` and write nothing that the others read, so
+``make ci`` now starts them together when global placement ends. The short function checks follow the
+front end in the function lane. Each step is a ``ci-step-NAME`` target with its log in ``build/ci`` and
+a line with its result and time in ``build/ci/ci.result``. A step still runs when another failed, and
+``ci`` fails unless every step passed. The front end now takes 4 cores (``CI_FRONT_JOBS``), because it is
+no longer near the critical path, and the early run is given 4 (``CI_EARLY_JOBS``), one for each of its
+STA runs. At the peak, while global placement and the front end overlap, CI uses 9 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - schedule
+     - layout lane (s)
+     - function lane (s)
+     - CI (min)
+   * - before: two lanes, each in order
+     - 1306
+     - 638
+     - 21.8
+   * - after: placed-design checks side by side
+     - 1157
+     - 648
+     - 19.3
+
+Both rows are computed from the step times above. ``.ci/run`` adds about 8 s of package checks.
+
+What was and was not run
+------------------------
+
+- Every step above was run and timed alone. The complete ``make ci`` at its own concurrency was not run
+  here, because it needs more than the 4 threads that this machine could give it. The new targets were
+  run on a built database with the sign-off command replaced by ``true``: all 12 steps ran in the
+  intended order and lanes and reported their results (82 s).
+- The early run failed on the pending row ``early/pic:constrained:crossings/func``: nothing fails under
+  it any more since the scan enable constraint changed, and the command asks for the row to be removed.
+  CI fails on it until the row goes.
+- The margin is 0.7 minutes, and the layout lane is all flow. On a busier machine CI will pass 20
+  minutes again. The next savings are inside the flow steps, which this change leaves alone: synthesis
+  spends about half of its time in ``opt_expr`` and ``opt_clean`` (72 s and 67 s of 294 s in the log of
+  ``f321b8a``), and global placement ends with ``report_stage``, whose unit table lists every failing endpoint
+  of a placement that is still 2.25 ns short before the tree. Neither split was timed here.
