@@ -46,7 +46,7 @@ Where the time goes
      - 54.7
      - function
    * - mutant proofs and their fault (new, see R15)
-     - 10.6
+     - 234.4
      - function
 
 The flow through global placement takes 967 s, and nothing that CI checks on the layout can start
@@ -61,9 +61,11 @@ The three checks of the placed design read ``global.odb`` and write nothing that
 ``make ci`` now starts them together when global placement ends. The short function checks follow the
 front end in the function lane. Each step is a ``ci-step-NAME`` target with its log in ``build/ci`` and
 a line with its result and time in ``build/ci/ci.result``. A step still runs when another failed, and
-``ci`` fails unless every step passed. The front end now takes 4 cores (``CI_FRONT_JOBS``), because it is
-no longer near the critical path, and the early run is given 4 (``CI_EARLY_JOBS``), one for each of its
-STA runs. At the peak, while global placement and the front end overlap, CI uses 9 threads.
+``ci`` fails unless every step passed. The new mutant proofs (R15) join the short checks, which leaves
+the function lane almost five minutes shorter than the layout lane. The front end now takes 4 cores
+(``CI_FRONT_JOBS``), because it is no longer near the critical path, and the early run is given 4
+(``CI_EARLY_JOBS``), one for each of its STA runs. At the peak, while global placement and the front end
+overlap, CI uses 9 threads.
 
 .. list-table::
    :header-rows: 1
@@ -76,9 +78,9 @@ STA runs. At the peak, while global placement and the front end overlap, CI uses
      - 1306
      - 638
      - 21.8
-   * - after: placed-design checks side by side
+   * - after: placed-design checks side by side, mutant proofs added
      - 1157
-     - 648
+     - 872
      - 19.3
 
 Both rows are computed from the step times above. ``.ci/run`` adds about 8 s of package checks.
@@ -88,13 +90,14 @@ What was and was not run
 
 - Every step above was run and timed alone. The complete ``make ci`` at its own concurrency was not run
   here, because it needs more than the 4 threads that this machine could give it. The new targets were
-  run on a built database with the sign-off command replaced by ``true``: all 12 steps ran in the
-  intended order and lanes and reported their results (82 s).
-- The early run failed on the pending row ``early/pic:constrained:crossings/func``: nothing fails under
-  it any more since the scan enable constraint changed, and the command asks for the row to be removed.
-  CI fails on it until the row goes.
-- The margin is 0.7 minutes, and the layout lane is all flow. On a busier machine CI will pass 20
-  minutes again. The next savings are inside the flow steps, which this change leaves alone: synthesis
-  spends about half of its time in ``opt_expr`` and ``opt_clean`` (72 s and 67 s of 294 s in the log of
-  ``f321b8a``), and global placement ends with ``report_stage``, whose unit table lists every failing endpoint
-  of a placement that is still 2.25 ns short before the tree. Neither split was timed here.
+  run on a built database, with OpenROAD on one thread and the sign-off command replaced by ``true``:
+  all 12 steps ran in the intended order and lanes and passed (291 s, most of it the mutant proofs).
+- The early run failed on the pending row ``early/pic:constrained:crossings/func``. Nothing fails
+  under it since the scan enable constraint changed, and the command asks for the row to be removed, so
+  CI fails until the row goes.
+- The margin is about half a minute, and the layout lane is all flow, so on a busier machine CI will pass
+  20 minutes again. The next savings are inside the flow steps, which this change leaves alone.
+  Synthesis spends about half of its time in ``opt_expr`` and ``opt_clean`` (72 s and 67 s of 294 s in
+  the log of ``f321b8a``). Global placement ends with ``report_stage``, whose unit table lists every
+  failing endpoint of a placement that is still 2.25 ns short before the tree. Neither split was timed
+  here.

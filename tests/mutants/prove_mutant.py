@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent.parent
 TOP = ROOT / "rtl/pic.sv"
 CLOCK_GATE_MODEL = ROOT / "tests/reset_x/ICGx1_ASAP7_75t_L.v"
-PORT = re.compile(r"^\s*(input|output)\s+logic\s*(\[[^\]]+\])?\s*(\w+)\s*,?\s*(//.*)?$")
+PORT = re.compile(r"^\s*(input|output)\s+logic\s*((?:\[[^\]]+\]\s*)*)(\w+)\s*,?\s*(//.*)?$")
 DECLARATION = re.compile(r"^\s*logic\s*(\[[^\]]+\])?\s*(\w+)\s*;")
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
 INSTANCE = re.compile(r"^  (\w+)(?:\s*#\(.*\))?\s+(\w+)\s*\($")
@@ -164,17 +164,20 @@ def share(path, unit_text, rtl, mutant_rtl, ports):
     # The mutant's copy of a combinational block gives the original's output whenever its inputs match the
     # original's, and any value otherwise. Every real block does so, so a proof with the shared block holds
     # for the real one, and the solver never compares two multipliers gate by gate.
-    parent, name = path.rsplit(".", 1)
+    *parents, name = path.split(".")
+    declaring = re.compile(r"^\s+(\w+)(?:\s*#\(.*\))?\s+(\w+)\s*\($")
+    text = unit_text
     parent_type = None
-    for line in unit_text.splitlines():
-        match = INSTANCE.match(line) or re.match(r"^\s+(\w+)(?:\s*#\(.*\))?\s+(\w+)\s*\($", line)
-        if match and match.group(2) == parent.split(".")[-1]:
-            parent_type = match.group(1)
-    if parent_type is None or "." in parent:
-        fail(f"cannot find the block {parent} in the unit")
-    source = next((m for r, m in zip(rtl, mutant_rtl) if re.search(rf"^\s*module\s+{parent_type}\b", r.read_text(), re.M)), None)
-    if source is None:
-        fail(f"no module {parent_type}")
+    for parent in parents:
+        parent_type = next((m.group(1) for m in map(declaring.match, text.splitlines()) if m and m.group(2) == parent),
+                           None)
+        if parent_type is None:
+            fail(f"cannot find the block {parent} of {path}")
+        source = next((m for r, m in zip(rtl, mutant_rtl)
+                       if re.search(rf"^\s*module\s+{parent_type}\b", r.read_text(), re.M)), None)
+        if source is None:
+            fail(f"no module {parent_type}")
+        text = next(r for r in rtl if re.search(rf"^\s*module\s+{parent_type}\b", r.read_text(), re.M)).read_text()
     lines = source.read_text().splitlines()
     start = next((i for i, line in enumerate(lines) if re.search(rf"\)\s+{name}\s*\($|^\s+\w+\s+{name}\s*\($", line)), None)
     if start is None:
@@ -186,11 +189,18 @@ def share(path, unit_text, rtl, mutant_rtl, ports):
         end += 1
     module = re.match(r"^\s+(\w+)", lines[start]).group(1).removesuffix("_mutant")
     original = f"mutant_miter.original.{path}"
+    for line in reversed(lines[:start]):
+        loop = re.match(r"^\s+for \(genvar (\w+) .*begin : (\w+)$", line)
+        if loop:
+            original = f"mutant_miter.original.{'.'.join(parents)}.{loop.group(2)}[{loop.group(1)}].{name}"
+            break
+        if re.match(r"^\s+end\b", line) or re.match(r"^\s+always", line):
+            break
     inputs, outputs = [], []
     for line in lines[start:end + 1]:
         match = CONNECTION.match(line)
-        if match:
-            direction = ports[module].get(match.group(1))
+        if match and match.group(1) in ports[module]:
+            direction = ports[module][match.group(1)]
             (outputs if direction == "output" else inputs).append((match.group(1), match.group(2)))
     if not inputs or not outputs:
         fail(f"cannot read the ports of {path}")
@@ -230,7 +240,7 @@ def pairs(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--blocks", required=True, help="instances of pic that form the unit, comma separated")
-    parser.add_argument("--patch", required=True, type=Path)
+    parser.add_argument("--patch", type=Path, help="the mutant, as a patch of the RTL; not with --pdr")
     parser.add_argument("--tie", default="scan_en=1'b0", help="inputs held at a value, NAME=VALUE comma separated")
     parser.add_argument("--qualify", default="", help="outputs compared only with their valid, DATA=VALID")
     parser.add_argument("--differ", default="", help="registers that may differ, comma separated")
@@ -246,7 +256,11 @@ def main():
     parser.add_argument("out", type=Path)
     args = parser.parse_args()
 
-    for path in (TOP, args.patch, CLOCK_GATE_MODEL):
+    if (args.patch is None) != args.pdr:
+        fail("give a --patch, or --pdr with --invariants")
+    if args.pdr and args.invariants is None:
+        fail("--pdr needs --invariants")
+    for path in (TOP, CLOCK_GATE_MODEL) + ((args.patch,) if args.patch else ()):
         if not path.is_file():
             fail(f"missing {path}")
     if args.invariants and not args.invariants.is_file():
@@ -269,12 +283,13 @@ def main():
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy(path, target)
     patch_log = out / "patch.log"
-    if run(["patch", "-p1", "--no-backup-if-mismatch", "-i", str(args.patch.resolve())], patch_log,
-           out / "mutant", 60) != 0:
-        fail(f"the patch does not apply, see {patch_log}")
     mutant_rtl = [out / "mutant" / path.relative_to(ROOT) for path in rtl]
-    if all(a.read_text() == b.read_text() for a, b in zip(rtl, mutant_rtl)):
-        fail("the patch changes nothing")
+    if args.patch:
+        if run(["patch", "-p1", "--no-backup-if-mismatch", "-i", str(args.patch.resolve())], patch_log,
+               out / "mutant", 60) != 0:
+            fail(f"the patch does not apply, see {patch_log}")
+        if all(a.read_text() == b.read_text() for a, b in zip(rtl, mutant_rtl)):
+            fail("the patch changes nothing")
     unit, outputs = build_unit(args.blocks.split(","), pairs(args.tie), rtl, out)
     names = sorted(set(MODULE.findall("\n".join(p.read_text() for p in rtl + [unit]))), key=len, reverse=True)
     for path in mutant_rtl:
@@ -345,6 +360,7 @@ def main():
         "read_slang --top mutant_miter -I %s %s\nprep -top mutant_miter\nmemory_map\nsetundef -undriven -anyseq\nsetundef -zero -init\n"
         % ("bmc" if args.search else "prove", args.depth, clocking, "abc pdr" if args.pdr else "abc bmc3" if args.search else "smtbmc yices",
            ROOT / "tests/mutants", " ".join(str(path) for path in sources)))
+    subject = args.patch.stem if args.patch else args.invariants.stem
     status = run(["sby", "-f", "proof.sby"], out / "proof.log", out, args.limit)
     summary = (out / "proof.log").read_text()
     verdict = re.findall(r"DONE \((\w+), rc=", summary)
@@ -361,7 +377,7 @@ def main():
         miter = (out / "mutant_miter.sv").read_text().splitlines()
         for number, step in sorted(set(re.findall(r"mutant_miter\.sv:(\d+)\.\d+-\S+ step (\d+)", summary))):
             print(f"prove_mutant: step {step}: {miter[int(number) - 1].strip()}")
-        print(f"prove_mutant: DIFFERENT {args.patch.stem}: an assertion fails, see {out / 'proof.log'}")
+        print(f"prove_mutant: DIFFERENT {subject}: an assertion fails, see {out / 'proof.log'}")
         return 2
     fail(f"undecided ({', '.join(verdict) or 'no verdict'}), see {out / 'proof.log'}")
 

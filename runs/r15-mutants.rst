@@ -1,0 +1,111 @@
+R15: the surviving mutants
+==========================
+
+Run: ``signoff run signoff/pic.toml --only mutants -j 4`` on commit ``30d6a43``.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 508 s
+            note: survivor 0 (all): rtl/pic_seq.sv:272: bit 0 of a constant inverted in 'if (rst) begin', in the logic of seq.loaded_hold_q
+            note: survivor 28 (all): rtl/pic_seq.sv:325: seq.cycle_q[3] inverted in 'cycle_q == 4'd2', in the logic of seq.passes_q
+            note: survivor 92 (control): rtl/pic_norm.sv:311: 'tone_step_q == 4'd3' inverted as the condition of 'noise_q <= noise;', in the logic of norm.noise_q
+            note: survivor 95 (control): rtl/pic_seq.sv:256: seq.next_q[28] inverted
+            note: survivor 100 (control): rtl/pic_seq.sv:256: seq.next_q[13] inverted
+
+The five survivors of R05 survive under the same numbers. R05 argued that each is equivalent in
+``pic``. None is equivalent in its own module, because each depends on what the rest of the block feeds
+it, so the sign-off command's per-module proof cannot replace them. We proved three of them equivalent on
+the part of ``pic`` that they need (28, 92 and 100). Mutant 95 is not equivalent: it can start a window
+one frame later, which no rule of the specification fixes, so no bench test written from it can catch
+the change. Mutant 0 was not taken on.
+
+Proof method
+------------
+
+``tests/mutants/prove_mutant.py`` cuts the named instances out of ``rtl/pic.sv`` as ``pic`` wires
+them. A signal that they read and do not drive becomes a free input, and one that they drive and the
+rest of ``pic`` reads becomes an output. The original and a copy with the mutant's patch (in
+``tests/mutants``) are built side by side on the same inputs, and SymbiYosys proves by k-induction
+(Yices, depth 16 unless stated) that every output matches in every cycle. The first cycle is in
+reset, ``scan_en`` is held low, registers without a reset start at zero on both sides, and behind a
+clock gate the registers run on a free clock. Because the cut leaves the outside inputs free, a proof covers every
+behaviour of the rest of ``pic`` and more. For the induction, every register outside a named list is
+held equal on the two sides, and the mutant's own invariants (a short file per mutant) say how the
+listed ones may differ. An output that ``pic`` reads only under a valid bit can be compared under it
+(``--qualify``). A large combinational block can be shared (``--share``): the mutant's copy then gives
+the original's output whenever its inputs match, and any value otherwise, which every real block
+does, so the solver never compares two multipliers gate by gate.
+
+``make mutant-proofs`` (28 and 92, about 4 minutes) and ``make mutant-proofs-reest`` (100, 20 to 25
+minutes) run the proofs, and ``make mutant-proofs-fault`` checks that a mutant moving the accumulator load
+from frame cycle 10 to 9 is found different (cycle 11, on ``z_load``). CI runs the first and the fault
+in its function lane, which still ends well before the layout lane. The second is run by hand.
+
+Outcome
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - outcome
+   * - 28
+     - ``seq.passes_q`` taken at frame cycle 10 in place of 2
+     - proved equivalent on ``config_sync`` and ``seq`` (4 s). The two copies differ only in cycles 3
+       to 10 of a window's first frame. The configuration cannot change then, because it applies only
+       at a window start or when the core is idle, and the load pointer stands at tone 1 of pass 0,
+       where the pass count is not read.
+   * - 100
+     - ``seq.next_q`` bit 13 (``load_blend``) inverted
+     - proved equivalent on ``config_sync``, ``seq``, ``reest_gate`` and ``reest``, in two steps
+       (``make mutant-proofs-reest``, 20 to 25 minutes). The mutant's view of the bit alternates in
+       frame cycles 0 to 10 and is inverted in cycle 11, so its re-estimation clock opens in extra
+       cycles, never fewer. First, PDR proves on the original alone that re-estimation is idle, with
+       nothing arriving, whenever its gate is shut (``reest_quiet.sv``, 3 minutes). Second, the miter
+       assumes that and proves, at depth 2, that every register outside the pipeline matches and that each
+       pipeline register matches whenever its stage is valid (``seq_next_bit13.sv``, 16 to 20 minutes). The
+       entry and its index are compared only with ``blend_entry_valid``, because the staging register
+       takes them only then.
+   * - 95
+     - ``seq.next_q`` bit 28 (``compute_tone.blend``) inverted
+     - not equivalent, and left a survivor. Outside frame cycle 11 the bit is read only with
+       ``next_q.compute``, which is low then. In cycle 11 the mutant opens the re-estimation clock when
+       the computed tone is not a blend tone, as mutant 100 does, and it reverses the next-frame term of
+       the prefetch hold for the last tone of an RB. When the next window's channel completes in cycle
+       11 of the frame that decides the last tone of a window, the original prefetches its RB 0 in that
+       cycle and the mutant one cycle later. A co-simulation of the two copies of ``config_sync``,
+       ``seq``, ``staging``, ``norm_gate`` and ``norm``, with the channel held back to that cycle, showed
+       the mutant's prefetch a cycle late and its first tone load of window 1 at least a frame late
+       (cycle 8,750, seed 1). The window starts later, with the same results. The specification requires back-to-back
+       windows only when the next window is loaded while the current one runs, and here its channel
+       arrives after the last decision that could start it on time, so no port rule is broken.
+   * - 92
+     - capture condition of ``norm.noise_q`` inverted
+     - proved equivalent on ``config_sync``, ``seq``, ``norm_gate`` and ``norm`` at depth 2 (4 minutes,
+       ``norm_noise_capture.sv``). The noise changes only at an apply: in cycle 0 of a window's first
+       frame, seen from cycle 1, where that window's tone 0 loads (step 0), or while the core is idle
+       and no tone is in normalization. The original takes it in step 3 and the mutant in every other
+       step, and both hold the configuration's value in steps 4 to 11, the only steps that read it. The
+       denominator and the reciprocal pipeline load in every cycle, so they are compared only where a
+       valid bit marks them, and the beat data only with ``beat_valid``, as the result FIFO takes it.
+   * - 0
+     - ``seq.loaded_hold_q`` resets to 1
+     - not proved, and not attempted on the tools. The mutant swaps the roles of the lanes' two hold
+       registers from the first decision after reset. Until then both read hold 0, which after a core
+       reset in traffic holds different old data in the two designs, but only in idle frames, whose
+       products are never taken: the accumulator reloads every frame, and the register file and the
+       correlation take them only in valid slots. The proof needs the lanes, the register file and
+       normalization together.
+
+What was not checked
+--------------------
+
+- The proofs start from zero in the registers that have no reset, as the sign-off command's own proofs
+  do. A start with any equal values was not covered.
+- The cut units take their other inputs free. That covers ``pic``, but a mutant that is equivalent
+  only because of a partner's timing is then reported as undecided, never as proved.
+- The co-simulation of mutant 95 ran scratch testbenches that are not kept. The record above gives the
+  cycle and the steering that show the difference.
+- All five stay survivors for the sign-off command, which cannot see these proofs. The bars (26 of 30
+  over all modules, 14 of 20 in control logic) are met with them, so no pending row is needed.
