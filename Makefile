@@ -155,7 +155,7 @@ mutant-proofs-reest:
 # A mutant that moves the accumulator load by a cycle must be found different, so a proof or a crash here is
 # an error.
 mutant-proofs-fault:
-	@tests/mutants/prove_mutant.py --blocks config_sync,seq --patch tests/mutants/seq_z_load_early.patch \
+	@mkdir -p build; tests/mutants/prove_mutant.py --blocks config_sync,seq --patch tests/mutants/seq_z_load_early.patch \
 	  build/mutant_proofs/seq_z_load_early > build/mutant_proofs_fault.log 2>&1; status=$$?; \
 	  cat build/mutant_proofs_fault.log; [ $$status -eq 2 ] && grep -q "^prove_mutant: DIFFERENT" build/mutant_proofs_fault.log
 
