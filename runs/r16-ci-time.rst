@@ -93,8 +93,8 @@ What was and was not run
   run on a built database, with OpenROAD on one thread and the sign-off command replaced by ``true``:
   all 12 steps ran in the intended order and lanes and passed (291 s, most of it the mutant proofs).
 - The early run failed on the pending row ``early/pic:constrained:crossings/func``. Nothing fails
-  under it since the scan enable constraint changed, and the command asks for the row to be removed, so
-  CI fails until the row goes.
+  under it since the scan enable constraint changed, and the command asks for the row to be removed.
+  Commit ``4b5c2a3`` removes it.
 - The margin is about half a minute, and the layout lane is all flow, so on a busier machine CI will pass
   20 minutes again. The next savings are inside the flow steps, which this change leaves alone.
   Synthesis spends about half of its time in ``opt_expr`` and ``opt_clean`` (72 s and 67 s of 294 s in
