@@ -14,8 +14,9 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 SETUP := flow/setup.tcl
 SESSION := flow/setup.tcl flow/session.tcl
 
-.PHONY: all synth floorplan pdn global place image image-final ci ci-function ci-layout front early check-floorplan check-floorplan-fault \
-        model-test frame-table frame-table-fault reset-x reset-x-fault feed-points feed-points-check \
+.PHONY: all synth floorplan pdn global place image image-final ci front early check-floorplan check-floorplan-fault \
+        model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault mutant-proofs-reest \
+        feed-points feed-points-check \
         signoff signoff-run check-final scan-shift scan-shift-fault clean FORCE
 
 all: place
@@ -96,7 +97,7 @@ check-floorplan-fault: $(BUILD_DIR)/global.odb
 	  echo "the floorplan check fails on the faulty settings, as it must"
 
 front:
-	$(SIGNOFF) run signoff/pic.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/front
+	$(SIGNOFF) run signoff/pic.toml --only lock,design,bench,coverage,mutants -j $(CI_FRONT_JOBS) --out build/ci/front
 
 # MODEL AND FRAME TABLE
 model-test:
@@ -111,6 +112,53 @@ frame-table-fault:
 	  status=$$?; cat build/frame_table_fault.log; \
 	  [ $$status -eq 1 ] && grep -q "^frame table: FAIL" build/frame_table_fault.log
 
+# MUTANT PROOFS
+# Survivors of the mutant check that are equivalent in pic, proved on the units around them (runs/r15).
+NORM_DIFFER := $(addprefix norm.,noise_q denominator_q sinr_exponent_q sinr_product_exponent_q) \
+  $(addprefix norm.reciprocal.,normal_exponent_q normal_fraction_q seed_q seed_fraction_q seed_exponent_q \
+  estimate_sum_q estimate_carry_q estimate_seed_q estimate_exponent_q estimate_q deviation_seed_q \
+  deviation_exponent_q refine_sum_q refine_carry_q refine_seed_q refine_exponent_q mantissa exponent)
+NORM_SHARED := $(addprefix norm.,weight_product product_in_phase product_quadrature square_in_phase \
+  square_quadrature square_total_rows square_total_adder power_adder weight_adder others_tree others_adder \
+  total_in_phase_rows total_quadrature_rows total_in_phase total_quadrature) \
+  $(addprefix norm.reciprocal.,estimate_product refine_product estimate_adder correction_rows correction_adder)
+comma := ,
+space := $(subst ,, )
+list = $(subst $(space),$(comma),$(strip $(1)))
+
+mutant-proofs:
+	tests/mutants/prove_mutant.py --blocks config_sync,seq --patch tests/mutants/seq_passes_cycle10.patch \
+	  --differ seq.passes_q --invariants tests/mutants/seq_passes_cycle10.sv build/mutant_proofs/seq_passes_cycle10
+	tests/mutants/prove_mutant.py --blocks config_sync,seq,norm_gate,norm --patch tests/mutants/norm_noise_capture.patch \
+	  --differ $(call list,$(NORM_DIFFER)) --share $(call list,$(NORM_SHARED)) --qualify beat_data=beat_valid \
+	  --invariants tests/mutants/norm_noise_capture.sv --depth 2 build/mutant_proofs/norm_noise_capture
+
+# Mutant 100 opens the re-estimation clock in extra cycles. Its proof assumes that re-estimation is quiet
+# while its gate is shut, which the first step proves on the original alone. The two steps take 20 to 25
+# minutes, so they stay out of CI.
+REEST_DIFFER := seq.next_q,seq.reest_enable_q,reest_gate.gate.enable_latch,$(addprefix reest.,mean_q \
+  square_sum_q square_carry_q square_layer_q square_first_q square_last_q recip_value_q normal_fraction_q \
+  recip_exponent_q seed_fraction_q seed_q recip_mantissa_q recip_weight_q partial_i_sum_q partial_i_carry_q \
+  partial_q_sum_q partial_q_carry_q partial_exponent_q partial_guard_q partial_index_q sum_i_q sum_q_q \
+  sum_entry_q sum_exponent_q sum_guard_q sum_index_q read_correlation_q read_factor_q read_exponent_q \
+  read_guard_q read_index_q clip_i_q clip_q_q clip_entry_q clip_guard_q clip_index_q blend_entry blend_entry_index)
+REEST_SHARED := $(addprefix reest.,product_in_phase product_quadrature square_in_phase square_quadrature square_rows \
+  energy_rows energy_adder total_in_phase_rows total_quadrature_rows total_in_phase total_quadrature)
+mutant-proofs-reest:
+	tests/mutants/prove_mutant.py --blocks config_sync,seq,reest_gate,reest --pdr --invariants tests/mutants/reest_quiet.sv \
+	  build/mutant_proofs/reest_quiet
+	tests/mutants/prove_mutant.py --blocks config_sync,seq,reest_gate,reest --patch tests/mutants/seq_next_bit13.patch \
+	  --differ $(call list,$(REEST_DIFFER)) --share $(call list,$(REEST_SHARED)) \
+	  --qualify blend_entry=blend_entry_valid,blend_entry_index=blend_entry_valid \
+	  --invariants tests/mutants/seq_next_bit13.sv --depth 2 --limit 2400 build/mutant_proofs/seq_next_bit13
+
+# A mutant that moves the accumulator load by a cycle must be found different, so a proof or a crash here is
+# an error.
+mutant-proofs-fault:
+	@mkdir -p build; tests/mutants/prove_mutant.py --blocks config_sync,seq --patch tests/mutants/seq_z_load_early.patch \
+	  build/mutant_proofs/seq_z_load_early > build/mutant_proofs_fault.log 2>&1; status=$$?; \
+	  cat build/mutant_proofs_fault.log; [ $$status -eq 2 ] && grep -q "^prove_mutant: DIFFERENT" build/mutant_proofs_fault.log
+
 # FOUR-STATE RESET SIMULATION
 reset-x:
 	scripts/run_reset_x.sh build/reset_x
@@ -124,28 +172,44 @@ reset-x-fault:
 	done
 
 early: $(BUILD_DIR)/global.odb
-	$(SIGNOFF) run signoff/pic.toml --early $< --out build/ci/early
+	$(SIGNOFF) run signoff/pic.toml --early $< -j $(CI_EARLY_JOBS) --out build/ci/early
 
 # CI
-# Two lanes run side by side: the function checks and the layout through global placement. Every step runs
-# even when an earlier one failed, so one run reports every failure.
-FUNCTION_STEPS := front model-test frame-table frame-table-fault reset-x reset-x-fault
-LAYOUT_STEPS := global early check-floorplan check-floorplan-fault
+# Global placement is the long pole, so everything else runs beside it: the function checks in one lane
+# (the sign-off front end, then the short checks in turn) and the layout in another. The three checks of
+# the placed design start together when global placement ends. A step runs even when another failed, so
+# one run reports every failure. The sign-off front end takes 4 cores and the early run one per mode
+# and corner, which with global placement's 4 threads makes 9 at the peak.
+CI_FRONT_JOBS ?= 4
+CI_EARLY_JOBS ?= 4
+SHORT_STEPS := model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault
+PLACED_STEPS := early check-floorplan check-floorplan-fault
+CI_STEPS := front $(SHORT_STEPS) global $(PLACED_STEPS)
 
-ci-function ci-layout:
-	@mkdir -p build/ci; : > build/ci/$@.result; \
-	for step in $(if $(filter ci-function,$@),$(FUNCTION_STEPS),$(LAYOUT_STEPS)); do \
-	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then echo "passed $$step" >> build/ci/$@.result; \
-	  else echo "failed $$step" >> build/ci/$@.result; fi; \
-	  echo "=== $$step"; tail -25 build/ci/$$step.log; \
-	done
+ci-step-%:
+	@start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $* > build/ci/$*.log 2>&1; then result=passed; else result=failed; fi; \
+	  echo "$$result $* $$(( $$(date +%s) - start )) s" >> build/ci/ci.result
+
+# short checks one after another, after the front end
+ci-step-model-test: | ci-step-front
+ci-step-frame-table: | ci-step-model-test
+ci-step-frame-table-fault: | ci-step-frame-table
+ci-step-reset-x: | ci-step-frame-table-fault
+ci-step-reset-x-fault: | ci-step-reset-x
+ci-step-mutant-proofs: | ci-step-reset-x-fault
+ci-step-mutant-proofs-fault: | ci-step-mutant-proofs
+
+$(addprefix ci-step-,$(PLACED_STEPS)): | ci-step-global
 
 ci:
-	@$(MAKE) --no-print-directory -j2 ci-function ci-layout; \
-	cat build/ci/ci-function.result build/ci/ci-layout.result; \
-	passed=$$(cat build/ci/ci-*.result | grep -c '^passed'); failed=$$(cat build/ci/ci-*.result | grep -c '^failed'); \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@mkdir -p build/ci; : > build/ci/ci.result; start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 6 $(addprefix ci-step-,$(CI_STEPS)); \
+	for step in $(CI_STEPS); do echo "=== $$step"; tail -25 build/ci/$$step.log; done; \
+	cat build/ci/ci.result; \
+	passed=$$(grep -c '^passed' build/ci/ci.result); failed=$$(grep -c '^failed' build/ci/ci.result); \
+	echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_STEPS)) ]
 
 # SCAN SHIFT SIMULATION
 scan-shift: $(BUILD_DIR)/final.v
