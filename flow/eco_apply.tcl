@@ -1,31 +1,199 @@
 source flow/setup.tcl
 source flow/session.tcl
+set ::clock_tree_built 1
 open_stage route
 
-# THRESHOLD SWAPS
 set block [ord::get_db_block]
-set file [open $build_dir/eco_swaps.txt]
-set swaps [lsearch -all -inline -not -exact [split [read $file] \n] {}]
-close $file
-# A line is an instance name, which may hold escaped brackets, a space and a master name, so it is split
-# at its last space and never read as a Tcl list.
-foreach line $swaps {
-  set split [string last " " $line]
-  if {$split < 1} {
-    error "eco_swaps.txt: line not understood: $line"
-  }
-  set name [string range $line 0 $split-1]
-  set master_name [string range $line $split+1 end]
-  set inst [$block findInst $name]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    error "eco_swaps.txt: no instance $name or master $master_name"
-  }
-  $inst swapMaster $master
+if {[info exists ::env(ROUTE_THREADS)]} {
+  set route_threads $::env(ROUTE_THREADS)
 }
-puts "[llength $swaps] threshold swaps made on the routed database"
+
+# ROUTING LAYERS
+# As the route stage set them, so that the rerouted nets keep to the same layers.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
+
+# EXTRACTED PARASITICS
+# The placement estimate comes first only to give the resizer its Steiner trees for the nets that it
+# changes. The SPEF then replaces it on every net.
+proc read_extracted {spef} {
+  estimate_parasitics -placement
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+set spef $build_dir/eco_before.spef
+read_extracted $spef
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+set tns_before [total_negative_slack -max]
+if {$setup_before >= 0 && $hold_before >= 0} {
+  save_stage eco
+  puts "eco: nothing to repair"
+  exit
+}
+
+# The pins of every signal net, with each cell's place and footprint. A threshold twin shares footprint
+# and pins with its cell, so a threshold swap leaves the net's wires valid.
+proc net_pins {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set footprint [string map {_75t_SL _75t_L} [[$inst getMaster] getName]]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $footprint {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set footprint [string map {_75t_SL _75t_L} [[$inst getMaster] getName]]
+    dict set places $inst [list [$inst getName] $footprint {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|TAPCELL)} [$master getName]]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $slvt $cells]
+}
+
+set nets_before [net_pins]
+set places_before [cell_places]
+set cells_before [llength [$block getInsts]]
+
+# THRESHOLD SWAPS
+# Each round moves every LVT cell on the worst failing paths to its SLVT twin, launch registers included,
+# which the resizer leaves alone because scan flops are kept from its use. The wires stay valid.
+set swap_rounds 8
+set swap_paths 500
+for {set round 0} {$round < $swap_rounds && [worst_slack -max] < 0} {incr round} {
+  set moved 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $swap_paths -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set cells [get_cells -of_objects $pin]
+      if {![llength $cells]} continue
+      set inst [sta::sta_to_db_inst $cells]
+      set name [[$inst getMaster] getName]
+      if {![string match *_ASAP7_75t_L $name] || [sta::is_clock [get_pins [get_full_name $pin]]]} continue
+      set twin [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} $name]]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      incr moved
+    }
+  }
+  puts [format "swap round %d: %d cells to SLVT, setup WNS %.1f ps" $round $moved [worst_slack -max]]
+  if {!$moved} break
+}
+
+# Swaps made outside the resizer leave it with nets marked for estimation, and its repair refuses to start
+# (EST-0104). No wire changed, so the same parasitics are read again.
+read_extracted $spef
+
+# REPAIR
+# repair_timing on a routed database takes its buffer trees from the global routes, but in a new session
+# the router holds routes only for the nets that it has routed again. An untouched net then gives an empty
+# tree, and where a load shares the driver's gcell the repair stops with RSZ-0074. The resizer's setup
+# repair is therefore called with the placement source kept: the nets that it changes are estimated on
+# Steiner trees, the rest keep their extracted parasitics. Its arguments are the margin, the share of
+# failing endpoints, passes, iterations, repairs a pass, footprint matching, verbosity, move sequence,
+# phases and the eight move switches, none of them set. Hold buffers go in at the failing pins.
+set repair_iterations 300
+global_route -start_incremental
+if {[worst_slack -max] < 0} {
+  est::check_parasitics
+  rsz::repair_setup 0.0 1.0 10000 $repair_iterations 1 0 0 "" "" 0 0 0 0 0 0 0 0
+}
+repair_timing -hold -hold_margin 5
+puts [format "repaired: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] \
+  [total_negative_slack -max] [worst_slack -min]]
+
+# SLVT SHARE
+lassign [slvt_share] slvt cells
+set share [expr {100.0 * $slvt / $cells}]
+puts [format "SLVT on %d of %d cells, %.1f%%" $slvt $cells $share]
+if {$share > 25} {
+  error "SLVT share [format %.1f $share]% is over the specification's 25%"
+}
+
+# LEGALIZATION
+# Only new and resized cells may move, so every other cell is locked while the placer runs.
+set statuses [dict create]
+dict for {inst place} [cell_places] {
+  if {[dict exists $places_before $inst] && [dict get $places_before $inst] eq $place} {
+    dict set statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# WIRES OF THE CHANGED NETS
+# The wires of a net whose pins changed, moved or changed footprint are removed, and the detailed route
+# routes that net again along its new global route.
+set nets_after [net_pins]
+set changed 0
+dict for {name pins} $nets_after {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+set resized 0
+set places_after [cell_places]
+dict for {inst place} $places_after {
+  if {![dict exists $places_before $inst]} continue
+  if {[lindex [dict get $places_before $inst] 1] ne [lindex $place 1]} {
+    incr resized
+  }
+}
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "$changed nets to route again, $added cells added, $resized resized"
+if {[catch {global_route -end_incremental -verbose} message]} {
+  error "incremental global route overflows: $message"
+}
+
+# DETAILED ROUTE
+set drc_report $report_dir/eco_drc.rpt
+set violations [route_details $drc_report]
 
 # CHECKS
+global_connect
 check_supplies
 check_macros
+if {$violations} {
+  save_stage eco_drc
+  error "the ECO route ends with $violations violations, markers in $drc_report (database eco_drc.odb)"
+}
 save_stage eco
+
+# TIMING AFTER THE ECO
+# The extraction rewrites the session's wires, so it comes after the database is saved.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $build_dir/eco_after.spef
+write_spef $spef
+read_extracted $spef
+puts [format "eco: setup WNS %.1f ps (%.1f before), TNS %.1f ps (%.1f before), hold WNS %.1f ps (%.1f before)" \
+  [worst_slack -max] $setup_before [total_negative_slack -max] $tns_before [worst_slack -min] $hold_before]
