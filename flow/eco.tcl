@@ -5,9 +5,9 @@ open_stage route
 
 # EXTRACTED PARASITICS
 # extract_parasitics rewrites every routed net of the session's database and drops the router's patches
-# (144,814 on run E). Run E's ECO routed in such a session and met about a million markers, so this
-# session only extracts and never saves. flow/eco_apply.tcl repairs the routed database in a session of
-# its own. The kit has one extraction rule set, so both corners read the same SPEF.
+# (144,814 on run E), and a detailed route after it meets about a million markers. This session only
+# extracts and never saves. flow/eco_apply.tcl repairs the routed database in a session of its own. The
+# kit has one extraction rule set, so both corners read the same SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $build_dir/eco_before.spef
