@@ -200,6 +200,10 @@ as incremental and checks every tile, however small the change. ``flow/finish.tc
 ``eco.odb`` in 155 s. It placed 497,728 fillers and wrote ``final.odb``, ``final.def``, ``final.v`` and
 ``final.gds`` (140,101,454 bytes) without an error.
 
+The SLVT limit was seen to fail once. In a scratch session on ``route.odb`` with every third cell
+swapped to SLVT where it had an LVT master, the stage's own lines, read from ``flow/eco_apply.tcl``,
+stopped with ``SLVT share 37.3% is over the specification's 25%`` (33,133 of 88,781 cells).
+
 What failed or was not checked
 ------------------------------
 
@@ -208,7 +212,6 @@ What failed or was not checked
   reads its script as it goes, so the run printed its last figures and then stopped with
   ``invalid command name "tns_before"`` and exit status 1. Every step had run and ``eco.odb`` had been
   saved, but the committed script has not run from end to end, and ``make eco`` was not run.
-- The SLVT limit was not seen to fail on a database above 25%.
 - ``signoff`` was not run on the new database. The figures above are the stage's own extraction.
 - The detailed route ran on 5 threads, not the flow's pinned 8, so its run time and its exact wires
   will differ in ``make eco``.
