@@ -39,7 +39,7 @@ foreach gate $branch_gates {
     if {![$term isInputSignal] || ![string match ICG* [[$inner getMaster] getName]]} continue
     set enable_pin [$inner findITerm ENA]
     set both [odb::dbInst_create $block $and_master clock_enable_merge_$merged]
-    set both_net [odb::dbNet_create $block clock_enable_merge_$merged]
+    set both_net [odb::dbNet_create $block clock_enable_merged_$merged]
     [$both findITerm A] connect $branch_enable
     [$both findITerm B] connect [$enable_pin getNet]
     [$both findITerm Y] connect $both_net
@@ -415,7 +415,7 @@ proc pad_clock_input {input lowest window} {
   lassign [$input getAvgXY] found x y
   for {set index 0} {$index < $buffers} {incr index} {
     set buffer [odb::dbInst_create $block $delay_master clock_pad_$padded]
-    set net [odb::dbNet_create $block clock_pad_$padded]
+    set net [odb::dbNet_create $block clock_padded_$padded]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$input getNet]
     [$buffer findITerm Y] connect $net
