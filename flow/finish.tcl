@@ -14,6 +14,19 @@ foreach vt $vt_flavours {
 filler_placement $fillers
 check_placement -verbose
 
+# NET NAMES
+# Verilog keeps instances and nets in one name space, so a net named like an instance makes the netlist
+# illegal for simulators. Such a net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "$renamed nets renamed apart from instances"
+
 # SUPPLIES
 global_connect
 check_supplies
