@@ -4,8 +4,8 @@ Holsworthy-PIC integration notes
 ``pic`` is a flat hard block on ASAP7, placed six times in the modem. Each instance takes its tones and
 channel estimates from the front end on the west edge, soft symbols from the decoder on the north edge,
 and gives results to the demapper on the east edge. APB, clocks, resets and scan enter on the south edge.
-These notes give what the modem's top level must provide and may assume. Figures come from run E, the
-last complete layout run, unless another source is named. The block is not signed off, and its open
+These notes give what the modem's top level must provide and may assume. Figures come from run F, the
+last complete layout run (``runs/r10``), unless another source is named. The block is not signed off, and its open
 items stand at the end.
 
 Outline and placement
@@ -58,8 +58,8 @@ Clocks
 
 ``clk`` (889 ps) drives the core and ``pclk`` (5 ns) the APB slave. The two are asynchronous. Inside
 the block every crossing is a two-flop synchronizer, or data held still behind a synchronized request.
-``clk`` enters one ``BUFx12f`` beside its pin. Measured on run E's final database with extracted
-parasitics (``make clock-report``):
+``clk`` enters one ``BUFx12f`` beside its pin. Measured on run F's final database with extracted
+parasitics (``make clock-report``, and the sign-off's mean register arrival):
 
 .. list-table::
    :header-rows: 1
@@ -70,30 +70,31 @@ parasitics (``make clock-report``):
      - mean register arrival (ps)
      - sinks
    * - ``clk``, SS
-     - 356.0 (limit 350)
-     - 71.4
-     - 320.0
+     - 335.7
+     - 87.8 (limit 80)
+     - 284.5
      - 11,811
    * - ``clk``, FF
-     - 241.2
-     - 50.4
-     - 212.9
+     - 232.6
+     - 65.0
+     - 188.7
      - 11,811
    * - ``pclk``, SS
-     - 147.0
-     - 15.0
-     - 140.3
+     - 147.4
+     - 15.3
+     - 141.0
      - 184
    * - ``pclk``, FF
-     - 86.8
-     - 10.2
-     - 82.5
+     - 87.4
+     - 10.6
+     - 83.0
      - 184
 
 The front end and the demapper are balanced to the same insertion, so these are the figures to balance
-to. The insertion at SS is 6 ps over the specification's cap (open). The mean register arrival is the
-sign-off's, and every port budget below counts from it. The block's registers on port paths lie within
-35.9 ps of that mean (sign-off ``clocks``, run E).
+to. The skew at SS is 7.8 ps over the specification's limit (open). The mean register arrival is the
+sign-off's, and every port budget below counts from it. Seven registers on port paths, all in the
+staging register, stand up to 51.2 ps after that mean at SS, over the sign-off's 44.45 ps (open); the
+rest lie within it.
 
 Port budgets
 ------------
@@ -194,7 +195,7 @@ a rail. Each 16 um pad is modelled as three feed points 7 um apart along its str
 generated from the grid by ``scripts/feed_points.tcl`` and stand under ``[power]`` in the sign-off
 configuration. An instance must therefore sit where the modem's lattice falls on its strap pairs.
 
-The drop analysis (sign-off ``ir`` on commit ``c86da25``, run E's layout) takes the workload's power at
+The drop analysis (sign-off ``ir``, run F) takes the workload's power at
 TT and adds 4 mW for each SRAM, the specification's figure. The block's own static drop against the
 specification's 3% per rail, and what that leaves to the modem's grid between the bumps and the straps,
 since the two levels' drops add:
@@ -203,17 +204,17 @@ since the two levels' drops add:
    :header-rows: 1
 
    * - rail
-     - block (run E)
+     - block (run F)
      - left to the modem's grid
    * - VDD
-     - 1.92% (13.4 mV)
-     - 1.08%
+     - 2.30% (16.1 mV)
+     - 0.70%
    * - VSS
-     - 1.70%
-     - 1.30%
+     - 2.06% (14.4 mV)
+     - 0.94%
 
-Workload power at TT is 80.0 mW an instance, 42.9 mW of it in the SRAMs (sign-off ``power`` on commit
-``c86da25``, run E's final netlist). The SRAM share and the 4 mW per SRAM rest on the typical-only
+Workload power at TT is 78.6 mW an instance, 42.9 mW of it in the SRAMs (sign-off ``power``, run F's
+final netlist). The SRAM share and the 4 mW per SRAM rest on the typical-only
 SRAM model and the specification's assumption, so the power and the drop are estimates.
 
 Scan
@@ -221,7 +222,7 @@ Scan
 
 Every flop but the reset synchronizers' is an ``SDFHx1`` scan flop with QN only, so each chain inverts.
 The chains were stitched again leaf by leaf after the clock tree (``build/pic/reports/scan_chains.txt``,
-run E):
+run F, the same lengths as run E):
 
 .. list-table::
    :header-rows: 1
@@ -252,10 +253,10 @@ in mission mode.
 
 In func ``scan_en`` is timed on ``clk`` alone. Its paths into the APB domain (the SE pins of chain 15
 and of the APB clock gates, 187 pins) are ``clk`` to ``pclk`` crossings under the 889 ps crossing
-bound, and the shift mode holds it at 1. On run E's layout those paths miss the bound by up to 251.2 ps
-at SS (r13), so ``scan_en`` reaches the APB domain up to 1.08 ns after the ``clk`` edge at the block's
-pin. No capture mode is constrained, so the edge of ``scan_en`` between shift and capture is covered
-only by these func figures.
+bound, and the shift mode holds it at 1. Inside the block they take a path of their own, one strong
+buffer at the APB flops' centre, which met the bound with 13.1 ps to spare after the clock tree and
+passed the sign-off in run F. No capture mode is constrained, so the edge of ``scan_en`` between shift
+and capture is covered only by these func figures.
 
 A flat shift analysis at the top must read ``pic_shift.sdc`` with SEQ Liberty files whose clock gate
 arcs carry no ``(ENA) + (!ENA * SE)`` condition, as the sign-off's copies do. With the kit's own files
@@ -301,8 +302,7 @@ the sign-off run come first (``make signoff`` runs them in that order).
      - ``clock_and_ports.txt``, ``signoff_report.json``
      - ``make clock-report`` and ``signoff run signoff/pic.toml``
 
-Run E's views were all written and read back (r09). They carry the constraints of run E, in which
-``scan_en`` was cut between the two clocks. The views of the next run carry the present ones.
+Run F's views were written by its ``make signoff`` from the present constraints and all were read back, the faulty SDC and LEF refused (``make views``, ``make views-fault``).
 
 Open items
 ----------
@@ -313,33 +313,24 @@ Each stands in ``signoff/pending`` or in the runs with its figure.
    :header-rows: 1
 
    * - item
-     - figure (run E)
+     - figure (run F)
      - limit
    * - setup at SS, func
-     - -49.5 ps on 52 endpoints, TNS -0.77 ns
+     - -37.0 ps on 68 endpoints, TNS -1.16 ns
      - 0
-   * - ``clk`` insertion at SS
-     - 356.0 ps
-     - 350 ps
-   * - ``scan_en`` leaf transition at SS
-     - 335.4 ps, 26 pins over (FF 343.7 ps, 37 pins)
+   * - ``clk`` skew at SS
+     - 87.8 ps
+     - 80 ps
+   * - registers on port paths from the mean arrival
+     - 7 over, 51.2 ps at SS
+     - 44.45 ps
+   * - ``scan_en`` leaf transition
+     - 21 pins over at SS (328.2 ps), 24 at FF (337.2 ps)
      - 320 ps
-   * - clock pin slew at TT
-     - 63.6 ps on 4 of 11,989 pins
-     - 60 ps
-   * - ``scan_en`` into the APB domain
-     - cut between the clocks in run E, which the sign-off refuses. Under the present constraints
-       -251.2 ps on 187 endpoints (r13)
-     - 889 ps bound
-   * - register names in the ``rtl`` check
-     - 108 registers unpaired, 1,290 read as different
+   * - the ``rtl`` check
+     - 1,288 registers read as different, from the names of array registers; fixed in synthesis after
+       run F and not yet through a layout
      - all paired and equal
-   * - surviving mutants
-     - 5 in the first set of runs, each shown by reasoning to change no port output
-     - a better test for each
    * - size
-     - 94,135 cells after the layout, 74,563 synthesized
+     - 94,319 cells after the layout, 74,563 synthesized
      - about 50,000 placed
-   * - CI time
-     - about 27 minutes
-     - 20 minutes

@@ -130,8 +130,83 @@ stage that gives the figure was not reached.
      - 0
      - 12,904
      - r09
+   * - E, ECO of r11
+     - ``a613b90``
+     - ECO with incremental route (extracted)
+     - -40.2
+     - -0.67
+     - 3.7
+     - 0
+     - 0
+     -
+     - r11
+   * - F
+     - ``30d6a43``
+     - placement
+     - -16.0
+     - -0.05
+     -
+     -
+     -
+     - 11,650
+     - r10
+   * - F
+     - ``b76b701``
+     - clock tree
+     - -49.9
+     - -1.61
+     - 9.9
+     -
+     -
+     - 12,870
+     - r10
+   * - F
+     - ``b76b701``
+     - detailed route (extracted)
+     - -57.7
+     - -2.28
+     - -2.1
+     - 0
+     - 0
+     - 12,900
+     - r10
+   * - F
+     - ``b76b701``
+     - ECO (extracted)
+     - -37.0
+     - -1.04
+     - -2.1
+     - 0
+     - 0
+     - 12,900
+     - r10
+   * - G, synthesis per array element
+     - ``7c27162``
+     - placement
+     - -21.8
+     - -0.85
+     -
+     -
+     -
+     - 11,632
+     - r10
+   * - G, synthesis per array element
+     - ``7c27162``
+     - clock tree
+     - -46.5
+     - -0.99
+     - 9.5
+     -
+     -
+     - 12,752
+     - r10
 
 The RTL is frozen at commit ``0dd2607`` (r09).
 
 Function runs: r01 (the RTL as Yosys reads it, and the part-select fix), r03 (gate simulation of the
 first synthesized netlist).
+
+Other records: r11 (the ECO stage on run E's routed database), r12 (register names of unpacked arrays
+and the ``rtl`` check on a floorplan database), r13 (what each timing exception covers), r14 (where run
+E's hold cells went), r15 (proofs of the surviving mutants), r16 (CI step times), r17 (a broken SDC
+stops the flow).

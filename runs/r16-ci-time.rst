@@ -101,3 +101,17 @@ What was and was not run
   the log of ``f321b8a``). Global placement ends with ``report_stage``, whose unit table lists every
   failing endpoint of a placement that is still 2.25 ns short before the tree. Neither split was timed
   here.
+
+Clean-clone run
+---------------
+
+``.ci/run`` with an empty ``HOME`` in a clean clone at ``09d27dc``, beside a detailed route and the
+sign-off work of run F on the same machine, took 1,115 s. Eleven of twelve steps passed; the front end
+failed once in the sign-off ``mutants`` check::
+
+    ERROR mutants      0 of 1 items passed, 179 s
+            error run: the bench did not start: prlimit: failed to execute .../mutants/bench0/test=core_reset.sh: Text file busy
+
+``make front`` alone in the same clone then passed, the mutants in 462 s. The failure lies in how the
+command starts a run script that it has just written, and was not seen again; it stays listed in the
+README.
