@@ -232,6 +232,12 @@ slack,clocks``::
 
     OPEN  slack        41 of 42 items passed, 591 s
             fail setup/func/SS: -0.037008 ns (at least 0), ... [open: -37.0 ps, 68 of 37263 endpoints, ...]
+    OPEN  clocks       14 of 16 items passed, 1778 s
+            fail port_skew/func/SS/clk: 0.051176 ns (at most 0.04445), staging.word[36]/CLK at 0.3357, ... [open: ...]
+            fail port_skew/func/TT/clk: 0.047337 ns (at most 0.04445), staging.word[36]/CLK at 0.2693, ... [open: ...]
+
+With the rows of ``8e86041`` every check of run F passes or is open on its pending row: ``slack``,
+``clocks``, ``electrical`` and ``rtl`` are open, the other checks passed in the full run.
 
 The project's checks: the floorplan and scan check, the scan shift simulation (16 of 16 chains), the
 four-state reset simulation and the feed points passed, each fault failing as it must; the clock and
