@@ -562,6 +562,83 @@ proc scan_enable_branch {name source loads} {
 }
 scan_enable_branch scan_enable_gates $trunk_net $gate_enables
 scan_enable_branch scan_enable_apb $enable_source $apb_enables
+
+# SCAN ENABLE AT THE SCAN FLOPS
+# The placement's electrical repair buffers scan_en by fanout. In run F that left leaf nets of up to 68
+# enables spread over tens of microns, which read about twice their estimated slew once routed, and 21
+# enables broke the 320 ps limit at the slow corner. That tree is taken out and built again from the sinks
+# up: leaves of at most 24 enables within 20 um (half perimeter), each driven by a buffer at their centre,
+# branches of at most 16 leaves within 80 um, and limbs of at most 8 branches. The electrical repair then
+# buffers the few limb inputs from the port. On run G's tree the estimated enable slews outside the APB
+# domain came to 80 to 100 ps for most pins and 200 ps at most.
+proc split_by_span {loads limit span} {
+  set points [lmap term $loads { lrange [$term getAvgXY] 1 2 }]
+  set xs [lsort -real [lmap point $points { lindex $point 0 }]]
+  set ys [lsort -real [lmap point $points { lindex $point 1 }]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] <= $limit && $width + $height <= $span} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lmap pair [lsort -real -index 0 [lmap term $loads point $points { list [lindex $point $axis] $term }]] { lindex $pair 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_span [lrange $sorted 0 $half-1] $limit $span] [split_by_span [lrange $sorted $half end] $limit $span]]
+}
+
+proc enable_level {name source loads master limit span} {
+  set block [ord::get_db_block]
+  set inputs {}
+  set index 0
+  foreach group [split_by_span $loads $limit [ord::microns_to_dbu $span]] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$index]
+    set net [odb::dbNet_create $block ${name}_$index]
+    foreach term $group {
+      $term disconnect
+      $term connect $net
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    place_at_centre $buffer $group
+    lappend inputs [$buffer findITerm A]
+    incr index
+  }
+  return $inputs
+}
+
+set removed 0
+set buffers {}
+set pending [list $enable_source]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || [string match scan_enable_* [$inst getName]]} continue
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+      lappend buffers $inst
+    }
+  }
+}
+foreach buffer [lreverse $buffers] {
+  remove_buffer $buffer
+  incr removed
+}
+set flop_enables [lmap term [$enable_source getITerms] {
+  expr {[$term isInputSignal] && ![string match scan_enable_* [[$term getInst] getName]] ? $term : [continue]}
+}]
+foreach term [$enable_source getITerms] {
+  if {[$term isInputSignal] && ![string match SE [[$term getMTerm] getName]] \
+      && ![string match scan_enable_* [[$term getInst] getName]]} {
+    error "scan_en drives [[$term getInst] getName]/[[$term getMTerm] getName], which is not a test enable"
+  }
+}
+set leaf_inputs [enable_level scan_enable_leaf $enable_source $flop_enables BUFx4f_ASAP7_75t_L 24 20]
+set branch_inputs [enable_level scan_enable_branch $enable_source $leaf_inputs BUFx12f_ASAP7_75t_L 16 80]
+set trunk_inputs [enable_level scan_enable_limb $enable_source $branch_inputs BUFx16f_ASAP7_75t_L 8 1000]
+puts "scan_en: $removed placement buffers removed, [llength $flop_enables] scan flop enables on\
+  [llength $leaf_inputs] leaves, [llength $branch_inputs] branches and [llength $trunk_inputs] limbs"
 detailed_placement
 
 # SCAN CHAINS BY LEAF

@@ -46,7 +46,7 @@ set pin_layers {M4 M5}
 set min_routing_layer M2
 set max_routing_layer M7
 set top_supply_layer M9
-set route_threads 8             ;# detailed routing only, pinned so that the route repeats
+set route_threads 12            ;# detailed routing only, pinned so that the route repeats
 set route_repair_iterations 3000
 
 # PLACEMENT
