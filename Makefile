@@ -12,7 +12,7 @@ OPENROAD ?= openroad -no_init -exit -threads 4
 SIGNOFF ?= signoff
 SDC_FILES := $(wildcard constraints/*.sdc)
 SETUP := flow/setup.tcl
-SESSION := flow/setup.tcl flow/session.tcl
+SESSION := flow/setup.tcl flow/session.tcl flow/report.tcl flow/clock.tcl
 
 .PHONY: all synth floorplan pdn global place image image-final ci front early check-floorplan check-floorplan-fault \
         model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault mutant-proofs-reest \

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/session.tcl
 source flow/report.tcl
+source flow/clock.tcl
 source flow/chains.tcl
 open_stage placed
 
@@ -283,22 +284,6 @@ estimate_parasitics -placement
 # here that estimate is high, so the padded branches end latest. Each round takes out the delay buffer
 # whose removal gives the smallest skew, reckoned from the latencies of the sinks below it less its own
 # delay, as long as the skew falls.
-proc clock_path {inst} {
-  set path {}
-  set term [$inst findITerm [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]]
-  set net [$term getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set cell [$driver getInst]
-    set master [[$cell getMaster] getName]
-    if {![regexp {^(BUF|ICG)} $master]} break
-    lappend path $cell
-    set net [[$cell findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
-  }
-  return $path
-}
-
 proc remove_buffer {buffer} {
   set input [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm Y] getNet]
@@ -309,18 +294,6 @@ proc remove_buffer {buffer} {
   }
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
-}
-
-proc sinks_below {latencies pattern} {
-  set below [dict create]
-  dict for {sink latency} $latencies {
-    foreach cell [clock_path $sink] {
-      if {[regexp $pattern [$cell getName]/[[$cell getMaster] getName]]} {
-        dict lappend below $cell $sink
-      }
-    }
-  }
-  return $below
 }
 
 proc buffer_delay {buffer} {
@@ -406,70 +379,18 @@ puts "$swapped clock buffers and gates on SLVT"
 # trees are shallow, and in registers that the tree builder hung on an upper level beside its buffers.
 # The highest cell whose sinks all end more than the skew target before the latest sink, and each such
 # register, gets delay buffers in front of its clock input, about 15 ps each, until it reaches the window.
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set padded 0
-proc pad_clock_input {input lowest window} {
-  global padded delay_master
-  set block [ord::get_db_block]
-  set buffers [expr {min(4, int(ceil(($window - $lowest) / 15.0)))}]
-  lassign [$input getAvgXY] found x y
-  for {set index 0} {$index < $buffers} {incr index} {
-    set buffer [odb::dbInst_create $block $delay_master clock_pad_$padded]
-    set net [odb::dbNet_create $block clock_padded_$padded]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$input getNet]
-    [$buffer findITerm Y] connect $net
-    $input disconnect
-    $input connect $net
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    incr padded
-  }
-}
-
-proc drives_tree {net} {
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal] && [regexp {^(BUF|ICG)} [[[$term getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 for {set round 0} {$round < 4} {incr round} {
   set latencies [slow_latencies clk]
   set latest [tcl::mathfunc::max {*}[dict values $latencies]]
   set earliest [tcl::mathfunc::min {*}[dict values $latencies]]
   if {$latest - $earliest <= $skew_target} break
-  set window [expr {$latest - $skew_target}]
-  set early [dict create]
-  dict for {cell sinks} [sinks_below $latencies {/(BUF|ICG)}] {
-    set values [lmap sink $sinks { dict get $latencies $sink }]
-    if {[tcl::mathfunc::max {*}$values] < $window} {
-      dict set early $cell [tcl::mathfunc::min {*}$values]
-    }
-  }
-  set count 0
-  dict for {cell lowest} $early {
-    set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
-    set parent [[$input getNet] getFirstOutput]
-    if {$parent ne "NULL" && [dict exists $early [$parent getInst]]} continue
-    pad_clock_input $input $lowest $window
-    incr count
-  }
-  dict for {sink latency} $latencies {
-    if {$latency >= $window} continue
-    set input [$sink findITerm [expr {[[$sink getMaster] isBlock] ? "clk" : "CLK"}]]
-    if {![drives_tree [$input getNet]]} continue
-    pad_clock_input $input $latency $window
-    incr count
-  }
+  set count [pad_early_sinks $latencies [expr {$latest - $skew_target}]]
   puts [format "round %d: %d early branches and registers padded, skew %.1f ps" $round $count [expr {$latest - $earliest}]]
   if {!$count} break
   detailed_placement
   estimate_parasitics -placement
 }
-puts "$padded delay buffers in front of early branches and registers"
+puts "$::padded delay buffers in front of early branches and registers"
 
 # LEAF SLEW
 # A leaf whose clock pins see more than 50 ps at the slow corner gets the next stronger buffer, so that

@@ -1,5 +1,7 @@
 source flow/setup.tcl
 source flow/session.tcl
+source flow/report.tcl
+source flow/clock.tcl
 set ::clock_tree_built 1
 open_stage route
 
@@ -28,7 +30,23 @@ read_extracted $spef
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 set tns_before [total_negative_slack -max]
-if {$setup_before >= 0 && $hold_before >= 0} {
+
+# CLOCK SKEW
+# The tree stage pads early branches on the placement estimate, and on the routed wires the extremes move:
+# run F's tree read 64.5 ps of skew at the slow corner and its routed block 87.8 ps, against the 80 ps
+# limit, with one register hung on an upper level 10 ps before every other sink. One round of the same
+# padding on the extracted parasitics brings each branch and register that ends more than the target
+# before the latest sink back into the window. The padded clock nets are routed again with the rest.
+set eco_skew_target 70
+set latencies [slow_latencies clk]
+set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+set skew_before [expr {$latest - [tcl::mathfunc::min {*}[dict values $latencies]]}]
+set clock_padded 0
+if {$skew_before > $eco_skew_target} {
+  set clock_padded [pad_early_sinks $latencies [expr {$latest - $eco_skew_target}]]
+}
+puts [format "clock: skew %.1f ps at the slow corner, %d early branches and registers padded" $skew_before $clock_padded]
+if {$setup_before >= 0 && $hold_before >= 0 && !$clock_padded} {
   save_stage eco
   puts "eco: nothing to repair"
   exit
