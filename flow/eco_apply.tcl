@@ -37,7 +37,27 @@ set tns_before [total_negative_slack -max]
 # limit, with one register hung on an upper level 10 ps before every other sink. One round of the same
 # padding on the extracted parasitics brings each branch and register that ends more than the target
 # before the latest sink back into the window. The padded clock nets are routed again with the rest.
+# Before that, a clock buffer still on LVT whose sinks all end more than 35 ps after the mean sink moves to
+# its SLVT twin, which keeps its footprint and wires. In run F seven staging registers sat under one such
+# leaf, 51.2 ps after the mean against the port skew limit of 44.45 ps, while their neighbours' SLVT leaves
+# ended about 15 ps earlier.
 set eco_skew_target 70
+set eco_late_margin 35
+set late_swapped 0
+for {set round 0} {$round < 3} {incr round} {
+  set latencies [slow_latencies clk]
+  set values [dict values $latencies]
+  set threshold [expr {[::tcl::mathop::+ {*}$values] / [llength $values] + $eco_late_margin}]
+  set swapped 0
+  dict for {cell sinks} [sinks_below $latencies {/BUF.*_ASAP7_75t_L$}] {
+    if {[tcl::mathfunc::min {*}[lmap sink $sinks { dict get $latencies $sink }]] <= $threshold} continue
+    $cell swapMaster [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [[$cell getMaster] getName]]]
+    incr swapped
+  }
+  incr late_swapped $swapped
+  if {!$swapped} break
+}
+puts "clock: $late_swapped late clock buffers moved to SLVT"
 set latencies [slow_latencies clk]
 set latest [tcl::mathfunc::max {*}[dict values $latencies]]
 set skew_before [expr {$latest - [tcl::mathfunc::min {*}[dict values $latencies]]}]
@@ -46,7 +66,7 @@ if {$skew_before > $eco_skew_target} {
   set clock_padded [pad_early_sinks $latencies [expr {$latest - $eco_skew_target}]]
 }
 puts [format "clock: skew %.1f ps at the slow corner, %d early branches and registers padded" $skew_before $clock_padded]
-if {$setup_before >= 0 && $hold_before >= 0 && !$clock_padded} {
+if {$setup_before >= 0 && $hold_before >= 0 && !$clock_padded && !$late_swapped} {
   save_stage eco
   puts "eco: nothing to repair"
   exit
