@@ -143,3 +143,12 @@ column names a test only once it exists; its status is in the README and in ``ru
      - serious
      - A commit during an open transfer gets ``apb_slverr`` and changes nothing, and STATUS shows BUSY.
      - bench ``+test=apb``
+   * - R22
+     - The lane stage from the complex combine to the product register takes 847.8 ps at SS with SLVT on
+       every cell (95.4% of the period) in run F. Synthesis rebuilt its two 32-bit carry-propagate adds as
+       long carry chains.
+     - timing
+     - Both adds use the carry-select adder whose section sums are kept as cut points, as the other wide
+       adds of the block do. The stage boundary and the six-cycle loop are unchanged, and the new lane is
+       proved equivalent to the old one.
+     - R19 in ``runs/``; bench, coverage and mutants in the sign-off run of run H

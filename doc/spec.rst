@@ -447,8 +447,9 @@ clock input. The insertion delay is budgeted as follows at SS (run F's tree, est
 
 SLVT may take at most 25% of the cells, which the floorplan check holds on the final database. Every
 repair of the flow may use it on failing paths up to that limit and no further share is reserved,
-because the lane stage from the complex combine to the product needs SLVT on almost every cell of its
-worst paths (runs/r10).
+because the lane stage from the complex combine to the product needed SLVT on almost every cell of its
+worst paths in run F (runs/r10). Its two carry-propagate adds have been carry-select adders since then,
+which synthesis times about 140 ps faster (runs/r19).
 
 Each domain has its own reset synchronizer (``pic_reset_sync``: asynchronous assertion, two-flop
 release). All other registers take the synchronized reset synchronously, because ASAP7 scan flops have no

@@ -167,8 +167,17 @@ module pic_lane (
     );
   end
 
-  assign real_wrapped = real_sum + {real_carry[30:0], real_constant};
-  assign imag_wrapped = imag_sum + {imag_carry[30:0], imag_constant};
+  pic_adder real_adder (
+    .a  (real_sum),
+    .b  ({real_carry[30:0], real_constant}),
+    .sum(real_wrapped)
+  );
+
+  pic_adder imag_adder (
+    .a  (imag_sum),
+    .b  ({imag_carry[30:0], imag_constant}),
+    .sum(imag_wrapped)
+  );
 
   always_ff @(posedge clk) begin
     product_q <= {imag_wrapped[31] & ~corner_second_q, imag_wrapped,
