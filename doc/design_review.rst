@@ -152,3 +152,10 @@ column names a test only once it exists; its status is in the README and in ``ru
        adds of the block do. The stage boundary and the six-cycle loop are unchanged, and the new lane is
        proved equivalent to the old one.
      - R19 in ``runs/``; bench, coverage and mutants in the sign-off run of run H
+   * - R23
+     - The interference weight's 23-bit add ends 36 setup misses of run F (``norm.weighted_q``, -33.4 ps at
+       SS), after a multiplier tree in the same cycle.
+     - timing
+     - The add takes carry-select sections of 4 bits in place of 8, 44 ps faster in synthesis. The adder
+       with either section size is proved equal.
+     - R19 in ``runs/``; run H

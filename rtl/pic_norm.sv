@@ -272,7 +272,8 @@ module pic_norm #(
   );
 
   pic_adder #(
-    .WIDTH(23)
+    .WIDTH  (23),
+    .SECTION(4)
   ) weight_adder (
     .a  (weight_sum),
     .b  (weight_carry),

@@ -1,5 +1,5 @@
-R19: carry-select adders in the lane's complex combine
-=======================================================
+R19: carry-select adders in the lane's complex combine and the interference weight
+==================================================================================
 
 Run: synthesis and the floorplan stage of commit ``a3c231e`` with the change below, in a scratch clone,
 and a Yosys equivalence check of the old ``pic_lane`` against the new one.
@@ -68,6 +68,17 @@ is not part of CI::
     equiv_simple -seq 2
     equiv_induct -seq 2
     equiv_status -assert
+
+Interference weight
+-------------------
+
+Run F's second group of setup misses, 36 registers ``norm.weighted_q`` (-33.4 ps), ends in the same
+kind of adder: the weight product's 23-bit carry-propagate add (``weight_adder``), whose 8-bit sections
+ripple after the multiplier tree. With 4-bit sections ABC times ``norm`` at 773.3 ps in place of 817.6
+ps (worst path still ending at ``weight_adder.sum[21]``) for 9.5 um2 more. The 23-bit adder with
+sections of 4 was proved equal to the one with sections of 8 by a Yosys miter and ``sat -verify
+-prove-asserts`` (SUCCESS); the same miter finds a difference (FAIL) when the sections' carry-in sums
+lose their +1.
 
 The bench, coverage and mutant checks on the new RTL run in run H's sign-off run, which also gives the
 routed figures.
