@@ -16,6 +16,7 @@ SESSION := flow/setup.tcl flow/session.tcl flow/report.tcl flow/clock.tcl
 
 .PHONY: all synth floorplan pdn global place image image-final ci front early check-floorplan check-floorplan-fault \
         model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault mutant-proofs-reest \
+        mutant-proofs-hold \
         feed-points feed-points-check \
         signoff signoff-run check-final scan-shift scan-shift-fault clean FORCE
 
@@ -151,6 +152,19 @@ mutant-proofs-reest:
 	  --differ $(call list,$(REEST_DIFFER)) --share $(call list,$(REEST_SHARED)) \
 	  --qualify blend_entry=blend_entry_valid,blend_entry_index=blend_entry_valid \
 	  --invariants tests/mutants/seq_next_bit13.sv --depth 2 --limit 2400 build/mutant_proofs/seq_next_bit13
+
+# Mutant 0 swaps the two soft-mean holds of every lane. The lane multipliers are shared with two register
+# stages, and the products and z are compared only where the register file, the correlation or
+# normalization takes them. The proof takes about 4 minutes, so it stays out of CI.
+HOLD_DIFFER := seq.loaded_hold_q seq.next_q seq.current_q seq.previous_q seq.y_hold_q seq.hold_index_q \
+  $(foreach lane,0 1 2 3,$(addprefix g_lane[$(lane)].lane_datapath.,y_hold_q hold_index_q hold_q corner_first_q \
+  corner_second_q product_q z_q))
+HOLD_SHARED := $(addprefix g_lane.lane_datapath.,ac_mult:2 bd_mult:2 ad_mult:2 bc_mult:2)
+mutant-proofs-hold:
+	tests/mutants/prove_mutant.py --blocks seq,lane_gate,g_lane --patch tests/mutants/seq_loaded_hold_reset.patch \
+	  --differ '$(call list,$(HOLD_DIFFER))' --share $(call list,$(HOLD_SHARED)) \
+	  --qualify 'product=write_enable[0]&write_sum|corr_valid,z=z_valid' \
+	  --invariants tests/mutants/seq_loaded_hold_reset.sv --depth 2 build/mutant_proofs/seq_loaded_hold_reset
 
 # A mutant that moves the accumulator load by a cycle must be found different, so a proof or a crash here is
 # an error.

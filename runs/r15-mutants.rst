@@ -15,9 +15,9 @@ Run: ``signoff run signoff/pic.toml --only mutants -j 4`` on commit ``30d6a43``.
 The five survivors of R05 survive under the same numbers. R05 argued that each is equivalent in
 ``pic``. None is equivalent in its own module, because each depends on what the rest of the block feeds
 it, so the sign-off command's per-module proof cannot replace them. We proved three of them equivalent on
-the part of ``pic`` that they need (28, 92 and 100). Mutant 95 is not equivalent: it can start a window
+the part of ``pic`` that they need (28, 92, 100 and 0). Mutant 95 is not equivalent: it can start a window
 one frame later, which no rule of the specification fixes, so no bench test written from it can catch
-the change. Mutant 0 was not taken on.
+the change.
 
 Proof method
 ------------
@@ -34,12 +34,15 @@ held equal on the two sides, and the mutant's own invariants (a short file per m
 listed ones may differ. An output that ``pic`` reads only under a valid bit can be compared under it
 (``--qualify``). A large combinational block can be shared (``--share``): the mutant's copy then gives
 the original's output whenever its inputs match, and any value otherwise, which every real block
-does, so the solver never compares two multipliers gate by gate.
+does, so the solver never compares two multipliers gate by gate. A block with register stages is shared
+as ``PATH:STAGES``: the mutant's copy gives the original's output only when its inputs matched at each of
+the last STAGES edges of its clock. A valid given to ``--qualify`` can be an expression of outputs.
 
 ``make mutant-proofs`` (28 and 92, about 4 minutes) and ``make mutant-proofs-reest`` (100, 20 to 25
 minutes) run the proofs, and ``make mutant-proofs-fault`` checks that a mutant moving the accumulator load
 from frame cycle 10 to 9 is found different (cycle 11, on ``z_load``). CI runs the first and the fault
-in its function lane, which still ends well before the layout lane. The second is run by hand.
+in its function lane, which still ends well before the layout lane. The second is run by hand, and so
+is ``make mutant-proofs-hold`` (mutant 0, about 4 minutes), because it would nearly double the CI step.
 
 Outcome
 -------
@@ -91,12 +94,15 @@ Outcome
        valid bit marks them, and the beat data only with ``beat_valid``, as the result FIFO takes it.
    * - 0
      - ``seq.loaded_hold_q`` resets to 1
-     - not proved, and not attempted on the tools. The mutant swaps the roles of the lanes' two hold
-       registers from the first decision after reset. Until then both read hold 0, which after a core
-       reset in traffic holds different old data in the two designs, but only in idle frames, whose
-       products are never taken: the accumulator reloads every frame, and the register file and the
-       correlation take them only in valid slots. The proof needs the lanes, the register file and
-       normalization together.
+     - proved equivalent on ``seq``, ``lane_gate`` and the four lanes at depth 2 (``make
+       mutant-proofs-hold``, 3 minutes 24 s, ``seq_loaded_hold_reset.sv``). The mutant keeps
+       ``loaded_hold_q`` inverted, so every decided slot names the other hold and each lane holds
+       ``hold_q[0]`` and ``hold_q[1]`` swapped. A slot that no decision wrote is zero on both sides, and a
+       hold select taken from it (the first frames after a reset) feeds only products that nothing
+       takes. The products are compared where the register file takes the cross-lane sum (``write_enable[0]``
+       with ``write_sum``) or the correlation takes them (``corr_valid``), and z with ``z_valid``. The
+       16 multipliers are shared with two register stages, and flags on the lane clock carry the match
+       through the complex combine and the accumulator.
 
 What was not checked
 --------------------
@@ -105,6 +111,14 @@ What was not checked
   do. A start with any equal values was not covered.
 - The cut units take their other inputs free. That covers ``pic``, but a mutant that is equivalent
   only because of a partner's timing is then reported as undecided, never as proved.
+- The proof of mutant 0 leaves the register file, the cross-lane sum, normalization and
+  re-estimation outside the unit and reads the lane outputs through the valid bits listed above. That
+  those blocks take the products and z only then was read from their RTL, not proved.
+- The registered sharing and the expression valids are new in ``prove_mutant.py``. A non-equivalent
+  mutant was not run through them, so they have not yet been seen to fail. The older fault check
+  (``make mutant-proofs-fault``) still reports its mutant different.
+- A bounded search with the same unit (``--search``, 41 steps of the free clock from reset, about
+  20 cycles, 25 minutes) found no difference before the proof was written.
 - The co-simulation of mutant 95 ran scratch testbenches that are not kept. The record above gives the
   cycle and the steering that show the difference.
 - All five stay survivors for the sign-off command, which cannot see these proofs. The bars (26 of 30

@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent.parent
 TOP = ROOT / "rtl/pic.sv"
 CLOCK_GATE_MODEL = ROOT / "tests/reset_x/ICGx1_ASAP7_75t_L.v"
-PORT = re.compile(r"^\s*(input|output)\s+logic\s*((?:\[[^\]]+\]\s*)*)(\w+)\s*,?\s*(//.*)?$")
+PORT = re.compile(r"^\s*(input|output)\s+logic\s*(?:signed\s*)?((?:\[[^\]]+\]\s*)*)(\w+)\s*,?\s*(//.*)?$")
 DECLARATION = re.compile(r"^\s*logic\s*(\[[^\]]+\])?\s*(\w+)\s*;")
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
 INSTANCE = re.compile(r"^  (\w+)(?:\s*#\(.*\))?\s+(\w+)\s*\($")
@@ -163,11 +163,23 @@ def build_unit(blocks_wanted, ties, rtl, out):
 def share(path, unit_text, rtl, mutant_rtl, ports):
     # The mutant's copy of a combinational block gives the original's output whenever its inputs match the
     # original's, and any value otherwise. Every real block does so, so a proof with the shared block holds
-    # for the real one, and the solver never compares two multipliers gate by gate.
+    # for the real one, and the solver never compares two multipliers gate by gate. A block with register
+    # stages (PATH:STAGES) gives the original's output only when its inputs matched at each of the last
+    # STAGES edges of its own clock.
+    path, _, stages = path.partition(":")
+    stages = int(stages or 0)
     *parents, name = path.split(".")
     declaring = re.compile(r"^\s+(\w+)(?:\s*#\(.*\))?\s+(\w+)\s*\($")
     text = unit_text
     parent_type = None
+    outer = None
+    if parents and any((m := LOOP.match(line)) and m.group(1) == parents[0] for line in unit_text.splitlines()):
+        # A block in a loop of pic reaches its own original through the loop index, which its module
+        # then takes as a parameter.
+        line = next(line for line in unit_text.splitlines() if (m := LOOP.match(line)) and m.group(1) == parents[0])
+        outer = (parents.pop(0), re.search(r"genvar (\w+)", line).group(1))
+        if not parents:
+            fail(f"no block inside the loop {outer[0]} in {path}")
     for parent in parents:
         parent_type = next((m.group(1) for m in map(declaring.match, text.splitlines()) if m and m.group(2) == parent),
                            None)
@@ -189,6 +201,8 @@ def share(path, unit_text, rtl, mutant_rtl, ports):
         end += 1
     module = re.match(r"^\s+(\w+)", lines[start]).group(1).removesuffix("_mutant")
     original = f"mutant_miter.original.{path}"
+    if outer:
+        original = f"mutant_miter.original.{outer[0]}[SHARE_INDEX].{'.'.join(parents + [name])}"
     for line in reversed(lines[:start]):
         loop = re.match(r"^\s+for \(genvar (\w+) .*begin : (\w+)$", line)
         if loop:
@@ -204,12 +218,28 @@ def share(path, unit_text, rtl, mutant_rtl, ports):
             (outputs if direction == "output" else inputs).append((match.group(1), match.group(2)))
     if not inputs or not outputs:
         fail(f"cannot read the ports of {path}")
-    same = " && ".join(f"(({expr}) == {original}.{port})" for port, expr in inputs)
+    clock = dict(inputs).get("clk")
+    if stages and (clock is None or len(inputs) < 2):
+        fail(f"cannot read the clock and data inputs of {path}")
+    same = " && ".join(f"(({expr}) == {original}.{port})" for port, expr in inputs if not (stages and port == "clk"))
     block = [f"  // {name}: shared with the original for the proof"]
+    if stages:
+        block.append(f"  logic [{stages - 1}:0] {name}_same_q = '0;")
+        block.append(f"  always_ff @(posedge {clock})")
+        block.append(f"    {name}_same_q <= " + (f"{{{name}_same_q[{stages - 2}:0], {same}}};" if stages > 1 else f"{same};"))
+        same = f"{name}_same_q[{stages - 1}]"
     for port, expr in outputs:
         block.append(f"  (* anyseq *) logic [$bits({expr})-1:0] {name}_{port}_free;")
         block.append(f"  assign {expr} = ({same}) ? {original}.{port} : {name}_{port}_free;")
-    source.write_text("\n".join(lines[:start] + block + lines[end + 1:]) + "\n")
+    lines = lines[:start] + block + lines[end + 1:]
+    if outer:
+        header = next(i for i, line in enumerate(lines) if MODULE.match(line))
+        if "#(" in lines[header] and "SHARE_INDEX" not in lines[header]:
+            fail(f"the module of {parents[0]} has parameters, which a shared block in a loop cannot take")
+        lines[header] = lines[header].replace(" (", " #(parameter int SHARE_INDEX = 0) (", 1) \
+            if "SHARE_INDEX" not in lines[header] else lines[header]
+    source.write_text("\n".join(lines) + "\n")
+    return (outer[0], outer[1], parents[0]) if outer else None
 
 
 def registers(unit, rtl, out):
@@ -242,10 +272,12 @@ def main():
     parser.add_argument("--blocks", required=True, help="instances of pic that form the unit, comma separated")
     parser.add_argument("--patch", type=Path, help="the mutant, as a patch of the RTL; not with --pdr")
     parser.add_argument("--tie", default="scan_en=1'b0", help="inputs held at a value, NAME=VALUE comma separated")
-    parser.add_argument("--qualify", default="", help="outputs compared only with their valid, DATA=VALID")
+    parser.add_argument("--qualify", default="",
+                        help="outputs compared only when a valid holds, DATA=VALID with VALID an expression of outputs")
     parser.add_argument("--differ", default="", help="registers that may differ, comma separated")
     parser.add_argument("--ignore", default="", help="outputs left out of the comparison, comma separated")
-    parser.add_argument("--share", default="", help="combinational blocks shared with the original, comma separated")
+    parser.add_argument("--share", default="",
+                        help="blocks shared with the original, PATH or PATH:STAGES for registered ones, comma separated")
     parser.add_argument("--invariants", type=Path)
     parser.add_argument("--depth", type=int, default=16)
     parser.add_argument("--limit", type=int, default=1800)
@@ -294,10 +326,14 @@ def main():
     names = sorted(set(MODULE.findall("\n".join(p.read_text() for p in rtl + [unit]))), key=len, reverse=True)
     for path in mutant_rtl:
         path.write_text(rename_modules(path.read_text(), names))
-    for path in [item for item in args.share.split(",") if item]:
-        share(path, unit.read_text(), rtl, mutant_rtl, module_ports(rtl))
+    shared = [item for item in args.share.split(",") if item]
+    loops = {share(path, unit.read_text(), rtl, mutant_rtl, module_ports(rtl)) for path in shared} - {None}
+    mutant_text = rename_modules(unit.read_text(), names)
+    for _, genvar, instance in loops:
+        mutant_text = re.sub(rf"^(\s+\w+)(\s+{instance}\s*\()$", rf"\1 #(.SHARE_INDEX({genvar}))\2", mutant_text,
+                             flags=re.M)
     mutant_unit = out / "pic_unit_mutant.sv"
-    mutant_unit.write_text(rename_modules(unit.read_text(), names))
+    mutant_unit.write_text(mutant_text)
 
     # MITER
     # Both sides take the same inputs. Every output is compared in every cycle, and every register
@@ -305,10 +341,14 @@ def main():
     qualify = pairs(args.qualify)
     differ = {name for name in args.differ.split(",") if name}
     unit_registers = registers(unit, rtl, out)
+
+    # The mutant's copy of a shared block with register stages has none of them to compare.
+    prefixes = tuple(path.partition(":")[0] + "." for path in shared)
+    unit_registers = [name for name in unit_registers if not re.sub(r"\[\d+\]", "", name).startswith(prefixes)]
     missing = differ - set(unit_registers)
     if missing:
         fail(f"no register {', '.join(sorted(missing))} in the unit")
-    missing = (set(qualify) | set(qualify.values())) - set(outputs)
+    missing = (set(qualify) | {word for valid in qualify.values() for word in WORD.findall(valid)}) - set(outputs)
     if missing:
         fail(f"no output {', '.join(sorted(missing))} of the unit")
     unit_ports = [PORT.match(line) for line in unit.read_text().splitlines()]
@@ -333,8 +373,8 @@ def main():
         if name in args.ignore.split(","):
             continue
         if name in qualify:
-            valid = qualify[name]
-            lines.append(f"    if (original_{valid}) assert (original_{name} == mutant_{name});")
+            valid = WORD.sub(lambda word: f"original_{word.group(0)}", qualify[name])
+            lines.append(f"    if ({valid}) assert (original_{name} == mutant_{name});")
         else:
             lines.append(f"    assert (original_{name} == mutant_{name});")
     for name in [] if args.search else unit_registers:
