@@ -16,7 +16,7 @@ SESSION := flow/setup.tcl flow/session.tcl flow/report.tcl flow/clock.tcl
 
 .PHONY: all synth floorplan pdn global place image image-final ci front early check-floorplan check-floorplan-fault \
         model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault mutant-proofs-reest \
-        mutant-proofs-hold \
+        mutant-proofs-hold mutant-proofs-hold-fault \
         feed-points feed-points-check \
         signoff signoff-run check-final scan-shift scan-shift-fault clean FORCE
 
@@ -24,8 +24,8 @@ all: place
 
 # STAGE INPUTS
 # A stage reruns only when the sha256 of its inputs changes, so a touched file with the same content or a
-# rebuilt earlier stage with the same result costs nothing. The report procedures in flow/report.tcl are
-# left out on purpose: a new report format does not rebuild the design. The new sum is written under
+# rebuilt earlier stage with the same result costs nothing. flow/report.tcl is an input of every stage,
+# because the tree and ECO stages decide on the latencies that it reports. The new sum is written under
 # the shell's process number, because make signoff runs several makes side by side over the same stamps.
 stamp = mkdir -p $(@D) && sha256sum $(1) > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 run = mkdir -p $(BUILD_DIR)/logs && $(1) > $(BUILD_DIR)/logs/$(2).log 2>&1 || { tail -40 $(BUILD_DIR)/logs/$(2).log; exit 1; }
@@ -165,6 +165,16 @@ mutant-proofs-hold:
 	  --differ '$(call list,$(HOLD_DIFFER))' --share $(call list,$(HOLD_SHARED)) \
 	  --qualify 'product=write_enable[0]&write_sum|corr_valid,z=z_valid' \
 	  --invariants tests/mutants/seq_loaded_hold_reset.sv --depth 2 build/mutant_proofs/seq_loaded_hold_reset
+
+# Mutant 0 with one more change, tone_load set by reset, must be found different on the same
+# cut, sharing and invariants as its proof.
+mutant-proofs-hold-fault:
+	@mkdir -p build; tests/mutants/prove_mutant.py --blocks seq,lane_gate,g_lane \
+	  --patch tests/mutants/seq_loaded_hold_reset_fault.patch --differ '$(call list,$(HOLD_DIFFER))' \
+	  --share $(call list,$(HOLD_SHARED)) --qualify 'product=write_enable[0]&write_sum|corr_valid,z=z_valid' \
+	  --invariants tests/mutants/seq_loaded_hold_reset.sv --depth 2 build/mutant_proofs/seq_loaded_hold_reset_fault \
+	  > build/mutant_proofs_hold_fault.log 2>&1; status=$$?; \
+	  cat build/mutant_proofs_hold_fault.log; [ $$status -eq 2 ] && grep -q "^prove_mutant: DIFFERENT" build/mutant_proofs_hold_fault.log
 
 # A mutant that moves the accumulator load by a cycle must be found different, so a proof or a crash here is
 # an error.

@@ -114,9 +114,17 @@ What was not checked
 - The proof of mutant 0 leaves the register file, the cross-lane sum, normalization and
   re-estimation outside the unit and reads the lane outputs through the valid bits listed above. That
   those blocks take the products and z only then was read from their RTL, not proved.
-- The registered sharing and the expression valids are new in ``prove_mutant.py``. A non-equivalent
-  mutant was not run through them, so they have not yet been seen to fail. The older fault check
-  (``make mutant-proofs-fault``) still reports its mutant different.
+- ``make mutant-proofs-hold-fault`` runs mutant 0 with one more change (``tone_load`` set by reset)
+  through the same unit, sharing, valids and invariants, and must find it different. It does, at step 1
+  on ``tone_load`` (34 s). A first fault with the accumulator load's bit 0 inverted was left
+  undecided (basecase passed at depth 2, induction failed on the z invariant), because the z load
+  comes more than two steps after reset. Undecided is a failure of the proof, never a pass, but it shows
+  that at depth 2 the basecase only finds differences within two steps of reset, and the induction
+  catches the rest without a trace.
+- The older fault check (``make mutant-proofs-fault``) still reports its mutant different.
+- With the carry-select adders of R19 in the lane and the weight product, ``make mutant-proofs`` (2
+  minutes 42 s) and ``make mutant-proofs-hold`` (3 minutes 28 s) prove their mutants again at
+  ``3802b97``.
 - A bounded search with the same unit (``--search``, 41 steps of the free clock from reset, about
   20 cycles, 25 minutes) found no difference before the proof was written.
 - The co-simulation of mutant 95 ran scratch testbenches that are not kept. The record above gives the
