@@ -115,3 +115,27 @@ failed once in the sign-off ``mutants`` check::
 ``make front`` alone in the same clone then passed, the mutants in 462 s. The failure lies in how the
 command starts a run script that it has just written, and was not seen again; it stays listed in the
 README.
+
+Clean-clone run at ``991cd14``
+------------------------------
+
+``.ci/run`` with an empty ``HOME`` in a clean clone at ``991cd14``, beside the synthesis, placement
+and clock tree of run H (``runs/r20``) on the same 15-core machine, took 951 s and passed every step::
+
+    passed front 485 s
+    passed model-test 1 s
+    passed frame-table 8 s
+    passed frame-table-fault 7 s
+    passed reset-x 49 s
+    passed reset-x-fault 9 s
+    passed mutant-proofs 205 s
+    passed mutant-proofs-fault 5 s
+    passed global 778 s
+    passed check-floorplan-fault 69 s
+    passed check-floorplan 73 s
+    passed early 173 s
+    12 passed, 0 failed, 951 s
+
+The front end's ``mutants`` check started every bench run this time (482 s). The "Text file busy" failure
+of the run at ``09d27dc`` was not seen again in this run, which shows only that it is rare, not that it
+is gone.
