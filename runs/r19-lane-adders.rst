@@ -80,5 +80,7 @@ sections of 4 was proved equal to the one with sections of 8 by a Yosys miter an
 -prove-asserts`` (SUCCESS); the same miter finds a difference (FAIL) when the sections' carry-in sums
 lose their +1.
 
-The bench, coverage and mutant checks on the new RTL run in run H's sign-off run, which also gives the
-routed figures.
+The sign-off front end on the new RTL ran in CI at ``991cd14`` (``runs/r16``): ``design`` 14 of 14,
+``bench`` 16 of 16, ``coverage`` 3 of 3 and ``mutants`` 2 of 2 items passed. ``make mutant-proofs`` and
+``make mutant-proofs-hold`` prove their mutants again on it (``runs/r15``). Run H (``runs/r20``) gives
+the routed figures.
