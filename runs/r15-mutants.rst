@@ -124,7 +124,8 @@ What was not checked
 - The older fault check (``make mutant-proofs-fault``) still reports its mutant different.
 - With the carry-select adders of R19 in the lane and the weight product, ``make mutant-proofs`` (2
   minutes 42 s) and ``make mutant-proofs-hold`` (3 minutes 28 s) prove their mutants again at
-  ``3802b97``.
+  ``3802b97``, and ``make mutant-proofs-reest`` (about 15 minutes on this machine) proves mutant 100
+  and its invariant file again at ``991cd14``.
 - A bounded search with the same unit (``--search``, 41 steps of the free clock from reset, about
   20 cycles, 25 minutes) found no difference before the proof was written.
 - The co-simulation of mutant 95 ran scratch testbenches that are not kept. The record above gives the
