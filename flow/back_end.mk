@@ -11,10 +11,10 @@ $(BUILD_DIR)/route.sha256: $(BUILD_DIR)/cts.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/route.tcl $(SDC_FILES))
 
 $(BUILD_DIR)/eco.sha256: $(BUILD_DIR)/route.odb FORCE
-	@$(call stamp,$< $(SESSION) flow/eco.tcl flow/eco_apply.tcl $(SDC_FILES))
+	@$(call stamp,$< $(SESSION) flow/names.tcl flow/eco.tcl flow/eco_apply.tcl $(SDC_FILES))
 
 $(BUILD_DIR)/final.sha256: $(BUILD_DIR)/eco.odb FORCE
-	@$(call stamp,$< $(SESSION) flow/finish.tcl $(SDC_FILES))
+	@$(call stamp,$< $(SESSION) flow/names.tcl flow/finish.tcl $(SDC_FILES))
 
 # STAGES
 $(BUILD_DIR)/tree.odb: $(BUILD_DIR)/tree.sha256

@@ -1,9 +1,11 @@
 source flow/setup.tcl
 source flow/session.tcl
+source flow/names.tcl
 source flow/report.tcl
 source flow/clock.tcl
 set ::clock_tree_built 1
 open_stage route
+name_nets_apart
 
 set block [ord::get_db_block]
 if {[info exists ::env(ROUTE_THREADS)]} {
@@ -30,47 +32,6 @@ read_extracted $spef
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 set tns_before [total_negative_slack -max]
-
-# CLOCK SKEW
-# The tree stage pads early branches on the placement estimate, and on the routed wires the extremes move:
-# run F's tree read 64.5 ps of skew at the slow corner and its routed block 87.8 ps, against the 80 ps
-# limit, with one register hung on an upper level 10 ps before every other sink. One round of the same
-# padding on the extracted parasitics brings each branch and register that ends more than the target
-# before the latest sink back into the window. The padded clock nets are routed again with the rest.
-# Before that, a clock buffer still on LVT whose sinks all end more than 35 ps after the mean sink moves to
-# its SLVT twin, which keeps its footprint and wires. In run F seven staging registers sat under one such
-# leaf, 51.2 ps after the mean against the port skew limit of 44.45 ps, while their neighbours' SLVT leaves
-# ended about 15 ps earlier.
-set eco_skew_target 70
-set eco_late_margin 35
-set late_swapped 0
-for {set round 0} {$round < 3} {incr round} {
-  set latencies [slow_latencies clk]
-  set values [dict values $latencies]
-  set threshold [expr {[::tcl::mathop::+ {*}$values] / [llength $values] + $eco_late_margin}]
-  set swapped 0
-  dict for {cell sinks} [sinks_below $latencies {/BUF.*_ASAP7_75t_L$}] {
-    if {[tcl::mathfunc::min {*}[lmap sink $sinks { dict get $latencies $sink }]] <= $threshold} continue
-    $cell swapMaster [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [[$cell getMaster] getName]]]
-    incr swapped
-  }
-  incr late_swapped $swapped
-  if {!$swapped} break
-}
-puts "clock: $late_swapped late clock buffers moved to SLVT"
-set latencies [slow_latencies clk]
-set latest [tcl::mathfunc::max {*}[dict values $latencies]]
-set skew_before [expr {$latest - [tcl::mathfunc::min {*}[dict values $latencies]]}]
-set clock_padded 0
-if {$skew_before > $eco_skew_target} {
-  set clock_padded [pad_early_sinks $latencies [expr {$latest - $eco_skew_target}]]
-}
-puts [format "clock: skew %.1f ps at the slow corner, %d early branches and registers padded" $skew_before $clock_padded]
-if {$setup_before >= 0 && $hold_before >= 0 && !$clock_padded && !$late_swapped} {
-  save_stage eco
-  puts "eco: nothing to repair"
-  exit
-}
 
 # The pins of every signal net, with each cell's place and footprint. A threshold twin shares footprint
 # and pins with its cell, so a threshold swap leaves the net's wires valid.
@@ -115,6 +76,55 @@ proc slvt_share {} {
 set nets_before [net_pins]
 set places_before [cell_places]
 set cells_before [llength [$block getInsts]]
+
+# CLOCK SKEW
+# The tree stage pads early branches on the placement estimate, and on the routed wires the extremes move:
+# run F's tree read 64.5 ps of skew at the slow corner and its routed block 87.8 ps, against the 80 ps
+# limit, with one register hung on an upper level 10 ps before every other sink. One round of the same
+# padding on the extracted parasitics brings each branch and register that ends more than the target
+# before the latest sink back into the window. The padded clock nets are routed again with the rest.
+# Before that, a clock buffer still on LVT whose sinks all end more than 35 ps after the mean sink moves to
+# its SLVT twin, which keeps its footprint and wires. In run F seven staging registers sat under one such
+# leaf, 51.2 ps after the mean against the port skew limit of 44.45 ps, while their neighbours' SLVT leaves
+# ended about 15 ps earlier. The nets and places above are taken before this step, so that the padding
+# buffers count as new cells, which the legalization moves onto the rows. Taken after it, as in run H's
+# first ECO, the buffers were locked where they were put and failed the placement check (DPL-0033).
+set eco_skew_target 70
+set eco_late_margin 35
+set late_swapped 0
+for {set round 0} {$round < 3} {incr round} {
+  set latencies [slow_latencies clk]
+  set values [dict values $latencies]
+  set threshold [expr {[::tcl::mathop::+ {*}$values] / [llength $values] + $eco_late_margin}]
+  set swapped 0
+  dict for {cell sinks} [sinks_below $latencies {/BUF.*_ASAP7_75t_L$}] {
+    if {[tcl::mathfunc::min {*}[lmap sink $sinks { dict get $latencies $sink }]] <= $threshold} continue
+    $cell swapMaster [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [[$cell getMaster] getName]]]
+    incr swapped
+  }
+  incr late_swapped $swapped
+  if {!$swapped} break
+}
+puts "clock: $late_swapped late clock buffers moved to SLVT"
+set latencies [slow_latencies clk]
+set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+set skew_before [expr {$latest - [tcl::mathfunc::min {*}[dict values $latencies]]}]
+set clock_padded 0
+if {$skew_before > $eco_skew_target} {
+  set clock_padded [pad_early_sinks $latencies [expr {$latest - $eco_skew_target}]]
+}
+puts [format "clock: skew %.1f ps at the slow corner, %d early branches and registers padded" $skew_before $clock_padded]
+if {$clock_padded} {
+  set latencies [slow_latencies clk]
+  set values [dict values $latencies]
+  puts [format "clock: skew %.1f ps at the slow corner after padding, the new nets estimated" \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+if {$setup_before >= 0 && $hold_before >= 0 && !$clock_padded && !$late_swapped} {
+  save_stage eco
+  puts "eco: nothing to repair"
+  exit
+}
 
 # THRESHOLD SWAPS
 # Each round moves every LVT cell on the worst failing paths to its SLVT twin, launch registers included,

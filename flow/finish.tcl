@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/session.tcl
+source flow/names.tcl
 set ::clock_tree_built 1
 open_stage eco
 
@@ -15,17 +16,7 @@ filler_placement $fillers
 check_placement -verbose
 
 # NET NAMES
-# Verilog keeps instances and nets in one name space, so a net named like an instance makes the netlist
-# illegal for simulators. Such a net takes a suffix.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
-puts "$renamed nets renamed apart from instances"
+name_nets_apart
 
 # SUPPLIES
 global_connect
