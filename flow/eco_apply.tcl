@@ -168,7 +168,10 @@ if {[worst_slack -max] < 0} {
   est::check_parasitics
   rsz::repair_setup 0.0 1.0 10000 $repair_iterations 1 0 0 "" "" 0 0 0 0 0 0 0 0
 }
-repair_timing -hold -hold_margin 5
+# The hold margin covers what the estimate of the new nets misses. In run H's first ECO a register padded
+# by the clock step read 5.1 ps of hold slack on the estimate and -3.7 ps once extracted, behind a port
+# input with no minimum delay, so 5 ps was too little.
+repair_timing -hold -hold_margin 15
 puts [format "repaired: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] \
   [total_negative_slack -max] [worst_slack -min]]
 
