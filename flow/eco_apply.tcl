@@ -77,6 +77,12 @@ set nets_before [net_pins]
 set places_before [cell_places]
 set cells_before [llength [$block getInsts]]
 
+# The incremental global route starts before the first edit, so that it routes every net that the
+# stage adds or changes. Started after the clock step, as in run H's second ECO, it left the two nets
+# from the last padding buffers to their registers without guides, and the detailed route left them
+# unrouted with 0 markers (sign-off routing and lvs: 2 nets open).
+global_route -start_incremental
+
 # CLOCK SKEW
 # The tree stage pads early branches on the placement estimate, and on the routed wires the extremes move:
 # run F's tree read 64.5 ps of skew at the slow corner and its routed block 87.8 ps, against the 80 ps
@@ -91,6 +97,53 @@ set cells_before [llength [$block getInsts]]
 # first ECO, the buffers were locked where they were put and failed the placement check (DPL-0033).
 set eco_skew_target 70
 set eco_late_margin 35
+
+# CLOCK PIN SLEW
+# A register clock pin whose slew at the slow corner is over 50 ps, against the specification's 60 ps at
+# TT, is moved with the other such pins of its leaf onto a new buffer at their centre, driven from the
+# leaf driver's input net, so that the pins keep their gating. In run H two staging registers sat 36 um
+# from the rest of their leaf, at 108.7 ps at SS (105.4 ps at TT in the sign-off). A leaf driven by a
+# clock gate itself is left as it is and named.
+set eco_clock_slew 50
+set split_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set slow_pins [dict create]
+worst_slack -max
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[get_property $pin slew_max] <= $eco_clock_slew} continue
+  set term [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+  dict lappend slow_pins [[$term getNet] getName] $term
+}
+set clock_split 0
+dict for {name terms} $slow_pins {
+  set driver [[$block findNet $name] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    puts "clock: leaf $name is not driven by a buffer, its [llength $terms] slow pins stay"
+    continue
+  }
+  set source [[[$driver getInst] findITerm A] getNet]
+  while {[$block findInst clock_split_$clock_split] ne "NULL" || [$block findNet clock_split_net_$clock_split] ne "NULL"} {
+    incr clock_split
+  }
+  set buffer [odb::dbInst_create $block $split_master clock_split_$clock_split]
+  set net [odb::dbNet_create $block clock_split_net_$clock_split]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  set xs {}
+  set ys {}
+  foreach term $terms {
+    lassign [$term getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    $term disconnect
+    $term connect $net
+  }
+  $buffer setLocation [expr {round([::tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+    [expr {round([::tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $buffer setPlacementStatus PLACED
+  incr clock_split
+}
+puts "clock: [dict size $slow_pins] leaves with register clock pins over $eco_clock_slew ps at the slow corner, $clock_split split"
 set late_swapped 0
 for {set round 0} {$round < 3} {incr round} {
   set latencies [slow_latencies clk]
@@ -120,7 +173,7 @@ if {$clock_padded} {
   puts [format "clock: skew %.1f ps at the slow corner after padding, the new nets estimated" \
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
-if {$setup_before >= 0 && $hold_before >= 0 && !$clock_padded && !$late_swapped} {
+if {$setup_before >= 0 && $hold_before >= 0 && !$clock_padded && !$late_swapped && !$clock_split} {
   save_stage eco
   puts "eco: nothing to repair"
   exit
@@ -163,15 +216,16 @@ read_extracted $spef
 # failing endpoints, passes, iterations, repairs a pass, footprint matching, verbosity, move sequence,
 # phases and the eight move switches, none of them set. Hold buffers go in at the failing pins.
 set repair_iterations 300
-global_route -start_incremental
 if {[worst_slack -max] < 0} {
   est::check_parasitics
   rsz::repair_setup 0.0 1.0 10000 $repair_iterations 1 0 0 "" "" 0 0 0 0 0 0 0 0
 }
 # The hold margin covers what the estimate of the new nets misses. In run H's first ECO a register padded
 # by the clock step read 5.1 ps of hold slack on the estimate and -3.7 ps once extracted, behind a port
-# input with no minimum delay, so 5 ps was too little.
-repair_timing -hold -hold_margin 15
+# input with no minimum delay, so 5 ps was too little. At 15 ps the repair inserted 1,032 buffers and the
+# detailed route stopped on DRT-1231 (a scan enable pin without access point), so the margin is 10 ps,
+# that of the tree and route stages.
+repair_timing -hold -hold_margin 10
 puts [format "repaired: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] \
   [total_negative_slack -max] [worst_slack -min]]
 
@@ -203,8 +257,10 @@ check_placement -verbose
 # routes that net again along its new global route.
 set nets_after [net_pins]
 set changed 0
+set changed_nets {}
 dict for {name pins} $nets_after {
   if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+  lappend changed_nets $name
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -233,6 +289,20 @@ set violations [route_details $drc_report]
 global_connect
 check_supplies
 check_macros
+# Every net that the stage added or changed and that joins two pins or more must have wires again. The
+# router reports no marker for a net that it never routed.
+set unrouted {}
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted]} {
+  save_stage eco_drc
+  error "the ECO route left [llength $unrouted] changed nets without wires: [lrange $unrouted 0 9] (database eco_drc.odb)"
+}
 if {$violations} {
   save_stage eco_drc
   error "the ECO route ends with $violations violations, markers in $drc_report (database eco_drc.odb)"
