@@ -4,8 +4,8 @@ Holsworthy-PIC integration notes
 ``pic`` is a flat hard block on ASAP7, placed six times in the modem. Each instance takes its tones and
 channel estimates from the front end on the west edge, soft symbols from the decoder on the north edge,
 and gives results to the demapper on the east edge. APB, clocks, resets and scan enter on the south edge.
-These notes give what the modem's top level must provide and may assume. Figures come from run F, the
-last complete layout run (``runs/r10``), unless another source is named. The block is not signed off, and its open
+These notes give what the modem's top level must provide and may assume. Figures come from run H, the
+last complete layout run (``runs/r20``), unless another source is named. The block is not signed off, and its open
 items stand at the end.
 
 Outline and placement
@@ -58,7 +58,7 @@ Clocks
 
 ``clk`` (889 ps) drives the core and ``pclk`` (5 ns) the APB slave. The two are asynchronous. Inside
 the block every crossing is a two-flop synchronizer, or data held still behind a synchronized request.
-``clk`` enters one ``BUFx12f`` beside its pin. Measured on run F's final database with extracted
+``clk`` enters one ``BUFx12f`` beside its pin. Measured on run H's final database with extracted
 parasitics (``make clock-report``, and the sign-off's mean register arrival):
 
 .. list-table::
@@ -70,31 +70,30 @@ parasitics (``make clock-report``, and the sign-off's mean register arrival):
      - mean register arrival (ps)
      - sinks
    * - ``clk``, SS
-     - 335.7
-     - 87.8 (limit 80)
-     - 284.5
-     - 11,811
+     - 321.4
+     - 67.6 (limit 80)
+     - 277.3
+     - 11,787
    * - ``clk``, FF
-     - 232.6
-     - 65.0
-     - 188.7
-     - 11,811
+     - 220.0
+     - 50.9
+     - 181.6
+     - 11,787
    * - ``pclk``, SS
-     - 147.4
-     - 15.3
-     - 141.0
+     - 146.4
+     - 12.6
+     - 141.1
      - 184
    * - ``pclk``, FF
-     - 87.4
-     - 10.6
+     - 86.3
+     - 8.6
      - 83.0
      - 184
 
 The front end and the demapper are balanced to the same insertion, so these are the figures to balance
-to. The skew at SS is 7.8 ps over the specification's limit (open). The mean register arrival is the
-sign-off's, and every port budget below counts from it. Seven registers on port paths, all in the
-staging register, stand up to 51.2 ps after that mean at SS, over the sign-off's 44.45 ps (open); the
-rest lie within it.
+to. The mean register arrival is the sign-off's, and every port budget below counts from it. Every
+register on a port path stands within 44.17 ps of that mean, inside the sign-off's 44.45 ps. Two
+staging register clock pins read 105.4 ps of slew at TT, over the 60 ps limit (open, ``runs/r20``).
 
 Port budgets
 ------------
@@ -195,7 +194,7 @@ a rail. Each 16 um pad is modelled as three feed points 7 um apart along its str
 generated from the grid by ``scripts/feed_points.tcl`` and stand under ``[power]`` in the sign-off
 configuration. An instance must therefore sit where the modem's lattice falls on its strap pairs.
 
-The drop analysis (sign-off ``ir``, run F) takes the workload's power at
+The drop analysis (sign-off ``ir``, run H) takes the workload's power at
 TT and adds 4 mW for each SRAM, the specification's figure. The block's own static drop against the
 specification's 3% per rail, and what that leaves to the modem's grid between the bumps and the straps,
 since the two levels' drops add:
@@ -204,16 +203,16 @@ since the two levels' drops add:
    :header-rows: 1
 
    * - rail
-     - block (run F)
+     - block (run H)
      - left to the modem's grid
    * - VDD
-     - 2.30% (16.1 mV)
-     - 0.70%
+     - 2.35% (16.5 mV)
+     - 0.65%
    * - VSS
-     - 2.06% (14.4 mV)
-     - 0.94%
+     - 2.09% (14.6 mV)
+     - 0.91%
 
-Workload power at TT is 78.6 mW an instance, 42.9 mW of it in the SRAMs (sign-off ``power``, run F's
+Workload power at TT is 78.8 mW an instance, 42.9 mW of it in the SRAMs (sign-off ``power``, run H's
 final netlist). The SRAM share and the 4 mW per SRAM rest on the typical-only
 SRAM model and the specification's assumption, so the power and the drop are estimates.
 
@@ -222,7 +221,7 @@ Scan
 
 Every flop but the reset synchronizers' is an ``SDFHx1`` scan flop with QN only, so each chain inverts.
 The chains were stitched again leaf by leaf after the clock tree (``build/pic/reports/scan_chains.txt``,
-run F, the same lengths as run E):
+run H):
 
 .. list-table::
    :header-rows: 1
@@ -230,18 +229,15 @@ run F, the same lengths as run E):
    * - chains
      - clock
      - flops each
-   * - 0 to 6, 10 to 13
-     - ``clk``
-     - 787
-   * - 7, 14
-     - ``clk``
-     - 786
-   * - 8
-     - ``clk``
-     - 789
-   * - 9
+   * - 1, 2, 4 to 6, 10, 12 to 14
      - ``clk``
      - 785
+   * - 0, 3, 7, 8, 11
+     - ``clk``
+     - 786
+   * - 9
+     - ``clk``
+     - 784
    * - 15
      - ``pclk``
      - 182
@@ -254,8 +250,8 @@ in mission mode.
 In func ``scan_en`` is timed on ``clk`` alone. Its paths into the APB domain (the SE pins of chain 15
 and of the APB clock gates, 187 pins) are ``clk`` to ``pclk`` crossings under the 889 ps crossing
 bound, and the shift mode holds it at 1. Inside the block they take a path of their own, one strong
-buffer at the APB flops' centre, which met the bound with 13.1 ps to spare after the clock tree and
-passed the sign-off in run F. No capture mode is constrained, so the edge of ``scan_en`` between shift
+buffer at the APB flops' centre, which passed the sign-off's ``slack`` and ``crossings`` checks in run
+H. No capture mode is constrained, so the edge of ``scan_en`` between shift
 and capture is covered only by these func figures.
 
 A flat shift analysis at the top must read ``pic_shift.sdc`` with SEQ Liberty files whose clock gate
@@ -302,7 +298,9 @@ the sign-off run come first (``make signoff`` runs them in that order).
      - ``clock_and_ports.txt``, ``signoff_report.json``
      - ``make clock-report`` and ``signoff run signoff/pic.toml``
 
-Run F's views were written by its ``make signoff`` from the present constraints and all were read back, the faulty SDC and LEF refused (``make views``, ``make views-fault``).
+Run H's views were written by its ``make signoff`` and read back, but for ``pic.spef``, which the
+read-back refused because two clock nets of that database are open (the first item below); the faulty
+SDC and LEF were refused (``make views``, ``make views-fault``).
 
 Open items
 ----------
@@ -313,24 +311,14 @@ Each stands in ``signoff/pending`` or in the runs with its figure.
    :header-rows: 1
 
    * - item
-     - figure (run F)
+     - figure (run H)
      - limit
-   * - setup at SS, func
-     - -37.0 ps on 68 endpoints, TNS -1.16 ns
-     - 0
-   * - ``clk`` skew at SS
-     - 87.8 ps
-     - 80 ps
-   * - registers on port paths from the mean arrival
-     - 7 over, 51.2 ps at SS
-     - 44.45 ps
-   * - ``scan_en`` leaf transition
-     - 21 pins over at SS (328.2 ps), 24 at FF (337.2 ps)
-     - 320 ps
-   * - the ``rtl`` check
-     - 1,288 registers read as different, from the names of array registers; fixed in synthesis after
-       run F and not yet through a layout
-     - all paired and equal
+   * - two clock nets from a padding buffer to its register, left without wires by the ECO
+     - 2 nets open (sign-off ``routing``, ``lvs``, ``parasitics``)
+     - none open
+   * - clock pin slew at TT
+     - 105.4 ps on 2 staging register pins
+     - 60 ps
    * - size
-     - 94,319 cells after the layout, 74,563 synthesized
+     - 86,915 placed cells, 75,164 synthesized
      - about 50,000 placed

@@ -201,7 +201,49 @@ stage that gives the figure was not reached.
      - 12,752
      - r10
 
-The RTL is frozen at commit ``0dd2607`` (r09).
+   * - H, carry-select adders
+     - ``991cd14``
+     - clock tree
+     - +11.2
+     - 0
+     - 7.1
+     -
+     -
+     - 12,753
+     - r20
+   * - H
+     - ``991cd14``
+     - route (extracted)
+     - +4.4
+     - 0
+     - -23.8
+     - 0
+     - 0
+     - 12,808
+     - r20
+   * - H
+     - ``97f1836``
+     - ECO (extracted), sign-off
+     - +4.5
+     - 0
+     - -3.7 (sign-off +0.6)
+     - 0
+     - 0
+     - 12,654 (sign-off's figure)
+     - r20
+   * - H2, hold margin 15 ps
+     - ``91a1c13``
+     - ECO detailed route, stopped (DRT-1231)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - r20
+
+The RTL was frozen at ``0dd2607`` (r09) and changed once after it, at ``39bed57`` and ``3609677``
+(carry-select adders, r19).
 
 Function runs: r01 (the RTL as Yosys reads it, and the part-select fix), r03 (gate simulation of the
 first synthesized netlist).
@@ -209,4 +251,4 @@ first synthesized netlist).
 Other records: r11 (the ECO stage on run E's routed database), r12 (register names of unpacked arrays
 and the ``rtl`` check on a floorplan database), r13 (what each timing exception covers), r14 (where run
 E's hold cells went), r15 (proofs of the surviving mutants), r16 (CI step times), r17 (a broken SDC
-stops the flow).
+stops the flow), r18 (a shorter logic goal for ABC), r19 (carry-select adders), r20 (run H).

@@ -1,15 +1,15 @@
 name,figure,value
 pic,bench_tone_cycles,13
-pic,cell_area_um2,12744
+pic,cell_area_um2,12653.6
 pic,core_area_um2,36619.1
 pic,die_area_um2,36741.6
 pic,excepted_endpoints,714
 pic,exceptions,7
-pic,hold_slack_ns,0.00091
+pic,hold_slack_ns,0.000579
 pic,max_delays_ns,0.889
 pic,period_ns,0.889
-pic,power_mw,78.6044
-pic,setup_slack_ns,-0.037008
-pic,synth_cells,74563
-pic,timed_endpoints,62578
-pic,wire_length_um,521579
+pic,power_mw,78.778
+pic,setup_slack_ns,0.004456
+pic,synth_cells,75158
+pic,timed_endpoints,62458
+pic,wire_length_um,550891
