@@ -100,50 +100,46 @@ set eco_late_margin 35
 
 # CLOCK PIN SLEW
 # A register clock pin whose slew at the slow corner is over 50 ps, against the specification's 60 ps at
-# TT, is moved with the other such pins of its leaf onto a new buffer at their centre, driven from the
-# leaf driver's input net, so that the pins keep their gating. In run H two staging registers sat 36 um
-# from the rest of their leaf, at 108.7 ps at SS (105.4 ps at TT in the sign-off). A leaf driven by a
-# clock gate itself is left as it is and named.
+# TT, moves to the sibling leaf whose driver is nearest: a buffer on the same input net as its own
+# driver, so that the pin keeps its gating and about its latency. In run H two staging registers sat
+# 36 um from the rest of their leaf, at 108.7 ps at SS (105.4 ps at TT in the sign-off), with a sibling
+# leaf's driver 4 um away. A new buffer at such pins, driven from the leaf's input net, was tried first
+# (run H3): the rerouted input net took 28 fF more wire, the leaf beside it 102 ps, and hold fell to
+# -60.4 ps. A pin with no sibling nearer than its own driver stays, and is named.
 set eco_clock_slew 50
-set split_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
-set slow_pins [dict create]
+set clock_moved 0
 worst_slack -max
 foreach pin [all_registers -clock clk -clock_pins] {
   if {[get_property $pin slew_max] <= $eco_clock_slew} continue
   set term [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
-  dict lappend slow_pins [[$term getNet] getName] $term
-}
-set clock_split 0
-dict for {name terms} $slow_pins {
-  set driver [[$block findNet $name] getFirstOutput]
+  lassign [$term getAvgXY] found x y
+  set driver [[$term getNet] getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    puts "clock: leaf $name is not driven by a buffer, its [llength $terms] slow pins stay"
+    puts "clock: [get_full_name $pin] is not driven by a buffer and stays"
     continue
   }
-  set source [[[$driver getInst] findITerm A] getNet]
-  while {[$block findInst clock_split_$clock_split] ne "NULL" || [$block findNet clock_split_net_$clock_split] ne "NULL"} {
-    incr clock_split
+  lassign [$driver getAvgXY] found dx dy
+  set best $driver
+  set best_distance [expr {abs($dx - $x) + abs($dy - $y)}]
+  foreach sibling [[[[$driver getInst] findITerm A] getNet] getITerms] {
+    set inst [$sibling getInst]
+    if {![$sibling isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    lassign [$output getAvgXY] found sx sy
+    if {abs($sx - $x) + abs($sy - $y) < $best_distance} {
+      set best $output
+      set best_distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    }
   }
-  set buffer [odb::dbInst_create $block $split_master clock_split_$clock_split]
-  set net [odb::dbNet_create $block clock_split_net_$clock_split]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  set xs {}
-  set ys {}
-  foreach term $terms {
-    lassign [$term getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-    $term disconnect
-    $term connect $net
+  if {$best eq $driver} {
+    puts "clock: [get_full_name $pin] has no sibling leaf nearer than its own and stays"
+    continue
   }
-  $buffer setLocation [expr {round([::tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-    [expr {round([::tcl::mathop::+ {*}$ys] / [llength $ys])}]
-  $buffer setPlacementStatus PLACED
-  incr clock_split
+  $term disconnect
+  $term connect [$best getNet]
+  incr clock_moved
 }
-puts "clock: [dict size $slow_pins] leaves with register clock pins over $eco_clock_slew ps at the slow corner, $clock_split split"
+puts "clock: $clock_moved register clock pins over $eco_clock_slew ps at the slow corner moved to a nearer sibling leaf"
 set late_swapped 0
 for {set round 0} {$round < 3} {incr round} {
   set latencies [slow_latencies clk]
@@ -173,7 +169,7 @@ if {$clock_padded} {
   puts [format "clock: skew %.1f ps at the slow corner after padding, the new nets estimated" \
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
-if {$setup_before >= 0 && $hold_before >= 0 && !$clock_padded && !$late_swapped && !$clock_split} {
+if {$setup_before >= 0 && $hold_before >= 0 && !$clock_padded && !$late_swapped && !$clock_moved} {
   save_stage eco
   puts "eco: nothing to repair"
   exit
