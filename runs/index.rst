@@ -241,6 +241,16 @@ stage that gives the figure was not reached.
      -
      -
      - r20
+   * - H3, clock pins split onto new buffers
+     - ``e05d64a``
+     - ECO (extracted)
+     - +4.3
+     - 0
+     - -60.4
+     - 0
+     - 0
+     -
+     - r20
 
 The RTL was frozen at ``0dd2607`` (r09) and changed once after it, at ``39bed57`` and ``3609677``
 (carry-select adders, r19).

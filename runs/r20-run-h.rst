@@ -136,3 +136,26 @@ At ``91a1c13`` the ECO's hold margin was raised from 5 to 15 ps, in a second clo
 routed database. The hold repair inserted 1,032 buffers (11 at 5 ps), and the detailed route stopped in
 its second iteration with ``DRT-1231`` ("Pin norm.matched_q[3][28]/SE does not have access point").
 The run was not continued.
+
+Third ECO attempt (run H3)
+--------------------------
+
+At ``e05d64a``, on a copy of run H's routed database: the incremental global route starts before the
+clock step, a changed net without wires stops the stage, the hold margin is 10 ps, and every register
+clock pin over 50 ps at SS moves, with the other such pins of its leaf, to a new ``BUFx4f`` at their
+centre, driven from the leaf driver's input net. The clock step found five pins on four leaves
+(``staging.word[324]``, ``[342]``, ``[455]``, ``[463]``, ``[489]`` and ``seq.blend_start``, which hangs
+on an upper net) and split all four; the hold repair inserted 170 buffers; 390 nets were routed again,
+to 0 markers, with every changed net wired. Extracted, setup read +4.3 ps and hold -60.4 ps::
+
+    staging.word[329]/SI (SDFHx1_ASAP7_75t_L)  289.09  228.65  -60.44 (VIOLATED)
+    ...
+    183.45 ^ clkbuf_0__065188_/Y (BUFx16f_ASAP7_75t_SL)     43.30 fF
+    285.91 ^ clkbuf_2_2__f__065188_/Y (BUFx16f_ASAP7_75t_SL) 102.46 ps
+
+The net that feeds the staging gate's four leaves, now also feeding the new buffer 40 um away, was
+routed again with 28 fF more wire, and the leaf beside it arrived 102 ps later. The split was replaced
+at ``53d44a6``: each such pin moves to the sibling leaf whose driver is nearest, a buffer on the same
+input net, which leaves the input net as it was. On run H's routed database every staging pin had a
+sibling driver within 4 to 15 um; ``seq.blend_start`` has none nearer than its own and stays (58.2 ps
+at SS, under the limit at TT in run H's sign-off). The sign-off run of H3 was stopped.
