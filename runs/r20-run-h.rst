@@ -159,3 +159,15 @@ at ``53d44a6``: each such pin moves to the sibling leaf whose driver is nearest,
 input net, which leaves the input net as it was. On run H's routed database every staging pin had a
 sibling driver within 4 to 15 um; ``seq.blend_start`` has none nearer than its own and stays (58.2 ps
 at SS, under the limit at TT in run H's sign-off). The sign-off run of H3 was stopped.
+
+Fourth ECO attempt (run H4)
+---------------------------
+
+At ``53d44a6``, on a copy of run H's routed database, in a clone of its own (``make signoff
+SIGNOFF_FLAGS=--record``, which reran the ECO, the finishing stage and the sign-off run; the earlier
+stages' stamps matched). The clock step moved five register clock pins to a nearer sibling leaf and left
+``seq.blend_start``, padded three early branches and registers (skew 85.6 to 67.6 ps at SS, on the
+estimate); the hold repair inserted 169 buffers at its 10 ps margin; 381 nets were routed again in 33
+minutes on 12 threads, to 0 markers in four iterations (585, 32, 24, 0), and every changed net has wires.
+The ECO took 55 minutes with its extractions. Extracted after it: setup +4.5 ps, TNS 0, hold +3.1 ps;
+SLVT on 4.1% of 87,074 cells.
