@@ -251,6 +251,16 @@ stage that gives the figure was not reached.
      - 0
      -
      - r20
+   * - H4, clock pins to a sibling leaf
+     - ``53d44a6``
+     - ECO (extracted), sign-off PASS
+     - +4.5
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 12,665 (sign-off's figure)
+     - r20
 
 The RTL was frozen at ``0dd2607`` (r09) and changed once after it, at ``39bed57`` and ``3609677``
 (carry-select adders, r19).

@@ -171,3 +171,20 @@ estimate); the hold repair inserted 169 buffers at its 10 ps margin; 381 nets we
 minutes on 12 threads, to 0 markers in four iterations (585, 32, 24, 0), and every changed net has wires.
 The ECO took 55 minutes with its extractions. Extracted after it: setup +4.5 ps, TNS 0, hold +3.1 ps;
 SLVT on 4.1% of 87,074 cells.
+
+The sign-off run of H4 began with ``signoff/pending`` emptied, since every row of run H named a miss
+that this ECO mends, and ended::
+
+    SIGNOFF PASS pic: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup +4.5 ps (func, SS), hold +3.1 ps (FF), port skew 41.9 ps, the worst clock pin 30.4 ps of slew, IR
+drop 2.35% on VDD and 2.09% on VSS, workload power 78.8 mW at TT, 87,074 placed cells. The project's
+checks all passed: the floorplan and scan check (SLVT on 3.9% of 92,428 cells, 16 chains of 784 to 786
+flops and 182), the scan shift simulation, the four-state reset simulation, the feed points and the
+clock report (insertion 319.4 ps and skew 65.4 ps at SS, 218.5 ps and 49.3 ps at FF; every
+register-file port met, least 22.1 ps setup and 10.7 ps hold), each with its faulty input.
+
+What was not run: one ``make signoff`` in a clean checkout at ``53d44a6`` or later. Run H4's verdict
+rests on run H's routed database from ``991cd14``, reused because the stage stamps of every stage up to
+the route match; a clean run takes about four hours on this machine. ``signoff run --release`` was not
+run, so 1.0 is not released.
