@@ -4,8 +4,9 @@ Holsworthy-PIC integration notes
 ``pic`` is a flat hard block on ASAP7, placed six times in the modem. Each instance takes its tones and
 channel estimates from the front end on the west edge, soft symbols from the decoder on the north edge,
 and gives results to the demapper on the east edge. APB, clocks, resets and scan enter on the south edge.
-These notes give what the modem's top level must provide and may assume. Figures come from run H, the
-last complete layout run (``runs/r20``), unless another source is named. The block is not signed off, and its open
+These notes give what the modem's top level must provide and may assume. Figures come from run H4, the
+last complete layout run and the first to pass the sign-off (``runs/r20``), unless another source is
+named. The block is not signed off, and its open
 items stand at the end.
 
 Outline and placement
@@ -58,7 +59,7 @@ Clocks
 
 ``clk`` (889 ps) drives the core and ``pclk`` (5 ns) the APB slave. The two are asynchronous. Inside
 the block every crossing is a two-flop synchronizer, or data held still behind a synchronized request.
-``clk`` enters one ``BUFx12f`` beside its pin. Measured on run H's final database with extracted
+``clk`` enters one ``BUFx12f`` beside its pin. Measured on run H4's final database with extracted
 parasitics (``make clock-report``, and the sign-off's mean register arrival):
 
 .. list-table::
@@ -70,14 +71,14 @@ parasitics (``make clock-report``, and the sign-off's mean register arrival):
      - mean register arrival (ps)
      - sinks
    * - ``clk``, SS
-     - 321.4
-     - 67.6 (limit 80)
-     - 277.3
+     - 319.4
+     - 65.4 (limit 80)
+     - 277.4
      - 11,787
    * - ``clk``, FF
-     - 220.0
-     - 50.9
-     - 181.6
+     - 218.5
+     - 49.3
+     - 181.7
      - 11,787
    * - ``pclk``, SS
      - 146.4
@@ -92,8 +93,8 @@ parasitics (``make clock-report``, and the sign-off's mean register arrival):
 
 The front end and the demapper are balanced to the same insertion, so these are the figures to balance
 to. The mean register arrival is the sign-off's, and every port budget below counts from it. Every
-register on a port path stands within 44.17 ps of that mean, inside the sign-off's 44.45 ps. Two
-staging register clock pins read 105.4 ps of slew at TT, over the 60 ps limit (open, ``runs/r20``).
+register on a port path stands within 41.9 ps of that mean, inside the sign-off's 44.45 ps, and no
+register clock pin reads over 30.4 ps of slew at TT.
 
 Port budgets
 ------------
@@ -194,7 +195,7 @@ a rail. Each 16 um pad is modelled as three feed points 7 um apart along its str
 generated from the grid by ``scripts/feed_points.tcl`` and stand under ``[power]`` in the sign-off
 configuration. An instance must therefore sit where the modem's lattice falls on its strap pairs.
 
-The drop analysis (sign-off ``ir``, run H) takes the workload's power at
+The drop analysis (sign-off ``ir``, run H4) takes the workload's power at
 TT and adds 4 mW for each SRAM, the specification's figure. The block's own static drop against the
 specification's 3% per rail, and what that leaves to the modem's grid between the bumps and the straps,
 since the two levels' drops add:
@@ -203,7 +204,7 @@ since the two levels' drops add:
    :header-rows: 1
 
    * - rail
-     - block (run H)
+     - block (run H4)
      - left to the modem's grid
    * - VDD
      - 2.35% (16.5 mV)
@@ -212,7 +213,7 @@ since the two levels' drops add:
      - 2.09% (14.6 mV)
      - 0.91%
 
-Workload power at TT is 78.8 mW an instance, 42.9 mW of it in the SRAMs (sign-off ``power``, run H's
+Workload power at TT is 78.8 mW an instance, 42.9 mW of it in the SRAMs (sign-off ``power``, run H4's
 final netlist). The SRAM share and the 4 mW per SRAM rest on the typical-only
 SRAM model and the specification's assumption, so the power and the drop are estimates.
 
@@ -221,7 +222,7 @@ Scan
 
 Every flop but the reset synchronizers' is an ``SDFHx1`` scan flop with QN only, so each chain inverts.
 The chains were stitched again leaf by leaf after the clock tree (``build/pic/reports/scan_chains.txt``,
-run H):
+run H4, the same lengths as run H):
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +252,7 @@ In func ``scan_en`` is timed on ``clk`` alone. Its paths into the APB domain (th
 and of the APB clock gates, 187 pins) are ``clk`` to ``pclk`` crossings under the 889 ps crossing
 bound, and the shift mode holds it at 1. Inside the block they take a path of their own, one strong
 buffer at the APB flops' centre, which passed the sign-off's ``slack`` and ``crossings`` checks in run
-H. No capture mode is constrained, so the edge of ``scan_en`` between shift
+H4. No capture mode is constrained, so the edge of ``scan_en`` between shift
 and capture is covered only by these func figures.
 
 A flat shift analysis at the top must read ``pic_shift.sdc`` with SEQ Liberty files whose clock gate
@@ -299,8 +300,9 @@ the sign-off run come first (``make signoff`` runs them in that order).
      - ``make clock-report`` and ``signoff run signoff/pic.toml``
 
 Run H's views were written by its ``make signoff`` and read back, but for ``pic.spef``, which the
-read-back refused because two clock nets of that database are open (the first item below); the faulty
-SDC and LEF were refused (``make views``, ``make views-fault``).
+read-back refused because two clock nets of that database were open; the faulty SDC and LEF were
+refused (``make views``, ``make views-fault``). Run H4's views were still being written when these notes
+were last changed.
 
 Open items
 ----------
@@ -311,14 +313,11 @@ Each stands in ``signoff/pending`` or in the runs with its figure.
    :header-rows: 1
 
    * - item
-     - figure (run H)
+     - figure
      - limit
-   * - two clock nets from a padding buffer to its register, left without wires by the ECO
-     - 2 nets open (sign-off ``routing``, ``lvs``, ``parasitics``)
-     - none open
-   * - clock pin slew at TT
-     - 105.4 ps on 2 staging register pins
-     - 60 ps
+   * - one ``make signoff`` in a clean checkout at one commit, and the release
+     - not made; run H4 passed on run H's routed database (``runs/r20``)
+     - SIGNOFF PASS from a clean run
    * - size
-     - 86,915 placed cells, 75,164 synthesized
+     - 87,074 placed cells, 75,164 synthesized
      - about 50,000 placed
