@@ -301,8 +301,8 @@ the sign-off run come first (``make signoff`` runs them in that order).
 
 Run H's views were written by its ``make signoff`` and read back, but for ``pic.spef``, which the
 read-back refused because two clock nets of that database were open; the faulty SDC and LEF were
-refused (``make views``, ``make views-fault``). Run H4's views were still being written when these notes
-were last changed.
+refused (``make views``, ``make views-fault``). Run H4's views were all written by its ``make signoff`` and
+read back, and the faulty SDC and LEF were refused.
 
 Open items
 ----------

@@ -184,6 +184,9 @@ flops and 182), the scan shift simulation, the four-state reset simulation, the 
 clock report (insertion 319.4 ps and skew 65.4 ps at SS, 218.5 ps and 49.3 ps at FF; every
 register-file port met, least 22.1 ps setup and 10.7 ps hold), each with its faulty input.
 
+Run H4's ``make signoff`` then wrote the hand-off views, and every one read back (``passed views``,
+``passed views-fault``).
+
 What was not run: one ``make signoff`` in a clean checkout at ``53d44a6`` or later. Run H4's verdict
 rests on run H's routed database from ``991cd14``, reused because the stage stamps of every stage up to
 the route match; a clean run takes about four hours on this machine. ``signoff run --release`` was not
