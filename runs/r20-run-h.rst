@@ -190,4 +190,17 @@ Run H4's ``make signoff`` then wrote the hand-off views, and every one read back
 What was not run: one ``make signoff`` in a clean checkout at ``53d44a6`` or later. Run H4's verdict
 rests on run H's routed database from ``991cd14``, reused because the stage stamps of every stage up to
 the route match; a clean run takes about four hours on this machine. ``signoff run --release`` was not
-run, so 1.0 is not released.
+run in the same folders at first.
+
+Release run
+-----------
+
+After the commits that record run H4 (``72d0af8``), ``signoff run signoff/pic.toml --release --out
+build/signoff/release`` ran in run H4's clone at that commit, on run H4's databases, and ended::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pic: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its report marks the run as a release (``"release": true``, verdict PASS). It ran on the databases of
+runs H and H4, not after one ``make signoff`` from a clean checkout, which the release procedure asks
+for and which was not run.
