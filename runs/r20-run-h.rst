@@ -189,8 +189,8 @@ Run H4's ``make signoff`` then wrote the hand-off views, and every one read back
 
 What was not run: one ``make signoff`` in a clean checkout at ``53d44a6`` or later. Run H4's verdict
 rests on run H's routed database from ``991cd14``, reused because the stage stamps of every stage up to
-the route match; a clean run takes about four hours on this machine. ``signoff run --release`` was not
-run in the same folders at first.
+the route match; a clean run takes about four hours on this machine. The release run came after it,
+below.
 
 Release run
 -----------
