@@ -169,7 +169,8 @@ if {$clock_padded} {
   puts [format "clock: skew %.1f ps at the slow corner after padding, the new nets estimated" \
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
-if {$setup_before >= 0 && $hold_before >= 0 && !$clock_padded && !$late_swapped && !$clock_moved} {
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$setup_before >= 0 && $hold_before >= 0 && !$electrical_before && !$clock_padded && !$late_swapped && !$clock_moved} {
   save_stage eco
   puts "eco: nothing to repair"
   exit
@@ -202,6 +203,19 @@ for {set round 0} {$round < $swap_rounds && [worst_slack -max] < 0} {incr round}
 # Swaps made outside the resizer leave it with nets marked for estimation, and its repair refuses to start
 # (EST-0104). No wire changed, so the same parasitics are read again.
 read_extracted $spef
+
+# TRANSITION AND CAPACITANCE
+# The route stage repairs slew and capacitance on the global route's estimate, and nothing looked at them
+# again on the extracted wires. In the closing run at 8c05a42 the detailed route of net13796 (a BUFx10 to
+# 89 loads across the staging word, the select of reest's partial sum) read 311.7 ps at its far loads at
+# the slow corner and 328.2 ps at the fast corner, against the Liberty's 320 ps, and the sign-off
+# electrical check failed on 33 pins. A stronger driver leaves it at 321 ps, because the wire is what is
+# slow; the resizer's design repair on the extracted parasitics splits the net with one buffer. Its
+# margins are smaller than the route stage's, since the parasitics here are extracted, not estimated.
+est::check_parasitics
+repair_design -slew_margin 10 -cap_margin 10
+puts [format "electrical: %d max slew and %d max capacitance violations left on the extracted parasitics" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 # REPAIR
 # repair_timing on a routed database takes its buffer trees from the global routes, but in a new session
