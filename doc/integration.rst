@@ -4,10 +4,10 @@ Holsworthy-PIC integration notes
 ``pic`` is a flat hard block on ASAP7, placed six times in the modem. Each instance takes its tones and
 channel estimates from the front end on the west edge, soft symbols from the decoder on the north edge,
 and gives results to the demapper on the east edge. APB, clocks, resets and scan enter on the south edge.
-These notes give what the modem's top level must provide and may assume. Figures come from run H4, the
-last complete layout run and the first to pass the sign-off (``runs/r20``), unless another source is
-named. The block is not signed off, and its open
-items stand at the end.
+These notes give what the modem's top level must provide and may assume. Figures come from run Y, the
+last complete layout run, which passed the sign-off at ``ef7ab0a`` on the routed database of run X, the
+one clean run at one commit (``runs/r21``), unless another source is named. The block is not signed off,
+because no single clean run has passed, and its open items stand at the end.
 
 Outline and placement
 ---------------------
@@ -59,7 +59,7 @@ Clocks
 
 ``clk`` (889 ps) drives the core and ``pclk`` (5 ns) the APB slave. The two are asynchronous. Inside
 the block every crossing is a two-flop synchronizer, or data held still behind a synchronized request.
-``clk`` enters one ``BUFx12f`` beside its pin. Measured on run H4's final database with extracted
+``clk`` enters one ``BUFx12f`` beside its pin. Measured on run Y's final database with extracted
 parasitics (``make clock-report``, and the sign-off's mean register arrival):
 
 .. list-table::
@@ -71,30 +71,30 @@ parasitics (``make clock-report``, and the sign-off's mean register arrival):
      - mean register arrival (ps)
      - sinks
    * - ``clk``, SS
-     - 319.4
-     - 65.4 (limit 80)
-     - 277.4
+     - 319.1
+     - 65.3 (limit 80)
+     - 277.2
      - 11,787
    * - ``clk``, FF
-     - 218.5
-     - 49.3
-     - 181.7
+     - 218.2
+     - 49.5
+     - 181.6
      - 11,787
    * - ``pclk``, SS
-     - 146.4
-     - 12.6
-     - 141.1
+     - 146.3
+     - 12.7
+     - 141.0
      - 184
    * - ``pclk``, FF
-     - 86.3
+     - 86.2
      - 8.6
-     - 83.0
+     - 82.9
      - 184
 
 The front end and the demapper are balanced to the same insertion, so these are the figures to balance
 to. The mean register arrival is the sign-off's, and every port budget below counts from it. Every
 register on a port path stands within 41.9 ps of that mean, inside the sign-off's 44.45 ps, and no
-register clock pin reads over 30.4 ps of slew at TT.
+register clock pin reads over 32.4 ps of slew at TT.
 
 Port budgets
 ------------
@@ -195,7 +195,7 @@ a rail. Each 16 um pad is modelled as three feed points 7 um apart along its str
 generated from the grid by ``scripts/feed_points.tcl`` and stand under ``[power]`` in the sign-off
 configuration. An instance must therefore sit where the modem's lattice falls on its strap pairs.
 
-The drop analysis (sign-off ``ir``, run H4) takes the workload's power at
+The drop analysis (sign-off ``ir``, run Y) takes the workload's power at
 TT and adds 4 mW for each SRAM, the specification's figure. The block's own static drop against the
 specification's 3% per rail, and what that leaves to the modem's grid between the bumps and the straps,
 since the two levels' drops add:
@@ -204,16 +204,16 @@ since the two levels' drops add:
    :header-rows: 1
 
    * - rail
-     - block (run H4)
+     - block (run Y)
      - left to the modem's grid
    * - VDD
-     - 2.35% (16.5 mV)
+     - 2.35% (16.4 mV)
      - 0.65%
    * - VSS
-     - 2.09% (14.6 mV)
-     - 0.91%
+     - 2.08% (14.6 mV)
+     - 0.92%
 
-Workload power at TT is 78.8 mW an instance, 42.9 mW of it in the SRAMs (sign-off ``power``, run H4's
+Workload power at TT is 78.8 mW an instance, 42.9 mW of it in the SRAMs (sign-off ``power``, run Y's
 final netlist). The SRAM share and the 4 mW per SRAM rest on the typical-only
 SRAM model and the specification's assumption, so the power and the drop are estimates.
 
@@ -222,7 +222,7 @@ Scan
 
 Every flop but the reset synchronizers' is an ``SDFHx1`` scan flop with QN only, so each chain inverts.
 The chains were stitched again leaf by leaf after the clock tree (``build/pic/reports/scan_chains.txt``,
-run H4, the same lengths as run H):
+run Y, the same lengths as runs H and H4):
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +252,7 @@ In func ``scan_en`` is timed on ``clk`` alone. Its paths into the APB domain (th
 and of the APB clock gates, 187 pins) are ``clk`` to ``pclk`` crossings under the 889 ps crossing
 bound, and the shift mode holds it at 1. Inside the block they take a path of their own, one strong
 buffer at the APB flops' centre, which passed the sign-off's ``slack`` and ``crossings`` checks in run
-H4. No capture mode is constrained, so the edge of ``scan_en`` between shift
+Y. No capture mode is constrained, so the edge of ``scan_en`` between shift
 and capture is covered only by these func figures.
 
 A flat shift analysis at the top must read ``pic_shift.sdc`` with SEQ Liberty files whose clock gate
@@ -302,7 +302,8 @@ the sign-off run come first (``make signoff`` runs them in that order).
 Run H's views were written by its ``make signoff`` and read back, but for ``pic.spef``, which the
 read-back refused because two clock nets of that database were open; the faulty SDC and LEF were
 refused (``make views``, ``make views-fault``). Run H4's views were all written by its ``make signoff`` and
-read back, and the faulty SDC and LEF were refused.
+read back, and the faulty SDC and LEF were refused. Run X's and run Y's views were all written by their
+``make signoff`` and read back, and the faulty SDC and LEF were refused.
 
 Open items
 ----------
@@ -316,8 +317,9 @@ Each stands in ``signoff/pending`` or in the runs with its figure.
      - figure
      - limit
    * - one ``make signoff`` in a clean checkout at one commit, and the release
-     - not made; run H4 passed on run H's routed database (``runs/r20``)
+     - run X at ``8c05a42`` failed on 33 pins of one net at 328.2 ps of slew (FF, limit 320 ps); run Y
+       passed at ``ef7ab0a`` on run X's routed database (``runs/r21``)
      - SIGNOFF PASS from a clean run
    * - size
-     - 87,074 placed cells, 75,164 synthesized
+     - 87,060 placed cells (run Y), 75,164 synthesized
      - about 50,000 placed

@@ -261,6 +261,26 @@ stage that gives the figure was not reached.
      - 0
      - 12,665 (sign-off's figure)
      - r20
+   * - X, one clean run at one commit
+     - ``8c05a42``
+     - sign-off FAIL (``electrical``: 33 pins at 328.2 ps, FF)
+     - +6.5
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 12,664 (sign-off's figure)
+     - r21
+   * - Y, ECO on run X's route, slew repaired
+     - ``ef7ab0a``
+     - ECO (extracted), sign-off PASS
+     - +6.5
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 12,665 (sign-off's figure)
+     - r21
 
 The RTL was frozen at ``0dd2607`` (r09) and changed once after it, at ``39bed57`` and ``3609677``
 (carry-select adders, r19).
@@ -271,4 +291,4 @@ first synthesized netlist).
 Other records: r11 (the ECO stage on run E's routed database), r12 (register names of unpacked arrays
 and the ``rtl`` check on a floorplan database), r13 (what each timing exception covers), r14 (where run
 E's hold cells went), r15 (proofs of the surviving mutants), r16 (CI step times), r17 (a broken SDC
-stops the flow), r18 (a shorter logic goal for ABC), r19 (carry-select adders), r20 (run H).
+stops the flow), r18 (a shorter logic goal for ABC), r19 (carry-select adders), r20 (run H), r21 (run X at one commit, and run Y).
