@@ -323,3 +323,8 @@ Each stands in ``signoff/pending`` or in the runs with its figure.
    * - size
      - 87,060 placed cells (run Y), 75,164 synthesized
      - about 50,000 placed
+   * - back-to-back windows when the next window's channel completes late
+     - windows run back to back only when the next window's last channel beat arrives at least 53
+       cycles before the first result beat of the current window's last tone; later, 1 to 4 frames are
+       lost (``runs/r15``). The front end should send a window's channel early in the previous window.
+     - back to back whenever the next window is loaded while the current one runs

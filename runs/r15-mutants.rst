@@ -80,9 +80,9 @@ Outcome
        cycle and the mutant one cycle later. A co-simulation of the two copies of ``config_sync``,
        ``seq``, ``staging``, ``norm_gate`` and ``norm``, with the channel held back to that cycle, showed
        the mutant's prefetch a cycle late and its first tone load of window 1 at least a frame late
-       (cycle 8,750, seed 1). The window starts later, with the same results. The specification requires back-to-back
-       windows only when the next window is loaded while the current one runs, and here its channel
-       arrives after the last decision that could start it on time, so no port rule is broken.
+       (cycle 8,750, seed 1). The window starts later, with the same results. At that input the original
+       itself already misses back to back, so no rule of the documents fixes which start is right (see
+       below).
    * - 92
      - capture condition of ``norm.noise_q`` inverted
      - proved equivalent on ``config_sync``, ``seq``, ``norm_gate`` and ``norm`` at depth 2 (4 minutes,
@@ -103,6 +103,74 @@ Outcome
        with ``write_sum``) or the correlation takes them (``corr_valid``), and z with ``z_valid``. The
        16 multipliers are shared with two register stages, and flags on the lane clock carry the match
        through the complex combine and the accumulator.
+
+Mutant 95 at the ports
+----------------------
+
+At ``efba04e`` (the RTL of ``3609677``) we repeated the comparison with the whole block, in a scratch
+copy of the top-level testbench built with Verilator, on ``pass1`` and on window 1 of ``workload``. Every input is offered as soon as it can be taken, except
+the last channel beat of window 1, which waits for a set cycle, and ``res_ready`` stays high. We moved
+that beat cycle by cycle around the end of window 0 (190 cycles for ``pass1``, 90 for ``workload``) and
+measured the gap between the first result beat of window 0's last tone and the first result beat of
+window 1 (13 is back to back). Cycles are those of the ``pass1`` run, where the first beat of window 0's
+last tone comes at cycle 3,101. ``workload`` gives the same rows, shifted to its own cycle 5,597.
+
+.. list-table::
+   :header-rows: 1
+
+   * - last channel beat (cycle)
+     - before the last tone's first beat
+     - gap, original
+     - gap, mutant
+   * - up to 3,048
+     - 53 cycles or more
+     - 13
+     - 13
+   * - 3,049 to 3,061
+     - 52 to 40
+     - 26
+     - 26
+   * - 3,062 to 3,073
+     - 39 to 28
+     - 39
+     - 39
+   * - 3,074
+     - 27
+     - 39
+     - 52
+   * - 3,075 to 3,087
+     - 26 to 14
+     - 52
+     - 52
+   * - 3,088 to 3,100
+     - 13 to 1
+     - 65
+     - 65
+
+Results were bit-exact in every run on both copies. The mutant differs in one cycle of the 13, where
+the beat moves in frame cycle 9 and the loader's write completes the window in cycle 11. There the
+original prefetches RB 0 of window 1 in cycle 11, its channel powers are ready in time for the
+decision 25 cycles later, and window 1's first result comes at 3,140. The mutant prefetches in cycle
+12, misses that decision by one cycle, and gives its first result at 3,153.
+
+The interface specification (section Throughput) says that windows run back to back when the next
+window is loaded while the current one runs. Read plainly, the original breaks this from a last beat
+at cycle 3,049. Window 1 is then complete at the ports while window 0 still has tones 189 to 191 to
+compute, and the gap is 26. With the beat 13 to 1 cycles before the last tone's first result, four
+frames are lost. At cycle 3,074 both copies miss the rule. The specification (section Memories) says
+only that pass 0 starts when all tones and channel beats of the window are in, and the load-frame rules
+(section Load and drain frames) wait for the staging word and its channel powers, for which no latency
+is given. A testbench case written from the documents therefore cannot tell the two copies apart, and
+we added none.
+
+The ports can show the difference. When the original misses back to back, its first result of the
+next window comes 66 to 78 cycles after the last channel beat, depending on the frame phase, and the
+mutant's comes 79 cycles after it in its one cycle. A stated rule in port terms would decide the case,
+but that is a change to the specification or the design, not a test. The miss of the back-to-back
+rule is listed as open in the README.
+
+``signoff run signoff/pic.toml --only mutants -j 2`` at ``efba04e`` passed (2 of 2 items, 824 s) with
+the same five survivors; survivor 92 is now reported at ``rtl/pic_norm.sv:312``.
 
 What was not checked
 --------------------
@@ -129,6 +197,8 @@ What was not checked
 - A bounded search with the same unit (``--search``, 41 steps of the free clock from reset, about
   20 cycles, 25 minutes) found no difference before the proof was written.
 - The co-simulation of mutant 95 ran scratch testbenches that are not kept. The record above gives the
-  cycle and the steering that show the difference.
+  cycle and the steering that show the difference. The sweep at the ports covered pass counts 1 and 2
+  and only the channel link. A late tone link and blend passes were not swept. That the mutant changes
+  no prefetch in a blend pass was read from the RTL.
 - All five stay survivors for the sign-off command, which cannot see these proofs. The bars (26 of 30
   over all modules, 14 of 20 in control logic) are met with them, so no pending row is needed.
