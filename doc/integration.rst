@@ -4,10 +4,10 @@ Holsworthy-PIC integration notes
 ``pic`` is a flat hard block on ASAP7, placed six times in the modem. Each instance takes its tones and
 channel estimates from the front end on the west edge, soft symbols from the decoder on the north edge,
 and gives results to the demapper on the east edge. APB, clocks, resets and scan enter on the south edge.
-These notes give what the modem's top level must provide and may assume. Figures come from run Y, the
-last complete layout run, which passed the sign-off at ``ef7ab0a`` on the routed database of run X, the
-one clean run at one commit (``runs/r21``), unless another source is named. The block is not signed off,
-because no single clean run has passed, and its open items stand at the end.
+These notes give what the modem's top level must provide and may assume. Figures come from run Z, the
+closing run of release 1.0: one clean ``make signoff`` at ``efba04e`` that passed the sign-off, followed
+by a passing ``--release`` run (``runs/r22``), unless another source is named. The block is signed off,
+and its open items stand at the end.
 
 Outline and placement
 ---------------------
@@ -59,7 +59,7 @@ Clocks
 
 ``clk`` (889 ps) drives the core and ``pclk`` (5 ns) the APB slave. The two are asynchronous. Inside
 the block every crossing is a two-flop synchronizer, or data held still behind a synchronized request.
-``clk`` enters one ``BUFx12f`` beside its pin. Measured on run Y's final database with extracted
+``clk`` enters one ``BUFx12f`` beside its pin. Measured on run Z's final database with extracted
 parasitics (``make clock-report``, and the sign-off's mean register arrival):
 
 .. list-table::
@@ -71,30 +71,30 @@ parasitics (``make clock-report``, and the sign-off's mean register arrival):
      - mean register arrival (ps)
      - sinks
    * - ``clk``, SS
-     - 319.1
-     - 65.3 (limit 80)
-     - 277.2
+     - 318.9
+     - 64.8 (limit 80)
+     - 277.4
      - 11,787
    * - ``clk``, FF
-     - 218.2
-     - 49.5
-     - 181.6
+     - 218.3
+     - 49.3
+     - 181.7
      - 11,787
    * - ``pclk``, SS
-     - 146.3
-     - 12.7
-     - 141.0
+     - 146.4
+     - 12.5
+     - 141.1
      - 184
    * - ``pclk``, FF
-     - 86.2
+     - 86.3
      - 8.6
-     - 82.9
+     - 83.0
      - 184
 
 The front end and the demapper are balanced to the same insertion, so these are the figures to balance
 to. The mean register arrival is the sign-off's, and every port budget below counts from it. Every
-register on a port path stands within 41.9 ps of that mean, inside the sign-off's 44.45 ps, and no
-register clock pin reads over 32.4 ps of slew at TT.
+register on a port path stands within 41.4 ps of that mean, inside the sign-off's 44.45 ps, and no
+register clock pin reads over 31.9 ps of slew at TT.
 
 Port budgets
 ------------
@@ -195,7 +195,7 @@ a rail. Each 16 um pad is modelled as three feed points 7 um apart along its str
 generated from the grid by ``scripts/feed_points.tcl`` and stand under ``[power]`` in the sign-off
 configuration. An instance must therefore sit where the modem's lattice falls on its strap pairs.
 
-The drop analysis (sign-off ``ir``, run Y) takes the workload's power at
+The drop analysis (sign-off ``ir``, run Z) takes the workload's power at
 TT and adds 4 mW for each SRAM, the specification's figure. The block's own static drop against the
 specification's 3% per rail, and what that leaves to the modem's grid between the bumps and the straps,
 since the two levels' drops add:
@@ -204,16 +204,16 @@ since the two levels' drops add:
    :header-rows: 1
 
    * - rail
-     - block (run Y)
+     - block (run Z)
      - left to the modem's grid
    * - VDD
-     - 2.35% (16.4 mV)
+     - 2.35% (16.5 mV)
      - 0.65%
    * - VSS
-     - 2.08% (14.6 mV)
-     - 0.92%
+     - 2.09% (14.6 mV)
+     - 0.91%
 
-Workload power at TT is 78.8 mW an instance, 42.9 mW of it in the SRAMs (sign-off ``power``, run Y's
+Workload power at TT is 78.8 mW an instance, 42.9 mW of it in the SRAMs (sign-off ``power``, run Z's
 final netlist). The SRAM share and the 4 mW per SRAM rest on the typical-only
 SRAM model and the specification's assumption, so the power and the drop are estimates.
 
@@ -222,7 +222,7 @@ Scan
 
 Every flop but the reset synchronizers' is an ``SDFHx1`` scan flop with QN only, so each chain inverts.
 The chains were stitched again leaf by leaf after the clock tree (``build/pic/reports/scan_chains.txt``,
-run Y, the same lengths as runs H and H4):
+run Z, the same lengths as runs H, H4 and Y):
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +252,7 @@ In func ``scan_en`` is timed on ``clk`` alone. Its paths into the APB domain (th
 and of the APB clock gates, 187 pins) are ``clk`` to ``pclk`` crossings under the 889 ps crossing
 bound, and the shift mode holds it at 1. Inside the block they take a path of their own, one strong
 buffer at the APB flops' centre, which passed the sign-off's ``slack`` and ``crossings`` checks in run
-Y. No capture mode is constrained, so the edge of ``scan_en`` between shift
+Z. No capture mode is constrained, so the edge of ``scan_en`` between shift
 and capture is covered only by these func figures.
 
 A flat shift analysis at the top must read ``pic_shift.sdc`` with SEQ Liberty files whose clock gate
@@ -302,13 +302,14 @@ the sign-off run come first (``make signoff`` runs them in that order).
 Run H's views were written by its ``make signoff`` and read back, but for ``pic.spef``, which the
 read-back refused because two clock nets of that database were open; the faulty SDC and LEF were
 refused (``make views``, ``make views-fault``). Run H4's views were all written by its ``make signoff`` and
-read back, and the faulty SDC and LEF were refused. Run X's and run Y's views were all written by their
+read back, and the faulty SDC and LEF were refused. Run X's, run Y's and run Z's views were all written by their
 ``make signoff`` and read back, and the faulty SDC and LEF were refused.
 
 Open items
 ----------
 
-Each stands in ``signoff/pending`` or in the runs with its figure.
+``signoff/pending`` is empty, so no sign-off target is missed. These items stand in the README and
+in the runs with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -316,12 +317,8 @@ Each stands in ``signoff/pending`` or in the runs with its figure.
    * - item
      - figure
      - limit
-   * - one ``make signoff`` in a clean checkout at one commit, and the release
-     - run X at ``8c05a42`` failed on 33 pins of one net at 328.2 ps of slew (FF, limit 320 ps); run Y
-       passed at ``ef7ab0a`` on run X's routed database (``runs/r21``)
-     - SIGNOFF PASS from a clean run
    * - size
-     - 87,060 placed cells (run Y), 75,164 synthesized
+     - 87,067 placed cells (run Z), 75,164 synthesized
      - about 50,000 placed
    * - back-to-back windows when the next window's channel completes late
      - windows run back to back only when the next window's last channel beat arrives at least 53

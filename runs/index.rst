@@ -281,6 +281,16 @@ stage that gives the figure was not reached.
      - 0
      - 12,665 (sign-off's figure)
      - r21
+   * - Z, the closing run at one commit
+     - ``efba04e``
+     - sign-off PASS (27 passed), then ``--release`` PASS (28 passed)
+     - +4.9
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 12,665 (sign-off's figure)
+     - r22
 
 The RTL was frozen at ``0dd2607`` (r09) and changed once after it, at ``39bed57`` and ``3609677``
 (carry-select adders, r19).
@@ -291,4 +301,4 @@ first synthesized netlist).
 Other records: r11 (the ECO stage on run E's routed database), r12 (register names of unpacked arrays
 and the ``rtl`` check on a floorplan database), r13 (what each timing exception covers), r14 (where run
 E's hold cells went), r15 (proofs of the surviving mutants), r16 (CI step times), r17 (a broken SDC
-stops the flow), r18 (a shorter logic goal for ABC), r19 (carry-select adders), r20 (run H), r21 (run X at one commit, and run Y).
+stops the flow), r18 (a shorter logic goal for ABC), r19 (carry-select adders), r20 (run H), r21 (run X at one commit, and run Y), r22 (run Z, the closing run, and the release run).
