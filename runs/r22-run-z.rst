@@ -126,7 +126,8 @@ CI beside run Z
 
 ``.ci/run`` in a clean clone at ``efba04e`` with an empty ``HOME`` (``env -i``), while run Z synthesized
 and placed on four threads: 12 of 12 steps passed in 957 s (``front`` 491 s, ``global`` 774 s, ``early``
-183 s, the mutant proofs 173 s).
+183 s, the mutant proofs 173 s). Again at ``03d0185``, with these records committed and nothing else
+running: 12 of 12 in 926 s.
 
 What was not run
 ----------------
