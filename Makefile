@@ -8,6 +8,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export BUILD_DIR RTL_FILES FLOW_HOME
 
 YOSYS ?= yosys
+export YOSYS_MAX_THREADS := 4
 OPENROAD ?= openroad -no_init -exit -threads 4
 SIGNOFF ?= signoff
 SDC_FILES := $(wildcard constraints/*.sdc)

@@ -11,7 +11,7 @@ set dont_use_args [concat {*}[lmap cell $dont_use_cells { list -dont_use $cell }
 foreach lib [concat $lvt_libs [macro_libs]] {
   read_liberty -lib $lib
 }
-read_slang --top $design_name --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
+read_slang --threads $thread_count --top $design_name --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design_name
 
 # ARRAYS
@@ -71,8 +71,20 @@ abc -D $logic_delay -constr $constraint_file {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 # TIES AND BUFFERS
+# insbuf visits the joined wires in no fixed order, so two runs number its buffers differently. Each
+# buffer is named after the wire bit that it drives instead, in name order.
 hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
-insbuf -buf {*}$buffer_cell
+set inserted [tee -q -s result.string insbuf -buf {*}$buffer_cell]
+set renames {}
+foreach {- module cell target} [regexp -all -inline -line {^Add ([^/]+)/(\S+): .* -> \\(.*)$} $inserted] {
+  lappend renames [list $module [string map {" " ""} $target]_join_buffer $cell]
+}
+foreach entry [lsort -index 1 $renames] {
+  lassign $entry module name cell
+  yosys cd $module
+  yosys rename $cell $name
+  yosys cd ..
+}
 opt_clean -purge
 
 # UNIT REPORT
