@@ -252,15 +252,15 @@ scan-shift-fault: $(BUILD_DIR)/final.v
 	  [ $$(grep -c '^chain [0-9]*: [0-9]* flops, PASS' $$log) -eq 15 ]
 
 # POWER FEED POINTS
-# The [power] sources in signoff/pic.toml are generated from the grid. The check fails when the grid has
-# moved under them.
+# The [power] sources in signoff/pic.common.toml are generated from the grid. The check fails when the
+# grid has moved under them.
 feed-points: $(BUILD_DIR)/pdn.odb
 	@FEED_DB=$< $(OPENROAD) scripts/feed_points.tcl 2>&1 | grep -E '^(# V|sources)'
 
 feed-points-check: $(BUILD_DIR)/pdn.odb
 	@FEED_DB=$< $(OPENROAD) scripts/feed_points.tcl 2>&1 | grep -E '^(# V|sources)' > $(BUILD_DIR)/feed_points.toml
-	@grep -E '^(# V|sources)' signoff/pic.toml | diff - $(BUILD_DIR)/feed_points.toml && \
-	  echo "the feed points in signoff/pic.toml match the grid"
+	@grep -E '^(# V|sources)' signoff/pic.common.toml | diff - $(BUILD_DIR)/feed_points.toml && \
+	  echo "the feed points in signoff/pic.common.toml match the grid"
 
 # SIGN-OFF
 # The whole flow from a clean checkout, the sign-off command and the project's own checks. Every step runs
