@@ -256,6 +256,20 @@ def case_pass4():
     publish("pass4", windows, runs, tally)
 
 
+# The late-window bench run holds back window 1's last channel beat, so every case has a next window.
+# The three-pass case blends in pass 1.
+def case_late_window():
+    cases = [("late_window_pass1", 7, Config(1, 96, [102] * 4)),
+             ("late_window_pass2", 8, Config(2, 96, [102] * 4)),
+             ("late_window_pass3", 9, Config(3, 128, [102, 90, 120, 102]))]
+    for name, seed, config in cases:
+        windows = realistic_case(seed, [config] * 2, estimate_error=0.1)
+        runs, tally = run_case(windows)
+        if config.passes == 3 and not changed_by_blend(windows, runs, [2]):
+            sys.exit(f"{name}: blend leaves pass 2 unchanged")
+        publish(name, windows, runs, tally)
+
+
 def case_config():
     configs = [Config(2, 96, [102] * 4), Config(2, 0, [0, 500, 2000, 65535]), Config(2, 255, [300, 50, 700, 10])]
     windows = realistic_case(6, configs)
@@ -452,6 +466,7 @@ def main():
     case_pass4()
     case_corners()
     case_config()
+    case_late_window()
 
 
 if __name__ == "__main__":
