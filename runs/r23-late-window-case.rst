@@ -10,7 +10,8 @@ next window's last channel and last tone beats, and N the edge of the next windo
   ceil((T - R + 28) / 13). A late channel beat alone gives N 40 to 52 cycles after C.
 
 We wrote a testbench case from that text and swept it on the RTL of release 1.0. It fails there, as the
-record of the surviving mutants (section Mutant 95 at the ports) led us to expect.
+record of the surviving mutants (section Mutant 95 at the ports) led us to expect, and passes at every
+edge with the RTL change in ``eco/late_window_start.patch``.
 
 How the case works
 ------------------
@@ -41,8 +42,11 @@ folder, applies the bench patch and any patch in ``ECO_PATCHES``, and builds the
 Verilator (``--binary --timing -j 4``, the clock gate taken from the four-state reset test's model). It
 then runs C at every edge from R - 150 to R + 52 for each case, four runs side by side. That covers
 more than seven frames before 1.0's own limit of R - 53, every edge up to R, and four frames after R,
-by which time window 0 has drained and only the frame grid sets N. A run that fails to build, crashes, times
-out or prints no figures counts as a failure.
+by which time window 0 has drained and only the frame grid sets N. A run that fails to build, crashes,
+times out or prints no figures counts as a failure.
+
+The patch leaves the twelve runs of the sign-off's bench as they were. We ran each of them by hand on
+both builds below (1.0 and patched RTL), and all twelve printed ``BENCH PASS`` on each.
 
 Release 1.0
 -----------
@@ -86,8 +90,64 @@ surviving mutants, whose ``pass1`` also had R at edge 3,101.
 Patched RTL
 -----------
 
-Still to run: ``make -f eco/late_window.mk late-window ECO_PATCHES=eco/late_window_start.patch`` on a
-commit that holds the RTL change, with its result here. It has not been run on a committed patch.
+We ran the same sweep with the RTL change of ``eco/late_window_start.patch`` as committed at ``820ab98``
+(sha256 ``c282f040528a``), copied into the build folder, on this checkout at ``a16c211``::
+
+    git show 820ab98:eco/late_window_start.patch > build/late_window_start.patch
+    make -f eco/late_window.mk late-window ECO_PATCHES=build/late_window_start.patch
+
+It took 28 s to build and 27 s for the 609 runs. Output and logs are in ``build/late_window_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass count
+     - rule (a), R - 150 to R - 27
+     - rule (b), R - 26 to R + 52
+   * - 1, 2 and 3
+     - 124 of 124 kept, gap 13
+     - 79 of 79 kept, latency 40 to 52
+
+::
+
+    late_window_pass3: rule (a) at 124 beats (-150 to -27), broken at 0; gap 13 against 13, 0 cycles after the rule at worst
+    late_window_pass3: rule (b) at 79 beats (-26 to 52), broken at 0; latency 40 to 52 against 40 to 52, 0 cycles after the rule at worst
+    late_window: PASS
+
+Every edge now gives the start of the rule, and results stay bit-exact. Back to back holds up to
+C = R - 27, and C = R - 26 gives N = R + 26.
+
+.. list-table::
+   :header-rows: 1
+
+   * - C - R
+     - gap, 1.0
+     - gap, patched
+     - gap, rule
+   * - -53
+     - 13
+     - 13
+     - 13
+   * - -40
+     - 26
+     - 13
+     - 13
+   * - -27
+     - 39
+     - 13
+     - 13
+   * - -26
+     - 52
+     - 26
+     - 26
+   * - -1
+     - 65
+     - 39
+     - 39
+   * - 0
+     - 78
+     - 52
+     - 52
 
 What was not checked
 --------------------
@@ -99,6 +159,7 @@ What was not checked
   it.
 - The channel beat is timed from an earlier result beat at 13 cycles a tone. The bench checks where it
   landed, so a slower current window fails the run and never shifts the sweep unseen.
+- Stalls on the other links and ``res_ready`` low lie outside the rule's conditions and were not run.
 - Beats later than R + 52 were not run. Frames keep their grid, so later beats should repeat the last
   four frames' pattern.
 - The case is not one of the sign-off's bench runs, which already number twelve, and the frozen
