@@ -190,6 +190,36 @@ With every input offered as soon as it can be taken and ``res_ready`` high, the 
 of one pass every 13 cycles (ceil(52 / ``LANES``)), and the result link carries four beats in each
 13-cycle frame. Windows run back to back when the next window is loaded while the current one runs.
 
+Back to back means that the first result beat of the next window (pass 0, tone 0, layer 0) moves exactly
+13 cycles after the first result beat of the current window's last tone (tone 191 of pass P-1, beat
+768P - 4 of the window), as tone follows tone within a window. The rule below counts rising edges of
+``clk``, each beat at the edge where it moves. It holds for every pass count (1 to 4) with the other
+inputs offered as soon as they can be taken, ``res_ready`` high, no core reset and the same pass count
+for both windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - R
+     - first result beat of the current window's last tone
+   * - C
+     - last channel beat of the next window (beat 63, row 3 of RB 15)
+   * - T
+     - last tone beat of the next window (tone 191)
+   * - N
+     - first result beat of the next window
+
+- The next window runs back to back (N = R + 13) when C <= R - 27 and T <= R - 28.
+- Otherwise N = R + 13 (1 + k), where k is the larger of ceil((C - R + 27) / 13) and
+  ceil((T - R + 28) / 13). A late channel beat alone gives N = C + 40 + ((R - 27 - C) mod 13), which is
+  40 to 52 cycles after C, and a late tone beat alone gives N = T + 41 + ((R - 28 - T) mod 13), which is
+  41 to 53 cycles after T (mod gives 0 to 12).
+
+Frames keep a fixed 13-cycle grid from the core reset, so N stays on the grid that R shows even when the
+block has drained in between. The derivation is in the specification (section Window start).
+
 APB
 ---
 

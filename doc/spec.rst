@@ -329,7 +329,7 @@ Load and drain frames
 The next tone's loads (W1, W2, the hold load, and at an RB boundary H and p) happen in a frame only when
 that tone's inputs are present at the frame's start:
 
-- its window's tones and channel matrices are all loaded;
+- its window's tones are all written and its channel beats are all in;
 - in passes 1 and up, its soft word has been written;
 - at an RB boundary, the staging register holds that RB's word for that window and pass, and its p_l
   are formed.
@@ -405,6 +405,97 @@ Buffer ownership:
 Results leave in order: window by window, every pass of a window, tones in order, layers in order. The
 output FIFO holds 16 beats on the free-running clock, and the sequencer computes a tone only with credit
 for its four beats.
+
+Window start
+~~~~~~~~~~~~
+
+A window's first frame is the load frame of tone 0 of pass 0. Like every frame it is decided in cycle 10
+of the slot before, and the decision needs the window's tone buffer full, all its channel beats in, and
+the staging register holding RB 0 of the window with its channel powers formed (section Load and drain
+frames). Below we count rising edges of ``clk``. A beat is counted at the edge where it moves, and a
+cycle is named by the edge that ends it.
+
+RB 0 takes the following path from the edge b at which its fourth row moves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge
+   * - the loader writes the word into the channel SRAM
+     - b + 1
+   * - the loader's word count shows it, and the sequencer decides the prefetch
+     - b + 2
+   * - prefetch read of the channel SRAM
+     - b + 3
+   * - read data into the staging register
+     - b + 4
+   * - ``stage_valid`` starts the channel powers
+     - b + 5
+   * - p_3 written and ``power_ready`` set, after 16 entries at one a cycle and five pipeline stages
+     - b + 26
+   * - the sequencer's pending flag clears, and a boundary load may be decided
+     - b + 27
+
+The prefetch also needs the staging register. The current window's last boundary load (tone 180 of its
+last pass) frees it, and the prefetch may start in cycle 4 of the frame after that load frame, so
+the powers are ready eight frames before the decision that a back-to-back start needs.
+
+The later words follow RB 0 on the link at least five cycles apart (four rows and the cycle in which the
+loader's word register is written), so the window's last channel beat comes at least 75 cycles after b.
+The RB 0 path is then done at least 48 cycles before the last beat, and the last beat (row 3 of RB 15, at
+edge B) sets the start alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge
+   * - the loader takes the beat and sets the window's full flag
+     - B
+   * - RB 15 is written into the channel SRAM (a cycle later if a sequencer access holds the port)
+     - B + 1
+   * - decision, which reads the full flag
+     - D, the first cycle 10 at or after B + 1
+   * - load frame of tone 0
+     - D + 3 to D + 15
+   * - compute frame of tone 0
+     - D + 16 to D + 28
+   * - z of tone 0 to the normalization
+     - D + 33
+   * - first result beat moves at the ``res_`` port
+     - D + 39
+
+One cycle from the beat to the decision is the least that the load path allows, because every port is
+registered before the sequencer reads it. The word of RB 15 itself is first read by the prefetch after
+the RB 14 boundary, 14 frames later. The tone link has its own flag, set in the cycle after the last
+tone's write, so its last beat (edge T) needs D >= T + 2.
+
+Back to back, the frame that computes the current window's last tone (tone 191 of its last pass) also
+loads tone 0 of the next window. Its decision comes 26 cycles before the first result beat of that last
+tone (edge R), so the next window follows at R + 13 when B <= R - 27 and T <= R - 28. Later beats move
+the decision to the next cycle 10 of the free-running frame grid, which gives the rule in port terms
+that the interface specification states (section Throughput).
+
+Release 1.0 fetched RB 0 only once its window's channel was complete, and the loader set the full flag
+in the cycle after the write of RB 15. The whole RB 0 path then followed the last beat, with the decision at B + 27 or
+later, which gave B <= R - 53 for back to back and one to four frames lost beyond it. Even with the read
+in the cycle after the write and the powers started on the capture, a path in that order would need 20
+cycles to the decision. The ECO in ``eco/late_window_start.patch`` takes the path off the last beat with
+two changes:
+
+- the prefetch of a word waits only until the loader has written it (its slot full, or the loader's word
+  count for that slot past the word), so RB 0 of the next window is fetched as soon as the staging
+  register is free;
+- the loader sets the full flag when it takes the window's last beat, one cycle before the write. The
+  word is first read by the prefetch after the RB 14 boundary, so the early flag is safe.
+
+We checked the edges above and the rule with a sweep of the top-level testbench (Verilator, scratch
+copy, not kept) on the patched RTL of ``b853497``. It held the next window's last channel beat, and
+separately its last tone beat, one edge at a time from R - 90 to R + 70, for pass counts 1 (``pass1``),
+2 (``workload``), 3 (``pass3``, pass 1 blends) and 4 (``pass4`` run twice). Every point gave the edge
+of the rule and bit-exact results. The last pass of a window never blends, so the rule is the same for
+every pass count. Release 1.0 gave B <= R - 53 on the same sweep.
 
 Clocks and resets
 -----------------
