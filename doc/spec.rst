@@ -491,11 +491,15 @@ two changes:
   word is first read by the prefetch after the RB 14 boundary, so the early flag is safe.
 
 We checked the edges above and the rule with a sweep of the top-level testbench (Verilator, scratch
-copy, not kept) on the patched RTL of ``b853497``. It held the next window's last channel beat, and
-separately its last tone beat, one edge at a time from R - 90 to R + 70, for pass counts 1 (``pass1``),
-2 (``workload``), 3 (``pass3``, pass 1 blends) and 4 (``pass4`` run twice). Every point gave the edge
-of the rule and bit-exact results. The last pass of a window never blends, so the rule is the same for
-every pass count. Release 1.0 gave B <= R - 53 on the same sweep.
+copy, not kept) on the RTL of ``3609677`` with the patch applied. It held the next window's last channel
+beat, and separately its last tone beat, one edge at a time from R - 90 to R + 70, for pass counts 1
+(``pass1``), 2 (``workload``), 3 (``pass3``, pass 1 blends) and 4 (``pass4`` run twice). A second sweep
+held all 64 channel beats of the next window from R - 500 to R + 40, so that RB 0 arrived late as well,
+on ``pass1``, ``workload`` and ``pass3``. Every point gave the edge of the rule and bit-exact results,
+and 432 points with both links late on ``pass1`` gave the later of the two starts. The last pass of a
+window never blends, so the rule is the same for every pass count. Release 1.0 gave B <= R - 53, with
+the first result 66 to 78 cycles after a later beat, on the same sweeps. The sweeps did not cover stalls
+on the other links or on ``res_ready``.
 
 Clocks and resets
 -----------------
