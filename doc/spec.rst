@@ -468,8 +468,8 @@ edge B) sets the start alone:
 
 One cycle from the beat to the decision is the least that the load path allows, because every port is
 registered before the sequencer reads it. The word of RB 15 itself is first read by the prefetch after
-the RB 14 boundary, 14 frames later. The tone link has its own flag, set in the cycle after the last
-tone's write, so its last beat (edge T) needs D >= T + 2.
+the RB 14 boundary, at least 168 frames later. The tone link has its own flag, set in the cycle after
+the last tone's write, so its last beat (edge T) needs D >= T + 2.
 
 Back to back, the frame that computes the current window's last tone (tone 191 of its last pass) also
 loads tone 0 of the next window. Its decision comes 26 cycles before the first result beat of that last
@@ -478,10 +478,11 @@ the decision to the next cycle 10 of the free-running frame grid, which gives th
 that the interface specification states (section Throughput).
 
 Release 1.0 fetched RB 0 only once its window's channel was complete, and the loader set the full flag
-in the cycle after the write of RB 15. The whole RB 0 path then followed the last beat, with the decision at B + 27 or
-later, which gave B <= R - 53 for back to back and one to four frames lost beyond it. Even with the read
-in the cycle after the write and the powers started on the capture, a path in that order would need 20
-cycles to the decision. The ECO in ``eco/late_window_start.patch`` takes the path off the last beat with
+in the cycle after the write of RB 15. The whole RB 0 path then followed the last beat, with the decision
+at B + 27 or later, which gave B <= R - 53 for back to back and one to four frames lost beyond it. Even
+with the read in the cycle after the write and the powers started on the capture, a path in that order
+would need 20 cycles to the decision, because p_3 would be written at B + 24 and the load frame reads the
+powers in its cycle 1. The ECO in ``eco/late_window_start.patch`` takes the path off the last beat with
 two changes:
 
 - the prefetch of a word waits only until the loader has written it (its slot full, or the loader's word
@@ -498,7 +499,8 @@ held all 64 channel beats of the next window from R - 500 to R + 40, so that RB 
 on ``pass1``, ``workload`` and ``pass3``. Every point gave the edge of the rule and bit-exact results,
 and 432 points with both links late on ``pass1`` gave the later of the two starts. The last pass of a
 window never blends, so the rule is the same for every pass count. Release 1.0 gave B <= R - 53, with
-the first result 66 to 78 cycles after a later beat, on the same sweeps. The sweeps did not cover stalls
+the first result 66 to 78 cycles after a later beat, on the same channel sweeps, and the tone rule above
+unchanged. The sweeps did not cover stalls
 on the other links or on ``res_ready``.
 
 Clocks and resets
