@@ -75,6 +75,9 @@ include flow/back_end.mk
 # HAND-OFF VIEWS
 include flow/views.mk
 
+# LATE WINDOW CASE
+include eco/late_window.mk
+
 # PICTURES
 # The GUI draws into a virtual display.
 image: $(BUILD_DIR)/placed.odb
@@ -207,7 +210,8 @@ early: $(BUILD_DIR)/global.odb
 # and corner, which with global placement's 4 threads makes 9 at the peak.
 CI_FRONT_JOBS ?= 4
 CI_EARLY_JOBS ?= 4
-SHORT_STEPS := model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault
+SHORT_STEPS := model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault \
+               late-window late-window-fault
 PLACED_STEPS := early check-floorplan check-floorplan-fault
 CI_STEPS := front $(SHORT_STEPS) global $(PLACED_STEPS)
 
@@ -224,6 +228,8 @@ ci-step-reset-x: | ci-step-frame-table-fault
 ci-step-reset-x-fault: | ci-step-reset-x
 ci-step-mutant-proofs: | ci-step-reset-x-fault
 ci-step-mutant-proofs-fault: | ci-step-mutant-proofs
+ci-step-late-window: | ci-step-mutant-proofs-fault
+ci-step-late-window-fault: | ci-step-late-window
 
 $(addprefix ci-step-,$(PLACED_STEPS)): | ci-step-global
 
