@@ -2,7 +2,10 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it, working from the
-requirements and the plan alone. A second reading of the plan later added five cases (R17 to R21). Each
+requirements and the plan alone. A second reading of the plan later added five cases (R17 to R21). The
+window-start ECO of release 1.1 (R24) was reviewed from the specification, the interface specification
+and the patch alone, at reset of one domain, a configuration applied between windows, a drain at a pass
+end and a blend pass. The review showed no functional fault and two wording faults (R25, R26). Each
 finding below gives the failing case, its severity, the fix and the test or run that covers it. The last
 column names a test only once it exists; its status is in the README and in ``runs/``.
 
@@ -159,3 +162,44 @@ column names a test only once it exists; its status is in the README and in ``ru
      - The add takes carry-select sections of 4 bits in place of 8, 44 ps faster in synthesis. The adder
        with either section size is proved equal.
      - R19 in ``runs/``; run H
+   * - R24
+     - The next window's last channel beat arrives 52 to 1 cycles before the first result beat of the
+       current window's last tone. Release 1.0 fetches RB 0 and forms its channel powers only after that
+       beat, so the next window starts one to four frames late (gap of 26 to 65 cycles against 13).
+     - throughput
+     - ECO ``eco/late_window_start.patch``. RB 0 is prefetched once the loader has written it, and the
+       channel full flag rises with the window's last beat. Back to back now holds up to 27 cycles before
+       that result beat (interface specification, section Throughput).
+     - ``make late-window`` (must pass) and ``make late-window-fault`` (1.0 must fail), R23 in ``runs/``
+   * - R25
+     - Review of the ECO at mode changes and limits. The full flag now rises a cycle before RB 15 is
+       written, while the specification and the RTL comment still said that a word is fetched only once
+       written.
+     - low
+     - Wording only: a word is fetched once its window's last beat is taken or the loader's count is past
+       it. RB 15 is first read after the RB 14 boundary, at least 168 frames later.
+     - none needed; the wording is in the specification (section Window start) and the patch
+   * - R26
+     - Review of the ECO. The rule's offsets (27, 28, 39, 40 and the 13-cycle grid) hold only for the
+       13-cycle frame, while the specification allows three to six lanes.
+     - low
+     - The rule and its derivation are stated for four lanes. Other lane counts would need their own
+       derivation and sweep.
+     - none; the sweep runs at four lanes only
+
+The review of the ECO worked these cases through and found them safe:
+
+- Only the prefetch and the blend read the channel SRAM, and neither reads RB 15 of the next window
+  before it is written, so the early full flag exposes no unwritten word.
+- The load frame takes H and the channel powers from the staging register, so a start at the cycle after
+  the last beat reads nothing unwritten.
+- The full flag rises before the loader's slot flips, so the two prefetch guards overlap without a gap,
+  and a word count equal to the prefetch's word is refused while that word is still assembled.
+- A slot that the loader refills for the window after next is reached by the prefetch only after the
+  running window leaves its last boundary, and a release pulse never meets a slot that is being loaded.
+- A core reset clears the loader and the sequencer on the same edge, during a load or right after the
+  last beat. An APB reset leaves the core and its configuration alone.
+- A pass-count change, a noise or a blend weight applied between windows is written only after the
+  drain, and the early prefetch and the channel powers use only the channel.
+- Blend passes and the drain at a pass end stay inside the running window's slot, and the last pass
+  never blends.

@@ -193,9 +193,9 @@ of one pass every 13 cycles (ceil(52 / ``LANES``)), and the result link carries 
 Back to back means that the first result beat of the next window (pass 0, tone 0, layer 0) moves exactly
 13 cycles after the first result beat of the current window's last tone (tone 191 of pass P-1, beat
 768P - 4 of the window), as tone follows tone within a window. The rule below counts rising edges of
-``clk``, each beat at the edge where it moves. It holds for every pass count (1 to 4) with the other
-inputs offered as soon as they can be taken, ``res_ready`` high, no core reset and the same pass count
-for both windows.
+``clk``, each beat at the edge where it moves. It holds at four lanes (``LANES`` = 4, a 13-cycle frame)
+for every pass count (1 to 4) with the other inputs offered as soon as they can be taken, ``res_ready``
+high, no core reset and the same pass count for both windows.
 
 .. list-table::
    :header-rows: 1

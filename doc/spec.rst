@@ -412,8 +412,8 @@ Window start
 A window's first frame is the load frame of tone 0 of pass 0. Like every frame it is decided in cycle 10
 of the slot before, and the decision needs the window's tone buffer full, all its channel beats in, and
 the staging register holding RB 0 of the window with its channel powers formed (section Load and drain
-frames). Below we count rising edges of ``clk``. A beat is counted at the edge where it moves, and a
-cycle is named by the edge that ends it.
+frames). The edges below are those of the 13-cycle frame at four lanes. Below we count rising edges of
+``clk``. A beat is counted at the edge where it moves, and a cycle is named by the edge that ends it.
 
 RB 0 takes the following path from the edge b at which its fourth row moves:
 
@@ -485,9 +485,9 @@ would need 20 cycles to the decision, because p_3 would be written at B + 24 and
 powers in its cycle 1. The ECO in ``eco/late_window_start.patch`` takes the path off the last beat with
 two changes:
 
-- the prefetch of a word waits only until the loader has written it (its slot full, or the loader's word
-  count for that slot past the word), so RB 0 of the next window is fetched as soon as the staging
-  register is free;
+- the prefetch of a word waits only until its window's last beat is taken (RB 15 is first read after the
+  RB 14 boundary) or the loader's word count for that slot is past the word, so RB 0 of the next window
+  is fetched as soon as the staging register is free;
 - the loader sets the full flag when it takes the window's last beat, one cycle before the write. The
   word is first read by the prefetch after the RB 14 boundary, so the early flag is safe.
 

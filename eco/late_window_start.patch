@@ -73,8 +73,8 @@ index bf92aae..746f98c 100644
                          (current_q.compute && current_q.compute_tone.last && current_q.compute_tone.blend) ||
                          next_q.blend || current_q.blend;
 -  assign fetch_allowed = (channel_q == CHANNEL_IDLE) && !stage_tag_valid && chan_full[fetch_window_q] &&
-+  // A word is fetched as soon as the loader has written it, before its window is complete, so that the
-+  // window's last channel beat does not wait for the prefetch and the channel powers.
++  // A word is fetched once its window's last beat is taken or the loader's count is past it, so that the
++  // last channel beat does not wait for the prefetch and the channel powers. RB 15 is read much later.
 +  assign fetch_written = chan_full[fetch_window_q] ||
 +                         ((chan_write_slot == fetch_window_q) && (chan_write_rb > fetch_rb_q));
 +  assign fetch_allowed = (channel_q == CHANNEL_IDLE) && !stage_tag_valid && fetch_written &&
