@@ -75,6 +75,9 @@ include flow/back_end.mk
 # HAND-OFF VIEWS
 include flow/views.mk
 
+# FUNCTIONAL ECO
+include eco/eco.mk
+
 # PICTURES
 # The GUI draws into a virtual display.
 image: $(BUILD_DIR)/placed.odb
