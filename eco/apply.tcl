@@ -1,11 +1,18 @@
 source flow/setup.tcl
 source flow/session.tcl
+source flow/names.tcl
 source flow/clock.tcl
 set ::clock_tree_built 1
 open_stage start
+name_nets_apart
 set block [ord::get_db_block]
 source $::env(ECO_PATCH)
 file mkdir $report_dir
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[string match eco_* [$object getName]]} {
+    error "the database already holds [$object getName] from an earlier ECO"
+  }
+}
 
 # FILLERS
 remove_fillers
@@ -387,8 +394,7 @@ proc nearest {inst names} {
   set best ""
   set best_distance Inf
   foreach name $names {
-    set other [find_cell $name]
-    if {![string match SDFH* [[$other getMaster] getName]]} continue
+    if {[catch {find_cell $name} other] || ![string match SDFH* [[$other getMaster] getName]]} continue
     lassign [$other getLocation] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
     if {$distance < $best_distance} {
@@ -414,7 +420,7 @@ foreach entry $new_registers {
   $successor disconnect
   [$inst findITerm SI] connect $input
   $successor connect [[$inst findITerm QN] getNet]
-  lappend stitched "[$inst getName] after [$neighbour getName]"
+  lappend stitched [string map {\\ ""} "[$inst getName] after [$neighbour getName]"]
 }
 
 foreach entry $eco_clock_moves {

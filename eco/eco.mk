@@ -27,11 +27,11 @@ $(ECO_DIR)/cones.sha256: $(ECO_DIR)/synth/synth.v $(ECO_RELEASE)/synth.v FORCE
 	@$(call stamp,$(ECO_DIR)/synth/synth.v $(ECO_RELEASE)/synth.v eco/cones.py)
 
 $(ECO_PIC)/extract.sha256: $(ECO_PIC)/start.odb FORCE
-	@$(call stamp,$< $(SETUP) flow/session.tcl eco/extract.tcl $(SDC_FILES))
+	@$(call stamp,$< $(SETUP) flow/session.tcl flow/names.tcl eco/extract.tcl $(SDC_FILES))
 
 $(ECO_PIC)/apply.sha256: $(ECO_PIC)/start.odb $(ECO_PIC)/eco_before.spef $(ECO_DIR)/patch.tcl FORCE
 	@$(call stamp,$(ECO_PIC)/start.odb $(ECO_PIC)/eco_before.spef $(ECO_DIR)/patch.tcl \
-	  $(ECO_RELEASE)/reports/scan_chains.txt $(SESSION) eco/apply.tcl $(SDC_FILES))
+	  $(ECO_RELEASE)/reports/scan_chains.txt $(SESSION) flow/names.tcl eco/apply.tcl $(SDC_FILES))
 
 $(ECO_PIC)/final.sha256: $(ECO_PIC)/eco.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/names.tcl flow/finish.tcl $(SDC_FILES))
@@ -67,10 +67,10 @@ $(ECO_PIC)/eco_before.spef: $(ECO_PIC)/extract.sha256
 $(ECO_PIC)/eco.odb: $(ECO_PIC)/apply.sha256
 	$(call eco_run,BUILD_DIR=$(ECO_PIC) ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_CHAINS=$(ECO_RELEASE)/reports/scan_chains.txt \
 	  $(OPENROAD) eco/apply.tcl,apply)
-	@awk '/Start [0-9]+(st|nd|rd|th) optimization iteration/ { match($$0, /Start [0-9]+/); iteration = substr($$0, RSTART + 6, RLENGTH - 6) } \
-	  /Number of violations = [0-9]+/ { match($$0, /= [0-9]+/); print "detailed route iteration " iteration ": " substr($$0, RSTART + 2, RLENGTH - 2) " markers" }' \
+	@awk '/DRT-0195\] Start / { label = $$0; sub(/.*Start /, "", label); sub(/\.$$/, "", label) } \
+	  /DRT-0199\]   Number of violations = / { count = $$NF; sub(/\.$$/, "", count); print "detailed route, " label ": " count " markers" }' \
 	  $(ECO_DIR)/logs/apply.log | tee -a $(ECO_PIC)/reports/eco_figures.txt
-	@grep -q '^detailed route iteration' $(ECO_PIC)/reports/eco_figures.txt || { echo "no detailed route iteration in the log"; exit 1; }
+	@grep -q '^detailed route, .*iteration: [0-9]* markers' $(ECO_PIC)/reports/eco_figures.txt || { echo "no detailed route iteration in the log"; exit 1; }
 
 # FINISH
 $(ECO_PIC)/final.odb $(ECO_PIC)/final.def $(ECO_PIC)/final.v $(ECO_PIC)/final.gds &: $(ECO_PIC)/final.sha256

@@ -1,7 +1,9 @@
 source flow/setup.tcl
 source flow/session.tcl
+source flow/names.tcl
 set ::clock_tree_built 1
 open_stage start
+name_nets_apart
 
 # EXTRACTED PARASITICS
 # extract_parasitics rewrites every routed net of the session's database, so this session only extracts
