@@ -78,6 +78,9 @@ include flow/views.mk
 # LATE WINDOW CASE
 include eco/late_window.mk
 
+# FUNCTIONAL ECO
+include eco/eco.mk
+
 # PICTURES
 # The GUI draws into a virtual display.
 image: $(BUILD_DIR)/placed.odb
