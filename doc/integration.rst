@@ -159,6 +159,22 @@ The ready and valid outputs are ANDed with the inverse of the core's synchronize
 registers, so they fall with ``rst_n``. The block closed these budgets in run E with its own hold cells:
 1,744 of the 7,561 after the clock tree sit on port inputs, because of the zero minimum (r14).
 
+Window start
+------------
+
+Release 1.1 starts the next window back to back when its inputs are in while the current one runs, by
+the rule of the interface specification (section Throughput). With R the edge of the first result beat
+of the current window's last tone:
+
+- the front end must move the next window's last channel beat by R - 27 and its last tone beat by
+  R - 28, so that its first result beat follows at R + 13;
+- a later channel beat costs whole 13-cycle frames, and the next window's first result beat comes 40 to
+  52 cycles after it.
+
+Release 1.0 (the RTL in ``rtl/`` without the ECO) needs the last channel beat by R - 53, and loses one to
+four frames between R - 52 and R (``runs/r15``). A front end that sends the next window's channel early
+in the previous window, as the workload does, sees no difference.
+
 Resets and programming
 ----------------------
 
