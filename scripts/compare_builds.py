@@ -7,13 +7,39 @@ import sys
 from pathlib import Path
 
 STAGES = ["synth", "floorplan", "pdn", "global", "place", "tree", "cts", "route", "eco", "eco_apply", "finish"]
-OUTPUTS = ["synth.v", "final.v", "final.def"]
+OUTPUTS = ["synth.v", "floorplan.odb", "pdn.odb", "global.odb", "placed.odb", "tree.odb", "cts.odb", "route.odb",
+           "eco.odb", "final.odb", "final.v", "final.def", "eco_before.spef", "eco_after.spef", "final.gds"]
+
+# GDS records whose payload is a time stamp (BGNLIB, BGNSTR), and the SPEF header's date.
+GDS_DATED = {0x0102, 0x0502}
+SPEF_DATE = re.compile(rb"^\*DATE .*$", re.MULTILINE)
+
+def undated(path):
+    data = path.read_bytes()
+    if path.suffix == ".spef":
+        return SPEF_DATE.sub(b"*DATE", data)
+    if path.suffix != ".gds":
+        return data
+    records = bytearray()
+    position = 0
+    while position + 4 <= len(data):
+        length = int.from_bytes(data[position:position + 2], "big")
+        kind = int.from_bytes(data[position + 2:position + 4], "big")
+        if length < 4:
+            break
+        record = data[position:position + length]
+        records += record[:4] + bytes(length - 4) if kind in GDS_DATED else record
+        position += length
+    return bytes(records)
+
 
 # Lines that carry run times, memory, process numbers or folder names, which differ between any two runs.
 VOLATILE = re.compile(
     r"elapsed|runtime|run time|cpu time|wall|memory|peak|\bmem\b|[0-9.]+\s*(s|sec|seconds|min|MB|GB|KB)\b|"
     r"time:|Time spent|Logfile hash|hash:|pid|/tmp/|/var/|abc-temp|yosys-abc-|End of script|"
-    r"[0-9]{2}:[0-9]{2}:[0-9]{2}|^\s*$", re.IGNORECASE)
+    r"[0-9]{2}:[0-9]{2}:[0-9]{2}|^\s*$|"
+    # insbuf's own lines give its buffers in visiting order, which synthesis then renames away.
+    r"insbuf\.cc", re.IGNORECASE)
 
 
 def stable_lines(path):
@@ -51,6 +77,8 @@ def main():
             missing += 1
         elif filecmp.cmp(one, two, shallow=False):
             print(f"EQUAL   {name} ({one.stat().st_size} bytes)")
+        elif one.suffix in (".gds", ".spef") and undated(one) == undated(two):
+            print(f"EQUAL   {name} ({one.stat().st_size} bytes, time stamps aside)")
         else:
             print(f"DIFFER  {name}")
             differ += 1
