@@ -291,6 +291,36 @@ stage that gives the figure was not reached.
      - 0
      - 12,665 (sign-off's figure)
      - r22
+   * - A, a clean rebuild with repeatable synthesis
+     - ``0fc53b8``
+     - sign-off PASS (28 passed)
+     - +6.0
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 12,703 (sign-off's figure)
+     - r24
+   * - B, the same rebuild again
+     - ``0fc53b8``
+     - sign-off PASS (28 passed), every stage database equal to run A's
+     - +6.0
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 12,703 (sign-off's figure)
+     - r24
+   * - A-ECO, the window-start ECO on run A's database
+     - ``84f7677`` (patches), ``994b0af`` (stage)
+     - ECO sign-off FAIL (``frozen``: removed gates not listed; ``record``: no row yet)
+     - +5.9
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 12,708 (sign-off's figure)
+     - r25
 
 The RTL was frozen at ``0dd2607`` (r09) and changed once after it, at ``39bed57`` and ``3609677``
 (carry-select adders, r19).
@@ -301,4 +331,5 @@ first synthesized netlist), r23 (the late-window case).
 Other records: r11 (the ECO stage on run E's routed database), r12 (register names of unpacked arrays
 and the ``rtl`` check on a floorplan database), r13 (what each timing exception covers), r14 (where run
 E's hold cells went), r15 (proofs of the surviving mutants), r16 (CI step times), r17 (a broken SDC
-stops the flow), r18 (a shorter logic goal for ABC), r19 (carry-select adders), r20 (run H), r21 (run X at one commit, and run Y), r22 (run Z, the closing run, and the release run).
+stops the flow), r18 (a shorter logic goal for ABC), r19 (carry-select adders), r20 (run H), r21 (run X at one commit, and run Y), r22 (run Z, the closing run, and the release run), r24 (a repeatable rebuild), r25 (the window-start ECO on the
+release database).
