@@ -4,10 +4,11 @@ Holsworthy-PIC integration notes
 ``pic`` is a flat hard block on ASAP7, placed six times in the modem. Each instance takes its tones and
 channel estimates from the front end on the west edge, soft symbols from the decoder on the north edge,
 and gives results to the demapper on the east edge. APB, clocks, resets and scan enter on the south edge.
-These notes give what the modem's top level must provide and may assume. Figures come from run Z, the
-closing run of release 1.0: one clean ``make signoff`` at ``efba04e`` that passed the sign-off, followed
-by a passing ``--release`` run (``runs/r22``), unless another source is named. The block is signed off,
-and its open items stand at the end.
+These notes give what the modem's top level must provide and may assume. Figures come from run R, the
+release run of 1.1: one clean ``make signoff`` at ``83610e1`` that rebuilt release 1.0's database, ran the
+window-start ECO on it and passed the sign-off of both, followed by a passing ``--release`` run on the
+ECO's configuration (``runs/r26``). They are the ECO database's, which is release 1.1, unless another
+source is named. The block is signed off, and its open items stand at the end.
 
 Outline and placement
 ---------------------
@@ -59,8 +60,8 @@ Clocks
 
 ``clk`` (889 ps) drives the core and ``pclk`` (5 ns) the APB slave. The two are asynchronous. Inside
 the block every crossing is a two-flop synchronizer, or data held still behind a synchronized request.
-``clk`` enters one ``BUFx12f`` beside its pin. Measured on run Z's final database with extracted
-parasitics (``make clock-report``, and the sign-off's mean register arrival):
+``clk`` enters one ``BUFx12f`` beside its pin. Measured on run R's ECO database with extracted
+parasitics (``make eco-clock-report``, and the sign-off's mean register arrival):
 
 .. list-table::
    :header-rows: 1
@@ -71,30 +72,32 @@ parasitics (``make clock-report``, and the sign-off's mean register arrival):
      - mean register arrival (ps)
      - sinks
    * - ``clk``, SS
-     - 318.9
-     - 64.8 (limit 80)
-     - 277.4
+     - 338.1
+     - 71.3 (limit 80)
+     - 294.8
      - 11,787
    * - ``clk``, FF
-     - 218.3
-     - 49.3
-     - 181.7
+     - 240.5
+     - 59.9
+     - 199.3
      - 11,787
    * - ``pclk``, SS
-     - 146.4
-     - 12.5
-     - 141.1
+     - 148.8
+     - 13.5
+     - 142.5
      - 184
    * - ``pclk``, FF
-     - 86.3
-     - 8.6
-     - 83.0
+     - 87.4
+     - 9.2
+     - 83.5
      - 184
 
 The front end and the demapper are balanced to the same insertion, so these are the figures to balance
 to. The mean register arrival is the sign-off's, and every port budget below counts from it. Every
-register on a port path stands within 41.4 ps of that mean, inside the sign-off's 44.45 ps, and no
-register clock pin reads over 31.9 ps of slew at TT.
+register on a port path stands within 43.2 ps of that mean, inside the sign-off's 44.45 ps, and no
+register clock pin reads over 51.7 ps of slew at TT, inside 60 ps. Release 1.0 (run Z) read 318.9 and
+64.8 ps at SS, 41.4 ps and 31.9 ps: the rebuild of ``runs/r24`` placed and routed the same design
+differently, and the ECO moved the insertion by 0.8 ps.
 
 Port budgets
 ------------
@@ -211,7 +214,7 @@ a rail. Each 16 um pad is modelled as three feed points 7 um apart along its str
 generated from the grid by ``scripts/feed_points.tcl`` and stand under ``[power]`` in the sign-off
 configuration. An instance must therefore sit where the modem's lattice falls on its strap pairs.
 
-The drop analysis (sign-off ``ir``, run Z) takes the workload's power at
+The drop analysis (sign-off ``ir``, run R's ECO database) takes the workload's power at
 TT and adds 4 mW for each SRAM, the specification's figure. The block's own static drop against the
 specification's 3% per rail, and what that leaves to the modem's grid between the bumps and the straps,
 since the two levels' drops add:
@@ -220,25 +223,25 @@ since the two levels' drops add:
    :header-rows: 1
 
    * - rail
-     - block (run Z)
+     - block (run R)
      - left to the modem's grid
    * - VDD
-     - 2.35% (16.5 mV)
-     - 0.65%
+     - 2.31% (16.2 mV)
+     - 0.69%
    * - VSS
-     - 2.09% (14.6 mV)
-     - 0.91%
+     - 2.06% (14.4 mV)
+     - 0.94%
 
-Workload power at TT is 78.8 mW an instance, 42.9 mW of it in the SRAMs (sign-off ``power``, run Z's
-final netlist). The SRAM share and the 4 mW per SRAM rest on the typical-only
+Workload power at TT is 79.9 mW an instance, 42.9 mW of it in the SRAMs (sign-off ``power``, run R's
+ECO netlist). The SRAM share and the 4 mW per SRAM rest on the typical-only
 SRAM model and the specification's assumption, so the power and the drop are estimates.
 
 Scan
 ----
 
 Every flop but the reset synchronizers' is an ``SDFHx1`` scan flop with QN only, so each chain inverts.
-The chains were stitched again leaf by leaf after the clock tree (``build/pic/reports/scan_chains.txt``,
-run Z, the same lengths as runs H, H4 and Y):
+The chains were stitched again leaf by leaf after the clock tree (``build/eco/pic/reports/scan_chains.txt``,
+run R, unchanged by the ECO, which added no flop):
 
 .. list-table::
    :header-rows: 1
@@ -249,12 +252,15 @@ run Z, the same lengths as runs H, H4 and Y):
    * - 1, 2, 4 to 6, 10, 12 to 14
      - ``clk``
      - 785
-   * - 0, 3, 7, 8, 11
+   * - 0, 3, 7, 11
      - ``clk``
      - 786
+   * - 8
+     - ``clk``
+     - 787
    * - 9
      - ``clk``
-     - 784
+     - 783
    * - 15
      - ``pclk``
      - 182
@@ -313,13 +319,17 @@ the sign-off run come first (``make signoff`` runs them in that order).
      - a copy of ``final.gds`` from ``make finish``
    * - reports
      - ``clock_and_ports.txt``, ``signoff_report.json``
-     - ``make clock-report`` and ``signoff run signoff/pic.toml``
+     - ``make clock-report`` and ``signoff run signoff/pic.toml`` (for 1.1, ``make eco-clock-report`` and
+       ``signoff run signoff/pic_eco.toml``)
 
 Run H's views were written by its ``make signoff`` and read back, but for ``pic.spef``, which the
 read-back refused because two clock nets of that database were open; the faulty SDC and LEF were
 refused (``make views``, ``make views-fault``). Run H4's views were all written by its ``make signoff`` and
 read back, and the faulty SDC and LEF were refused. Run X's, run Y's and run Z's views were all written by their
-``make signoff`` and read back, and the faulty SDC and LEF were refused.
+``make signoff`` and read back, and the faulty SDC and LEF were refused. Run R wrote the views of both
+its databases: release 1.0's rebuilt one (``make views``, with the faulty SDC and LEF refused) and
+release 1.1's, the ECO database (``make eco-views``, under ``build/eco/pic/views``, with the ECO's
+sign-off report), each read back. The views to integrate are 1.1's.
 
 Open items
 ----------
@@ -334,10 +344,8 @@ in the runs with their figures.
      - figure
      - limit
    * - size
-     - 87,067 placed cells (run Z), 75,164 synthesized
+     - 87,419 placed cells (run R), 75,162 synthesized
      - about 50,000 placed
-   * - back-to-back windows when the next window's channel completes late
-     - windows run back to back only when the next window's last channel beat arrives at least 53
-       cycles before the first result beat of the current window's last tone; later, 1 to 4 frames are
-       lost (``runs/r15``). The front end should send a window's channel early in the previous window.
-     - back to back whenever the next window is loaded while the current one runs
+   * - port skew
+     - 43.2 ps (run R)
+     - 44.45 ps

@@ -321,6 +321,26 @@ stage that gives the figure was not reached.
      - 0
      - 12,708 (sign-off's figure)
      - r25
+   * - R, the release run of 1.1: release database
+     - ``83610e1``
+     - sign-off PASS (27 passed), every stage database equal to run A's
+     - +6.0
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 12,703 (sign-off's figure)
+     - r26
+   * - R, the release run of 1.1: ECO database
+     - ``83610e1``
+     - ECO sign-off PASS (28 passed), then ``--release`` PASS (29 passed)
+     - +5.9
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 12,708 (sign-off's figure)
+     - r26
 
 The RTL was frozen at ``0dd2607`` (r09) and changed once after it, at ``39bed57`` and ``3609677``
 (carry-select adders, r19).
@@ -332,4 +352,4 @@ Other records: r11 (the ECO stage on run E's routed database), r12 (register nam
 and the ``rtl`` check on a floorplan database), r13 (what each timing exception covers), r14 (where run
 E's hold cells went), r15 (proofs of the surviving mutants), r16 (CI step times), r17 (a broken SDC
 stops the flow), r18 (a shorter logic goal for ABC), r19 (carry-select adders), r20 (run H), r21 (run X at one commit, and run Y), r22 (run Z, the closing run, and the release run), r24 (a repeatable rebuild), r25 (the window-start ECO on the
-release database).
+release database), r26 (run R, the release run of 1.1).

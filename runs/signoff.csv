@@ -1,15 +1,29 @@
 name,figure,value
 pic,bench_tone_cycles,13
-pic,cell_area_um2,12665
+pic,cell_area_um2,12703.3
 pic,core_area_um2,36619.1
 pic,die_area_um2,36741.6
 pic,excepted_endpoints,714
 pic,exceptions,7
-pic,hold_slack_ns,0.003313
+pic,hold_slack_ns,0.004836
 pic,max_delays_ns,0.889
 pic,period_ns,0.889
-pic,power_mw,78.8087
-pic,setup_slack_ns,0.004891
+pic,power_mw,79.9398
+pic,setup_slack_ns,0.005976
 pic,synth_cells,75158
 pic,timed_endpoints,62458
-pic,wire_length_um,550779
+pic,wire_length_um,548024
+pic-eco,bench_tone_cycles,13
+pic-eco,cell_area_um2,12707.6
+pic-eco,core_area_um2,36619.1
+pic-eco,die_area_um2,36741.6
+pic-eco,excepted_endpoints,714
+pic-eco,exceptions,7
+pic-eco,hold_slack_ns,0.004648
+pic-eco,max_delays_ns,0.889
+pic-eco,period_ns,0.889
+pic-eco,power_mw,79.9478
+pic-eco,setup_slack_ns,0.005889
+pic-eco,synth_cells,75162
+pic-eco,timed_endpoints,62458
+pic-eco,wire_length_um,548923
