@@ -26,7 +26,10 @@ The stage
   its new cone (new gates and nets, leaves wired to the nets on the release's register pins, port
   buffers and tie cells), the gates left without a load are removed back through their inputs, new
   cells are placed at the mean of their neighbours with every other cell locked and legalized, the
-  resizer repairs only the changed nets (every other cell and net is held), the wires of every changed
+  resizer's design and setup repair see only the changed nets (every other cell and net is marked
+  do-not-touch), hold is mended by the stage's own loop at the changed endpoints (up to four buffers a
+  pin, 10 ps margin), because the resizer's hold repair stopped on the held loads (RSZ-3009), the wires
+  of every changed
   net are removed and routed again with an incremental global route and the detailed route, and the
   database is extracted again;
 - the release's ``flow/finish.tcl`` fills it and writes ``final.odb``, ``final.def``, ``final.v`` and
@@ -104,5 +107,13 @@ What was not checked
 --------------------
 
 - The new-register path (scan flop, clock leaf, chain) was run only on the test patch, not signed off.
-- The resizer's repair is held to the changed nets. Had the change needed repair elsewhere, the stage
-  would not have made it.
+  A removed register was tried only as a netlist edit on ``tree.odb`` (its chain one flop shorter, scan
+  shift passing).
+- Never run: a moved clock pin, a changed output port or macro pin, a constant leaf (tie cell), and a
+  removed register after routing. A new clock gate, or a new register with an asynchronous reset,
+  stops the stage with an error.
+- The repair is held to the changed nets. Had the change needed repair elsewhere, the stage would not
+  have made it. No repair move was needed in the routed runs, so buffer insertion after the route is
+  untested, and ``DRT-1231`` has no retry in this stage.
+- A cone whose function ABC cannot decide counts as changed, so an undecided proof gives a larger ECO,
+  never a missed change.
