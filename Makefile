@@ -19,7 +19,7 @@ SESSION := flow/setup.tcl flow/session.tcl flow/report.tcl flow/clock.tcl
         model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault mutant-proofs-reest \
         mutant-proofs-hold mutant-proofs-hold-fault \
         feed-points feed-points-check \
-        signoff signoff-run check-final eco-front eco-stage eco-signoff-run eco-reset-x eco-feed-points-check scan-shift scan-shift-fault clean FORCE
+        signoff signoff-run check-final scan-shift scan-shift-fault clean FORCE
 
 all: place
 
@@ -76,11 +76,7 @@ include flow/back_end.mk
 include flow/views.mk
 
 # LATE WINDOW CASE
-include eco/late_window.mk
-
-# FUNCTIONAL ECO
-ECO_SIGNOFF_DIR := build/signoff/pic-eco
-include eco/eco.mk
+include tests/late_window/late_window.mk
 
 # PICTURES
 # The GUI draws into a virtual display.
@@ -107,10 +103,6 @@ check-floorplan-fault: $(BUILD_DIR)/global.odb
 
 front:
 	$(SIGNOFF) run signoff/pic.toml --only lock,design,bench,coverage,mutants -j $(CI_FRONT_JOBS) --out build/ci/front
-
-# The patched copy of the ECO against its own configuration: the patches apply, and the bench passes.
-eco-front: $(ECO_DIR)/design.json
-	$(SIGNOFF) run signoff/pic_eco.toml --only lock,design,bench -j $(CI_FRONT_JOBS) --out build/ci/eco_front
 
 # MODEL AND FRAME TABLE
 model-test:
@@ -219,7 +211,7 @@ early: $(BUILD_DIR)/global.odb
 CI_FRONT_JOBS ?= 4
 CI_EARLY_JOBS ?= 4
 SHORT_STEPS := model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault \
-               late-window late-window-fault eco-front
+               late-window late-window-fault
 PLACED_STEPS := early check-floorplan check-floorplan-fault
 CI_STEPS := front $(SHORT_STEPS) global $(PLACED_STEPS)
 
@@ -238,7 +230,6 @@ ci-step-mutant-proofs: | ci-step-reset-x-fault
 ci-step-mutant-proofs-fault: | ci-step-mutant-proofs
 ci-step-late-window: | ci-step-mutant-proofs-fault
 ci-step-late-window-fault: | ci-step-late-window
-ci-step-eco-front: | ci-step-late-window-fault
 
 $(addprefix ci-step-,$(PLACED_STEPS)): | ci-step-global
 
@@ -279,19 +270,14 @@ feed-points-check: $(BUILD_DIR)/pdn.odb
 
 # SIGN-OFF
 # The whole flow from a clean checkout, the sign-off command and the project's own checks, for the
-# release and then for its functional ECO (eco/eco.mk). Every step runs even when an earlier one failed,
-# so one run lists every miss. The groups on one line run side by side, each in order. The ECO stage
-# starts beside the release's checks as soon as the release database is finished. Its sign-off run
-# follows the release's in the same lane, so that the two never hold their memory at once, and it takes
-# the ECO database under a lock that the ECO lane holds while it builds. The views come last, because
-# they copy the sign-off and clock reports. The result of each step stands in $(BUILD_DIR)/signoff.result
+# Every step runs even when an earlier one failed, so one run lists every miss. The groups on one line
+# run side by side, each in order. The views come last, because they copy the sign-off and clock reports. The result of each step stands in $(BUILD_DIR)/signoff.result
 # and its log beside it.
-SIGNOFF_GROUPS := signoff-run,eco-signoff-run \
+SIGNOFF_GROUPS := signoff-run \
                   clock-report,clock-report-fault \
                   scan-shift,scan-shift-fault \
-                  check-final,reset-x,reset-x-fault,feed-points-check \
-                  eco-stage,eco-clock-report,eco-scan-shift,eco-check-final,eco-reset-x,eco-feed-points-check
-SIGNOFF_LAST := views views-fault eco-views
+                  check-final,reset-x,reset-x-fault,feed-points-check
+SIGNOFF_LAST := views views-fault
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff-run: $(BUILD_DIR)/final.gds
@@ -299,24 +285,6 @@ signoff-run: $(BUILD_DIR)/final.gds
 
 check-final: $(BUILD_DIR)/final.odb
 	FLOORPLAN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
-
-# The ECO's sign-off, with its own configuration, and the release's checks on the ECO database. The RTL
-# patch goes into the four-state reset simulation, and the feed points are read from the ECO's grid.
-ECO_SIGNOFF_FLAGS ?=
-eco-stage:
-	@mkdir -p $(ECO_DIR)
-	flock $(ECO_DIR)/stage.lock $(MAKE) --no-print-directory eco-final
-
-eco-signoff-run: eco-stage
-	$(SIGNOFF) run signoff/pic_eco.toml -j 8 $(ECO_SIGNOFF_FLAGS)
-
-eco-reset-x:
-	scripts/run_reset_x.sh --patch eco/late_window_start.patch $(ECO_DIR)/reset_x
-
-eco-feed-points-check: $(ECO_PIC)/final.odb
-	@FEED_DB=$< $(OPENROAD) scripts/feed_points.tcl 2>&1 | grep -E '^(# V|sources)' > $(ECO_PIC)/feed_points.toml
-	@grep -E '^(# V|sources)' signoff/pic.common.toml | diff - $(ECO_PIC)/feed_points.toml && \
-	  echo "the feed points in signoff/pic.common.toml match the ECO database's grid"
 
 run_step = if $(MAKE) --no-print-directory $(1) > $(BUILD_DIR)/signoff-logs/$(1).log 2>&1; \
 	then echo "passed $(1)" >> $(BUILD_DIR)/signoff.result; else echo "failed $(1)" >> $(BUILD_DIR)/signoff.result; fi
@@ -329,8 +297,7 @@ signoff: $(BUILD_DIR)/final.gds
 	for step in $(SIGNOFF_LAST); do $(call run_step,$$step); done; \
 	for log in $(BUILD_DIR)/signoff-logs/*.log; do echo "=== $$log"; tail -15 $$log; done; \
 	cat $(BUILD_DIR)/signoff.result; \
-	echo "release: $$(grep -h '^SIGNOFF' $(BUILD_DIR)/signoff-logs/signoff-run.log || echo 'no verdict')"; \
-	echo "ECO: $$(grep -h '^SIGNOFF' $(BUILD_DIR)/signoff-logs/eco-signoff-run.log || echo 'no verdict')"; \
+	echo "$$(grep -h '^SIGNOFF' $(BUILD_DIR)/signoff-logs/signoff-run.log || echo 'no verdict')"; \
 	! grep -q '^failed' $(BUILD_DIR)/signoff.result
 
 clean:

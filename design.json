@@ -70,14 +70,14 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=late_decoder",
-      "+test=pass1",
-      "+test=pass4",
-      "+test=corners",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=config",
       "+test=res_end",
-      "+test=apb"
+      "+test=apb",
+      "+test=late_window +case=late_window_pass1 +beat=-27",
+      "+test=late_window +case=late_window_pass2 +beat=-26",
+      "+test=late_window +case=late_window_pass3 +beat=0"
     ]
   },
   "spec": "doc/spec.rst",

@@ -268,6 +268,8 @@ module pic #(
     .idle                  (idle),
     .tone_full             (tone_full),
     .chan_full             (chan_full),
+    .chan_write_slot       (chan_write_slot),
+    .chan_write_rb         (chan_write_rb),
     .loading               (loading),
     .buffer_release        (buffer_release),
     .words_written         (words_written),

@@ -19,7 +19,7 @@ module pic_loader (
   output logic [511:0] chan_write_word,     // row a in bits 128a+127:128a
   input  logic         chan_write_grant,    // same cycle as the request
   output logic [1:0]   tone_full,           // all 192 tones of the buffer's window are written
-  output logic [1:0]   chan_full,           // all 16 channel words of the slot's window are written
+  output logic [1:0]   chan_full,           // all 64 channel beats of the slot's window are in
   input  logic [1:0]   buffer_release,      // pulse: the window in that buffer and slot is done
   output logic         loading
 );
@@ -131,15 +131,18 @@ module pic_loader (
     chan_buffer_next = chan_buffer_q;
     chan_waiting_next = chan_waiting_q;
     chan_full_next = chan_full_q & ~buffer_release;
-    if (chan_accept && (chan_row_q == 2'd3))
+    // The full flag rises with the window's last beat, a cycle before that word is written. The word is
+    // first read by the prefetch after the RB 14 boundary, long after the write.
+    if (chan_accept && (chan_row_q == 2'd3)) begin
       chan_waiting_next = 1'b1;
+      if (chan_rb_q == 4'(RBS - 1))
+        chan_full_next[chan_buffer_q] = 1'b1;
+    end
     if (chan_written) begin
       chan_waiting_next = 1'b0;
       chan_rb_next = chan_rb_q + 4'd1;
-      if (chan_rb_q == 4'(RBS - 1)) begin
-        chan_full_next[chan_buffer_q] = 1'b1;
+      if (chan_rb_q == 4'(RBS - 1))
         chan_buffer_next = ~chan_buffer_q;
-      end
     end
   end
 

@@ -12,6 +12,8 @@ module pic_seq (
   // LOADER
   input  logic [1:0]  tone_full,
   input  logic [1:0]  chan_full,
+  input  logic        chan_write_slot,
+  input  logic [3:0]  chan_write_rb,
   input  logic        loading,
   output logic [1:0]  buffer_release,
 
@@ -364,6 +366,7 @@ module pic_seq (
   // boundary frame until its p writes are done in cycle 17, because power_next must hold until then.
   logic       protect;
   logic       blend_coming;
+  logic       fetch_written;
   logic       fetch_allowed;
   logic       access_d;
   logic       access_write_d;
@@ -379,7 +382,11 @@ module pic_seq (
   assign blend_coming = (next_q.compute && next_q.compute_tone.last && next_q.compute_tone.blend) ||
                         (current_q.compute && current_q.compute_tone.last && current_q.compute_tone.blend) ||
                         next_q.blend || current_q.blend;
-  assign fetch_allowed = (channel_q == CHANNEL_IDLE) && !stage_tag_valid && chan_full[fetch_window_q] &&
+  // A word is fetched once its window's last beat is taken or the loader's count is past it, so that the
+  // last channel beat does not wait for the prefetch and the channel powers. RB 15 is read much later.
+  assign fetch_written = chan_full[fetch_window_q] ||
+                         ((chan_write_slot == fetch_window_q) && (chan_write_rb > fetch_rb_q));
+  assign fetch_allowed = (channel_q == CHANNEL_IDLE) && !stage_tag_valid && fetch_written &&
                          !protect && !blend_coming && !power_pending_q;
   assign blend_read = current_q.blend && (cycle_q == 4'd0);
 

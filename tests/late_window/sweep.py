@@ -11,7 +11,6 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-BENCH_PATCH = ROOT / "eco" / "late_window_bench.patch"
 CLOCK_GATE_MODEL = "tests/reset_x/ICGx1_ASAP7_75t_L.v"
 CASES = ["late_window_pass1", "late_window_pass2", "late_window_pass3"]
 FIRST_BEAT = -150
@@ -42,7 +41,7 @@ def checkout_commit():
         head = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"], capture_output=True,
                               text=True, check=True).stdout.strip()
         dirty = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "--", "rtl", "tb", "tests",
-                                "design.json", "eco"], capture_output=True, text=True, check=True).stdout.strip()
+                                "design.json"], capture_output=True, text=True, check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
         return "unknown"
     return head + (" with uncommitted changes" if dirty else "")
@@ -228,7 +227,7 @@ def main():
                 f"{arguments.jobs} runs side by side")
 
     # A build that fails leaves every run failed.
-    patches = [BENCH_PATCH] + [patch.resolve() for patch in arguments.patch]
+    patches = [patch.resolve() for patch in arguments.patch]
     source = prepare(out, patches, report)
     binary, period = build(out, source, report) if source else (None, None)
     if binary is None:
