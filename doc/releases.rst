@@ -1,0 +1,142 @@
+Releases
+========
+
+Each release is a tagged commit that ``make signoff`` rebuilds from a clean checkout. The README gives the
+current status and its figures; this page keeps what each release changed, its verdicts, and the state of
+the work at release 1.1, with what stayed open.
+
+Release 1.1
+~~~~~~~~~~~
+
+Released at the commit tagged ``v1.1``. The design and flow are those of ``83610e1``, and the
+commits after it change the records and ``scripts/compare_builds.py`` only. Against 1.0 it changes:
+
+- when a window starts: back to back up to 27 cycles before the first result beat of the current
+  window's last tone (1.0: 53), by the ECO ``eco/late_window_start.patch`` (seven registers of the
+  loader and the sequencer, 73 cells added and 16 removed on the routed database);
+- synthesis names ``insbuf``'s buffers after their wires, and Yosys is pinned to four threads, so the
+  release database is rebuilt equal from run to run (not equal to run Z's, which cannot be made again);
+- ``make signoff`` runs the ECO and its sign-off after the release's, and prints both verdicts.
+
+The verdicts of the release procedure, on run R (``runs/r26``):
+
+- ``make signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record`` in a clean checkout with an empty
+  ``build/`` at ``83610e1``: release ``SIGNOFF PASS pic: 27 passed``, ECO ``SIGNOFF PASS pic-eco: 28
+  passed``, every project check passed on both databases, the hand-off views of both written and read
+  back;
+- ``signoff run signoff/pic_eco.toml --release`` on its databases: ``SIGNOFF PASS pic-eco: 29 passed``.
+
+``signoff/pending`` is empty and no limit of the sign-off is missed. What stays open is listed above.
+
+Release 1.0
+~~~~~~~~~~~
+
+Released at ``efba04e``, tagged ``v1.0``. The design and flow are those of ``ef7ab0a``, and every commit
+after ``ef7ab0a`` changes the records only. The verdicts of the release procedure, both on run Z (``runs/r22``):
+
+- ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout with an empty ``build/`` at ``efba04e``:
+  ``SIGNOFF PASS pic: 27 passed``, every project check passed, the hand-off views written and read
+  back;
+- ``signoff run signoff/pic.toml --release`` on its databases: ``SIGNOFF PASS pic: 28 passed``.
+
+Release 1.0 missed the back-to-back sentence of the interface specification when the next window's
+channel came late (``runs/r15``), which 1.1 mends. The earlier runs (X, failed on ``electrical``; Y,
+passed on run X's route) are in ``runs/r21``.
+
+State at release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Closed:
+
+- the specification, the interface specification and the review table with all findings, and the
+  review of the window-start ECO (R24 to R26 in ``doc/design_review.rst``);
+- the bit-exact reference model and its cases, and the frame-table check;
+- the RTL of every unit at four lanes and the self-checking testbench with twelve runs, and the
+  window-start ECO with its late-window case: ``make late-window`` sweeps the next window's last
+  channel beat cycle by cycle at pass counts 1 to 3 and checks both rules of the interface
+  specification in every run, and ``make late-window-fault`` shows that release 1.0's RTL breaks them
+  (``runs/r23``);
+- ``SIGNOFF PASS`` for the release database with 1.0's configuration and for the ECO database with its
+  own in run R, one clean ``make signoff`` at ``83610e1``, and ``--release`` on the ECO's configuration,
+  with ``signoff/pending`` empty (``runs/r26``), and every project check passing on both databases;
+- a repeatable rebuild: synthesis names ``insbuf``'s buffers after their wires, every tool's thread
+  count is pinned, and two clean rebuilds of one commit give equal databases at every stage
+  (``scripts/compare_builds.py``, ``runs/r24``);
+- the functional ECO stage (``eco/eco.mk``): the patched copy, its synthesis with the release's script,
+  the register-by-register comparison of cones, the edit of the routed database with every unchanged
+  cell locked, repair held to the change, an incremental route and the release's finishing stage
+  (``runs/r25``);
+- the constraints for the functional and scan-shift modes, with ``scan_en`` timed on ``clk`` and no
+  false path between the clocks (the sign-off ``constrained`` check passes, ``runs/r13``);
+- the flow from synthesis to GDS: a floorplan on the fixed outline, scan chains restitched by clock leaf
+  after the tree, a clock tree with one gating level, an ECO stage that moves slow clock pins to a
+  nearer leaf, pads early branches, swaps thresholds, repairs slew and capacitance on the extracted
+  wires, sizes, buffers and repairs hold with an incremental route, and the hand-off views as make
+  targets; a Tcl error in an SDC stops every stage (``runs/r17``);
+- the four-state reset simulation, the scan shift simulation, the floorplan check and the clock and
+  register-file port report, each seen to fail on its faulty input, and each passing on the ECO
+  database too;
+- the modem's bump lattice in the specification and its feed points under ``[power]``;
+- the integration notes for the modem's top level (``doc/integration.rst``), and the hand-off views of
+  release 1.1 (``make eco-views``: netlist, LEF, Liberty at SS and FF, SDC by mode, SPEF, GDS and the
+  two reports), each read back;
+- four of the five surviving mutants of 1.0 proved equivalent in 1.0's ``pic`` (``make mutant-proofs``,
+  ``mutant-proofs-reest``, ``mutant-proofs-hold``, ``runs/r15``);
+- CI: 15 of 15 steps in 1,188 s in a clean clone with an empty ``HOME`` at ``a6dfcac``, at the lowest
+  priority beside run R (the late-window sweep, its fault and the ECO copy's bench are the new steps);
+  earlier, 12 of 12 in 926 s at ``03d0185``, the records of 1.0.
+
+Open, each with its record in ``runs/``:
+
+- the hold repair's printed count: run Z's ECO printed ``Inserted 3 hold buffers`` where about 161 went
+  in (``runs/r22``); run A's printed 180 where its database gained 189 cells named ``hold*`` and 49
+  clock padding buffers (238 cells added). Why the counts differ was not looked into.
+- the ECO stage's detailed route can stop on ``DRT-1231`` after a large hold repair (run H2, 1,032
+  buffers); the stage keeps its margin at 10 ps and has no way round the fault.
+- exceptions: the seven exceptions cover 714 endpoints; the split of the ``clk`` to ``pclk`` bound by
+  endpoint class (``runs/r13``) was not applied.
+- the window-start rule is stated and swept at four lanes only, and the sweep moves only the channel
+  link: the tone terms of the rule are checked only where the tone link is early (``runs/r23``). The
+  tone link's own flag keeps its bound one cycle behind the channel's (R - 28 against R - 27).
+- the functional ECO's path for new registers (scan flop, clock leaf, chain) ran only in trials with a
+  test patch, since this change adds none; moved clock pins, changed output ports or macro pins, tie
+  cells and removed registers after routing never ran, and a new clock gate or a register with an
+  asynchronous reset stops the stage. Its repair is held to the changed nets, and its hold repair is
+  its own buffer loop, since the resizer's stopped on the held loads (``runs/r25``).
+- the thin margins of the rebuilt database: the port skew is 43.2 ps against 44.45 ps, and setup
+  +5.9 ps.
+- mutants: the five survivors of 1.0 survive on the patched RTL too. The proofs of ``runs/r15`` cut 1.0's
+  RTL in ``rtl/`` and were not run on the patched copy, whose sequencer changed. Survivor 95 was not
+  equivalent in 1.0 (``runs/r15``). A copy of it made by hand for the late-window sweep (the register's
+  output inverted) also broke the results of ``late_window_pass3``, which the sign-off's mutant does not,
+  so it was not the same change, and whether the late-window case catches survivor 95 on 1.1 stays open.
+  All five stay survivors for the sign-off command, which cannot see the proofs. The proofs run at depth
+  2, so their basecase finds differences only within two steps of reset; ``mutant-proofs-reest``,
+  ``mutant-proofs-hold`` and ``mutant-proofs-hold-fault`` stay out of CI for time.
+- size: the block is about 1.5 times the planned 50,000 placed cells (``runs/r02``).
+- CI: the sign-off ``mutants`` check once failed to start a bench run ("Text file busy") at ``09d27dc``,
+  and was not seen again at ``991cd14``; the cause is not understood.
+- a run's memory: two flows side by side with a routing trial went over the machine's 48 GB, and the
+  kernel stopped one route (``runs/r24``). ``make signoff`` keeps its two sign-off runs in one lane for
+  that reason.
+
+Tool notes:
+
+- Yosys's SystemVerilog reader drops bits of a part-select write with a variable base. The RTL decodes
+  such writes per entry (``runs/r01``).
+- OpenROAD's ``extract_parasitics`` rewrites the wires of every routed net in its session's database and
+  drops the router's patches, so a session that extracts must neither route nor save (``runs/r11``).
+  Run E's incremental detailed route of 182 resized cells gave about a million markers for that reason.
+- OpenROAD's detailed router, run again on a routed database after 1,032 hold buffers, stopped with
+  ``DRT-1231`` ("Pin norm.matched_q[3][28]/SE does not have access point"), a scan enable pin (run H2,
+  ``runs/r20``); whether the ECO had changed that pin's net was not looked at. The ECO keeps its hold repair small (a 10 ps margin) and
+  has no way round the fault yet.
+- Yosys's ``insbuf`` visits the joined wires of a module in no fixed order, with one thread or four,
+  so the same buffer number drives another wire from run to run. Synthesis renames its buffers after
+  the wires that they drive (``runs/r24``).
+- The sign-off's per-module proof of a mutant cannot see what the rest of ``pic`` feeds a module, so the
+  three survivors proved equivalent on the part of ``pic`` they need still count as survivors there.
+- The throughput figure is taken from the first beat of the first tone to the first beat of the last
+  tone. Measured from the last beat it reads 13.002, because the last tone's four beats add three
+  cycles over 1,535 intervals; both are printed.
+
