@@ -341,6 +341,16 @@ stage that gives the figure was not reached.
      - 0
      - 12,708 (sign-off's figure)
      - r26
+   * - area analysis of 1.2
+     - ``b06e8e8``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 10,424
+     - r27
 
 The RTL was frozen at ``0dd2607`` (r09) and changed once after it, at ``39bed57`` and ``3609677``
 (carry-select adders, r19).
@@ -352,4 +362,4 @@ Other records: r11 (the ECO stage on run E's routed database), r12 (register nam
 and the ``rtl`` check on a floorplan database), r13 (what each timing exception covers), r14 (where run
 E's hold cells went), r15 (proofs of the surviving mutants), r16 (CI step times), r17 (a broken SDC
 stops the flow), r18 (a shorter logic goal for ABC), r19 (carry-select adders), r20 (run H), r21 (run X at one commit, and run Y), r22 (run Z, the closing run, and the release run), r24 (a repeatable rebuild), r25 (the window-start ECO on the
-release database), r26 (run R, the release run of 1.1).
+release database), r26 (run R, the release run of 1.1), r27 (where the area of 1.2 goes, by unit and resource).
