@@ -126,6 +126,371 @@ At the end of the RB the stored word of RB r is read from the channel SRAM and b
 The shift is 19 + k because h' = h + w C / E in real units, with C in Q.22, E in Q.16, w in Q0.8 and
 h in Q5.11. Later passes of the window read the blended word, and p_l is formed again from it.
 
+Re-estimation
+~~~~~~~~~~~~~
+
+The unit (``pic_reest``) holds C and E, forms the four factors f_l and blends the staged word. Release 1.1
+synthesized it to 20,748 cells and 2,345 flops. We ran the flow's synthesis settings on the unit alone
+with its child instances kept as boundaries, which gives 20,093 cells and 2,356 flops (3.2% fewer cells
+than in the block, because no buffering crosses the kept boundaries). The same run flattened gives 20,618
+cells and 2,345 flops. The top level's own cells were given to the register or instance input whose
+fan-in cone they lie in. The work column counts the cycles of a 13-cycle frame in which the resource
+works during a blend pass, averaged over the 12 frames of an RB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - widths
+     - cells
+     - flops
+     - area (um2)
+     - work (of 13)
+   * - correlation storage, C[j][l]
+     - 16 x 2 x 37
+     - 1,184
+     - 1,184
+     - 345.3
+     -
+   * - correlation row select and first-tone zero
+     - 4 x 74, 4:1
+     - 1,054
+     -
+     - 132.9
+     - 4
+   * - correlation adders
+     - 8 x 37
+     - 2,136
+     -
+     - 249.8
+     - 4
+   * - blend read of C and its register
+     - 74, 16:1
+     - 2,028
+     - 79
+     - 196.4
+     - 1.33
+   * - factor store and read
+     - 4 x (24 + 5 + 1)
+     - 368
+     - 152
+     - 63.7
+     - 1.33
+   * - multiplier operand selects
+     - 37 and 25
+     - 259
+     -
+     - 23.0
+     -
+   * - multipliers, in-phase and quadrature
+     - 37 x 25 to 62
+     - 6,084
+     -
+     - 765.8
+     - 2.0 and 1.67
+   * - carry-save product registers
+     - 4 x 62
+     - 248
+     - 248
+     - 72.4
+     -
+   * - rounding half decode and addends
+     - 62
+     - 390
+     - 1
+     - 38.3
+     - 2.0 and 1.67
+   * - three-row carry-save
+     - 2 x 62
+     - 374
+     -
+     - 56.0
+     - 2.0 and 1.67
+   * - carry-select adders
+     - 2 x 62
+     - 918
+     -
+     - 106.9
+     - 2.0 and 1.67
+   * - sum registers
+     - 62 and 46
+     - 108
+     - 108
+     - 31.6
+     -
+   * - clip, variable shift and compare
+     - 2 x 62 by 19 + k
+     - 1,042
+     - 36
+     - 103.3
+     - 1.33
+   * - staged entry select and its delay registers
+     - 32, 16:1
+     - 958
+     - 72
+     - 100.6
+     - 1.33
+   * - blend add, saturate and guard
+     - 2 x 19
+     - 369
+     - 39
+     - 45.5
+     - 1.33
+   * - normalization, lead and shift
+     - 23 to 15
+     - 286
+     - 38
+     - 35.5
+     - 0.33
+   * - seed table and the T delay
+     - 256 x 16
+     - 686
+     - 75
+     - 76.6
+     - 0.33
+   * - refinement glue and exponent delay
+     - 16, 8, 9 x 5
+     - 151
+     - 78
+     - 27.2
+     - 0.33
+   * - soft energy, squares and E_l
+     - 2 x 10 squared, 4 x 23
+     - 1,329
+     - 222
+     - 187.7
+     - 4
+   * - control, valid bits and clock gates
+     -
+     - 121
+     - 24
+     - 16.6
+     -
+   * - total
+     -
+     - 20,093
+     - 2,356
+     - 2,675.2
+     -
+
+The multipliers take 30% of the unit and the three 16:1 or 4:1 selects over C and the staged word take
+20%. Every datapath is sized for operands wider than any frame produces, and two register stages carry
+values that the last stage could read where they are held.
+
+Operand ranges
+^^^^^^^^^^^^^^
+
+The plan rests on these bounds, which follow from the number formats.
+
+- The lanes' C products are e (16 bits) times s, and s is a 10-bit mean shifted left by 3. Bits 2:0 of
+  every product are zero, and a product over 8 lies within +-2^25 on I and on Q.
+- Over 12 tones C over 8 (called C') lies within +-12 x 2^25, so it fits 30 signed bits. The 1.1 register
+  keeps 37.
+- rnd(C f, 19 + k) equals rnd(C' f, 16 + k), because the dropped bits are zero.
+- f = w r is below 2^24. C' f fits 54 signed bits, against 62 in 1.1.
+- A blended layer has E_l >= 1024, so k >= 10, and E_l < 12 x 2 x 512^2 < 2^23 gives k <= 22. The guard
+  is therefore exactly k < 10, and the shift 16 + k runs over 13 values, 26 to 38.
+- rnd(x, n) = (x >> (n - 1) + 1) >> 1, and h + ((y + 1) >> 1) equals h + (y >> 1) + y[0]. The rounding
+  half can be taken as the carry into the blend add, after the shift, and the clip bounds become
+  compares on y.
+
+Plan
+^^^^
+
+Every item keeps each blended entry bit for bit and writes it into the staging register in the cycle
+that 1.1 uses, so the frame table, the boundary loads of the next RB and the write-back cycle stay as
+they are. Estimates are synthesized cells at the flow's settings, scaled from the table above
+(6.2 cells per partial-product bit for the multipliers as measured here).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change
+     - 1.1
+     - estimate
+   * - correlation storage
+     - C' at 30 bits on I and Q, plus one stored carry per part (see the adders)
+     - 1,184
+     - 992
+   * - correlation adders
+     - each 30-bit add as two 15-bit adds, the carry between them stored and taken in at the next add
+     - 2,136
+     - 760
+   * - row select
+     - one-hot AND-OR select at 62 bits a layer, all selects low on a first tone, so the zero costs
+       nothing
+     - 1,054
+     - 760
+   * - blend read
+     - reuses each layer's row select, which is free in every blend read but the row 0 reads of
+       layers 0 to 2 (cycles 9 to 11), which take row 0 directly, so the read is a 7-input select at
+       62 bits with the stored carry added to the upper half
+     - 2,028
+     - 450
+   * - factor store
+     - the four (f, k) pairs shift into a four-entry ring and the blend reads its head, which turns once
+       a cycle, so the read select, the read registers, the guard bits and the 9-stage exponent delay go
+     - 519
+     - 290
+   * - multipliers
+     - 30 x 25 to 54 bits, 13 Booth rows of 31 bits (403 partial-product bits against 494)
+     - 6,343
+     - 5,180
+   * - product registers
+     - carry-save pairs at 54 bits
+     - 248
+     - 216
+   * - rounding and final add
+     - no rounding half, no in-phase carry-save level, the quadrature level kept only in the columns of
+       the step 5 addend, 54-bit carry-select adders
+     - 1,682
+     - 900
+   * - sum registers
+     - bits 53:25 on both parts for the blend, in-phase bits 23:0 for the reciprocal
+     - 108
+     - 82
+   * - clip
+     - y = sum >> (15 + k) over 13 shift values on bits 53:25, 20 bits kept, bounds compared on y
+     - 1,042
+     - 340
+   * - staged entry
+     - the entry is selected in the blend stage from the staging register, which holds it until its own
+       write, so the two delay registers go, and the select is one-hot
+     - 958
+     - 430
+   * - blend add
+     - y[0] as carry-in, saturate, guard as k < 10
+     - 369
+     - 330
+   * - normalization, seed table
+     - unchanged
+     - 972
+     - 972
+   * - soft energy
+     - unchanged but the guard compare
+     - 1,329
+     - 1,310
+   * - control and clock gates
+     -
+     - 121
+     - 130
+   * - total
+     -
+     - 20,093
+     - 13,142
+
+The estimate is 13,100 cells, 35% fewer than 1.1, but short of the 9,000 that the release plan set. That
+figure counted the storage, the accumulators and two 37 x 25 multipliers only. The reciprocal, the soft
+energy, the clip, the blend add and the selects come to about 4,600 cells after this plan, and no frame
+leaves them idle enough to drop. Two further steps remain open:
+
+- sharing the seed table with normalization (below) saves about 520 cells;
+- squaring the soft means on the blend multipliers in their free cycles would save about 600 cells, but
+  the blend holds both multipliers for 16 cycles, so the soft means of one tone wait up to 16 cycles in
+  a second 80-bit register, and the energy, reciprocal and blend steps then need one joint schedule.
+
+A rotating staging register would remove the staged entry select, but the load path and normalization
+read the staged word in place, so we leave it.
+
+Blend schedule
+^^^^^^^^^^^^^^
+
+For RB r ending at tone k, entry i = 4 j + l goes through the stages below in frame k+1. C[j] is final at
+8 + j, and the next RB writes row j with its first product at 21 + j.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 9 + i
+     - C'[j][l] into the read register: rows 1 to 3 and row 0 of layer 3 through layer l's row select,
+       row 0 of layers 0 to 2 directly; the stored carries are added in
+   * - 10 + i
+     - C'I f_l and C'Q f_l on the two multipliers, carry-save pairs into the product registers
+   * - 11 + i
+     - 54-bit adds, bits 53:25 into the sum registers
+   * - 12 + i
+     - y = sum >> (15 + k) on I and Q, 20 bits kept
+   * - 13 + i
+     - staged entry i, h + (y >> 1) + y[0], saturate, guard, into the entry register
+   * - 14 + i
+     - entry i loads into the staging register
+
+Row 3 is read at 21 to 24 while the next RB writes its first products, which zero the adders' row input
+through the select, so layer l's select is free for the read. C[3][3] is read at 24 in the cycle in which
+it is written, which returns the old value. The multipliers are busy in cycles 10 to 25.
+
+Factor schedule
+^^^^^^^^^^^^^^^
+
+Layer l enters the reciprocal 3 + l cycles after ``energy_last``, and step s falls at 3 + l + s. The steps
+are those of 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - work
+     - resource
+   * - 0
+     - E_l, 0 replaced by 1
+     - value register
+   * - 1
+     - lead and shift, k into the exponent ring
+     - normalization
+   * - 2
+     - T[i] read, m16 T
+     - seed table, in-phase multiplier
+   * - 3
+     - t
+     - in-phase adder
+   * - 4
+     - T (t - 2^31)
+     - quadrature multiplier
+   * - 5
+     - T 2^31 + 2^30 - T (t - 2^31)
+     - quadrature adder with the addend
+   * - 6
+     - r clamped to 16 bits, w sampled
+     - mantissa register
+   * - 7
+     - w r
+     - in-phase multiplier
+   * - 8
+     - f_l
+     - in-phase adder
+   * - 9
+     - f_l into the factor ring
+     - factor ring
+
+The four layers never meet on one resource, and the last factor is in the ring 15 cycles after
+``energy_last``. The rule of 1.1 holds unchanged: an ``energy_last`` comes neither from 13 cycles before
+nor up to 12 cycles after a blend start.
+
+Seed table
+^^^^^^^^^^
+
+Normalization looks up eight reciprocals a tone, so its table is free in five cycles of each frame, and
+re-estimation needs four lookups an RB. A shared table saves the unit's own copy (about 565 cells) for an
+8-bit index select and a registered 16-bit return path between the two units (about 45 cells). The
+lookups of one RB need not fall in one frame. ``energy_last`` comes in the frame that loads the RB's last tone, at
+least one frame before the blend frame, and the reciprocal takes 15 cycles, so the four layers can start
+in free table cycles of about one frame, as long as the factor ring then takes them by index and their
+multiplier steps still keep clear of a blend. The step-by-step schedule of both units
+goes into the frame table once normalization's own schedule is set.
+
+Checks
+^^^^^^
+
+- The new datapath will be compared with 1.1's on every input within the bounds above by a SAT miter
+  of the two modules, with bits 2:0 of each C product tied to zero and the product bounded as stated.
+- An assertion in the unit will check that bits 2:0 of every C product are zero.
+- Timing of the 15-bit accumulate adds, with the row select and the wire from the lanes, will be checked
+  at the first synthesis. Three 10-bit sections with two stored carries per part (32 more flops) are the
+  fallback.
+
 Register file
 -------------
 
