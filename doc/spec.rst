@@ -106,6 +106,270 @@ with 1/X approximately r 2^-(16 + k).
 3. One Newton-Raphson step: m16 = m >> 10, t = m16 T[i] (32 bits), u = 2^32 - t,
    r = min(65535, rnd(T[i] u, 31)).
 
+Normalization
+~~~~~~~~~~~~~
+
+The normalization unit forms the channel powers of each RB, the eight reciprocals and four SINR values
+of each tone, and the four result beats. In release 1.1 it takes 15,227 synthesized cells and 1,877
+flops. We split it by resource with the synthesis settings of the flow (run record
+``r27-norm-analysis``, commit ``b06e8e8``). Every arithmetic instance keeps its boundary there, which
+adds 13.6% of inverters and buffers, so the cell column below is scaled by 0.876 to the flat unit
+(15,160 cells and 1,877 flops, 0.4% under the flow's report). Busy cycles count the 13 cycles of one
+tone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - operands
+     - cells
+     - flops
+     - area (um2)
+     - busy of 13
+   * - stage word entry select
+     - 16:1 x 32
+     - 768
+     - 42
+     - 95
+     - 16 a RB
+   * - two squares, their sum rows and adder, power adder
+     - 16 x 16, 34
+     - 1,768
+     - 0
+     - 228
+     - 16 a RB
+   * - power registers, rounding, ``power_next``
+     -
+     - 532
+     - 266
+     - 98
+     -
+   * - tone registers and the p_l copy for SINR
+     -
+     - 292
+     - 156
+     - 55
+     -
+   * - weight multiplier v_m p_m and its registers
+     - 16 x 9
+     - 821
+     - 95
+     - 117
+     - 4
+   * - interference sum and denominators
+     - 5 x 25, 17
+     - 903
+     - 105
+     - 131
+     - 8
+   * - normalize and seed table
+     - 256 x 16
+     - 667
+     - 35
+     - 77
+     - 8
+   * - estimate multiplier, adder and operand select
+     - 17 x 17
+     - 1,093
+     - 0
+     - 149
+     - 12
+   * - refine multiplier, correction rows and adder
+     - 23 x 17
+     - 1,678
+     - 0
+     - 230
+     - 8
+   * - reciprocal pipeline registers
+     -
+     - 631
+     - 297
+     - 106
+     -
+   * - three tone slots (r, k, SINR) and SINR rounding
+     - 3 x 4 x 37
+     - 1,142
+     - 465
+     - 199
+     -
+   * - z capture, rounding and saturation
+     - 8 x 36
+     - 687
+     - 135
+     - 102
+     - 1
+   * - beat operand select
+     -
+     - 618
+     - 56
+     - 75
+     -
+   * - two result multipliers, sum rows and adders
+     - 17 x 16
+     - 2,064
+     - 0
+     - 295
+     - 4
+   * - product and full registers, beat shift and saturation
+     - 33
+     - 1,386
+     - 261
+     - 190
+     - 4
+   * - other
+     -
+     - 110
+     - 0
+     - 12
+     -
+   * - total (flat run 1,877 flops, 2,008 um2)
+     -
+     - 15,160
+     - 1,913
+     - 2,157
+     -
+
+The four multipliers that the function needs (estimate, refine and the two result multipliers) take
+4,800 cells with their rows and adders. The rest is work that no frame needs at that size: two squares and a
+weight multiplier that are idle 9 to 12 cycles of 13, and three copies of tone state.
+
+Rework
+^^^^^^
+
+Each item keeps every value bit for bit, because the operands, products and rounding steps are those
+of section Arithmetic and only the multiplier that forms them or the register that holds them changes.
+Estimates are in scaled cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change
+     - why the ports do not move
+     - cells
+   * - 1
+     - channel powers on the result multipliers, hI^2 on one and hQ^2 on the other, through their sum
+       rows with a zero rounding half, into one three-input power accumulator
+     - the multipliers are free in at least 7 cycles of 13, so the 16 entries take at most 29 cycles
+       instead of 16 and p_3 of RB 0 lands by b + 39 against b + 26, inside the 48 cycles that section
+       Window start leaves
+     - -1,590
+   * - 2
+     - v_m p_m on the result multipliers in cycles 1 and 2 of a load frame, two on each
+     - the result products use frame cycles 6 to 9 only, and the interference sum starts at most two
+       steps later
+     - -480
+   * - 3
+     - refine step takes -(t - 2^31) by negated Booth digits and T 2^31 + 2^30 as one more row, so the
+       correction rows, the negation and the third copy of T go, and only bits 47:31 get a full adder
+     - same sum, rounded at the same bit
+     - -280
+   * - 4
+     - two tone slots instead of three
+     - tone k+2's first slot write comes at least two cycles after tone k's last SINR read (below)
+     - -370
+   * - 5
+     - beat saturation from the product's upper bits under a mask, one exponent decode for the half
+       bit and both shifts
+     - same sat16 and rnd
+     - -220
+   * - 6
+     - same change for the SINR rounding
+     - same satu16 and rnd
+     - -90
+   * - 7
+     - the exponent k travels once with the layer index, not through every stage
+     - same value at the beat
+     - -90
+   * - 8
+     - one seed table for both units, kept here, with re-estimation's index through a port
+     - see below
+     - +35
+   * -
+     - unit estimate
+     -
+     - 12,075
+
+The estimate is 12,100 cells, not the 9,000 we aimed for. The gap is in flops and selects: after these
+items the unit still holds about 1,500 flops (tone slots, z capture, the pipeline registers that
+carry carry-save pairs) and the stage word entry select, which a price per partial-product bit does not
+count. We know of one more item of size. The blend reads the same staging word entry by entry, so one
+16:1 select could serve both units (-770 here), but it needs an arbitration rule for a blend that
+claims the staging register while its channel powers are being formed, which the present schedule
+does not give.
+
+Schedule
+^^^^^^^^
+
+Steps count from ``tone_load``, which is asserted in frame cycle 1, so step s is frame cycle s + 1
+modulo 13. Tone k's z arrives in cycle 4 of the frame after its compute frame, which is step 29 or
+later, and its beats move as in release 1.1. E is the estimate multiplier, R the refine multiplier,
+MI and MQ the result multipliers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - steps
+     - frame cycles
+     - work
+   * - 0 to 1
+     - 1 to 2
+     - v_m p_m on MI (m = 0, 1) and MQ (m = 2, 3)
+   * - 5 to 12
+     - 6 to 0
+     - I_l, then d_0 to d_3 and n_0 to n_3 (one a step)
+   * - 8 to 15
+     - 9 to 3
+     - seed lookups
+   * - 9 to 16
+     - 10 to 4
+     - estimates m16 T on E
+   * - 11 to 18
+     - 12 to 6
+     - refinements on R
+   * - 13 to 16
+     - 1 to 4
+     - r and k of d_0 to d_3 into the tone slot
+   * - 17 to 20
+     - 5 to 8
+     - SINR products p_l r'_l on E
+   * - 19 to 22
+     - 7 to 10
+     - SINR_0 to SINR_3 into the tone slot
+   * - z + 2 to z + 5
+     - 6 to 9
+     - the eight result products on MI and MQ, beats as in release 1.1
+   * - any
+     - 0, 3 to 5, 10 to 12
+     - squares of the staged word on MI and MQ, and 1, 2 when no tone loads
+
+Each multiplier's uses for one tone fall within 13 consecutive steps (E 9 to 20, R 11 to 18), and tone
+loads are at least 13 cycles apart, so two tones never meet on one multiplier. MI and MQ are shared by
+frame cycle, not by step, because both ``tone_load`` and z sit on the frame grid. The d_l are needed
+at step 30 + l and SINR_l at step 33 + l at the earliest, so the chain has 13 steps to spare.
+
+Two slots are enough for the following reason. Tone k+2 is loaded no earlier than cycle 1 of the frame
+in which tone k's z arrives, and its first slot write comes 13 steps later, in cycle 1 of the next frame.
+Tone k's last read is its SINR_3 in cycle 11 of the frame in which its z arrived. Three tones are
+then in flight (k waiting for beats, k+1 loaded, k+2 in the reciprocal), but only two of them hold a
+slot at once.
+
+Seed table shared with re-estimation. Re-estimation looks up layer l in step 1 of its own sequence,
+which is frame cycles 5 to 8 of a blend load frame. Our lookups take frame cycles 9 to 3, so the two
+never meet. The cost is the one step by which our chain moves, which the 13 spare steps cover, and a
+register at the far end, because the table's output crosses from the east edge to the channel pair. That
+register moves re-estimation's steps after the seed by one, and its interleave of the blend multipliers
+(steps 2, 4 and 7) must be checked again against a blend that starts 15 cycles after ``energy_last``.
+It saves about 510 cells in re-estimation.
+
+Risks:
+
+- The power path of item 1 takes up to 13 cycles more. The late-window runs and the 609-point sweep
+  must show the same start edges.
+- Item 4 has a margin of two cycles, so the frame-table check must include the slot reuse.
+- Item 3 changes the refine tree. All 32,768 values of m16 can be compared with the model's reciprocal.
+- MI and MQ gain an operand select in front of the Booth recoding. The 550 ps goal must still hold.
+
 Correlation and blend
 ~~~~~~~~~~~~~~~~~~~~~
 
