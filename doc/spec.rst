@@ -283,14 +283,14 @@ Estimates are in scaled cells.
      - -90
    * - 8
      - one seed table for both units, kept here, with re-estimation's index through a port
-     - see below
-     - +35
+     - not taken in release 1.2 (section Re-estimation, Seed table)
+     - 0
    * -
      - unit estimate
      -
-     - 12,075
+     - 12,040
 
-The estimate is 12,100 cells, not the 9,000 we aimed for. The gap is in flops and selects: after these
+The estimate is 12,000 cells, not the 9,000 we aimed for. The gap is in flops and selects: after these
 items the unit still holds about 1,500 flops (tone slots, z capture, the pipeline registers that
 carry carry-save pairs) and the stage word entry select, which a price per partial-product bit does not
 count. We know of one more item of size. The blend reads the same staging word entry by entry, so one
@@ -743,7 +743,11 @@ lookups of one RB need not fall in one frame. ``energy_last`` comes in the frame
 least one frame before the blend frame, and the reciprocal takes 15 cycles, so the four layers can start
 in free table cycles of about one frame, as long as the factor ring then takes them by index and their
 multiplier steps still keep clear of a blend. The step-by-step schedule of both units
-goes into the frame table once normalization's own schedule is set.
+would go into the frame table.
+
+Release 1.2 keeps a table in each unit. The shared table would move re-estimation's steps after the seed
+by the return register's cycle and tie the two units' schedules together for about 1% of the block, and
+the frame-table check does not yet model either unit's steps.
 
 Checks
 ^^^^^^
