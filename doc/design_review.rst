@@ -6,7 +6,11 @@ requirements and the plan alone. A second reading of the plan later added five c
 window-start ECO of release 1.1 (R24) was reviewed from the specification, the interface specification
 and the patch alone, at reset of one domain, a configuration applied between windows, a drain at a pass
 end and a blend pass. The review showed no functional fault and two wording faults (R25, R26). Each
-finding below gives the failing case, its severity, the fix and the test or run that covers it. The last
+finding below gives the failing case, its severity, the fix and the test or run that covers it. The area
+plan of release 1.2 had five findings before it was filed (R27 to R31, with R32 and R33 on wording), and
+its reworked normalization and re-estimation were then reviewed from the requirements and the changed
+sections of the specification alone, once for ordinary operation, once at limits, errors and mode changes
+and once against the budgets (R34 to R44). The last
 column names a test only once it exists; its status is in the README and in ``runs/``.
 
 .. list-table::
@@ -186,6 +190,127 @@ column names a test only once it exists; its status is in the README and in ``ru
      - The rule and its derivation are stated for four lanes. Other lane counts would need their own
        derivation and sweep.
      - none; the sweep runs at four lanes only
+   * - R27
+     - Area plan of release 1.2. Re-estimation was to reach 6,000 cells, but the blend's 32 real products
+       of 37 x 25 bits fall in cycles 9 to 24 while the lanes are full, so it needs two multipliers of its
+       own (about 6,500 cells) before 1,184 accumulator flops and eight adders.
+     - serious
+     - The aim became about 9,000 cells, itemized by the area analysis, which puts the reworked unit at
+       about 14,300 with the fixes of R34 and R39 (specification, section Re-estimation).
+     - analysis R27 in ``runs/``; first synthesis of the reworked unit
+   * - R28
+     - Area plan. Normalization was to reach 7,000 cells, but the eight result products fall between z and
+       the first result beat, so they need two multipliers, and the eight reciprocals two more.
+     - serious
+     - Aim about 9,000 cells; the analysis puts the reworked unit at about 12,200 (section Normalization).
+       Any later channel powers stay inside the margin of section Window start.
+     - analysis R27; first synthesis; late-window bench runs and ``make late-window``
+   * - R29
+     - Area plan. One reciprocal shared by both units would need 16 of 13 estimate slots in the blend
+       frame, and blend layers 2 and 3 would be late.
+     - serious
+     - No shared reciprocal. Sharing the seed table alone is not taken in release 1.2 (section Re-
+       estimation, Seed table).
+     - none needed while each unit keeps its table
+   * - R30
+     - Hold plan. Removing the SRAM hold cells by clock alone needs the macro clocks about 38 ps early at
+       FF and 56 ps at SS, beyond the 80 ps skew over every sink. Later taps for the launch registers break
+       the port skew and the insertion cap.
+     - serious
+     - An earlier macro tap only as far as the skew allows, with its setup cost stated, the rest by repair
+       cells of more delay each, launch registers at the mean clock.
+     - hold-cell table and clock report of release 1.2
+   * - R31
+     - Area plan. Goals on cell count and die area fixed before the figures exist would fail the sign-off.
+     - serious
+     - The goals on ``synth_cells`` and ``die_area_um2`` are set at the RTL freeze of 1.2 from its first
+       synthesis.
+     - ``signoff/pic.toml`` at the freeze
+   * - R32
+     - Area plan. The outline was to be sized from placed area, which would start near 46%, outside the
+       floorplan check.
+     - low
+     - The outline is sized from synthesized cells plus macros, as the check counts.
+     - floorplan check
+   * - R33
+     - Area plan. Two hold-cell counts of different runs were mixed.
+     - low
+     - Each count names its run (7,249 in run Z, 3,934 of run E's 7,561 on SRAM inputs).
+     - none needed
+   * - R34
+     - Re-estimation rework. Back to back, the next RB's first products land at 21 + j, where the zero was
+       to come from all row selects low, while the blend reads row 3 of layer l through the same select at
+       21 + l. Either RB r+1's C[0][l] starts from RB r's C[3][l], or h[3][l] is written back unblended.
+       Every RB of a blend pass.
+     - serious
+     - A first-tone gate after the select on each adder's row input.
+     - bench runs at pass counts 3 and 4 (stalls, late_decoder, res_end) against the model
+   * - R35
+     - Normalization rework. Saturation taken from the product's upper bits misses the carry of the
+       rounding half: a result of exactly 32767 plus the half wraps to 0x8000, and a SINR of 65535 plus the
+       half wraps to 0.
+     - serious
+     - Saturation is decided on the rounded value, with the carry of the half included.
+     - unit test of the rounding against the model at both edges (planned)
+   * - R36
+     - Re-estimation rework. A factor ring that turns every cycle has a phase that depends on stalls: one
+       skipped frame slot (13 = 1 mod 4) blends layer l with f and k of layer l+1.
+     - serious
+     - The factors and exponents are read in a way that no stall moves (the ring turns only on its fills
+       and in the blend cycles, or they are read by index).
+     - bench runs with stalls at pass count 3
+   * - R37
+     - Normalization rework. With the channel-power squares barred from cycles 6 to 9, a pass end after a
+       blend with a fast decoder clears the powers one cycle after the load decision, and the whole next
+       pass slips 13 cycles.
+     - serious
+     - The squares take every cycle in which the result and weight products leave the multipliers free, so
+       with no z due the powers take 16 cycles as in 1.1.
+     - bench runs at pass counts 3 and 4; ``make late-window``
+   * - R38
+     - Normalization rework. Back to back, the last tone's n_3 could read the noise after the next window's
+       configuration is applied, giving it the new N_3.
+     - serious
+     - Noise is sampled for each tone in the step that 1.1 uses.
+     - bench ``+test=config`` (commits between windows)
+   * - R39
+     - Re-estimation rework. The correlation add split into two 15-bit halves with a stored carry does not
+       give the full-width value in one cycle, as the requirements' risk note asks, and C is final only
+       after the read.
+     - low
+     - Full 30-bit adds in one cycle are kept.
+     - placement timing of release 1.2
+   * - R40
+     - Re-estimation rework. A clip that keeps 20 bits by truncation turns a correction of 2^20 + 9 into 9
+       and loses the saturation.
+     - serious
+     - The clip saturates to 20 bits.
+     - comparison of the blend datapath with 1.1's over its operand ranges (planned)
+   * - R41
+     - Normalization rework. The folded refine tree could drop the carry of bits 30:0 into bit 31, which
+       the table edge X = 2^k needs.
+     - low
+     - The full carry chain below bit 31 is kept.
+     - all 32,768 values of m16 against the model (planned)
+   * - R42
+     - Normalization rework. The channel powers take up to 32 cycles, not 29, and p_3 of RB 0 lands at b +
+       42, not b + 39.
+     - low
+     - Figures corrected. The window-start margin holds (pending clears at b + 43 against a last beat at b
+       + 75 or later).
+     - late-window bench runs and ``make late-window``
+   * - R43
+     - Normalization rework. Moving the powers onto the result multipliers saves at most about 1,420 cells,
+       not 1,590, and the unit comes to about 12,200.
+     - low
+     - Estimate corrected; the first synthesis prices it.
+     - first synthesis
+   * - R44
+     - Re-estimation rework. The seed-table paragraph gave the lookup step as 1 (it is 2), two savings
+       figures, and E_l < 24 x 512^2 where it can be equal.
+     - low
+     - Wording corrected.
+     - none needed
 
 The review of the ECO worked these cases through and found them safe:
 
