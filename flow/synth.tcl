@@ -73,24 +73,19 @@ opt_clean -purge
 # TIES AND BUFFERS
 # insbuf visits the joined wires in no fixed order, so two runs number its buffers differently. Each
 # buffer is named after the wire bit that it drives instead, in name order.
-proc tie_and_buffer {} {
-  global tie_high_cell tie_low_cell buffer_cell
-  hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
-  set inserted [tee -q -s result.string insbuf -buf {*}$buffer_cell]
-  set renames {}
-  foreach {- module cell target} [regexp -all -inline -line {^Add ([^/]+)/(\S+): .* -> \\(.*)$} $inserted] {
-    lappend renames [list $module [string map {" " ""} $target]_join_buffer $cell]
-  }
-  foreach entry [lsort -index 1 $renames] {
-    lassign $entry module name cell
-    yosys cd $module
-    yosys rename $cell $name
-    yosys cd ..
-  }
-  opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
+set inserted [tee -q -s result.string insbuf -buf {*}$buffer_cell]
+set renames {}
+foreach {- module cell target} [regexp -all -inline -line {^Add ([^/]+)/(\S+): .* -> \\(.*)$} $inserted] {
+  lappend renames [list $module [string map {" " ""} $target]_join_buffer $cell]
 }
-
-tie_and_buffer
+foreach entry [lsort -index 1 $renames] {
+  lassign $entry module name cell
+  yosys cd $module
+  yosys rename $cell $name
+  yosys cd ..
+}
+opt_clean -purge
 
 # UNIT REPORT
 set report [open $report_dir/synth_units.txt w]
@@ -129,27 +124,6 @@ regexp {\n\s*(\d+)\s+\S+\s+cells} $stat -> cells
 regexp {Chip area for module [^:]*:\s*([0-9.]+)} $stat -> area
 set flops [llength [tee -q -s result.string select -list t:*DFF*]]
 puts $report [format "%-44s %8d %8d %10.1f" "total after flattening" $cells $flops $area]
-
-# LOGIC ACROSS UNITS
-# The units' logic is mapped once more as one, because each boundary kept its own inverters and buffers
-# (the flops give QN only). The logic cells are read back as their functions and taken apart. Flops, clock
-# gates and macros stay as they are, so every register keeps its cell and name.
-set logic_libs [lsearch -all -inline -not $lvt_libs *SEQ*]
-foreach lib $logic_libs {
-  read_liberty -overwrite -wb -ignore_miss_func $lib
-}
-flatten -wb
-foreach lib $logic_libs {
-  read_liberty -overwrite -lib $lib
-}
-abc -D $logic_delay -constr $constraint_file {*}$liberty_args {*}$dont_use_args
-opt_clean -purge
-tie_and_buffer
-set stat [tee -q -s result.string stat {*}$liberty_args]
-regexp {\n\s*(\d+)\s+\S+\s+cells} $stat -> cells
-regexp {Chip area for module [^:]*:\s*([0-9.]+)} $stat -> area
-set flops [llength [tee -q -s result.string select -list t:*DFF*]]
-puts $report [format "%-44s %8d %8d %10.1f" "total after mapping across units" $cells $flops $area]
 close $report
 tee -o $report_dir/synth_check.txt check -assert -mapped
 tee -o $report_dir/synth_stat.txt stat {*}$liberty_args

@@ -327,6 +327,69 @@ Candidates
   same run with no boundary kept (``RESOURCES_FLAT=1``) gives 72,748 cells and 11,835 flops against the
   flow's 75,168 and 11,961 (5,301 inverters against 6,594). Synthesizing flat and counting units by
   name would save about 2,400 cells, but the merged flops lose their names, which the sign-off RTL
-  comparison pairs on. Not tried in the flow.
+  comparison pairs on. A second mapping of the logic alone keeps every flop and saves 2,492 synthesized
+  cells, but placement takes the saving back and timing is no better. It is left out (section Second
+  mapping across the units).
 
-Not run: the bench, the frame-table check and timing on any of the changes above. No RTL was changed.
+Trials
+------
+
+Second mapping across the units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``caa165b`` adds a step to ``flow/synth.tcl`` after the flattening. The logic cells are read back
+as their Liberty functions (``read_liberty -wb``, then ``flatten -wb``) and ``abc`` maps them again with
+the same delay goal, Liberty, dont-use list and constraint file. Ties and join buffers are then placed
+again. Flops, clock gates and macros are not touched, so the flop names are the same as before, and so
+are the 2,176 kept section sums of ``pic_adder``. Two runs (``build/remap`` and ``build/remap2``) gave
+byte-equal ``synth.v``.
+
+We ran ``make synth`` and ``make place`` with ``TMPDIR=/tmp`` (Yosys and OpenROAD at 4 threads, one
+placement at a time), with ``BUILD_DIR=build/pic`` on ``240a00e`` and ``BUILD_DIR=build/remap`` on
+``caa165b``. Placed cells and area are the ``Total cells`` and ``Design area`` lines of
+``logs/place.log``, taps included. Timing is ``reports/placed_timing.txt`` at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``240a00e``
+     - ``caa165b``
+   * - synthesized cells
+     - 75,168
+     - 72,676
+   * - flops
+     - 11,965
+     - 11,965
+   * - inverters, buffers
+     - 6,594, 4,329
+     - 5,155, 4,560
+   * - synthesized area (um2)
+     - 18,962.4
+     - 18,765.9
+   * - placed cells
+     - 75,994
+     - 76,111
+   * - placed area (um2)
+     - 20,317
+     - 20,324
+   * - placed WNS, TNS (ps)
+     - -1.8, -7.0
+     - -1.9, -7.9
+   * - failing endpoints
+     - 4
+     - 6
+
+The global stage removes the synthesis buffers and buffers again during timing-driven placement. The
+remapped netlist took more buffers there:
+
+.. code-block:: text
+
+   240a00e   final |     -1.2% |    8173 |     4815 |         0
+   caa165b   final |     -0.8% |    9487 |     7407 |         0
+
+We did not look into which nets took the extra buffers. Both runs fail on four ``reest.correlation_q``
+bits, and the second mapping adds ``reest.partial_q_sum_q[26]`` and ``g_lane[0].lane_datapath.z[70]``.
+The step is taken out again in the commit after ``caa165b``.
+
+Not run: the bench, the frame-table check and timing on the other candidates above.
