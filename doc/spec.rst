@@ -762,7 +762,8 @@ Checks
 Register file
 -------------
 
-The register file holds 32 entries of 32 bits in flops.
+The register file holds 32 entries of 32 bits in flops. Entries 28 to 31 keep only bits 15:0. Only powers
+are written there, with bits 31:16 zero, and the own ports return zero in those bits.
 
 .. list-table::
    :header-rows: 1

@@ -48,7 +48,7 @@ module pic_regfile #(
         3'd2: own_data[32*lane +: 32] = entry_q[8 + lane];
         3'd3: own_data[32*lane +: 32] = entry_q[12 + lane];
         3'd5: own_data[32*lane +: 32] = entry_q[20 + lane];
-        default: own_data[32*lane +: 32] = entry_q[28 + lane];
+        default: own_data[32*lane +: 32] = {16'd0, entry_q[28 + lane][15:0]};
       endcase
     end
   end
@@ -101,6 +101,8 @@ module pic_regfile #(
   // ENTRY LOADS
   // Every entry has exactly one writing port in the frame table: H entry i on port i mod 3, y and p_0
   // on W1, s on W2, e and p_1 to p_3 on W0. Only that port is decoded, so an entry has no data mux.
+  // The p entries keep bits 15:0 alone. A power's upper half is always written as zero, so the own ports
+  // return zero there.
   function automatic int writer(input int entry);
     if (entry < 16)
       return entry % 3;
@@ -116,10 +118,11 @@ module pic_regfile #(
 
   for (genvar entry = 0; entry < 32; entry++) begin : g_entry
     localparam int PORT = writer(entry);
+    localparam int WIDTH = (entry < 28) ? 32 : 16;
 
     always_ff @(posedge clk) begin
       if (write_enable_q[PORT] && (write_address_q[PORT] == 5'(entry)))
-        entry_q[entry] <= port_value[PORT];
+        entry_q[entry][WIDTH-1:0] <= port_value[PORT][WIDTH-1:0];
     end
   end
 
