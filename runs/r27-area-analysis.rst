@@ -297,7 +297,8 @@ Candidates
   prove it. Nothing at the ports moves. We take it.
 - Register file, upper halves of p_0 to p_3 (64 flops, about 100 cells). These bits are always written
   as zero (specification, section Register file), and the own port could return a constant there. Only
-  powers are written to entries 28 to 31, so results do not change. We take it.
+  powers are written to entries 28 to 31, so results do not change. Taken in ``88164a8``, which saves
+  126 cells and 64 flops (section Upper halves of the power entries).
 - Result FIFO, 16 beats (782 flops, 1,985 cells). The sequencer gives out 16 credits, four per decided
   tone, and the normalization output cannot be stopped. With ``res_ready`` low, four tones are decided
   and all 16 beats reach the FIFO. With ``res_ready`` high, a credit is out for about 30 cycles, so 12
@@ -391,5 +392,49 @@ remapped netlist took more buffers there:
 We did not look into which nets took the extra buffers. Both runs fail on four ``reest.correlation_q``
 bits, and the second mapping adds ``reest.partial_q_sum_q[26]`` and ``g_lane[0].lane_datapath.z[70]``.
 The step is taken out again in the commit after ``caa165b``.
+
+Upper halves of the power entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``88164a8`` keeps bits 15:0 of entries 28 to 31 in flops, and the own ports return zero in bits
+31:16 for them. The sequencer addresses entries 29 to 31 only in frame cycles 0 to 2, with ``w0_power``
+set and ``write_sum`` clear, and entry 28 only with ``w1_source`` at 2. The load path's data is then
+``{16'd0, power}`` in both cases, so every load of these entries writes zero in bits 31:16. Before its
+first load an entry has no reset value, and zero is one of the values that 1.1 could hold there. Nothing
+at the ports changes.
+
+We ran ``make synth`` with ``BUILD_DIR=build/pic`` on ``240a00e`` and ``BUILD_DIR=build/regfile_main``
+on ``88164a8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``240a00e``
+     - ``88164a8``
+   * - register file cells, flops
+     - 2,375, 1,146
+     - 2,284, 1,082
+   * - register file area (um2)
+     - 474.4
+     - 452.6
+   * - cells after flattening
+     - 75,168
+     - 75,042
+   * - flops after flattening
+     - 11,965
+     - 11,901
+   * - area after flattening (um2)
+     - 18,962.4
+     - 18,942.0
+
+Of the 126 cells, 91 are in the register file. Lanes 0 and 1 map 2 and 21 cells smaller behind their
+kept boundaries with unchanged RTL, a difference that we did not trace. The same change on the flow of
+``caa165b`` gives 72,676 to 72,474 cells.
+
+``signoff run signoff/pic.toml --only lock,design,bench,coverage -j 4 --out build/ci/regfile`` on the
+same RTL gives design and bench PASS (16 of 16 runs), coverage PASS with 1,042 of 1,042 lines and 399 of
+399 branches, and lock N/A (no lock folder beside this checkout). ``make frame-table`` passes. Mutants,
+gate simulation, equivalence and placement were not run on this change.
 
 Not run: the bench, the frame-table check and timing on the other candidates above.
