@@ -18,7 +18,7 @@ SESSION := flow/setup.tcl flow/session.tcl flow/report.tcl flow/clock.tcl
 .PHONY: all synth floorplan pdn global place image image-final ci front early check-floorplan check-floorplan-fault \
         model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault mutant-proofs-reest \
         mutant-proofs-hold mutant-proofs-hold-fault \
-        feed-points feed-points-check \
+        feed-points feed-points-check outline \
         signoff signoff-run check-final scan-shift scan-shift-fault clean FORCE
 
 all: place
@@ -87,6 +87,12 @@ image: $(BUILD_DIR)/placed.odb
 image-final: $(BUILD_DIR)/final.odb
 	$(call run,IMAGE_STAGE=final xvfb-run -a openroad -no_init -gui flow/image.tcl,image_final)
 	cp $(BUILD_DIR)/layout.png doc/layout.png
+
+# OUTLINE
+# The die size for flow/setup.tcl at the RTL freeze, from the synthesized netlist or from CELL_AREA in um2.
+outline:
+	@$(if $(CELL_AREA),CELL_AREA=$(CELL_AREA),OUTLINE_NETLIST=$(BUILD_DIR)/synth.v) $(OPENROAD) scripts/outline.tcl 2>&1 | \
+	  grep -vE '^(OpenROAD|Features|This program|Components|\[INFO|\[WARNING)'
 
 # CHECKS
 check-floorplan: $(BUILD_DIR)/global.odb

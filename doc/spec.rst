@@ -607,12 +607,12 @@ stage. Shift runs at
 Floorplan
 ---------
 
-The outline is 1.4:1, wider than tall, at 52% starting utilization (cells and macros over the core).
-The six macros take 8,730 um2. The outline was fixed at the RTL freeze at 226.8 x 162.0 um (die), with
-the core one row short of the north and south edges, and the floorplan stops when the synthesized cells
-and the macros need more than 52% of the core, to the percent. The floorplan table (x east, y north, um) is kept with the
-flow in ``flow/floorplan.tcl``, which places every macro by query, and the measured outline stands in the
-README.
+The outline is 1.4:1, wider than tall, at 52% starting utilization (synthesized cells and macros over
+the core). The six macros take 8,730 um2. The outline is derived from the synthesized netlist at the RTL
+freeze (section Outline below) and set in ``flow/setup.tcl``, where it stays while later netlists move the
+area a little. The floorplan stops when the cells and the macros need more than 52% of that core, to the
+percent. The floorplan table (x east, y north, um) is kept with the flow in ``flow/floorplan.tcl``, which
+places every macro by query, and the measured outline stands in the README.
 
 - The tone pair stands in the north-west corner, the channel pair in the south-west corner with a 32 um
   channel, and the soft pair in the north-east corner with its channel at the ``soft_`` pins. A west band
@@ -625,6 +625,88 @@ README.
 - Pins: ``tone_`` and ``chan_`` west, ``soft_`` north, ``res_`` east, ``apb_``, clocks, resets and scan
   south.
 - Signals route on M2 to M7. M8 and M9 carry power only.
+
+Outline
+~~~~~~~
+
+The die is W x H um and the core W x (H - 0.54) um. We round as follows:
+
+- The core spans the full width and stops one row (0.27 um) short of the north and south edges, because
+  pdngen drops the vias of a rail that lies on the die edge.
+- H is a multiple of 2.16 um, where the rows (0.27 um) and the M4 tracks (0.048 um) meet, so the pairs
+  that stand flush north keep their pins on track.
+- W is 1.4 H. A step of 2.16 um in H is 3.024 um in W, which is 56 sites, so W stays on the site grid.
+- H is the smallest such height at which (cell area + 8,730 um2) / (W (H - 0.54)) rounds to 52% or less.
+  This is the floorplan's own stop, so the outline is the smallest that the flow accepts.
+
+Near 150 um one step of H changes the core by 2.9%, more than the rounding band of one percent. The start
+therefore lands between about 51% and 52.5%, depending on where the area falls between two steps.
+``make outline`` prints the outline for the synthesized netlist of the build folder, and
+``make outline CELL_AREA=A`` for a cell area of A um2. Its last line is the setting for ``flow/setup.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - example for 1.2
+   * - synthesized cell area (um2)
+     - 10,437.7
+     - 8,000
+   * - die (um)
+     - 226.8 x 162.0
+     - 211.68 x 151.2
+   * - core (um)
+     - 226.8 x 161.46
+     - 211.68 x 150.66
+   * - starting utilization
+     - 52.34%
+     - 52.46%
+   * - one step smaller
+     - 223.776 x 159.84, 53.77%
+     - 208.656 x 149.04, 53.99%
+   * - strip between the tone and channel pairs (um)
+     - 31.2
+     - 20.4
+
+The rule gives 1.1's frozen outline again from 1.1's netlist. The release 1.2 target of about 57,000
+cells would take about 7,900 um2 at 1.1's mean cell area, close to the example.
+
+The outline shrinks only in the strip between the tone pair (84.0 um tall, flush north) and the channel pair
+(46.8 um, flush south), which is H - 130.8 um. Rows in a strip under 14 um get no taps, so the
+floorplan stops there, and so does ``make outline``. H must therefore be 146.88 um or more, which the rule
+gives down to 6,607 um2 of cells. A smaller netlist would need another arrangement of the west band. The other spans do not depend on the
+outline, or have room to spare at the example:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - span at 211.68 x 151.2 um
+     - needed at two tracks
+   * - west, beside the tone pair
+     - 130 on M4
+     - 82.0 um
+     - 12.5 um
+   * - west, beside the channel pair
+     - 130 on M4
+     - 44.8 um
+     - 12.5 um
+   * - north, at the soft channel
+     - 114 on M5
+     - 16.0 um
+     - 10.9 um
+   * - east, below the soft pair
+     - 50 on M4
+     - 65.2 um
+     - 4.8 um
+   * - south, east of the channel pair
+     - 118 on M5
+     - 97.2 um
+     - 11.3 um
+
+The tone and soft pairs stand 98.8 um apart at the example, against 14 um needed.
 
 Power
 -----
