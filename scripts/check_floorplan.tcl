@@ -47,6 +47,11 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
 # OUTLINE AND UTILIZATION
+# The outline is the one that flow/setup.tcl fixed at the RTL freeze, and the floorplan stops on the same
+# rounding that the start is judged by here.
+lassign $die_size set_width set_height
+judge outline.die [expr {abs($die_width - $set_width) < 0.001 && abs($die_height - $set_height) < 0.001}] \
+  [format "%.3f x %.3f um, flow setting %s x %s um" $die_width $die_height $set_width $set_height]
 set aspect [expr {$die_width / $die_height}]
 judge outline.aspect [near $aspect $target_aspect 0.01] [format "%.3f x %.3f um, %.3f" $die_width $die_height $aspect]
 set macros {}
@@ -75,7 +80,10 @@ if {$property eq "NULL"} {
   judge utilization.start 0 "the database does not hold the synthesized cell area"
 } else {
   set start [expr {([$property getValue] + $macro_area) / $core_area}]
-  judge utilization.start [near $start $target_utilization 0.02] [format "%.1f%% at the start" [expr {100 * $start}]]
+  # The derived outline starts at 50.97% or more wherever the strip between the west pairs holds taps.
+  set under [expr {$start >= (1 - 0.02) * $target_utilization}]
+  set over [expr {round(100 * $start) > round(100 * $target_utilization)}]
+  judge utilization.start [expr {$under && !$over}] [format "%.1f%% at the start" [expr {100 * $start}]]
 }
 puts [format "       utilization now %.1f%% (cells, taps and macros over the core)" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 set share [expr {$cells ? $slvt / double($cells) : 0}]
@@ -171,6 +179,11 @@ proc side {box} {
   return inside
 }
 
+proc beside {box channel} {
+  expr {[$box yMin] >= [lindex $channel 1] && [$box yMax] <= [lindex $channel 3]}
+}
+
+# Link pins stand beside the pair that stores them, and result pins below the soft pair.
 set chan_east [lindex [dict get $channels chan] 2]
 set soft_mouth [dict get $channels soft]
 set sides {}
@@ -184,15 +197,32 @@ foreach port [$block getBTerms] {
   set at [side $box]
   set layer [[$box getTechLayer] getName]
   switch -glob $name {
-    tone_* { set wanted west; set tone_low [expr {min($tone_low, [$box yMin])}] }
-    chan_* { set wanted west; set chan_high [expr {max($chan_high, [$box yMax])}] }
+    tone_* {
+      set wanted west
+      set tone_low [expr {min($tone_low, [$box yMin])}]
+      if {![beside $box [dict get $channels tone]]} {
+        lappend misplaced "$name outside the tone pair's span"
+      }
+    }
+    chan_* {
+      set wanted west
+      set chan_high [expr {max($chan_high, [$box yMax])}]
+      if {![beside $box [dict get $channels chan]]} {
+        lappend misplaced "$name outside the channel pair's span"
+      }
+    }
     soft_* {
       set wanted north
       if {[$box xMin] < [lindex $soft_mouth 0] || [$box xMax] > [lindex $soft_mouth 2]} {
         lappend misplaced "$name outside the soft channel mouth"
       }
     }
-    res_* { set wanted east }
+    res_* {
+      set wanted east
+      if {[$box yMax] > [lindex $soft_mouth 1]} {
+        lappend misplaced "$name beside the soft pair"
+      }
+    }
     default {
       set wanted south
       if {[$box xMin] < $chan_east} {
