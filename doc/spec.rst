@@ -719,5 +719,40 @@ M9 strap pairs, 21.6 um apart, and whose rows are 43.2 um apart, the first 10.8 
 lower edge. VDD and VSS alternate along every row and every column, so each rail has a bump every 43.2 um
 along a row and every 86.4 um along a column. Each bump's 16 um pad lands on its own rail's M9 strap, and
 the drop analysis feeds each pad at three points 7 um apart along that strap. The points are generated
-from the power grid by ``scripts/feed_points.tcl`` and stand under ``[power]`` in the sign-off
-configuration, 22 bumps a rail on the current outline.
+from the power grid by ``scripts/feed_points.tcl`` (``make feed-points``) and stand under ``[power]`` in
+the sign-off configuration.
+
+The M9 pairs are counted from the east edge. The east-most pair's VSS strap is centred 6.8 um from it, and
+the lowest bump of that column is VDD. The soft pair also stands a fixed distance from the east edge, so
+its channel holds the same strap pair and the same VDD bump in the top row on any outline. The north end
+of that channel had the worst drop of release 1.1 on both rails. Each row inside the core gives a rail
+one bump for every two columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - die (um)
+     - strap pairs
+     - rows
+     - bumps a rail
+   * - 226.8 x 162.0
+     - 11
+     - 4
+     - 22
+   * - 211.68 x 151.2
+     - 10
+     - 4
+     - 20
+
+Release 1.1 read 2.31% on VDD and 2.06% on VSS at 79.9 mW, of which 42.9 mW was in the SRAMs. We estimate
+the drop at the smaller outline as follows:
+
+- The SRAMs see the same accesses, since the function is the same cycle for cycle, so their 42.9 mW stays.
+- The other 37.0 mW is scaled by the synthesized cell count (57,000 over 75,162) to 28.1 mW, so the block
+  takes 71.0 mW.
+- Each bump then carries 3.55 mW against 3.63 mW, and the mean density over the core rises from 2.18 to
+  2.23 uW/um2. Near the worst point the strap pair, the bump and the soft pair stand as in release 1.1.
+
+The drop should therefore stay near 2.3% on VDD and 2.1% on VSS, about 0.7 points under the limit. This
+is an estimate by scaling. The drop is measured only by the sign-off on a routed 1.2 database with the
+workload's power.

@@ -18,7 +18,18 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# The M9 pairs count from the east edge, so that the soft pair's channel, which stands a fixed distance
+# from that edge, keeps its own strap pair and bump on any outline. The first pair moves east of the
+# west edge by what is left over, 4.0 um at 226.8 um wide.
+set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+set strap_pitch 21.6
+set east_offset 6.8
+set west_offset [expr {round(1000 * fmod($die_width - $east_offset, $strap_pitch)) / 1000.0}]
+if {$west_offset < 1.6} {
+  set west_offset [expr {$west_offset + $strap_pitch}]
+}
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $strap_pitch -offset $west_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

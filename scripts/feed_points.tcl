@@ -30,8 +30,8 @@ if {[llength [dict get $straps VDD]] != [llength [dict get $straps VSS]]} {
 
 # BUMP LATTICE
 # Columns stand over the strap pairs and rows every 43.2 um from 10.8 um above the core. The rails
-# alternate along rows and columns. A bump's 16 um pad lands on its rail's strap and is modelled by three
-# points 7 um apart along it.
+# alternate along rows and columns, counted from the east-most pair, whose lowest bump is VDD. A bump's
+# 16 um pad lands on its rail's strap and is modelled by three points 7 um apart along it.
 set row_pitch 43.2
 set row_start 10.8
 set pad_points {-7.0 0.0 7.0}
@@ -40,10 +40,11 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set sources [dict create VDD {} VSS {}]
 set bumps [dict create VDD 0 VSS 0]
+set columns [llength [dict get $straps VDD]]
 for {set row 0} {$core_bottom + $row_start + $row * $row_pitch < $core_top} {incr row} {
   set y [expr {$core_bottom + $row_start + $row * $row_pitch}]
-  for {set column 0} {$column < [llength [dict get $straps VDD]]} {incr column} {
-    set rail [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set rail [expr {($row + $columns - 1 - $column) % 2 ? "VSS" : "VDD"}]
     lassign [lindex [dict get $straps $rail] $column] x bottom top
     foreach offset $pad_points {
       set point_y [expr {min(max($y + $offset, $bottom + 1.0), $top - 1.0)}]
