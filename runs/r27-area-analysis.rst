@@ -43,13 +43,13 @@ Area is Yosys' Liberty area at SS. The total row is the flat netlist less the si
      - 200
      - 201
    * - normalization
-     - PLACEHOLDER
-     - 
-     - 
+     - 15,212
+     - 1,877
+     - 2,014
    * - re-estimation
-     - PLACEHOLDER
-     - 
-     - 
+     - 20,656
+     - 2,345
+     - 2,669
    * - staging register
      - 2,898
      - 520
@@ -280,12 +280,54 @@ the cross-lane sum (specification, section Lane pipeline).
 Normalization
 ~~~~~~~~~~~~~
 
-PLACEHOLDER: the normalization analysis (``pic_norm`` and ``pic_recip``) goes here.
+The unit was synthesized alone with the flow's settings, once flat (15,160 cells, 0.4% under the block's
+figure) and once with every multiplier, square, adder, carry-save sum and the reciprocal kept as
+boundaries and the unit's own cells grouped by the register they feed (17,301 cells, the extra being
+boundary inverters and buffers, so the split is scaled by 0.876). The commands, the script and the full
+table are in ``runs/r27-norm-analysis.txt``. The largest shares, in scaled cells:
+
+.. code-block:: text
+
+   resource                                   operands        scaled  flops  busy of 13
+   squares hI^2, hQ^2, their rows and adder   2 x 16x16         1768      0  16 a RB
+   power entry select                         16:1 x 32          768     42  16 a RB
+   refine multiplier, correction rows, adder  23x17 to 48       1678      0  8
+   result multipliers, rows, adders           2 x 17x16 to 33   2064      0  4
+   beat shift, saturate, SINR read            2 x 33 to 16       968     49  4
+   three tone slots, r, k and SINR            3 x 4 x 37        1098    446
+   estimate multiplier and adder              17x17 to 31       1030      0  12
+   weight multiplier, operands, registers     16x9 to 23         821     95  4
+   total                                                       15160   1913
+
+The result multipliers work in 4 cycles of 13 and the squares in 16 cycles of an RB's 156, so the channel
+powers and the weight products can move onto the result multipliers. The plan, its schedule and the
+review's corrections are in the specification, section Normalization: about 12,200 cells.
 
 Re-estimation
 ~~~~~~~~~~~~~
 
-PLACEHOLDER: the re-estimation analysis (``pic_reest``) goes here.
+The unit was synthesized alone the same way (20,618 cells flat, 0.6% under the block's figure; 20,093
+with its children kept). The commands, scripts and full table are in ``runs/r27-reest-analysis.txt``.
+The largest shares:
+
+.. code-block:: text
+
+   resource                                  cells  flops  work of 13
+   multipliers 2 x 37 x 25                    6084      0  2.0 / 1.67
+   correlation adders 8 x 37                  2136      0  4
+   blend read mux C 16:1 x 74                 2028     79  1.33
+   correlation storage                        1184   1184
+   soft energy                                1329    222  4
+   correlation row select and first-tone zero 1054      0  4
+   clip shift and compare                     1042     36  1.33
+   stage entry mux 16:1 x 32 and delay         958     72  1.33
+   carry-select adders 2 x 62                  918      0  2.0 / 1.67
+   total                                     20093   2356
+
+Every C product has its three low bits zero (s is a 10-bit mean shifted left by 3), so C/8 fits 30 bits
+and the blend products fit 54 bits, not 62. With the reads sharing the row selects and a clip over the
+13 exponents that a blended layer can have, the plan comes to about 14,300 cells after the review's
+fixes (specification, section Re-estimation).
 
 Candidates
 ----------
