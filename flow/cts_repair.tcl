@@ -28,8 +28,12 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 {*}$repair_limit
 # HOLD REPAIR
 # Hold is repaired with 10 ps to spare at both corners, for the routed parasitics and for flat timing at
 # the top level. Most of it lands on the SRAM inputs, which need about 50 ps at the fast corner.
+# The kit's hold buffers are barred with the other weak cells, but give several times the delay of a
+# BUFx2 in about its area. They are freed for this repair alone.
 set cells_before [llength [$block getInsts]]
+unset_dont_use [get_lib_cells $hold_buffer_cells]
 repair_timing -hold -hold_margin 10
+set_dont_use [get_lib_cells $hold_buffer_cells]
 puts "hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
 # LEGAL PLACEMENT

@@ -12,6 +12,7 @@ set vt_flavours {LVT SLVT}     ;# the first gives flops, clock buffers and the s
 set macro_masters {fakeram_256x128 fakeram7_64x256}
 set site_name asap7sc7p5t
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set hold_buffer_cells {*/HB*xp67_ASAP7_75t_L}   ;# freed for hold repair only
 
 # CONSTRAINTS
 # SDC_FILE names another file for a trial, such as the broken copy that shows the flow stops on it.
