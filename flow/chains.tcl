@@ -1,7 +1,7 @@
 # CHAINS BY CLOCK LEAF
 # After the tree is built the chains are stitched again. Neighbours in a chain share a leaf buffer where
-# they can, so a shift path sees almost no skew and needs no hold buffer. Chains still run strip by strip
-# from the west, and a synchronizer keeps its second stage right after its first.
+# they can, so a shift path sees almost no skew and needs no hold buffer. A synchronizer keeps its second
+# stage right after its first.
 source flow/scan.tcl
 
 proc output_net {inst pin} {
@@ -163,30 +163,74 @@ proc write_chain_record {chains} {
   close $file
 }
 
+# LEAVES IN TREE ORDER
+# A hop between two leaves sees the early and late derates on every clock cell below the point where
+# their clock paths part, and only the shared part comes back as reconvergence pessimism. The leaves are
+# therefore taken in the order of the tree: each cell's subtrees are visited whole, nearest first from
+# where the chain stands, so that two leaves in a row part as low in the tree as they can.
+proc tree_order {leaves} {
+  set children [dict create]
+  set places [dict create]
+  set index 0
+  foreach leaf $leaves {
+    set parent ""
+    foreach cell [lreverse [clock_path [lindex $leaf 0 0 0]]] {
+      set node [$cell getName]
+      if {![dict exists $places $node]} {
+        dict set places $node [$cell getLocation]
+        dict lappend children $parent $node
+      }
+      set parent $node
+    }
+    dict set places leaf_$index [lrange $leaf 1 2]
+    dict lappend children $parent leaf_$index
+    incr index
+  }
+  set order {}
+  set stack [list [list [dict get $children ""]]]
+  lassign [dict get $places leaf_0] x y
+  while {[llength $stack]} {
+    set pending [lindex $stack end 0]
+    if {![llength $pending]} {
+      set stack [lrange $stack 0 end-1]
+      continue
+    }
+    set best 0
+    set best_distance 1e30
+    set position 0
+    foreach node $pending {
+      lassign [dict get $places $node] node_x node_y
+      set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $position
+        set best_distance $distance
+      }
+      incr position
+    }
+    set node [lindex $pending $best]
+    lset stack end 0 [lreplace $pending $best $best]
+    if {[string match leaf_* $node]} {
+      set leaf [lindex $leaves [string range $node 5 end]]
+      lappend order $leaf
+      lassign [[lindex $leaf 0 end end] getLocation] x y
+    } else {
+      lassign [dict get $places $node] x y
+      lappend stack [list [expr {[dict exists $children $node] ? [dict get $children $node] : {}}]]
+    }
+  }
+  return $order
+}
+
 proc restitch_scan_chains {} {
   global scan_chains
   unhook_scan_chains
   set segments [scan_segments]
 
-  # Core chains over equal shares of the flops, leaf by leaf, strip by strip from the west. A chain ends
-  # between two segments as soon as it holds its share.
-  set core [lsort -real -index 1 [leaf_groups [dict get $segments clk]]]
-  set total [tcl::mathop::+ 0 {*}[lmap leaf $core { llength [concat {*}[lindex $leaf 0]] }]]
+  # Core chains over equal shares of the flops, leaf by leaf in tree order. A chain ends between two
+  # segments as soon as it holds its share.
+  set ordered [concat {*}[lmap leaf [tree_order [leaf_groups [dict get $segments clk]]] { lindex $leaf 0 }]]
+  set total [tcl::mathop::+ 0 {*}[lmap segment $ordered { llength $segment }]]
   set core_chains [expr {$scan_chains - 1}]
-  set ordered {}
-  set strip {}
-  set count 0
-  set strips 0
-  foreach leaf $core {
-    lappend strip $leaf
-    incr count [llength [concat {*}[lindex $leaf 0]]]
-    if {$count >= ($strips + 1) * $total / double($core_chains)} {
-      lappend ordered {*}[concat {*}[lmap leaf [order_segments $strip] { lindex $leaf 0 }]]
-      set strip {}
-      incr strips
-    }
-  }
-  lappend ordered {*}[concat {*}[lmap leaf [order_segments $strip] { lindex $leaf 0 }]]
   set chains {}
   set members {}
   set count 0
@@ -202,7 +246,7 @@ proc restitch_scan_chains {} {
   if {[llength $chains] != 2 * $core_chains} {
     error "the core flops filled [expr {[llength $chains] / 2}] chains, not $core_chains"
   }
-  lappend chains pclk [concat {*}[concat {*}[lmap leaf [order_segments [leaf_groups [dict get $segments pclk]]] { lindex $leaf 0 }]]]
+  lappend chains pclk [concat {*}[concat {*}[lmap leaf [tree_order [leaf_groups [dict get $segments pclk]]] { lindex $leaf 0 }]]]
 
   # Stitching
   set index 0
@@ -213,5 +257,5 @@ proc restitch_scan_chains {} {
   buffer_scan_inputs
   write_chain_record $chains
   set lengths [lmap {domain members} $chains { llength $members }]
-  puts "restitched [llength $lengths] chains by clock leaf: [join $lengths {, }] flops"
+  puts "restitched [llength $lengths] chains by clock leaf in tree order: [join $lengths {, }] flops"
 }
