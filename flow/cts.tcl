@@ -374,6 +374,73 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "$swapped clock buffers and gates on SLVT"
 
+# SRAM CLOCKS EARLY
+# An SRAM input needs 50 ps of hold at every corner, and its address and write data come from registers
+# near the mean clock arrival. Each SRAM clock is therefore brought to the start of the window that the
+# skew target leaves below the latest register, with a few ps to spare. A buffer at a tap on the SRAM's
+# own branch takes the long wire to the SRAM's buffer, because that wire hung on an upper net made every
+# register below it later in a first trial. Each round measures every SRAM, moves a tap that ends late
+# one level up its branch, and delays a tap that ends early by one buffer in front of it. The SRAM inputs
+# give up that much setup margin, and the read data gains it.
+set sram_target_spare 6
+set latencies [slow_latencies clk]
+set sram_target [expr {[tcl::mathfunc::max {*}[dict values $latencies]] - $skew_target + $sram_target_spare}]
+set taps [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set sram_buffer [lindex [clock_path $inst] 0]
+  set name [string map {. _} [$inst getName]]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_sram_tap_$name]
+  set tap_net [odb::dbNet_create $block clknet_sram_tap_$name]
+  $tap_net setSigType CLOCK
+  set input [$sram_buffer findITerm A]
+  set feed_net [$input getNet]
+  [$tap findITerm A] connect $feed_net
+  [$tap findITerm Y] connect $tap_net
+  $input disconnect
+  $input connect $tap_net
+  $tap setLocation {*}[[[$feed_net getFirstOutput] getInst] getLocation]
+  $tap setPlacementStatus PLACED
+  dict set taps $inst [list $tap 0]
+}
+detailed_placement
+estimate_parasitics -placement
+
+for {set round 0} {$round < 8} {incr round} {
+  set latencies [slow_latencies clk]
+  set changed 0
+  dict for {inst state} $taps {
+    lassign $state tap pads
+    set latency [dict get $latencies $inst]
+    set input [$tap findITerm A]
+    for {set index 0} {$index < $pads} {incr index} {
+      set input [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+    }
+    set driver [[[$input getNet] getFirstOutput] getInst]
+    if {$latency > $sram_target + 6 && !$pads && [string match BUF* [[$driver getMaster] getName]]} {
+      set upper [[$driver findITerm A] getNet]
+      if {[llength [$upper getBTerms]]} continue
+      $input disconnect
+      $input connect $upper
+      $tap setLocation {*}[[[$upper getFirstOutput] getInst] getLocation]
+      puts [format "%s at %.1f ps, tap moves above %s" [$inst getName] $latency [$driver getName]]
+      incr changed
+    } elseif {$latency < $sram_target - 6} {
+      pad_clock_input [$tap findITerm A] $latency [expr {$latency + 1.0}]
+      dict set taps $inst [list $tap [incr pads]]
+      puts [format "%s at %.1f ps, one delay buffer in front of its tap" [$inst getName] $latency]
+      incr changed
+    }
+  }
+  if {!$changed} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+set latencies [slow_latencies clk]
+dict for {inst state} $taps {
+  puts [format "%s clock at %.1f ps, target %.1f ps, %d delay buffers" [$inst getName] [dict get $latencies $inst] $sram_target [lindex $state 1]]
+}
+
 # EARLY BRANCHES
 # What is left of the skew lies in branches that end early, mostly under the branch gates, whose own
 # trees are shallow, and in registers that the tree builder hung on an upper level beside its buffers.

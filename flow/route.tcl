@@ -40,7 +40,9 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
     repair_timing -setup -repair_tns 100 -max_iterations $iterations
   }
   set cells_before [llength [$block getInsts]]
+  unset_dont_use [get_lib_cells $hold_buffer_cells]
   repair_timing -hold -hold_margin 10
+  set_dont_use [get_lib_cells $hold_buffer_cells]
   puts "hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
   detailed_placement
   if {[catch {global_route -end_incremental -congestion_report_file $congestion -verbose} message]} {
