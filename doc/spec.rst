@@ -516,11 +516,22 @@ most 80 ps at both corners.
 In the layout the clock pin drives one buffer beside it, which carries the long wire to the tree's
 root. No register sits under more than one clock gate: a synthesis gate below a branch gate takes the
 clock above it, with the AND of both enables. The three branch gates are cloned until no copy drives
-more than 600 loads, each copy at the centre of its own loads, and the SRAM clock pins hang on the
-register tree, each behind a buffer of its own. The clock gates' test enables take a ``scan_en`` path of
+more than 300 loads, each copy at the centre of its own loads, so that no copy's own tree spans half the
+block. The clock gates' test enables take a ``scan_en`` path of
 their own, because the gates are clocked 150 to 250 ps ahead of the registers whose mean arrival the
 ``scan_en`` budget counts from. The ``pclk`` domain's scan flops and gates take a third path, because
 ``scan_en`` is timed on ``clk`` alone and reaches them across the 889 ps crossing bound.
+
+The SRAM clock pins hang on the register tree, each behind a buffer of its own. An SRAM input needs
+50 ps of hold at every corner, and its address and write data come from port registers, which stay at
+the mean clock arrival. Each SRAM is therefore clocked at the start of the skew window, 6 ps inside it,
+about 20 to 25 ps before the mean register arrival at SS. Its buffer is fed from a tap higher on its
+own branch, through a second buffer beside that tap, so that the long wire to the SRAM does not load the
+upper tree. The flow moves the tap up or adds delay buffers in front of it until the SRAM lands there.
+This costs the SRAM inputs that much setup margin at SS and gives it to the read data.
+
+Hold is repaired with the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which are freed for that
+repair alone and barred everywhere else.
 
 The tree is balanced to a 60 ps skew target at the slow corner before routing, and SLVT buffers and
 gates go first where every sink below them ends late. Early branches get delay buffers in front of their
@@ -600,7 +611,9 @@ Test
 Scan replaces every flop but the reset synchronizers' with ``SDFHx1`` (QN only, so chains invert) and
 stitches 16 chains by location after placement, 15 on ``clk`` of nearly equal length and one on
 ``pclk``. After the clock tree the chains are stitched again leaf by leaf, so neighbours in a chain
-share a clock leaf where they can. No chain crosses a clock and no chain ends on a synchronizer's first
+share a clock leaf where they can. The leaves follow the tree (each subtree whole, nearest first), so
+that a hop between two leaves parts from its neighbour's clock path as low in the tree as it can and
+the derates on unshared clock cells stay small. No chain crosses a clock and no chain ends on a synchronizer's first
 stage. Shift runs at
 250 MHz with ``scan_en`` high. The scan ports stand in the RTL with ``scan_out`` tied low.
 

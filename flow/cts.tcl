@@ -13,11 +13,12 @@ set_wire_rc -clock -layer M5
 
 # BRANCH GATES
 # The lane, re-estimation and normalization gates each drive a thousand registers or more. Each is cloned
-# until no copy drives more than 600 loads, the loads split in halves across their longer side, and every
+# until no copy drives more than 300 loads, the loads split in halves across their longer side, and every
 # copy takes the strongest gate of the kit at the centre of its own loads. The branches then start high
-# in the tree with shallow trees of their own.
+# in the tree with shallow trees of their own. At 600 loads a normalization copy spanned half the block,
+# and its registers ended last, behind a 100 um wire inside the copy's own tree.
 set branch_gate_cell ICGx8DC_ASAP7_75t_L
-set branch_gate_loads 600
+set branch_gate_loads 300
 set branch_gates [lmap inst [$block getInsts] {
   expr {[string match ICG* [[$inst getMaster] getName]] && [string match *_gate.gate [$inst getName]] ? $inst : [continue]}
 }]
@@ -346,8 +347,8 @@ report_tree "trimmed"
 # LVT buffers and gates come first. An LVT cell moves to SLVT when a sink below it is later than the
 # target and every sink below it is more than 15 ps after the earliest, so that the swap cuts the skew
 # too. Where no such cell is left, every LVT cell on the path to a late sink moves. The target keeps
-# 20 ps of the 350 ps cap for the routed clock wires and the ECO.
-set insertion_target 330
+# 25 ps of the 350 ps cap for the routed clock wires, a rebuild's drift and the ECO.
+set insertion_target 325
 set swapped 0
 for {set round 0} {$round < 6} {incr round} {
   set latencies [slow_latencies clk]
