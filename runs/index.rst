@@ -352,4 +352,5 @@ Other records: r11 (the ECO stage on run E's routed database), r12 (register nam
 and the ``rtl`` check on a floorplan database), r13 (what each timing exception covers), r14 (where run
 E's hold cells went), r15 (proofs of the surviving mutants), r16 (CI step times), r17 (a broken SDC
 stops the flow), r18 (a shorter logic goal for ABC), r19 (carry-select adders), r20 (run H), r21 (run X at one commit, and run Y), r22 (run Z, the closing run, and the release run), r24 (a repeatable rebuild), r25 (the window-start ECO on the
-release database), r26 (run R, the release run of 1.1).
+release database), r26 (run R, the release run of 1.1), r28 (hold cells cut at their causes, trials on run R's
+placement).
