@@ -95,10 +95,13 @@ Gate copies and insertion delay
 The latest sinks of run R's tree (350.3 ps estimated at SS) were the normalization gate's first copy.
 Its 450 registers spread over half the block, so inside its own tree a 104 um wire fed one level and a
 58 um wire the leaf, each with about 65 ps of slew. The lane branch just behind it (348 ps) ended late
-only because the tree builder had put three delay buffers in front of its gate to match. The branch
-gates are now cloned down to 300 loads a copy (lane 16, normalization 4, re-estimation 4), and the SLVT
-step aims at 325 ps (trial 7). The tree came out at 334.8 ps with 60.4 ps of skew, needed 3 padding
-buffers where it had needed 191, and the setup repair after it closed (WNS +0.3 ps against -10.1 ps).
+only because the tree builder had put three delay buffers in front of its gate to match. Trial 7
+cloned the branch gates down to 300 loads a copy (lane 16, normalization 4, re-estimation 4) and aimed
+the SLVT step at 325 ps. The tree came out at 334.8 ps with 60.4 ps of skew, needed 3 padding buffers
+where it had needed 191, and the setup repair after it closed (WNS +0.3 ps against -10.1 ps). The route
+stage's global-route repair on trial 7 then added 445 hold cells, 371 of them on register paths between
+re-estimation's gate copies, and left hold at -11.4 ps, so the flow keeps 600 loads a copy and the
+330 ps target of trial 6 until a routed trial settles it.
 
 A second trim of delay buffers aimed at the insertion target was tried in trial 7 and took nothing out,
 so it was left out of the flow. The clock port buffer's 72 um wire to the root costs about 26 ps on every
