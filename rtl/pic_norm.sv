@@ -19,7 +19,7 @@ module pic_norm #(
 );
 
   localparam int LAYERS = 4;
-  localparam int SLOTS = 3;          // tones loaded and not yet matched by z
+  localparam int SLOTS = 2;  // r, k and SINR of a tone, from its reciprocals to its beats
 
   // rnd(value, shift + 1) as ((value >>> shift) + 1) >>> 1, then sat16
   function automatic logic [15:0] round_saturate(input logic signed [35:0] value, input logic [4:0] shift);
@@ -34,14 +34,118 @@ module pic_norm #(
     return rounded[15:0];
   endfunction
 
-  // CHANNEL POWER
-  // One entry a cycle, layer by layer, over 16 cycles. A new stage_valid restarts the count and
-  // drops the entries still in flight.
+  // sat16(total >>> (5 + k)) of a product that already holds its rounding half. The range is decided
+  // on the columns from 20 + k up, after the half, so a kept field of all ones whose half carries
+  // out saturates.
+  function automatic logic [15:0] beat_saturate(input logic [32:0] total, input logic [4:0] exponent);
+    logic [32:0] high_mask;
+    logic [32:0] shifted;
+
+    high_mask = ~((33'd1 << (6'd20 + 6'(exponent))) - 33'd1);
+    shifted = 33'($signed(total) >>> (6'd5 + 6'(exponent)));
+    if (!total[32] && ((total & high_mask) != '0)) begin
+      return 16'h7fff;
+    end else if (total[32] && ((~total & high_mask) != '0)) begin
+      return 16'h8000;
+    end
+    return shifted[15:0];
+  endfunction
+
+  // TONE LOAD
+  // Steps count the cycles from tone_load. Tone loads are at least 13 cycles apart, so one tone's
+  // steps end before the next tone's begin.
+  logic [LAYERS-1:0][7:0] variance_q;
+  logic [15:0]            tone_power_q [LAYERS];  // p_l of the RB of the last loaded tone
+  logic [3:0]             tone_step_q;            // 0 when idle
+  logic                   weight_second_q;
+  logic                   tone_slot_q;            // slot of the tone in steps 0 to 12
+  logic                   write_slot_q;           // slot of the tone whose r and SINR are written
+
+  always_ff @(posedge clk) begin
+    if (tone_load) begin
+      variance_q <= variance;
+    end
+    for (int l = 0; l < LAYERS; l++) begin
+      if (tone_load && tone_rb_first) begin
+        tone_power_q[l] <= power_next[16*l +: 16];
+      end
+    end
+  end
+
+  // A tone's r and SINR are written up to step 21, after the next tone has loaded, so they take the
+  // slot that was the tone's own in step 11.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tone_step_q <= '0;
+      weight_second_q <= 1'b0;
+      tone_slot_q <= 1'b0;
+      write_slot_q <= 1'b0;
+    end else begin
+      if (tone_load) begin
+        tone_step_q <= 4'd1;
+      end else if (tone_step_q != '0) begin
+        tone_step_q <= (tone_step_q == 4'd12) ? 4'd0 : tone_step_q + 4'd1;
+      end
+      weight_second_q <= tone_load;
+      if (tone_step_q == 4'd11) begin
+        write_slot_q <= tone_slot_q;
+      end
+      if (tone_step_q == 4'd12) begin
+        tone_slot_q <= ~tone_slot_q;
+      end
+    end
+  end
+
+  // MATCHED FILTER CAPTURE
+  logic [31:0] matched_q [LAYERS];  // z16_l, I in 15:0
+  logic        read_slot_q;
+  logic        beat_slot_q;
+  logic        beat_active_q;
+  logic [1:0]  beat_count_q;
+
+  always_ff @(posedge clk) begin
+    if (z_valid) begin
+      for (int l = 0; l < LAYERS; l++) begin
+        matched_q[l] <= {round_saturate(z[72*l+36 +: 36], 5'd10), round_saturate(z[72*l +: 36], 5'd10)};
+      end
+      beat_slot_q <= read_slot_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_slot_q <= 1'b0;
+      beat_active_q <= 1'b0;
+      beat_count_q <= '0;
+    end else if (z_valid) begin
+      read_slot_q <= ~read_slot_q;
+      beat_active_q <= 1'b1;
+      beat_count_q <= '0;
+    end else if (beat_active_q) begin
+      beat_active_q <= beat_count_q != 2'd3;
+      beat_count_q <= beat_count_q + 2'd1;
+    end
+  end
+
+  // TONE SLOTS
+  // Written decoded, because Yosys's SystemVerilog reader loses bits of a part-select write with a
+  // variable base.
+  logic [15:0] slot_mantissa_q [SLOTS][LAYERS];
+  logic [4:0]  slot_exponent_q [SLOTS][LAYERS];
+  logic [15:0] slot_sinr_q [SLOTS][LAYERS];
+
+  // CHANNEL POWER COUNT
+  // One entry a cycle, layer by layer, in every cycle that the result and weight products leave the
+  // multipliers free. A new stage_valid restarts the count and drops the entries still in flight.
   logic [15:0][31:0] stage_entry;  // h[a][l] at 4a + l
   logic              power_active_q;
   logic [3:0]        power_count_q;  // layer in 3:2, antenna in 1:0
+  logic              weight_issue;
+  logic              square_issue;
 
   assign stage_entry = stage_word;
+  assign weight_issue = tone_load | weight_second_q;
+  assign square_issue = power_active_q & ~beat_active_q & ~weight_issue;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -50,130 +154,276 @@ module pic_norm #(
     end else if (stage_valid) begin
       power_active_q <= 1'b1;
       power_count_q <= '0;
-    end else if (power_active_q) begin
+    end else if (square_issue) begin
       power_active_q <= power_count_q != 4'd15;
       power_count_q <= power_count_q + 4'd1;
     end
   end
 
-  logic [31:0] power_entry_q;
-  logic        power_entry_valid_q;
-  logic [3:0]  power_entry_count_q;
+  // MULTIPLIER OPERANDS
+  // The result products come in frame cycles 5 to 8 and the weight products v_m p_m in cycles 1 and
+  // 2, so the two never meet. The squares hI^2 and hQ^2 of one entry take any other cycle.
+  logic [31:0] power_entry;
+  logic [14:0] load_power [LAYERS];  // p_l for the weight products
+  logic [16:0] in_phase_multiplicand_q;
+  logic [15:0] in_phase_multiplier_q;
+  logic [16:0] quadrature_multiplicand_q;
+  logic [15:0] quadrature_multiplier_q;
+  logic        operand_result_q;
+  logic        operand_weight_q;
+  logic        operand_square_q;
+  logic [3:0]  operand_index_q;  // layer of a result, weight pair, or power count
+  logic [4:0]  operand_exponent_q;
 
-  // entry of this count
-  always_ff @(posedge clk) begin
-    power_entry_q <= stage_entry[{power_count_q[1:0], power_count_q[3:2]}];
-    power_entry_count_q <= power_count_q;
+  assign power_entry = stage_entry[{power_count_q[1:0], power_count_q[3:2]}];
+
+  always_comb begin
+    for (int l = 0; l < LAYERS; l++) begin
+      load_power[l] = (tone_load && tone_rb_first) ? power_next[16*l +: 15] : tone_power_q[l][14:0];
+    end
   end
 
-  // squares as carry-save pairs
-  logic [30:0] square_i_sum;
-  logic [30:0] square_i_carry;
-  logic [30:0] square_q_sum;
-  logic [30:0] square_q_carry;
-  logic [30:0] square_i_sum_q;
-  logic [30:0] square_i_carry_q;
-  logic [30:0] square_q_sum_q;
-  logic [30:0] square_q_carry_q;
-  logic        square_valid_q;
-  logic [3:0]  square_count_q;
+  always_ff @(posedge clk) begin
+    if (beat_active_q) begin
+      in_phase_multiplicand_q <= {1'b0, slot_mantissa_q[beat_slot_q][beat_count_q]};
+      in_phase_multiplier_q <= matched_q[beat_count_q][15:0];
+      quadrature_multiplicand_q <= {1'b0, slot_mantissa_q[beat_slot_q][beat_count_q]};
+      quadrature_multiplier_q <= matched_q[beat_count_q][31:16];
+      operand_index_q <= {2'b00, beat_count_q};
+    end else if (tone_load) begin
+      in_phase_multiplicand_q <= 17'(variance[7:0]);
+      in_phase_multiplier_q <= {1'b0, load_power[0]};
+      quadrature_multiplicand_q <= 17'(variance[23:16]);
+      quadrature_multiplier_q <= {1'b0, load_power[2]};
+      operand_index_q <= 4'd0;
+    end else if (weight_second_q) begin
+      in_phase_multiplicand_q <= 17'(variance_q[1]);
+      in_phase_multiplier_q <= {1'b0, load_power[1]};
+      quadrature_multiplicand_q <= 17'(variance_q[3]);
+      quadrature_multiplier_q <= {1'b0, load_power[3]};
+      operand_index_q <= 4'd1;
+    end else begin
+      in_phase_multiplicand_q <= {power_entry[15], power_entry[15:0]};
+      in_phase_multiplier_q <= power_entry[15:0];
+      quadrature_multiplicand_q <= {power_entry[31], power_entry[31:16]};
+      quadrature_multiplier_q <= power_entry[31:16];
+      operand_index_q <= power_count_q;
+    end
+    operand_exponent_q <= slot_exponent_q[beat_slot_q][beat_count_q];
+  end
 
-  pic_square #(
-    .WIDTH(16)
-  ) square_in_phase (
-    .value(power_entry_q[15:0]),
-    .sum  (square_i_sum),
-    .carry(square_i_carry)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      operand_result_q <= 1'b0;
+      operand_weight_q <= 1'b0;
+      operand_square_q <= 1'b0;
+    end else begin
+      operand_result_q <= beat_active_q;
+      operand_weight_q <= weight_issue & ~beat_active_q;
+      operand_square_q <= square_issue & ~stage_valid;
+    end
+  end
+
+  // PRODUCTS
+  // As carry-save pairs, the second operand recoded
+  logic [32:0] product_i_sum;
+  logic [32:0] product_i_carry;
+  logic [32:0] product_q_sum;
+  logic [32:0] product_q_carry;
+  logic [32:0] product_i_sum_q;
+  logic [32:0] product_i_carry_q;
+  logic [32:0] product_q_sum_q;
+  logic [32:0] product_q_carry_q;
+  logic        product_result_q;
+  logic        product_weight_q;
+  logic        product_square_q;
+  logic [3:0]  product_index_q;
+  logic [4:0]  product_exponent_q;
+
+  pic_multiplier #(
+    .MULTIPLICAND_WIDTH(17),
+    .MULTIPLIER_WIDTH  (16),
+    .WIDTH             (33)
+  ) product_in_phase (
+    .multiplicand(in_phase_multiplicand_q),
+    .multiplier  (in_phase_multiplier_q),
+    .sum         (product_i_sum),
+    .carry       (product_i_carry)
   );
 
-  pic_square #(
-    .WIDTH(16)
-  ) square_quadrature (
-    .value(power_entry_q[31:16]),
-    .sum  (square_q_sum),
-    .carry(square_q_carry)
+  pic_multiplier #(
+    .MULTIPLICAND_WIDTH(17),
+    .MULTIPLIER_WIDTH  (16),
+    .WIDTH             (33)
+  ) product_quadrature (
+    .multiplicand(quadrature_multiplicand_q),
+    .multiplier  (quadrature_multiplier_q),
+    .sum         (product_q_sum),
+    .carry       (product_q_carry)
   );
 
   always_ff @(posedge clk) begin
-    square_i_sum_q <= square_i_sum;
-    square_i_carry_q <= square_i_carry;
-    square_q_sum_q <= square_q_sum;
-    square_q_carry_q <= square_q_carry;
-    square_count_q <= power_entry_count_q;
+    product_i_sum_q <= product_i_sum;
+    product_i_carry_q <= product_i_carry;
+    product_q_sum_q <= product_q_sum;
+    product_q_carry_q <= product_q_carry;
+    product_index_q <= operand_index_q;
+    product_exponent_q <= operand_exponent_q;
   end
 
-  // hI^2 + hQ^2
-  // A square's rows hold no negative terms, so each pair adds up to the square without a wrap.
-  logic [31:0] square_total_sum;
-  logic [31:0] square_total_carry;
-  logic [31:0] square_total;
-  logic [31:0] square_sum_q;
-  logic        square_sum_valid_q;
-  logic [3:0]  square_sum_count_q;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_result_q <= 1'b0;
+      product_weight_q <= 1'b0;
+      product_square_q <= 1'b0;
+    end else begin
+      product_result_q <= operand_result_q;
+      product_weight_q <= operand_weight_q;
+      product_square_q <= operand_square_q & ~stage_valid;
+    end
+  end
+
+  // FULL PRODUCTS
+  // The rounding half of 2^(5 + k) joins a result product here, so the beat stage only shifts and
+  // saturates. Squares and weight products take no half.
+  logic [32:0]        product_half;
+  logic [32:0]        total_i_sum;
+  logic [32:0]        total_i_carry;
+  logic [32:0]        total_q_sum;
+  logic [32:0]        total_q_carry;
+  logic [32:0]        total_i;
+  logic [32:0]        total_q;
+  logic [32:0]        product_i_q;
+  logic [32:0]        product_q_q;
+  logic [22:0]        weighted_q [LAYERS];  // v_m p_m
+  logic               full_result_q;
+  logic               full_square_q;
+  logic [3:0]         full_index_q;
+  logic [4:0]         full_exponent_q;
+
+  assign product_half = product_result_q ? (33'd1 << (5'd4 + product_exponent_q)) : 33'd0;
 
   pic_carry_save #(
-    .ROWS (4),
-    .WIDTH(32)
-  ) square_total_rows (
-    .rows ({32'(square_q_carry_q), 32'(square_q_sum_q), 32'(square_i_carry_q), 32'(square_i_sum_q)}),
-    .sum  (square_total_sum),
-    .carry(square_total_carry)
+    .ROWS (3),
+    .WIDTH(33)
+  ) total_in_phase_rows (
+    .rows ({product_half, product_i_carry_q, product_i_sum_q}),
+    .sum  (total_i_sum),
+    .carry(total_i_carry)
+  );
+
+  pic_carry_save #(
+    .ROWS (3),
+    .WIDTH(33)
+  ) total_quadrature_rows (
+    .rows ({product_half, product_q_carry_q, product_q_sum_q}),
+    .sum  (total_q_sum),
+    .carry(total_q_carry)
   );
 
   pic_adder #(
-    .WIDTH(32)
-  ) square_total_adder (
-    .a  (square_total_sum),
-    .b  (square_total_carry),
-    .sum(square_total)
+    .WIDTH(33)
+  ) total_in_phase (
+    .a  (total_i_sum),
+    .b  (total_i_carry),
+    .sum(total_i)
+  );
+
+  pic_adder #(
+    .WIDTH(33)
+  ) total_quadrature (
+    .a  (total_q_sum),
+    .b  (total_q_carry),
+    .sum(total_q)
   );
 
   always_ff @(posedge clk) begin
-    square_sum_q <= square_total;
-    square_sum_count_q <= square_count_q;
+    product_i_q <= total_i;
+    product_q_q <= total_q;
+    full_index_q <= product_index_q;
+    full_exponent_q <= product_exponent_q;
   end
 
-  // sum over antennas
+  // m and m + 2, decoded
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (product_weight_q && product_index_q[0] == 1'(m)) begin
+        weighted_q[m] <= total_i[22:0];
+        weighted_q[m+2] <= total_q[22:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      full_result_q <= 1'b0;
+      full_square_q <= 1'b0;
+    end else begin
+      full_result_q <= product_result_q;
+      full_square_q <= product_square_q & ~stage_valid;
+    end
+  end
+
+  // BEAT
+  always_ff @(posedge clk) begin
+    beat_data[15:0] <= beat_saturate(product_i_q, full_exponent_q);
+    beat_data[31:16] <= beat_saturate(product_q_q, full_exponent_q);
+    beat_data[47:32] <= slot_sinr_q[beat_slot_q][full_index_q[1:0]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= full_result_q;
+    end
+  end
+
+  // CHANNEL POWER SUM
+  // hI^2 + hQ^2 of each antenna into the layer's sum, which the first antenna restarts
+  logic [33:0] power_rows_sum;
+  logic [33:0] power_rows_carry;
   logic [33:0] power_total;
   logic [33:0] power_sum_q;
   logic        sum_done_q;
   logic [1:0]  sum_layer_q;
   logic [22:0] power_rounded;
 
+  pic_carry_save #(
+    .ROWS (3),
+    .WIDTH(34)
+  ) power_rows (
+    .rows ({(full_index_q[1:0] == 2'd0) ? 34'd0 : power_sum_q, 34'(product_q_q[30:0]), 34'(product_i_q[30:0])}),
+    .sum  (power_rows_sum),
+    .carry(power_rows_carry)
+  );
+
   pic_adder #(
     .WIDTH(34)
   ) power_adder (
-    .a  ((square_sum_count_q[1:0] == 2'd0) ? 34'd0 : power_sum_q),
-    .b  (34'(square_sum_q)),
+    .a  (power_rows_sum),
+    .b  (power_rows_carry),
     .sum(power_total)
   );
 
   always_ff @(posedge clk) begin
-    if (square_sum_valid_q) begin
+    if (full_square_q) begin
       power_sum_q <= power_total;
     end
-    sum_layer_q <= square_sum_count_q[3:2];
+    sum_layer_q <= full_index_q[3:2];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      power_entry_valid_q <= 1'b0;
-      square_valid_q <= 1'b0;
-      square_sum_valid_q <= 1'b0;
       sum_done_q <= 1'b0;
     end else begin
-      power_entry_valid_q <= power_active_q & ~stage_valid;
-      square_valid_q <= power_entry_valid_q & ~stage_valid;
-      square_sum_valid_q <= square_valid_q & ~stage_valid;
-      sum_done_q <= square_sum_valid_q & (square_sum_count_q[1:0] == 2'd3) & ~stage_valid;
+      sum_done_q <= full_square_q & (full_index_q[1:0] == 2'd3) & ~stage_valid;
     end
   end
 
   // p_l into power_next
   assign power_rounded = 23'((power_sum_q + 34'd1024) >> 11);
 
-  // Decoded per layer, because Yosys's SystemVerilog reader loses bits of a part-select write with a
-  // variable base.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LAYERS; l++) begin
       if (sum_done_q && sum_layer_q == 2'(l)) begin
@@ -192,106 +442,10 @@ module pic_norm #(
     end
   end
 
-  // TONE LOAD
-  // Steps count the cycles from tone_load. Tone loads are at least 13 cycles apart, so one tone's
-  // steps end before the next tone's begin.
-  logic [LAYERS-1:0][7:0] variance_q;
-  logic [15:0]            tone_power_q [LAYERS];  // p_l of the RB of the last loaded tone
-  logic [3:0]             tone_step_q;            // 0 when idle
-
-  always_ff @(posedge clk) begin
-    if (tone_load) begin
-      variance_q <= variance;
-    end
-    for (int l = 0; l < LAYERS; l++) begin
-      if (tone_load && tone_rb_first) begin
-        tone_power_q[l] <= power_next[16*l +: 16];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tone_step_q <= '0;
-    end else if (tone_load) begin
-      tone_step_q <= 4'd1;
-    end else if (tone_step_q != '0) begin
-      tone_step_q <= (tone_step_q == 4'd12) ? 4'd0 : tone_step_q + 4'd1;
-    end
-  end
-
-  // INTERFERENCE PRODUCTS
-  // One multiplier forms v_m p_m for m = 1, 2, 3, 0 in steps 0 to 3. Step 0 is the tone_load cycle
-  // and takes the ports, since the tone registers load in that cycle.
-  logic [1:0]        weight_layer;
-  logic              weight_active;
-  logic [1:0]        weight_layer_q;   // layer of steps 1 to 3
-  logic              weight_active_q;
-  logic [7:0]        weight_variance;
-  logic [14:0]       weight_power;
-  logic [22:0]       weight_sum;
-  logic [22:0]       weight_carry;
-  logic [22:0]       weight_total;
-  logic [22:0]       weighted_q [LAYERS];  // v_m p_m
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      weight_active_q <= 1'b0;
-      weight_layer_q <= '0;
-    end else if (tone_load) begin
-      weight_active_q <= 1'b1;
-      weight_layer_q <= 2'd2;
-    end else if (weight_active_q) begin
-      weight_active_q <= weight_layer_q != 2'd0;
-      weight_layer_q <= weight_layer_q + 2'd1;
-    end
-  end
-
-  assign weight_layer = tone_load ? 2'd1 : weight_layer_q;
-  assign weight_active = tone_load || weight_active_q;
-
-  always_comb begin
-    if (tone_load) begin
-      weight_variance = variance[15:8];
-      weight_power = tone_rb_first ? power_next[30:16] : tone_power_q[1][14:0];
-    end else begin
-      weight_variance = variance_q[weight_layer];
-      weight_power = tone_power_q[weight_layer][14:0];
-    end
-  end
-
-  pic_multiplier #(
-    .MULTIPLICAND_WIDTH(16),
-    .MULTIPLIER_WIDTH  (9),
-    .WIDTH             (23)
-  ) weight_product (
-    .multiplicand({1'b0, weight_power}),
-    .multiplier  ({1'b0, weight_variance}),
-    .sum         (weight_sum),
-    .carry       (weight_carry)
-  );
-
-  pic_adder #(
-    .WIDTH  (23),
-    .SECTION(4)
-  ) weight_adder (
-    .a  (weight_sum),
-    .b  (weight_carry),
-    .sum(weight_total)
-  );
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < LAYERS; m++) begin
-      if (weight_active && weight_layer == 2'(m)) begin
-        weighted_q[m] <= weight_total;
-      end
-    end
-  end
-
   // DENOMINATORS
-  // Steps 3 to 10 form I_l for d_0 to d_3, then n_0 to n_3. Steps 4 to 11 add N_l, and p_l for d_l,
-  // and feed the reciprocal in steps 5 to 12. The d_l go first, because the result beats may read them
-  // from cycle 15 after tone_load, while the SINR is read from cycle 18. Noise is taken in step 3.
+  // Steps 4 to 11 form I_l for d_0 to d_3, then n_0 to n_3. Steps 5 to 12 add N_l, and p_l for d_l,
+  // and feed the reciprocal in steps 6 to 13. The d_l go first, because the result beats may read them
+  // from step 30. Noise is taken in step 3, as the configuration rules assume.
   logic [LAYERS-1:0][15:0] noise_q;
   logic [14:0]             sinr_power_q [LAYERS];
   logic                    others_active_q;
@@ -313,7 +467,7 @@ module pic_norm #(
     end
   end
 
-  // The SINR products run up to step 18, after the next tone may have loaded its p_l, so they take a
+  // The SINR products run up to step 19, after the next tone may have loaded its p_l, so they take a
   // copy made in the last step.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LAYERS; l++) begin
@@ -327,7 +481,7 @@ module pic_norm #(
     if (rst) begin
       others_active_q <= 1'b0;
       others_index_q <= '0;
-    end else if (tone_step_q == 4'd2) begin
+    end else if (tone_step_q == 4'd3) begin
       others_active_q <= 1'b1;
       others_index_q <= '0;
     end else if (others_active_q) begin
@@ -384,12 +538,15 @@ module pic_norm #(
 
   // RECIPROCAL
   // The SINR products p_l r'_l run on the reciprocal's estimate multiplier as its spare product. They
-  // come in steps 15 to 18, after this tone's last estimate in step 14 and before the next tone's
-  // first in step 20 at the earliest.
+  // come in steps 16 to 19, after this tone's last estimate in step 15 and before the next tone's
+  // first in step 21 at the earliest.
+  logic        exponent_valid;
+  logic [4:0]  recip_exponent;
   logic        recip_valid;
   logic [15:0] recip_mantissa;
-  logic [4:0]  recip_exponent;
-  logic [2:0]  result_count_q;  // 0-3 d_l, 4-7 n_l
+  logic [2:0]  exponent_count_q;  // 0-3 d_l, 4-7 n_l
+  logic [2:0]  result_count_q;
+  logic [4:0]  sinr_exponent_q [LAYERS];
   logic        sinr_select;
   logic [30:0] sinr_product;
 
@@ -400,9 +557,10 @@ module pic_norm #(
     .rst                 (rst),
     .in_valid            (denominator_valid_q),
     .value               (26'(denominator_q)),
+    .exponent_valid      (exponent_valid),
+    .exponent            (recip_exponent),
     .out_valid           (recip_valid),
     .mantissa            (recip_mantissa),
-    .exponent            (recip_exponent),
     .product_select      (sinr_select),
     .product_multiplicand(recip_mantissa),
     .product_multiplier  (sinr_power_q[result_count_q[1:0]]),
@@ -411,44 +569,55 @@ module pic_norm #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      exponent_count_q <= '0;
       result_count_q <= '0;
-    end else if (recip_valid) begin
-      result_count_q <= result_count_q + 3'd1;
+    end else begin
+      if (exponent_valid) begin
+        exponent_count_q <= exponent_count_q + 3'd1;
+      end
+      if (recip_valid) begin
+        result_count_q <= result_count_q + 3'd1;
+      end
     end
   end
 
-  // TONE SLOTS
-  // Written decoded, for the same reason as power_next.
-  logic [15:0] slot_mantissa_q [SLOTS][LAYERS];
-  logic [4:0]  slot_exponent_q [SLOTS][LAYERS];
-  logic [15:0] slot_sinr_q [SLOTS][LAYERS];
-  logic [1:0]  write_slot_q;
-  logic [1:0]  read_slot_q;
-
+  // k of d_l goes to the tone slot in steps 7 to 10, two cycles after the tone two back has read its
+  // k of the same layer for its result products.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int l = 0; l < LAYERS; l++) begin
-        if (recip_valid && !result_count_q[2] && write_slot_q == 2'(s) && result_count_q[1:0] == 2'(l)) begin
-          slot_mantissa_q[s][l] <= recip_mantissa;
+        if (exponent_valid && !exponent_count_q[2] && tone_slot_q == 1'(s) && exponent_count_q[1:0] == 2'(l)) begin
           slot_exponent_q[s][l] <= recip_exponent;
+        end
+        if (recip_valid && !result_count_q[2] && write_slot_q == 1'(s) && result_count_q[1:0] == 2'(l)) begin
+          slot_mantissa_q[s][l] <= recip_mantissa;
         end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LAYERS; l++) begin
+      if (exponent_valid && exponent_count_q[2] && exponent_count_q[1:0] == 2'(l)) begin
+        sinr_exponent_q[l] <= recip_exponent;
+      end
+    end
+  end
+
   // SINR
-  logic [4:0]  sinr_exponent_q;
+  // satu16(rnd(p r', 8 + k')) from the product shifted by 7 + k'. The rounded value overflows when
+  // the field above its half is 2^17 - 1 or more, so the carry of the half decides as well.
   logic [1:0]  sinr_layer_q;
   logic        sinr_valid_q;
-  logic [4:0]  sinr_product_exponent_q;
   logic [1:0]  sinr_product_layer_q;
   logic        sinr_product_valid_q;
-  logic [31:0] sinr_rounded;
+  logic [4:0]  sinr_exponent;
+  logic [23:0] sinr_field;
+  logic        sinr_over;
+  logic [15:0] sinr_rounded;
 
   always_ff @(posedge clk) begin
-    sinr_exponent_q <= recip_exponent;
     sinr_layer_q <= result_count_q[1:0];
-    sinr_product_exponent_q <= sinr_exponent_q;
     sinr_product_layer_q <= sinr_layer_q;
   end
 
@@ -462,211 +631,18 @@ module pic_norm #(
     end
   end
 
-  assign sinr_rounded = ((32'(sinr_product) >> (6'd7 + 6'(sinr_product_exponent_q))) + 32'd1) >> 1;
+  assign sinr_exponent = sinr_exponent_q[sinr_product_layer_q];
+  assign sinr_field = 24'(sinr_product >> (6'd7 + 6'(sinr_exponent)));
+  assign sinr_over = (sinr_field[23:17] != '0) || (&sinr_field[16:0]);
+  assign sinr_rounded = sinr_field[16:1] + 16'(sinr_field[0]);
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int l = 0; l < LAYERS; l++) begin
-        if (sinr_product_valid_q && write_slot_q == 2'(s) && sinr_product_layer_q == 2'(l)) begin
-          slot_sinr_q[s][l] <= (sinr_rounded > 32'd65535) ? 16'hffff : sinr_rounded[15:0];
+        if (sinr_product_valid_q && write_slot_q == 1'(s) && sinr_product_layer_q == 2'(l)) begin
+          slot_sinr_q[s][l] <= sinr_over ? 16'hffff : sinr_rounded;
         end
       end
-    end
-  end
-
-  // The SINR of n_3 is the tone's last write.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_slot_q <= '0;
-    end else if (sinr_product_valid_q && sinr_product_layer_q == 2'd3) begin
-      write_slot_q <= (write_slot_q == 2'(SLOTS - 1)) ? 2'd0 : write_slot_q + 2'd1;
-    end
-  end
-
-  // MATCHED FILTER CAPTURE
-  logic [31:0] matched_q [LAYERS];  // z16_l, I in 15:0
-  logic [1:0]  beat_slot_q;
-  logic        beat_active_q;
-  logic [1:0]  beat_count_q;
-
-  always_ff @(posedge clk) begin
-    if (z_valid) begin
-      for (int l = 0; l < LAYERS; l++) begin
-        matched_q[l] <= {round_saturate(z[72*l+36 +: 36], 5'd10), round_saturate(z[72*l +: 36], 5'd10)};
-      end
-      beat_slot_q <= read_slot_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_slot_q <= '0;
-      beat_active_q <= 1'b0;
-      beat_count_q <= '0;
-    end else if (z_valid) begin
-      read_slot_q <= (read_slot_q == 2'(SLOTS - 1)) ? 2'd0 : read_slot_q + 2'd1;
-      beat_active_q <= 1'b1;
-      beat_count_q <= '0;
-    end else if (beat_active_q) begin
-      beat_active_q <= beat_count_q != 2'd3;
-      beat_count_q <= beat_count_q + 2'd1;
-    end
-  end
-
-  // OPERANDS
-  logic [31:0] operand_matched_q;
-  logic [15:0] operand_mantissa_q;
-  logic [4:0]  operand_exponent_q;
-  logic [1:0]  operand_layer_q;
-  logic        operand_valid_q;
-
-  always_ff @(posedge clk) begin
-    operand_matched_q <= matched_q[beat_count_q];
-    operand_mantissa_q <= slot_mantissa_q[beat_slot_q][beat_count_q];
-    operand_exponent_q <= slot_exponent_q[beat_slot_q][beat_count_q];
-    operand_layer_q <= beat_count_q;
-  end
-
-  // RESULT PRODUCTS
-  // z16 r as carry-save pairs, z16 recoded
-  logic [32:0] product_i_sum;
-  logic [32:0] product_i_carry;
-  logic [32:0] product_q_sum;
-  logic [32:0] product_q_carry;
-  logic [32:0] product_i_sum_q;
-  logic [32:0] product_i_carry_q;
-  logic [32:0] product_q_sum_q;
-  logic [32:0] product_q_carry_q;
-  logic [4:0]  product_exponent_q;
-  logic [1:0]  product_layer_q;
-  logic        product_valid_q;
-
-  pic_multiplier #(
-    .MULTIPLICAND_WIDTH(17),
-    .MULTIPLIER_WIDTH  (16),
-    .WIDTH             (33)
-  ) product_in_phase (
-    .multiplicand({1'b0, operand_mantissa_q}),
-    .multiplier  (operand_matched_q[15:0]),
-    .sum         (product_i_sum),
-    .carry       (product_i_carry)
-  );
-
-  pic_multiplier #(
-    .MULTIPLICAND_WIDTH(17),
-    .MULTIPLIER_WIDTH  (16),
-    .WIDTH             (33)
-  ) product_quadrature (
-    .multiplicand({1'b0, operand_mantissa_q}),
-    .multiplier  (operand_matched_q[31:16]),
-    .sum         (product_q_sum),
-    .carry       (product_q_carry)
-  );
-
-  always_ff @(posedge clk) begin
-    product_i_sum_q <= product_i_sum;
-    product_i_carry_q <= product_i_carry;
-    product_q_sum_q <= product_q_sum;
-    product_q_carry_q <= product_q_carry;
-    product_exponent_q <= operand_exponent_q;
-    product_layer_q <= operand_layer_q;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      operand_valid_q <= 1'b0;
-      product_valid_q <= 1'b0;
-    end else begin
-      operand_valid_q <= beat_active_q;
-      product_valid_q <= operand_valid_q;
-    end
-  end
-
-  // full products
-  // The rounding half of 2^(5 + k) joins the sum here, one column wider than the product, so the beat
-  // stage only shifts and saturates.
-  logic [32:0]        product_half;
-  logic [32:0]        total_i_sum;
-  logic [32:0]        total_i_carry;
-  logic [32:0]        total_q_sum;
-  logic [32:0]        total_q_carry;
-  logic [32:0]        total_i;
-  logic [32:0]        total_q;
-  logic signed [32:0] product_i_q;
-  logic signed [32:0] product_q_q;
-  logic [4:0]         full_exponent_q;
-  logic [1:0]         full_layer_q;
-  logic               full_valid_q;
-
-  assign product_half = 33'd1 << (5'd4 + product_exponent_q);
-
-  pic_carry_save #(
-    .ROWS (3),
-    .WIDTH(33)
-  ) total_in_phase_rows (
-    .rows ({product_half, product_i_carry_q, product_i_sum_q}),
-    .sum  (total_i_sum),
-    .carry(total_i_carry)
-  );
-
-  pic_carry_save #(
-    .ROWS (3),
-    .WIDTH(33)
-  ) total_quadrature_rows (
-    .rows ({product_half, product_q_carry_q, product_q_sum_q}),
-    .sum  (total_q_sum),
-    .carry(total_q_carry)
-  );
-
-  pic_adder #(
-    .WIDTH(33)
-  ) total_in_phase (
-    .a  (total_i_sum),
-    .b  (total_i_carry),
-    .sum(total_i)
-  );
-
-  pic_adder #(
-    .WIDTH(33)
-  ) total_quadrature (
-    .a  (total_q_sum),
-    .b  (total_q_carry),
-    .sum(total_q)
-  );
-
-  always_ff @(posedge clk) begin
-    product_i_q <= total_i;
-    product_q_q <= total_q;
-    full_exponent_q <= product_exponent_q;
-    full_layer_q <= product_layer_q;
-  end
-
-  // BEAT
-  function automatic logic [15:0] shift_saturate(input logic signed [32:0] value, input logic [4:0] shift);
-    logic signed [32:0] shifted;
-
-    shifted = value >>> shift;
-    if (shifted > 33'sd32767) begin
-      return 16'h7fff;
-    end else if (shifted < -33'sd32768) begin
-      return 16'h8000;
-    end
-    return shifted[15:0];
-  endfunction
-
-  always_ff @(posedge clk) begin
-    beat_data[15:0] <= shift_saturate(product_i_q, 5'd5 + full_exponent_q);
-    beat_data[31:16] <= shift_saturate(product_q_q, 5'd5 + full_exponent_q);
-    beat_data[47:32] <= slot_sinr_q[beat_slot_q][full_layer_q];
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      full_valid_q <= 1'b0;
-      beat_valid <= 1'b0;
-    end else begin
-      full_valid_q <= product_valid_q;
-      beat_valid <= full_valid_q;
     end
   end
 

@@ -3,15 +3,16 @@ module pic_recip (
   input  logic        clk,
   input  logic        rst,
   input  logic        in_valid,
-  input  logic [25:0] value,     // X >= 1
-  output logic        out_valid,
-  output logic [15:0] mantissa,  // r
-  output logic [4:0]  exponent,  // k
+  input  logic [25:0] value,           // X >= 1
+  output logic        exponent_valid,  // one cycle after in_valid
+  output logic [4:0]  exponent,        // k
+  output logic        out_valid,       // six cycles after in_valid
+  output logic [15:0] mantissa,        // r
   // spare product on the estimate multiplier
   input  logic        product_select,
   input  logic [15:0] product_multiplicand,
   input  logic [14:0] product_multiplier,
-  output logic [30:0] product    // two cycles after product_select
+  output logic [30:0] product          // two cycles after product_select
 );
 
   localparam int RECIP_LATENCY = 6;
@@ -37,12 +38,13 @@ module pic_recip (
     end
   end
 
+  assign exponent_valid = valid_q[0];
   assign out_valid = valid_q[RECIP_LATENCY-1];
 
   // NORMALIZE
+  // The exponent leaves here, and the caller keeps it with the layer, so it does not ride the pipeline.
   logic [4:0]  lead;
   logic [14:0] normalized;  // m[24:10]
-  logic [4:0]  normal_exponent_q;
   logic [14:0] normal_fraction_q;
 
   always_comb begin
@@ -57,19 +59,17 @@ module pic_recip (
   assign normalized = 15'((value << (5'd25 - lead)) >> 10);
 
   always_ff @(posedge clk) begin
-    normal_exponent_q <= lead;
+    exponent <= lead;
     normal_fraction_q <= normalized;
   end
 
   // SEED LOOKUP
   logic [15:0] seed_q;
   logic [14:0] seed_fraction_q;  // m16 without its leading one
-  logic [4:0]  seed_exponent_q;
 
   always_ff @(posedge clk) begin
     seed_q <= SEED[16*normal_fraction_q[14:7] +: 16];
     seed_fraction_q <= normal_fraction_q;
-    seed_exponent_q <= normal_exponent_q;
   end
 
   // ESTIMATE
@@ -84,7 +84,6 @@ module pic_recip (
   logic [30:0] estimate_sum_q;
   logic [30:0] estimate_carry_q;
   logic [15:0] estimate_seed_q;
-  logic [4:0]  estimate_exponent_q;
 
   assign estimate_multiplicand = product_select ? {1'b0, product_multiplicand} : {2'b01, seed_fraction_q};
   assign estimate_multiplier = product_select ? {2'b00, product_multiplier} : {1'b0, seed_q};
@@ -104,14 +103,11 @@ module pic_recip (
     estimate_sum_q <= estimate_sum;
     estimate_carry_q <= estimate_carry;
     estimate_seed_q <= seed_q;
-    estimate_exponent_q <= seed_exponent_q;
   end
 
   logic [30:0] estimate;
   logic [30:0] estimate_q;
-  logic [22:0] deviation_q;  // t - 2^31
   logic [15:0] deviation_seed_q;
-  logic [4:0]  deviation_exponent_q;
 
   pic_adder #(
     .WIDTH(31)
@@ -124,66 +120,135 @@ module pic_recip (
   always_ff @(posedge clk) begin
     estimate_q <= estimate;
     deviation_seed_q <= estimate_seed_q;
-    deviation_exponent_q <= estimate_exponent_q;
   end
 
-  assign deviation_q = estimate_q[22:0];
   assign product = estimate_q;
 
   // REFINE
-  // r = rnd(T (2^32 - t), 31) = bits 47:31 of T 2^31 + 2^30 - T (t - 2^31), which stays within 2^47.
-  // The product is negated as its inverted carry-save pair plus two.
-  logic [47:0] refine_sum;
-  logic [47:0] refine_carry;
-  logic [47:0] refine_sum_q;
-  logic [47:0] refine_carry_q;
-  logic [15:0] refine_seed_q;
-  logic [4:0]  refine_exponent_q;
-  logic [47:0] correction_sum;
-  logic [47:0] correction_carry;
-  logic [47:0] correction;
-  logic [16:0] refined;
+  // r = rnd(T (2^32 - t), 31) = bits 47:31 of T 2^31 + 2^30 + T (2^31 - t). The deviation t - 2^31 is
+  // recoded with every Booth digit negated, so the tree forms T (2^31 - t) directly, and T 2^31 + 2^30
+  // shares one row with the digit signs, which sit in columns 0 to 22. The sum stays within 2^47.
+  localparam int DIGITS = 12;
+  localparam int ROWS = DIGITS + 2;
 
-  pic_multiplier #(
-    .MULTIPLICAND_WIDTH(23),
-    .MULTIPLIER_WIDTH  (17),
-    .WIDTH             (48)
-  ) refine_product (
-    .multiplicand(deviation_q),
-    .multiplier  ({1'b0, deviation_seed_q}),
-    .sum         (refine_sum),
-    .carry       (refine_carry)
+  function automatic logic [47:0] sign_constant();
+    logic [47:0] total;
+
+    total = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      total = total - (48'd1 << (17 + 2 * i));
+    end
+    return total;
+  endfunction
+
+  localparam logic [47:0] SIGN_CONSTANT = sign_constant();
+
+  logic [24:0]            deviation_padded;
+  logic [DIGITS-1:0]      digit_negative;
+  logic [DIGITS-1:0]      digit_one;
+  logic [DIGITS-1:0]      digit_two;
+  logic [17:0]            seed_single;
+  logic [17:0]            seed_double;
+  logic [ROWS-1:0][47:0]  refine_rows;
+  logic [47:0]            seed_row;
+  logic [47:0]            refine_sum;
+  logic [47:0]            refine_carry;
+  logic [47:0]            refine_sum_q;
+  logic [47:0]            refine_carry_q;
+
+  assign deviation_padded = {estimate_q[22], estimate_q[22:0], 1'b0};
+
+  for (genvar i = 0; i < DIGITS; i++) begin : g_recode
+    logic high;
+    logic middle;
+    logic low;
+
+    assign high = deviation_padded[2*i+2];
+    assign middle = deviation_padded[2*i+1];
+    assign low = deviation_padded[2*i];
+    assign digit_negative[i] = ~high;
+    assign digit_one[i] = middle ^ low;
+    assign digit_two[i] = (~high & middle & low) | (high & ~middle & ~low);
+  end
+
+  assign seed_single = {2'b00, deviation_seed_q};
+  assign seed_double = {1'b0, deviation_seed_q, 1'b0};
+
+  for (genvar i = 0; i < DIGITS; i++) begin : g_partial
+    logic [17:0] partial;
+
+    assign partial = ((seed_single & {18{digit_one[i]}}) | (seed_double & {18{digit_two[i]}})) ^
+                     {18{digit_negative[i]}};
+    assign refine_rows[i] = 48'({~partial[17], partial[16:0]}) << (2 * i);
+  end
+
+  always_comb begin
+    seed_row = (48'(deviation_seed_q) << 31) | (48'd1 << 30);
+    for (int i = 0; i < DIGITS; i++) begin
+      seed_row[2*i] = digit_negative[i];
+    end
+  end
+
+  assign refine_rows[DIGITS] = seed_row;
+  assign refine_rows[DIGITS+1] = SIGN_CONSTANT;
+
+  pic_carry_save #(
+    .ROWS (ROWS),
+    .WIDTH(48)
+  ) refine_tree (
+    .rows (refine_rows),
+    .sum  (refine_sum),
+    .carry(refine_carry)
   );
 
   always_ff @(posedge clk) begin
     refine_sum_q <= refine_sum;
     refine_carry_q <= refine_carry;
-    refine_seed_q <= deviation_seed_q;
-    refine_exponent_q <= deviation_exponent_q;
   end
 
-  pic_carry_save #(
-    .ROWS (3),
-    .WIDTH(48)
-  ) correction_rows (
-    .rows ({(48'(refine_seed_q) << 31) + (48'd1 << 30) + 48'd2, ~refine_carry_q, ~refine_sum_q}),
-    .sum  (correction_sum),
-    .carry(correction_carry)
-  );
+  // ROUND
+  // Columns 30:0 only produce their carry into column 31, but every one of them takes part, because
+  // X = 2^k depends on it. Sections of eight select their carry as in the adders, and only the
+  // sections of columns 47:31 also select a sum.
+  localparam int LOW = 31;
+  localparam int SECTIONS = 7;  // four below column 31, then 8, 8 and 1 columns
 
-  pic_adder #(
-    .WIDTH(48)
-  ) correction_adder (
-    .a  (correction_sum),
-    .b  (correction_carry),
-    .sum(correction)
-  );
+  logic [SECTIONS:0] section_carry;
+  logic [16:0]       refined;
 
-  assign refined = correction[47:31];
+  assign section_carry[0] = 1'b0;
+
+  for (genvar s = 0; s < SECTIONS; s++) begin : g_section
+    localparam int BASE = (s < 4) ? 8 * s : LOW + 8 * (s - 4);
+    localparam int TOP = (s < 3) ? BASE + 8 : (s == 3) ? LOW : (BASE + 8 < 48) ? BASE + 8 : 48;
+    localparam int BITS = TOP - BASE;
+
+    logic [BITS:0] total_zero;
+    logic [BITS:0] total_one;
+
+    assign total_zero = {1'b0, refine_sum_q[BASE +: BITS]} + {1'b0, refine_carry_q[BASE +: BITS]};
+    assign total_one = {1'b0, refine_sum_q[BASE +: BITS]} + {1'b0, refine_carry_q[BASE +: BITS]} + (BITS + 1)'(1);
+
+    if (s < 4) begin : g_carry
+      (* keep *) logic carry_zero;
+      (* keep *) logic carry_one;
+
+      assign carry_zero = total_zero[BITS];
+      assign carry_one = total_one[BITS];
+      assign section_carry[s+1] = section_carry[s] ? carry_one : carry_zero;
+    end else begin : g_sum
+      (* keep *) logic [BITS:0] sum_zero;
+      (* keep *) logic [BITS:0] sum_one;
+
+      assign sum_zero = total_zero;
+      assign sum_one = total_one;
+      assign section_carry[s+1] = section_carry[s] ? sum_one[BITS] : sum_zero[BITS];
+      assign refined[BASE-LOW +: BITS] = section_carry[s] ? sum_one[BITS-1:0] : sum_zero[BITS-1:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     mantissa <= refined[16] ? 16'hffff : refined[15:0];
-    exponent <= refine_exponent_q;
   end
 
 endmodule
