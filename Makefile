@@ -16,7 +16,7 @@ SETUP := flow/setup.tcl
 SESSION := flow/setup.tcl flow/session.tcl flow/report.tcl flow/clock.tcl
 
 .PHONY: all synth floorplan pdn global place image image-final ci front early check-floorplan check-floorplan-fault \
-        model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault mutant-proofs-reest \
+        model-test frame-table frame-table-fault reset-x reset-x-fault norm-unit norm-unit-fault mutant-proofs mutant-proofs-fault mutant-proofs-reest \
         mutant-proofs-hold mutant-proofs-hold-fault \
         feed-points feed-points-check \
         signoff signoff-run check-final scan-shift scan-shift-fault clean FORCE
@@ -117,6 +117,21 @@ frame-table-fault:
 	  status=$$?; cat build/frame_table_fault.log; \
 	  [ $$status -eq 1 ] && grep -q "^frame table: FAIL" build/frame_table_fault.log
 
+# NORMALIZATION UNIT TEST
+# The reciprocal over every m16 and the ends of every exponent, and the unit's beats and powers at the
+# rounding and saturation edges and on random tones, against the model.
+norm-unit:
+	scripts/run_norm_unit.sh build/norm_unit
+
+# Each fault must fail its own bench: a refine sum that drops the carry into column 31, and beat and SINR
+# saturation decided without the carry of the rounding half. A pass, or a failure to build, is an error.
+norm-unit-fault:
+	@for fault in low_carry:recip beat_half:norm sinr_half:norm; do \
+	  scripts/run_norm_unit.sh --patch tests/faults/norm_unit_$${fault%%:*}.patch build/norm_unit_fault \
+	    > build/norm_unit_fault.log 2>&1; status=$$?; cat build/norm_unit_fault.log; \
+	  [ $$status -eq 1 ] && grep -q "^$${fault##*:}_unit: FAIL [0-9]* errors" build/norm_unit_fault.log || exit 1; \
+	done
+
 # MUTANT PROOFS
 # Survivors of the mutant check that are equivalent in pic, proved on the units around them (runs/r15).
 NORM_DIFFER := $(addprefix norm.,noise_q denominator_q sinr_exponent_q sinr_product_exponent_q) \
@@ -211,7 +226,7 @@ early: $(BUILD_DIR)/global.odb
 CI_FRONT_JOBS ?= 4
 CI_EARLY_JOBS ?= 4
 SHORT_STEPS := model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault \
-               late-window late-window-fault
+               late-window late-window-fault norm-unit norm-unit-fault
 PLACED_STEPS := early check-floorplan check-floorplan-fault
 CI_STEPS := front $(SHORT_STEPS) global $(PLACED_STEPS)
 
@@ -230,6 +245,8 @@ ci-step-mutant-proofs: | ci-step-reset-x-fault
 ci-step-mutant-proofs-fault: | ci-step-mutant-proofs
 ci-step-late-window: | ci-step-mutant-proofs-fault
 ci-step-late-window-fault: | ci-step-late-window
+ci-step-norm-unit: | ci-step-late-window-fault
+ci-step-norm-unit-fault: | ci-step-norm-unit
 
 $(addprefix ci-step-,$(PLACED_STEPS)): | ci-step-global
 
