@@ -581,7 +581,7 @@ module pic_norm #(
     end
   end
 
-  // k of d_l goes to the tone slot in steps 7 to 10, two cycles after the tone two back has read its
+  // k of d_l goes to the tone slot in steps 7 to 10, three cycles after the tone two back has read its
   // k of the same layer for its result products.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
