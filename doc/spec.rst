@@ -250,35 +250,41 @@ Estimates are in scaled cells.
    * - 1
      - channel powers on the result multipliers, hI^2 on one and hQ^2 on the other, through their sum
        rows with a zero rounding half, into one three-input power accumulator
-     - the multipliers are free in at least 7 cycles of 13, so the 16 entries take at most 29 cycles
-       instead of 16 and p_3 of RB 0 lands by b + 39 against b + 26, inside the 48 cycles that section
-       Window start leaves
-     - -1,590
+     - the squares take every cycle that the result and weight products leave free. With no z due and
+       no tone loading they run one entry a cycle as in 1.1 (``power_ready`` 21 cycles after
+       ``stage_valid``). With both, the multipliers are free in 7 cycles of 13, so the 16 entries take up
+       to 32 cycles and p_3 of RB 0 lands by b + 42 against b + 26, inside the margin of section Window
+       start
+     - -1,420
    * - 2
-     - v_m p_m on the result multipliers in cycles 1 and 2 of a load frame, two on each
-     - the result products use frame cycles 6 to 9 only, and the interference sum starts at most two
-       steps later
+     - v_m p_m on the result multipliers, issued in frame cycles 1 and 2, two on each
+     - the result products are issued in frame cycles 5 to 8 only, and the interference sum starts one
+       step later than in 1.1
      - -480
    * - 3
      - refine step takes -(t - 2^31) by negated Booth digits and T 2^31 + 2^30 as one more row, so the
-       correction rows, the negation and the third copy of T go, and only bits 47:31 get a full adder
+       correction rows, the negation and the third copy of T go. Only bits 47:31 get a full adder, and
+       columns 30:0 keep their full carry chain into column 31, which X = 2^k needs
      - same sum, rounded at the same bit
      - -280
    * - 4
      - two tone slots instead of three
-     - tone k+2's first slot write comes at least two cycles after tone k's last SINR read (below)
+     - tone k+2's first slot write comes three cycles after tone k's last read of the same entry (below)
      - -370
    * - 5
-     - beat saturation from the product's upper bits under a mask, one exponent decode for the half
-       bit and both shifts
+     - beat saturation from the bits above the kept field under a mask, one exponent decode for the
+       half bit and both shifts. The half joins the product first, so the range is decided on the
+       rounded value and a kept field of all ones with its half set saturates
      - same sat16 and rnd
      - -220
    * - 6
-     - same change for the SINR rounding
+     - SINR rounding from the product shifted by 7 + k', which overflows at 2^17 - 1 or more, so the
+       carry of the half is included
      - same satu16 and rnd
      - -90
    * - 7
-     - the exponent k travels once with the layer index, not through every stage
+     - the exponent k leaves the reciprocal at its normalize stage and goes straight to the tone slot
+       (d_l) or to a register per layer (n_l), instead of riding every stage
      - same value at the beat
      - -90
    * - 8
@@ -288,9 +294,9 @@ Estimates are in scaled cells.
    * -
      - unit estimate
      -
-     - 12,040
+     - 12,200
 
-The estimate is 12,000 cells, not the 9,000 we aimed for. The gap is in flops and selects: after these
+The estimate is 12,200 cells, not the 9,000 we aimed for. The gap is in flops and selects: after these
 items the unit still holds about 1,500 flops (tone slots, z capture, the pipeline registers that
 carry carry-save pairs) and the stage word entry select, which a price per partial-product bit does not
 count. We know of one more item of size. The blend reads the same staging word entry by entry, so one
@@ -298,13 +304,19 @@ count. We know of one more item of size. The blend reads the same staging word e
 claims the staging register while its channel powers are being formed, which the present schedule
 does not give.
 
+The first synthesis of the reworked unit (``make synth`` on commit ``bce1a9c``, report
+``synth_units.txt``) gives 12,802 cells, 1,527 flops and 1,673 um2, against 15,227 cells and 1,877
+flops in release 1.1. It is 600 cells over the estimate. The operand registers of the result multipliers
+hold both multiplicands (34 flops), because squares and weight products give each multiplier its own.
+
 Schedule
 ^^^^^^^^
 
 Steps count from ``tone_load``, which is asserted in frame cycle 1, so step s is frame cycle s + 1
 modulo 13. Tone k's z arrives in cycle 4 of the frame after its compute frame, which is step 29 or
 later, and its beats move as in release 1.1. E is the estimate multiplier, R the refine multiplier,
-MI and MQ the result multipliers.
+MI and MQ the result multipliers. A step below is the cycle in which the work is done, and its
+result is registered at the end of that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -314,61 +326,68 @@ MI and MQ the result multipliers.
      - work
    * - 0 to 1
      - 1 to 2
-     - v_m p_m on MI (m = 0, 1) and MQ (m = 2, 3)
-   * - 5 to 12
-     - 6 to 0
-     - I_l, then d_0 to d_3 and n_0 to n_3 (one a step)
+     - v_m p_m operands into MI (m = 0, 1) and MQ (m = 2, 3), products in steps 2 and 3
+   * - 3
+     - 4
+     - noise sampled, as in 1.1
+   * - 4 to 11
+     - 5 to 12
+     - I_l for d_0 to d_3, then n_0 to n_3, and the denominators one step later
+   * - 6 to 13
+     - 7 to 1
+     - normalize, and k of d_0 to d_3 into the tone slot in steps 7 to 10
    * - 8 to 15
      - 9 to 3
-     - seed lookups
-   * - 9 to 16
-     - 10 to 4
      - estimates m16 T on E
-   * - 11 to 18
-     - 12 to 6
+   * - 10 to 17
+     - 11 to 5
      - refinements on R
-   * - 13 to 16
-     - 1 to 4
-     - r and k of d_0 to d_3 into the tone slot
-   * - 17 to 20
-     - 5 to 8
+   * - 12 to 15
+     - 0 to 3
+     - r of d_0 to d_3 into the tone slot
+   * - 16 to 19
+     - 4 to 7
      - SINR products p_l r'_l on E
-   * - 19 to 22
-     - 7 to 10
-     - SINR_0 to SINR_3 into the tone slot
-   * - z + 2 to z + 5
+   * - 18 to 21
      - 6 to 9
-     - the eight result products on MI and MQ, beats as in release 1.1
+     - SINR_0 to SINR_3 into the tone slot
+   * - z + 1 to z + 4
+     - 5 to 8
+     - the eight result operands into MI and MQ, beats as in release 1.1
    * - any
-     - 0, 3 to 5, 10 to 12
-     - squares of the staged word on MI and MQ, and 1, 2 when no tone loads
+     - any other
+     - squares of the staged word on MI and MQ, one entry a cycle
 
-Each multiplier's uses for one tone fall within 13 consecutive steps (E 9 to 20, R 11 to 18), and tone
+Each multiplier's uses for one tone fall within 13 consecutive steps (E 8 to 19, R 10 to 17), and tone
 loads are at least 13 cycles apart, so two tones never meet on one multiplier. MI and MQ are shared by
-frame cycle, not by step, because both ``tone_load`` and z sit on the frame grid. The d_l are needed
-at step 30 + l and SINR_l at step 33 + l at the earliest, so the chain has 13 steps to spare.
+frame cycle, not by step, because both ``tone_load`` and z sit on the frame grid. Results have priority,
+then the weight products, so a square waits for the next free cycle and the power count stops with it.
+A new ``stage_valid`` still restarts the count and drops the squares in flight.
 
 Two slots are enough for the following reason. Tone k+2 is loaded no earlier than cycle 1 of the frame
-in which tone k's z arrives, and its first slot write comes 13 steps later, in cycle 1 of the next frame.
-Tone k's last read is its SINR_3 in cycle 11 of the frame in which its z arrived. Three tones are
-then in flight (k waiting for beats, k+1 loaded, k+2 in the reciprocal), but only two of them hold a
-slot at once.
+in which tone k's z arrives. Tone k reads k and r of layer l for its result operands in cycle 5 + l of
+that frame and its SINR_l for the beat in cycle 8 + l. Tone k+2 writes k of layer l in step 7 + l
+(cycle 8 + l), r in step 12 + l (cycle 0 + l of the next frame) and SINR_l in step 18 + l (cycle 6 + l of
+the next frame), so every write comes at least three cycles after the read of the same entry. The k and
+r writes take the slot of the tone in step 11 and the SINR writes a copy of it, because the next tone
+may load in step 13. The exponents of n_l are read at the SINR rounding in steps 18 to 21 and rewritten
+by the next tone from step 24.
 
-Seed table shared with re-estimation. Re-estimation looks up layer l in step 1 of its own sequence,
-which is frame cycles 5 to 8 of a blend load frame. Our lookups take frame cycles 9 to 3, so the two
-never meet. The cost is the one step by which our chain moves, which the 13 spare steps cover, and a
-register at the far end, because the table's output crosses from the east edge to the channel pair. That
-register moves re-estimation's steps after the seed by one, and its interleave of the blend multipliers
-(steps 2, 4 and 7) must be checked again against a blend that starts 15 cycles after ``energy_last``.
-It saves about 510 cells in re-estimation.
+The seed table stays in this unit (section Re-estimation, Seed table).
 
-Risks:
+Risks and checks:
 
-- The power path of item 1 takes up to 13 cycles more. The late-window runs and the 609-point sweep
-  must show the same start edges.
-- Item 4 has a margin of two cycles, so the frame-table check must include the slot reuse.
-- Item 3 changes the refine tree. All 32,768 values of m16 can be compared with the model's reciprocal.
-- MI and MQ gain an operand select in front of the Booth recoding. The 550 ps goal must still hold.
+- The power path of item 1 takes up to 16 cycles more with traffic and none without. The late-window
+  bench runs and the 609-run sweep (``make late-window``) must show the same start edges.
+- Item 4 has a margin of three cycles. The frame-table check does not model the unit's slots, so the
+  margin rests on the argument above and on the bench and unit runs with back-to-back tones.
+- Items 3, 5 and 6 are checked by ``make norm-unit``. It compares the reciprocal with the model on all
+  32,768 values of m16 and on both ends of every exponent, and the unit's beats and powers with the
+  model on random tones and on the edge cases of the rounding (z16 = 16384 with d = 1024, 16 x 65535
+  with k = 0, and a SINR with n = 7 and p = 1792). ``make norm-unit-fault`` shows it failing on a
+  dropped carry into column 31 and on saturation without the carry of the half.
+- The operand select of MI and MQ sits before their operand registers, so the multiplier stage keeps
+  its depth. The 550 ps goal is judged in the block's placement run.
 
 Correlation and blend
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1065,18 +1084,20 @@ RB 0 takes the following path from the edge b at which its fourth row moves:
      - b + 4
    * - ``stage_valid`` starts the channel powers
      - b + 5
-   * - p_3 written and ``power_ready`` set, after 16 entries at one a cycle and five pipeline stages
-     - b + 26
+   * - p_3 written and ``power_ready`` set, after 16 entries at one a cycle and five pipeline stages,
+       or up to 16 cycles later while result and weight products take the multipliers (section
+       Normalization, Rework)
+     - b + 26 to b + 42
    * - the sequencer's pending flag clears, and a boundary load may be decided
-     - b + 27
+     - b + 27 to b + 43
 
 The prefetch also needs the staging register. The current window's last boundary load (tone 180 of its
 last pass) frees it, and the prefetch may start in cycle 4 of the frame after that load frame, so
-the powers are ready eight frames before the decision that a back-to-back start needs.
+the powers are ready at least seven frames before the decision that a back-to-back start needs.
 
 The later words follow RB 0 on the link at least five cycles apart (four rows and the cycle in which the
 loader's word register is written), so the window's last channel beat comes at least 75 cycles after b.
-The RB 0 path is then done at least 48 cycles before the last beat, and the last beat (row 3 of RB 15, at
+The RB 0 path is then done at least 32 cycles before the last beat, and the last beat (row 3 of RB 15, at
 edge B) sets the start alone:
 
 .. list-table::
