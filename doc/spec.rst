@@ -368,10 +368,10 @@ Two slots are enough for the following reason. Tone k+2 is loaded no earlier tha
 in which tone k's z arrives. Tone k reads k and r of layer l for its result operands in cycle 5 + l of
 that frame and its SINR_l for the beat in cycle 8 + l. Tone k+2 writes k of layer l in step 7 + l
 (cycle 8 + l), r in step 12 + l (cycle 0 + l of the next frame) and SINR_l in step 18 + l (cycle 6 + l of
-the next frame), so every write comes at least three cycles after the read of the same entry. The k and
-r writes take the slot of the tone in step 11 and the SINR writes a copy of it, because the next tone
-may load in step 13. The exponents of n_l are read at the SINR rounding in steps 18 to 21 and rewritten
-by the next tone from step 24.
+the next frame), so every write comes at least three cycles after the read of the same entry. The k
+writes take the tone's slot directly, and the r and SINR writes a copy of it made in step 11, because
+the next tone may load in step 13. The exponents of n_l are read a cycle before the SINR rounding, in
+steps 17 to 20, and rewritten by the next tone from step 24.
 
 The seed table stays in this unit (section Re-estimation, Seed table).
 

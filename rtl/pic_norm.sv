@@ -606,12 +606,13 @@ module pic_norm #(
 
   // SINR
   // satu16(rnd(p r', 8 + k')) from the product shifted by 7 + k'. The rounded value overflows when
-  // the field above its half is 2^17 - 1 or more, so the carry of the half decides as well.
+  // the field above its half is 2^17 - 1 or more, so the carry of the half decides as well. k' is
+  // selected a cycle early, because the select would otherwise sit in front of the shift.
   logic [1:0]  sinr_layer_q;
   logic        sinr_valid_q;
   logic [1:0]  sinr_product_layer_q;
   logic        sinr_product_valid_q;
-  logic [4:0]  sinr_exponent;
+  logic [4:0]  sinr_product_exponent_q;
   logic [23:0] sinr_field;
   logic        sinr_over;
   logic [15:0] sinr_rounded;
@@ -619,6 +620,7 @@ module pic_norm #(
   always_ff @(posedge clk) begin
     sinr_layer_q <= result_count_q[1:0];
     sinr_product_layer_q <= sinr_layer_q;
+    sinr_product_exponent_q <= sinr_exponent_q[sinr_layer_q];
   end
 
   always_ff @(posedge clk) begin
@@ -631,8 +633,7 @@ module pic_norm #(
     end
   end
 
-  assign sinr_exponent = sinr_exponent_q[sinr_product_layer_q];
-  assign sinr_field = 24'(sinr_product >> (6'd7 + 6'(sinr_exponent)));
+  assign sinr_field = 24'(sinr_product >> (6'd7 + 6'(sinr_product_exponent_q)));
   assign sinr_over = (sinr_field[23:17] != '0) || (&sinr_field[16:0]);
   assign sinr_rounded = sinr_field[16:1] + 16'(sinr_field[0]);
 
