@@ -304,10 +304,11 @@ count. We know of one more item of size. The blend reads the same staging word e
 claims the staging register while its channel powers are being formed, which the present schedule
 does not give.
 
-The first synthesis of the reworked unit (``make synth`` on commit ``bce1a9c``, report
-``synth_units.txt``) gives 12,802 cells, 1,527 flops and 1,673 um2, against 15,227 cells and 1,877
-flops in release 1.1. It is 600 cells over the estimate. The operand registers of the result multipliers
-hold both multiplicands (34 flops), because squares and weight products give each multiplier its own.
+The first synthesis of the reworked unit (``make synth`` on commit ``ec08c78``, report
+``synth_units.txt``) gives 12,787 cells, 1,532 flops and 1,670 um2, against 15,227 cells and 1,877
+flops in release 1.1. It is about 600 cells over the estimate. The operand registers of the result
+multipliers hold both multiplicands (34 flops), because squares and weight products give each multiplier
+its own.
 
 Schedule
 ^^^^^^^^
@@ -384,8 +385,10 @@ Risks and checks:
 - Items 3, 5 and 6 are checked by ``make norm-unit``. It compares the reciprocal with the model on all
   32,768 values of m16 and on both ends of every exponent, and the unit's beats and powers with the
   model on random tones and on the edge cases of the rounding (z16 = 16384 with d = 1024, 16 x 65535
-  with k = 0, and a SINR with n = 7 and p = 1792). ``make norm-unit-fault`` shows it failing on a
-  dropped carry into column 31 and on saturation without the carry of the half.
+  with k = 0, and a SINR with n = 7 and p = 1792). On ``ec08c78`` it passes 36,850 reciprocals and
+  1,764 beats of 441 tones, with the powers in 21 cycles alone and at most 35 with traffic.
+  ``make norm-unit-fault`` shows it failing on a dropped carry into column 31 and on beat and SINR
+  saturation without the carry of the half.
 - The operand select of MI and MQ sits before their operand registers, so the multiplier stage keeps
   its depth. The 550 ps goal is judged in the block's placement run.
 
