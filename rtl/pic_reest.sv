@@ -24,29 +24,84 @@ module pic_reest #(
   localparam int LAYERS = 4;
   localparam int ANTENNAS = 4;
 
+  // BLEND SEQUENCE
+  // Entry i = 4j + l reads C'[j][l] at blend_start + i, because the next RB may load row j from
+  // blend_start + 12 + j on.
+  logic       blend_active_q;
+  logic [3:0] blend_count_q;
+  logic [3:0] read_index;
+  logic       read_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      blend_active_q <= 1'b0;
+      blend_count_q <= '0;
+    end else if (blend_start) begin
+      blend_active_q <= 1'b1;
+      blend_count_q <= 4'd1;
+    end else if (blend_active_q) begin
+      blend_active_q <= blend_count_q != 4'd15;
+      blend_count_q <= blend_count_q + 4'd1;
+    end
+  end
+
+  assign read_index = blend_active_q ? blend_count_q : 4'd0;
+  assign read_valid = blend_start | blend_active_q;
+
+  // The last tone still writes rows 1 to 3 while row 0 of layers 0 to 2 is read, so those three entries
+  // are read directly. Every other entry is read through its layer's row select.
+  logic [LAYERS-1:0] read_direct;
+  logic [LAYERS-1:0] read_through_select;
+
+  always_comb begin
+    for (int l = 0; l < LAYERS; l++) begin
+      read_direct[l] = read_valid && (read_index == 4'(l)) && (l != LAYERS - 1);
+      read_through_select[l] = read_valid && (read_index[1:0] == 2'(l)) && !read_direct[l];
+    end
+  end
+
   // CORRELATION
-  // One antenna row arrives a cycle, so one adder pair per layer serves its four accumulators.
-  logic [73:0] correlation_q [ANTENNAS][LAYERS];  // C[j][l], I in 36:0, Q in 73:37
-  logic [73:0] correlation_base [LAYERS];
-  logic [73:0] correlation_sum [LAYERS];
+  // C' = C / 8 is kept, because bits 2:0 of every lane product are zero. One antenna row arrives a cycle,
+  // so one adder pair per layer serves its four accumulators.
+  logic [59:0] correlation_q [ANTENNAS][LAYERS];  // C'[j][l], I in 29:0, Q in 59:30
+  logic [59:0] row_selected [LAYERS];
+  logic [59:0] correlation_base [LAYERS];
+  logic [59:0] correlation_sum [LAYERS];
 
   for (genvar l = 0; l < LAYERS; l++) begin : g_correlation
-    assign correlation_base[l] = corr_first ? 74'd0 : correlation_q[corr_antenna][l];
+    logic [ANTENNAS-1:0] row_select;
+
+    always_comb begin
+      for (int j = 0; j < ANTENNAS; j++) begin
+        row_select[j] = read_through_select[l] ? (read_index[3:2] == 2'(j)) : (corr_antenna == 2'(j));
+      end
+    end
+
+    always_comb begin
+      row_selected[l] = '0;
+      for (int j = 0; j < ANTENNAS; j++) begin
+        row_selected[l] = row_selected[l] | (correlation_q[j][l] & {60{row_select[j]}});
+      end
+    end
+
+    // A blend read can hold the select while the next RB's first products land, so the first-tone zero
+    // comes after the select.
+    assign correlation_base[l] = row_selected[l] & {60{~corr_first}};
 
     pic_adder #(
-      .WIDTH(37)
+      .WIDTH(30)
     ) in_phase_adder (
-      .a  (correlation_base[l][36:0]),
-      .b  (37'($signed(corr_product[66*l +: 33]))),
-      .sum(correlation_sum[l][36:0])
+      .a  (correlation_base[l][29:0]),
+      .b  (corr_product[66*l+3 +: 30]),
+      .sum(correlation_sum[l][29:0])
     );
 
     pic_adder #(
-      .WIDTH(37)
+      .WIDTH(30)
     ) quadrature_adder (
-      .a  (correlation_base[l][73:37]),
-      .b  (37'($signed(corr_product[66*l+33 +: 33]))),
-      .sum(correlation_sum[l][73:37])
+      .a  (correlation_base[l][59:30]),
+      .b  (corr_product[66*l+36 +: 30]),
+      .sum(correlation_sum[l][59:30])
     );
   end
 
@@ -153,7 +208,6 @@ module pic_reest #(
   logic [22:0] energy_next;
   logic [22:0] recip_value_q;
   logic        recip_request_q;
-  logic [LAYERS-1:0] guard_q;    // E_l < 1024, column kept
 
   pic_carry_save #(
     .ROWS (3),
@@ -179,9 +233,6 @@ module pic_reest #(
       if (square_valid_q && square_layer_q == 2'(l)) begin
         energy_q[l] <= energy_next;
       end
-      if (square_valid_q && square_last_q && square_layer_q == 2'(l)) begin
-        guard_q[l] <= energy_next < 23'd1024;
-      end
     end
     recip_value_q <= (energy_next == 23'd0) ? 23'd1 : energy_next;
   end
@@ -199,11 +250,11 @@ module pic_reest #(
   // BLEND FACTORS
   // f_l = w recip(E_l) is formed on the blend multipliers, which are idle from energy_last until
   // blend_start. The Newton-Raphson step of the reciprocal takes m16 T on the in-phase multiplier and
-  // T (t - 2^31) on the quadrature one, then w r goes back to the in-phase one in the cycle in which
-  // a separate reciprocal would have delivered r. Layer l enters in cycle 3 + l after energy_last:
+  // T (t - 2^31) on the quadrature one, then w r goes back to the in-phase one. Layer l enters in cycle
+  // 3 + l after energy_last:
   //
   //   step  0 normalize   1 seed   2 m16 T   3 t   4 T (t - 2^31)   5 r   6 r and w
-  //         7 w r   8 f   9 factor_q
+  //         7 w r   8 f   9 factor ring
   //
   // so the in-phase multiplier takes steps 2 and 7 and the quadrature one step 4, and four layers
   // never meet on one of them. An energy_last must therefore not come from 13 cycles before to 12
@@ -222,7 +273,6 @@ module pic_reest #(
   localparam logic [4095:0] SEED = seed_table();
 
   logic [STEPS-1:1] recip_step_q;  // a layer is in step s
-  logic [4:0]       recip_exponent_q [1:STEPS-1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -247,10 +297,6 @@ module pic_reest #(
 
   always_ff @(posedge clk) begin
     normal_fraction_q <= 15'((26'(recip_value_q) << (5'd25 - lead)) >> 10);
-    recip_exponent_q[1] <= lead;
-    for (int s = 2; s < STEPS; s++) begin
-      recip_exponent_q[s] <= recip_exponent_q[s-1];
-    end
   end
 
   // seed lookup, held to step 5
@@ -276,102 +322,92 @@ module pic_reest #(
     recip_weight_q <= weight;
   end
 
-  logic [1:0]  factor_count_q;
-  logic [23:0] factor_q [LAYERS];  // f_l = w r
-  logic [4:0]  factor_exponent_q [LAYERS];
+  // FACTOR AND EXPONENT RINGS
+  // Each ring shifts a new value in at its tail and turns once in every multiplier cycle of a blend,
+  // so stalls between frames never move it. Four fills leave layer 0 at the head, and the 16 turns of
+  // a blend bring it back. A fill wins over a turn, which the schedule above never asks for.
+  logic [23:0] factor_q [LAYERS];           // f_l = w r
+  logic [4:0]  factor_exponent_q [LAYERS];  // k of E_l
   logic [23:0] factor;
+  logic        ring_turn;
+
+  assign ring_turn = read_valid_q;
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < LAYERS; l++) begin
-      if (recip_step_q[9] && factor_count_q == 2'(l)) begin
-        factor_q[l] <= factor;
-        factor_exponent_q[l] <= recip_exponent_q[9];
+    if (recip_step_q[9] || ring_turn) begin
+      for (int l = 0; l < LAYERS - 1; l++) begin
+        factor_q[l] <= factor_q[l+1];
       end
+      factor_q[LAYERS-1] <= recip_step_q[9] ? factor : factor_q[0];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      factor_count_q <= '0;
-    end else if (recip_step_q[9]) begin
-      factor_count_q <= factor_count_q + 2'd1;
+    if (recip_request_q || ring_turn) begin
+      for (int l = 0; l < LAYERS - 1; l++) begin
+        factor_exponent_q[l] <= factor_exponent_q[l+1];
+      end
+      factor_exponent_q[LAYERS-1] <= recip_request_q ? lead : factor_exponent_q[0];
     end
   end
 
   // BLEND READ
-  // C[j][l] is read at exactly blend_start + 4j + l, because the next RB may load row j from
-  // blend_start + 12 + j on.
-  logic       blend_active_q;
-  logic [3:0] blend_count_q;
-  logic [3:0] read_index;
-  logic [73:0] read_correlation_q;
-  logic [23:0] read_factor_q;
-  logic [4:0]  read_exponent_q;
-  logic        read_guard_q;
-  logic [3:0]  read_index_q;
+  logic [59:0] read_correlation;
+  logic [59:0] read_correlation_q;
   logic        read_valid_q;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      blend_active_q <= 1'b0;
-      blend_count_q <= '0;
-    end else if (blend_start) begin
-      blend_active_q <= 1'b1;
-      blend_count_q <= 4'd1;
-    end else if (blend_active_q) begin
-      blend_active_q <= blend_count_q != 4'd15;
-      blend_count_q <= blend_count_q + 4'd1;
+  always_comb begin
+    read_correlation = '0;
+    for (int l = 0; l < LAYERS; l++) begin
+      read_correlation = read_correlation | (row_selected[l] & {60{read_through_select[l]}}) |
+                         (correlation_q[0][l] & {60{read_direct[l]}});
     end
   end
 
-  assign read_index = blend_active_q ? blend_count_q : 4'd0;
-
   always_ff @(posedge clk) begin
-    read_correlation_q <= correlation_q[read_index[3:2]][read_index[1:0]];
-    read_factor_q <= factor_q[read_index[1:0]];
-    read_exponent_q <= factor_exponent_q[read_index[1:0]];
-    read_guard_q <= guard_q[read_index[1:0]];
-    read_index_q <= read_index;
+    read_correlation_q <= read_correlation;
   end
 
   // BLEND PRODUCTS
-  // C f as carry-save pairs, f recoded. The reciprocal steps take the multipliers over in their
+  // C' f as carry-save pairs, f recoded. The reciprocal steps take the multipliers over in their
   // cycles.
-  logic [36:0] multiplicand_i;
+  logic [29:0] multiplicand_i;
   logic [24:0] multiplier_i;
-  logic [36:0] multiplicand_q;
-  logic [61:0] partial_i_sum;
-  logic [61:0] partial_i_carry;
-  logic [61:0] partial_q_sum;
-  logic [61:0] partial_q_carry;
-  logic [61:0] partial_i_sum_q;
-  logic [61:0] partial_i_carry_q;
-  logic [61:0] partial_q_sum_q;
-  logic [61:0] partial_q_carry_q;
+  logic [29:0] multiplicand_q;
+  logic [24:0] multiplier_q;
+  logic [53:0] partial_i_sum;
+  logic [53:0] partial_i_carry;
+  logic [53:0] partial_q_sum;
+  logic [53:0] partial_q_carry;
+  logic [53:0] partial_i_sum_q;
+  logic [53:0] partial_i_carry_q;
+  logic [53:0] partial_q_sum_q;
+  logic [53:0] partial_q_carry_q;
   logic [4:0]  partial_exponent_q;
-  logic        partial_guard_q;
-  logic [3:0]  partial_index_q;
   logic        partial_valid_q;
-  logic [61:0] sum_i_q;
+  logic [53:0] sum_i_q;  // bit 24 unused
 
   always_comb begin
     if (recip_step_q[2]) begin
-      multiplicand_i = 37'({2'b01, seed_fraction_q});
+      multiplicand_i = 30'({2'b01, seed_fraction_q});
       multiplier_i = 25'(seed_q[2]);
     end else if (recip_step_q[7]) begin
-      multiplicand_i = 37'(recip_mantissa_q);
+      multiplicand_i = 30'(recip_mantissa_q);
       multiplier_i = 25'(recip_weight_q);
     end else begin
-      multiplicand_i = read_correlation_q[36:0];
-      multiplier_i = {1'b0, read_factor_q};
+      multiplicand_i = read_correlation_q[29:0];
+      multiplier_i = {1'b0, factor_q[0]};
     end
-    multiplicand_q = recip_step_q[4] ? 37'($signed(sum_i_q[22:0])) : read_correlation_q[73:37];
+    if (recip_step_q[4]) begin
+      multiplicand_q = 30'($signed(sum_i_q[22:0]));
+      multiplier_q = 25'(seed_q[4]);
+    end else begin
+      multiplicand_q = read_correlation_q[59:30];
+      multiplier_q = {1'b0, factor_q[0]};
+    end
   end
 
   pic_multiplier #(
-    .MULTIPLICAND_WIDTH(37),
+    .MULTIPLICAND_WIDTH(30),
     .MULTIPLIER_WIDTH  (25),
-    .WIDTH             (62)
+    .WIDTH             (54)
   ) product_in_phase (
     .multiplicand(multiplicand_i),
     .multiplier  (multiplier_i),
@@ -380,12 +416,12 @@ module pic_reest #(
   );
 
   pic_multiplier #(
-    .MULTIPLICAND_WIDTH(37),
+    .MULTIPLICAND_WIDTH(30),
     .MULTIPLIER_WIDTH  (25),
-    .WIDTH             (62)
+    .WIDTH             (54)
   ) product_quadrature (
     .multiplicand(multiplicand_q),
-    .multiplier  (recip_step_q[4] ? 25'(seed_q[4]) : {1'b0, read_factor_q}),
+    .multiplier  (multiplier_q),
     .sum         (partial_q_sum),
     .carry       (partial_q_carry)
   );
@@ -395,50 +431,28 @@ module pic_reest #(
     partial_i_carry_q <= partial_i_carry;
     partial_q_sum_q <= partial_q_sum;
     partial_q_carry_q <= partial_q_carry;
-    partial_exponent_q <= read_exponent_q;
-    partial_guard_q <= read_guard_q;
-    partial_index_q <= read_index_q;
+    partial_exponent_q <= factor_exponent_q[0];
   end
 
-  // sum with the rounding half of 2^(19 + k)
-  // In step 5 the quadrature sum forms T 2^31 + 2^30 - T (t - 2^31) instead, the product negated as
-  // the inverted pair plus two. Steps 3 and 8 take the in-phase pair alone.
-  logic [15:0][31:0]  stage_entry;  // h[a][l] at 4a + l
-  logic [61:0]        round_half;
-  logic [61:0]        addend_i;
-  logic [61:0]        addend_q;
-  logic [61:0]        invert_q;
-  logic [61:0]        total_i_sum;
-  logic [61:0]        total_i_carry;
-  logic [61:0]        total_q_sum;
-  logic [61:0]        total_q_carry;
-  logic [61:0]        total_i;
-  logic [61:0]        total_q;
-  logic signed [61:0] sum_q_q;
-  logic [31:0]        sum_entry_q;
-  logic [4:0]         sum_exponent_q;
-  logic               sum_guard_q;
-  logic [3:0]         sum_index_q;
-  logic               sum_valid_q;
+  // sums
+  // In step 5 the quadrature sum forms T 2^31 + 2^30 - T (t - 2^31), the product negated as the
+  // inverted pair plus two. The blend's rounding half is added later, as the carry into the blend add.
+  logic [53:0]  addend_q;
+  logic [53:0]  invert_q;
+  logic [53:0]  total_q_sum;
+  logic [53:0]  total_q_carry;
+  logic [53:0]  total_i;
+  logic [53:0]  total_q;
+  logic [53:25] sum_q_q;
+  logic [4:0]   sum_exponent_q;
+  logic         sum_valid_q;
 
-  assign stage_entry = stage_word;
-  assign round_half = 62'd1 << (6'd18 + 6'(partial_exponent_q));
-  assign addend_i = (recip_step_q[3] || recip_step_q[8]) ? 62'd0 : round_half;
-  assign addend_q = recip_step_q[5] ? (62'(seed_q[5]) << 31) + (62'd1 << 30) + 62'd2 : round_half;
-  assign invert_q = {62{recip_step_q[5]}};
+  assign addend_q = recip_step_q[5] ? (54'(seed_q[5]) << 31) + (54'd1 << 30) + 54'd2 : 54'd0;
+  assign invert_q = {54{recip_step_q[5]}};
 
   pic_carry_save #(
     .ROWS (3),
-    .WIDTH(62)
-  ) total_in_phase_rows (
-    .rows ({addend_i, partial_i_carry_q, partial_i_sum_q}),
-    .sum  (total_i_sum),
-    .carry(total_i_carry)
-  );
-
-  pic_carry_save #(
-    .ROWS (3),
-    .WIDTH(62)
+    .WIDTH(54)
   ) total_quadrature_rows (
     .rows ({addend_q, partial_q_carry_q ^ invert_q, partial_q_sum_q ^ invert_q}),
     .sum  (total_q_sum),
@@ -446,15 +460,15 @@ module pic_reest #(
   );
 
   pic_adder #(
-    .WIDTH(62)
+    .WIDTH(54)
   ) total_in_phase (
-    .a  (total_i_sum),
-    .b  (total_i_carry),
+    .a  (partial_i_sum_q),
+    .b  (partial_i_carry_q),
     .sum(total_i)
   );
 
   pic_adder #(
-    .WIDTH(62)
+    .WIDTH(54)
   ) total_quadrature (
     .a  (total_q_sum),
     .b  (total_q_carry),
@@ -463,67 +477,80 @@ module pic_reest #(
 
   always_ff @(posedge clk) begin
     sum_i_q <= total_i;
-    sum_q_q <= total_q;
-    sum_entry_q <= stage_entry[partial_index_q];
+    sum_q_q <= total_q[53:25];
     sum_exponent_q <= partial_exponent_q;
-    sum_guard_q <= partial_guard_q;
-    sum_index_q <= partial_index_q;
   end
 
   assign refined = sum_q_q[47:31];
   assign factor = sum_i_q[23:0];
 
   // CLIP
-  // The shifted correction is clipped to 18 bits. Beyond that h + correction saturates the same way,
-  // so the narrow add below gives the full-width result.
-  function automatic logic [17:0] clip(input logic signed [61:0] sum, input logic [5:0] shift);
-    logic signed [61:0] shifted;
+  // y = C' f >> (15 + k), so the correction rnd(C' f, 16 + k) is y / 2 rounded up. A blended layer has
+  // k of 10 to 22. Beyond 20 bits h + y / 2 saturates the same way, so y saturates there.
+  function automatic logic [19:0] clip(input logic signed [53:25] sum, input logic [4:0] exponent);
+    logic signed [28:0] shifted;
 
-    shifted = sum >>> shift;
-    if (shifted > 62'sd131071) begin
-      return 18'h1ffff;
-    end else if (shifted < -62'sd131072) begin
-      return 18'h20000;
+    shifted = sum >>> 4'(exponent - 5'd10);
+    if (shifted > 29'sd524287) begin
+      return 20'h7ffff;
+    end else if (shifted < -29'sd524288) begin
+      return 20'h80000;
     end
-    return shifted[17:0];
+    return shifted[19:0];
   endfunction
 
-  logic [17:0] clip_i_q;
-  logic [17:0] clip_q_q;
-  logic [31:0] clip_entry_q;
-  logic        clip_guard_q;
-  logic [3:0]  clip_index_q;
+  logic [19:0] clip_i_q;
+  logic [19:0] clip_q_q;
+  logic        clip_guard_q;  // E_l < 1024, column kept
   logic        clip_valid_q;
+  logic [3:0]  entry_count_q;
 
   always_ff @(posedge clk) begin
-    clip_i_q <= clip($signed(sum_i_q), 6'd19 + 6'(sum_exponent_q));
-    clip_q_q <= clip(sum_q_q, 6'd19 + 6'(sum_exponent_q));
-    clip_entry_q <= sum_entry_q;
-    clip_guard_q <= sum_guard_q;
-    clip_index_q <= sum_index_q;
+    clip_i_q <= clip(sum_i_q[53:25], sum_exponent_q);
+    clip_q_q <= clip(sum_q_q, sum_exponent_q);
+    clip_guard_q <= sum_exponent_q < 5'd10;
   end
 
   // BLEND ENTRY
-  function automatic logic [15:0] blend_part(input logic signed [15:0] entry, input logic signed [17:0] correction);
-    logic signed [18:0] total;
+  // Entry i stays in the staging register until its own write, so it is selected here. The half of the
+  // rounding is y[0], taken as the carry in.
+  function automatic logic [15:0] blend_part(input logic signed [15:0] entry, input logic signed [19:0] correction);
+    logic signed [19:0] half;
+    logic signed [19:0] total;
 
-    total = 19'(entry) + 19'(correction);
-    if (total > 19'sd32767) begin
+    half = correction >>> 1;
+    total = 20'(entry) + half + 20'(correction[0]);
+    if (total > 20'sd32767) begin
       return 16'h7fff;
-    end else if (total < -19'sd32768) begin
+    end else if (total < -20'sd32768) begin
       return 16'h8000;
     end
     return total[15:0];
   endfunction
 
+  logic [15:0][31:0] stage_entry;  // h[a][l] at 4a + l
+  logic [31:0]       clip_entry;
+
+  assign stage_entry = stage_word;
+  assign clip_entry = stage_entry[entry_count_q];
+
   always_ff @(posedge clk) begin
     if (clip_guard_q) begin
-      blend_entry <= clip_entry_q;
+      blend_entry <= clip_entry;
     end else begin
-      blend_entry[15:0] <= blend_part(clip_entry_q[15:0], clip_i_q);
-      blend_entry[31:16] <= blend_part(clip_entry_q[31:16], clip_q_q);
+      blend_entry[15:0] <= blend_part(clip_entry[15:0], clip_i_q);
+      blend_entry[31:16] <= blend_part(clip_entry[31:16], clip_q_q);
     end
-    blend_entry_index <= clip_index_q;
+    blend_entry_index <= entry_count_q;
+  end
+
+  // Blends are always 16 entries, so the count is back at 0 when the next one starts.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_count_q <= '0;
+    end else if (clip_valid_q) begin
+      entry_count_q <= entry_count_q + 4'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -535,7 +562,7 @@ module pic_reest #(
       blend_entry_valid <= 1'b0;
       blend_done <= 1'b0;
     end else begin
-      read_valid_q <= blend_start | blend_active_q;
+      read_valid_q <= read_valid;
       partial_valid_q <= read_valid_q;
       sum_valid_q <= partial_valid_q;
       clip_valid_q <= sum_valid_q;
