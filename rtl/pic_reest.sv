@@ -31,6 +31,7 @@ module pic_reest #(
   logic [3:0] blend_count_q;
   logic [3:0] read_index;
   logic       read_valid;
+  logic       read_valid_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -351,7 +352,6 @@ module pic_reest #(
   // BLEND READ
   logic [59:0] read_correlation;
   logic [59:0] read_correlation_q;
-  logic        read_valid_q;
 
   always_comb begin
     read_correlation = '0;
