@@ -16,7 +16,7 @@ SETUP := flow/setup.tcl
 SESSION := flow/setup.tcl flow/session.tcl flow/report.tcl flow/clock.tcl
 
 .PHONY: all synth floorplan pdn global place image image-final ci front early check-floorplan check-floorplan-fault \
-        model-test frame-table frame-table-fault reset-x reset-x-fault norm-unit norm-unit-fault mutant-proofs mutant-proofs-fault mutant-proofs-reest \
+        model-test frame-table frame-table-fault reset-x reset-x-fault norm-unit norm-unit-fault mutant-proofs mutant-proofs-fault \
         mutant-proofs-hold mutant-proofs-hold-fault \
         feed-points feed-points-check outline \
         signoff signoff-run check-final scan-shift scan-shift-fault clean FORCE
@@ -140,14 +140,8 @@ norm-unit-fault:
 
 # MUTANT PROOFS
 # Survivors of the mutant check that are equivalent in pic, proved on the units around them (runs/r15).
-NORM_DIFFER := $(addprefix norm.,noise_q denominator_q sinr_exponent_q sinr_product_exponent_q) \
-  $(addprefix norm.reciprocal.,normal_exponent_q normal_fraction_q seed_q seed_fraction_q seed_exponent_q \
-  estimate_sum_q estimate_carry_q estimate_seed_q estimate_exponent_q estimate_q deviation_seed_q \
-  deviation_exponent_q refine_sum_q refine_carry_q refine_seed_q refine_exponent_q mantissa exponent)
-NORM_SHARED := $(addprefix norm.,weight_product product_in_phase product_quadrature square_in_phase \
-  square_quadrature square_total_rows square_total_adder power_adder weight_adder others_tree others_adder \
-  total_in_phase_rows total_quadrature_rows total_in_phase total_quadrature) \
-  $(addprefix norm.reciprocal.,estimate_product refine_product estimate_adder correction_rows correction_adder)
+# The proofs of survivors 92 and 100 cut release 1.1's normalization and re-estimation, whose registers
+# the rework of 1.2 replaced, so they are not run on 1.2 (the README lists both as open).
 comma := ,
 space := $(subst ,, )
 list = $(subst $(space),$(comma),$(strip $(1)))
@@ -155,28 +149,6 @@ list = $(subst $(space),$(comma),$(strip $(1)))
 mutant-proofs:
 	tests/mutants/prove_mutant.py --blocks config_sync,seq --patch tests/mutants/seq_passes_cycle10.patch \
 	  --differ seq.passes_q --invariants tests/mutants/seq_passes_cycle10.sv build/mutant_proofs/seq_passes_cycle10
-	tests/mutants/prove_mutant.py --blocks config_sync,seq,norm_gate,norm --patch tests/mutants/norm_noise_capture.patch \
-	  --differ $(call list,$(NORM_DIFFER)) --share $(call list,$(NORM_SHARED)) --qualify beat_data=beat_valid \
-	  --invariants tests/mutants/norm_noise_capture.sv --depth 2 build/mutant_proofs/norm_noise_capture
-
-# Mutant 100 opens the re-estimation clock in extra cycles. Its proof assumes that re-estimation is quiet
-# while its gate is shut, which the first step proves on the original alone. The two steps take 20 to 25
-# minutes, so they stay out of CI.
-REEST_DIFFER := seq.next_q,seq.reest_enable_q,reest_gate.gate.enable_latch,$(addprefix reest.,mean_q \
-  square_sum_q square_carry_q square_layer_q square_first_q square_last_q recip_value_q normal_fraction_q \
-  recip_exponent_q seed_fraction_q seed_q recip_mantissa_q recip_weight_q partial_i_sum_q partial_i_carry_q \
-  partial_q_sum_q partial_q_carry_q partial_exponent_q partial_guard_q partial_index_q sum_i_q sum_q_q \
-  sum_entry_q sum_exponent_q sum_guard_q sum_index_q read_correlation_q read_factor_q read_exponent_q \
-  read_guard_q read_index_q clip_i_q clip_q_q clip_entry_q clip_guard_q clip_index_q blend_entry blend_entry_index)
-REEST_SHARED := $(addprefix reest.,product_in_phase product_quadrature square_in_phase square_quadrature square_rows \
-  energy_rows energy_adder total_in_phase_rows total_quadrature_rows total_in_phase total_quadrature)
-mutant-proofs-reest:
-	tests/mutants/prove_mutant.py --blocks config_sync,seq,reest_gate,reest --pdr --invariants tests/mutants/reest_quiet.sv \
-	  build/mutant_proofs/reest_quiet
-	tests/mutants/prove_mutant.py --blocks config_sync,seq,reest_gate,reest --patch tests/mutants/seq_next_bit13.patch \
-	  --differ $(call list,$(REEST_DIFFER)) --share $(call list,$(REEST_SHARED)) \
-	  --qualify blend_entry=blend_entry_valid,blend_entry_index=blend_entry_valid \
-	  --invariants tests/mutants/seq_next_bit13.sv --depth 2 --limit 2400 build/mutant_proofs/seq_next_bit13
 
 # Mutant 0 swaps the two soft-mean holds of every lane. The lane multipliers are shared with two register
 # stages, and the products and z are compared only where the register file, the correlation or

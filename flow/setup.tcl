@@ -31,7 +31,7 @@ set port_load 4
 # FLOORPLAN
 # The outline was fixed at the RTL freeze. The floorplan stops when the synthesized cells and the macros
 # no longer fit the core at the starting utilization, to the percent that the specification states it.
-set die_size {226.8 162.0}
+set die_size {220.752 157.68}
 set utilization 0.52           ;# cells and macros over the core
 set aspect_ratio 1.4           ;# width over height
 set west_band 14

@@ -1,4 +1,0 @@
-  `include "reest_quiet.svh"
-
-  always_comb
-    assert (reest_quiet);
