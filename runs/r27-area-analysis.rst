@@ -336,7 +336,7 @@ Candidates
   cycle c + 3 instead of c, so that the read flop feeds stage t+4 directly. y_c(k) is then still read
   a cycle before y_c(k+1) loads in cycle 4 + c, and e_c(k) loads in the same cycle as before. This is a
   change to the B0 rows of the frame table and the sequencer's y address, with the frame-table check to
-  prove it. Nothing at the ports moves. We take it.
+  prove it. Nothing at the ports moves. It was not done for release 1.2, whose RTL froze first.
 - Register file, upper halves of p_0 to p_3 (64 flops, about 100 cells). These bits are always written
   as zero (specification, section Register file), and the own port could return a constant there. Only
   powers are written to entries 28 to 31, so results do not change. Taken in ``88164a8``, which saves
