@@ -552,19 +552,20 @@ The plan rests on these bounds, which follow from the number formats.
   keeps 37.
 - rnd(C f, 19 + k) equals rnd(C' f, 16 + k), because the dropped bits are zero.
 - f = w r is below 2^24. C' f fits 54 signed bits, against 62 in 1.1.
-- A blended layer has E_l >= 1024, so k >= 10, and E_l < 12 x 2 x 512^2 < 2^23 gives k <= 22. The guard
+- A blended layer has E_l >= 1024, so k >= 10, and E_l <= 24 x 512^2 < 2^23 gives k <= 22. The guard
   is therefore exactly k < 10, and the shift 16 + k runs over 13 values, 26 to 38.
 - rnd(x, n) = (x >> (n - 1) + 1) >> 1, and h + ((y + 1) >> 1) equals h + (y >> 1) + y[0]. The rounding
   half can be taken as the carry into the blend add, after the shift, and the clip bounds become
   compares on y.
 
-Plan
-^^^^
+Rework
+^^^^^^
 
 Every item keeps each blended entry bit for bit and writes it into the staging register in the cycle
 that 1.1 uses, so the frame table, the boundary loads of the next RB and the write-back cycle stay as
-they are. Estimates are synthesized cells at the flow's settings, scaled from the table above
-(6.2 cells per partial-product bit for the multipliers as measured here).
+they are. The ports toward ``pic`` keep their timing. Estimates are synthesized cells at the flow's
+settings, scaled from the table above (6.2 cells per partial-product bit for the multipliers as measured
+here).
 
 .. list-table::
    :header-rows: 1
@@ -574,27 +575,26 @@ they are. Estimates are synthesized cells at the flow's settings, scaled from th
      - 1.1
      - estimate
    * - correlation storage
-     - C' at 30 bits on I and Q, plus one stored carry per part (see the adders)
+     - C' at 30 bits on I and Q
      - 1,184
-     - 992
+     - 960
    * - correlation adders
-     - each 30-bit add as two 15-bit adds, the carry between them stored and taken in at the next add
+     - eight 30-bit adds, each closing in one cycle as the accumulator risk note of the requirements asks
      - 2,136
-     - 760
-   * - row select
-     - one-hot AND-OR select at 62 bits a layer, all selects low on a first tone, so the zero costs
-       nothing
+     - 1,730
+   * - row select and first-tone zero
+     - one-hot AND-OR select at 60 bits a layer, then the first-tone zero as a gate on the adder's row
+       input
      - 1,054
-     - 760
+     - 1,000
    * - blend read
-     - reuses each layer's row select, which is free in every blend read but the row 0 reads of
-       layers 0 to 2 (cycles 9 to 11), which take row 0 directly, so the read is a 7-input select at
-       62 bits with the stored carry added to the upper half
+     - through each layer's row select, except the row 0 reads of layers 0 to 2 (cycles 9 to 11), which
+       take row 0 directly, so the read register has a 7-input select at 60 bits
      - 2,028
-     - 450
-   * - factor store
-     - the four (f, k) pairs shift into a four-entry ring and the blend reads its head, which turns once
-       a cycle, so the read select, the read registers, the guard bits and the 9-stage exponent delay go
+     - 420
+   * - factor and exponent store
+     - two four-entry rings read at their heads, so the read select, the read registers, the guard bits
+       and the 9-stage exponent delay go
      - 519
      - 290
    * - multipliers
@@ -606,21 +606,20 @@ they are. Estimates are synthesized cells at the flow's settings, scaled from th
      - 248
      - 216
    * - rounding and final add
-     - no rounding half, no in-phase carry-save level, the quadrature level kept only in the columns of
-       the step 5 addend, 54-bit carry-select adders
+     - no rounding half and no in-phase carry-save level, the quadrature level kept for the step 5
+       addend, 54-bit carry-select adders
      - 1,682
      - 900
    * - sum registers
-     - bits 53:25 on both parts for the blend, in-phase bits 23:0 for the reciprocal
+     - in-phase bits 53:25 and 23:0, quadrature bits 53:25
      - 108
      - 82
    * - clip
-     - y = sum >> (15 + k) over 13 shift values on bits 53:25, 20 bits kept, bounds compared on y
+     - y = sum >> (15 + k) over 13 shift values on bits 53:25, saturated to 20 bits
      - 1,042
      - 340
    * - staged entry
-     - the entry is selected in the blend stage from the staging register, which holds it until its own
-       write, so the two delay registers go, and the select is one-hot
+     - selected in the blend stage from the staging register, so the two delay registers go
      - 958
      - 430
    * - blend add
@@ -642,14 +641,20 @@ they are. Estimates are synthesized cells at the flow's settings, scaled from th
    * - total
      -
      - 20,093
-     - 13,142
+     - 14,290
 
-The estimate is 13,100 cells, 35% fewer than 1.1, but short of the 9,000 that the release plan set. That
-figure counted the storage, the accumulators and two 37 x 25 multipliers only. The reciprocal, the soft
-energy, the clip, the blend add and the selects come to about 4,600 cells after this plan, and no frame
-leaves them idle enough to drop. Two further steps remain open:
+``make synth`` at commit 2b41f8b gives the unit 15,402 cells, 1,894 flops and 2,058.8 um2 (1.1: 20,748
+cells and 2,345 flops), 26% fewer cells than 1.1. On the scale of the estimate, the unit alone with its
+children kept, it comes to 15,440 cells, 8% above the estimate. The overrun is in the staged entry select
+with the blend add (about 500 cells, a 16:1 select on a binary count), the final adds (340) and the clip
+(220), as split in run record ``r28-reest-rtl``. The unit stays well short of the 9,000 of the release
+plan. That figure counted the storage, the accumulators and two 37 x 25 multipliers only. The reciprocal,
+the soft energy, the clip, the blend add and the selects come to about 4,600 cells, and no frame leaves
+them idle enough to drop.
 
-- sharing the seed table with normalization (below) saves about 520 cells;
+Two steps remain open:
+
+- sharing the seed table with normalization (below) would save about 520 cells;
 - squaring the soft means on the blend multipliers in their free cycles would save about 600 cells, but
   the blend holds both multipliers for 16 cycles, so the soft means of one tone wait up to 16 cycles in
   a second 80-bit register, and the energy, reciprocal and blend steps then need one joint schedule.
@@ -661,7 +666,7 @@ Blend schedule
 ^^^^^^^^^^^^^^
 
 For RB r ending at tone k, entry i = 4 j + l goes through the stages below in frame k+1. C[j] is final at
-8 + j, and the next RB writes row j with its first product at 21 + j.
+8 + j, and the next RB writes row j with its first product at 21 + j or later.
 
 .. list-table::
    :header-rows: 1
@@ -669,22 +674,29 @@ For RB r ending at tone k, entry i = 4 j + l goes through the stages below in fr
    * - cycle
      - work
    * - 9 + i
-     - C'[j][l] into the read register: rows 1 to 3 and row 0 of layer 3 through layer l's row select,
-       row 0 of layers 0 to 2 directly; the stored carries are added in
+     - C'[j][l] into the read register: row 0 of layers 0 to 2 directly, every other entry through layer
+       l's row select
    * - 10 + i
-     - C'I f_l and C'Q f_l on the two multipliers, carry-save pairs into the product registers
+     - C'I f_l and C'Q f_l on the two multipliers with f_l from the factor ring's head, carry-save pairs
+       into the product registers, k into the exponent pipeline, both rings turn
    * - 11 + i
-     - 54-bit adds, bits 53:25 into the sum registers
+     - 54-bit adds into the sum registers
    * - 12 + i
-     - y = sum >> (15 + k) on I and Q, 20 bits kept
+     - y = sum >> (15 + k) on I and Q, saturated to 20 bits, guard k < 10
    * - 13 + i
      - staged entry i, h + (y >> 1) + y[0], saturate, guard, into the entry register
    * - 14 + i
      - entry i loads into the staging register
 
-Row 3 is read at 21 to 24 while the next RB writes its first products, which zero the adders' row input
-through the select, so layer l's select is free for the read. C[3][3] is read at 24 in the cycle in which
-it is written, which returns the old value. The multipliers are busy in cycles 10 to 25.
+The last tone writes rows 1 to 3 in cycles 9 to 11, so the row 0 reads of layers 0 to 2 cannot use the
+selects. Row 3 is read at 21 to 24 while the next RB's first products land. The first-tone zero sits
+after each layer's select, on the adder's row input, so layer l's select can hold row 3 for the read
+while every adder takes the first product alone. C'[3][3] is read at 24 in the cycle in which it is
+written, which returns the old value. The multipliers are busy in cycles 10 to 25.
+
+Entry i is taken from the staging register at 13 + i. Between the capture of the stored word in cycle 2
+and the write-back, the only writes to the staging register are the blend's own entries, and entry i is
+written at 14 + i.
 
 Factor schedule
 ^^^^^^^^^^^^^^^
@@ -730,19 +742,24 @@ are those of 1.1.
      - factor ring
 
 The four layers never meet on one resource, and the last factor is in the ring 15 cycles after
-``energy_last``. The rule of 1.1 holds unchanged: an ``energy_last`` comes neither from 13 cycles before
+``energy_last``.
+
+Both rings shift a new value in at the tail and otherwise turn only in the 16 multiplier cycles of a
+blend (10 to 25), in which the blend reads their heads. A stall between frames holds both, so no stall
+moves their phase. Four fills leave layer 0 at the head, and the 16 turns of a blend bring it back. A
+fill would win over a turn in the same cycle, which the rule below never allows. The rule of 1.1 holds unchanged: an ``energy_last`` comes neither from 13 cycles before
 nor up to 12 cycles after a blend start.
 
 Seed table
 ^^^^^^^^^^
 
 Normalization looks up eight reciprocals a tone, so its table is free in five cycles of each frame, and
-re-estimation needs four lookups an RB. A shared table saves the unit's own copy (about 565 cells) for an
-8-bit index select and a registered 16-bit return path between the two units (about 45 cells). The
-lookups of one RB need not fall in one frame. ``energy_last`` comes in the frame that loads the RB's last tone, at
-least one frame before the blend frame, and the reciprocal takes 15 cycles, so the four layers can start
-in free table cycles of about one frame, as long as the factor ring then takes them by index and their
-multiplier steps still keep clear of a blend. The step-by-step schedule of both units
+re-estimation needs four lookups an RB, each in step 2 of its layer. A shared table would save about 520
+cells, the unit's own copy less an 8-bit index select and a registered 16-bit return path between the two
+units. The lookups of one RB need not fall in one frame. ``energy_last`` comes in the frame that loads the
+RB's last tone, at least one frame before the blend frame, and the reciprocal takes 15 cycles, so the four
+layers can start in free table cycles of about one frame, as long as the factor ring then takes them in
+order and their multiplier steps still keep clear of a blend. The step-by-step schedule of both units
 would go into the frame table.
 
 Release 1.2 keeps a table in each unit. The shared table would move re-estimation's steps after the seed
@@ -752,12 +769,17 @@ the frame-table check does not yet model either unit's steps.
 Checks
 ^^^^^^
 
-- The new datapath will be compared with 1.1's on every input within the bounds above by a SAT miter
-  of the two modules, with bits 2:0 of each C product tied to zero and the product bounded as stated.
-- An assertion in the unit will check that bits 2:0 of every C product are zero.
-- Timing of the 15-bit accumulate adds, with the row select and the wire from the lanes, will be checked
-  at the first synthesis. Three 10-bit sections with two stored carries per part (32 more flops) are the
-  fallback.
+- The bench's 12 runs pass with every result bit for bit, and coverage reaches every line and branch of
+  the unit, the two saturation branches of the clip and of the blend add among them.
+- With the first-tone zero moved back in front of the select, 5 of the 12 runs fail (``stalls`` seed 1,
+  ``late_decoder``, ``res_end``, ``apb`` and the late-window run at three passes).
+- The comparison with 1.1's datapath by a SAT miter is not done. A miter of both units over one RB's
+  last tone and its blend, with the multipliers cut out, did not decide within 1,200 s, neither on the
+  unit nor on the broken copy above, so it gives no result and is not part of the project.
+- Bits 2:0 of the C products are not checked in the unit. The bench's simulator runs without
+  assertions, so an assertion there would never fire. The lane formats give the bound.
+- Timing of the 30-bit accumulate adds, with the row select, the first-tone gate and the wire from the
+  lanes, is judged in the block's placement run.
 
 Register file
 -------------
