@@ -743,8 +743,8 @@ are those of 1.1.
 
 The four layers never meet on one resource, and the last factor is in the ring 15 cycles after
 ``energy_last``, so an RB's blend must start at least 15 cycles after its ``energy_last``, where 1.1's
-indexed store needed 13. The frame schedule gives at least 15. The rule of 1.1 holds unchanged: an ``energy_last`` comes neither from
-13 cycles before nor up to 12 cycles after a blend start.
+indexed store needed 13. The frame schedule gives at least 15. The rule of 1.1 holds unchanged: an
+``energy_last`` comes neither from 13 cycles before nor up to 12 cycles after a blend start.
 
 Both rings shift a new value in at the tail and otherwise turn only in the 16 multiplier cycles of a
 blend (10 to 25), in which the blend reads their heads. A stall between frames holds both, so no stall
