@@ -326,8 +326,7 @@ module pic_reest #(
   // FACTOR AND EXPONENT RINGS
   // Each ring shifts a new value in at its tail and turns once in every multiplier cycle of a blend,
   // so stalls between frames never move it. Four fills leave layer 0 at the head, and the 16 turns of
-  // a blend bring it back. A fill wins over a turn. The two meet only in the exponent ring's last turn
-  // for an energy_last 13 cycles after blend_start, and the next three fills still leave the ring right.
+  // a blend bring it back. A fill wins over a turn, which the schedule above never asks for.
   logic [23:0] factor_q [LAYERS];           // f_l = w r
   logic [4:0]  factor_exponent_q [LAYERS];  // k of E_l
   logic [23:0] factor;

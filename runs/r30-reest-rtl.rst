@@ -1,4 +1,4 @@
-R28: the reworked re-estimation unit
+R30: the reworked re-estimation unit
 ====================================
 
 The rework of the specification's section Re-estimation is in ``rtl/pic_reest.sv`` at commit
