@@ -1343,28 +1343,36 @@ therefore lands between about 51% and 52.5%, depending on where the area falls b
 
    * - figure
      - release 1.1
-     - example for 1.2
+     - release 1.2, frozen
+     - example
    * - synthesized cell area (um2)
      - 10,437.7
+     - 9,432.3
      - 8,000
    * - die (um)
      - 226.8 x 162.0
+     - 220.752 x 157.68
      - 211.68 x 151.2
    * - core (um)
      - 226.8 x 161.46
+     - 220.752 x 157.14
      - 211.68 x 150.66
    * - starting utilization
      - 52.34%
+     - 52.36%
      - 52.46%
    * - one step smaller
      - 223.776 x 159.84, 53.77%
+     - 217.728 x 155.52, 53.82%
      - 208.656 x 149.04, 53.99%
    * - strip between the tone and channel pairs (um)
      - 31.2
+     - 26.88
      - 20.4
 
-The rule gives 1.1's frozen outline again from 1.1's netlist. The release 1.2 target of about 57,000
-cells would take about 7,900 um2 at 1.1's mean cell area, close to the example.
+The rule gives 1.1's frozen outline again from 1.1's netlist. Release 1.2's first synthesis (67,264 cells)
+gives 220.752 x 157.68 um, which ``flow/setup.tcl`` holds from its RTL freeze on. The aim of about 57,000
+cells would have taken about 7,900 um2, close to the example.
 
 The outline shrinks only in the strip between the tone pair (84.0 um tall, flush north) and the channel pair
 (46.8 um, flush south), which is H - 130.8 um. Rows in a strip under 14 um get no taps, so the
