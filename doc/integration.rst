@@ -13,8 +13,9 @@ source is named. The block is signed off, and its open items stand at the end.
 Outline and placement
 ---------------------
 
-- The die is 226.8 x 162.0 um (1.4:1), fixed at the RTL freeze. The rows span the full width and stop
-  0.27 um short of the north and south edges (core 226.8 x 161.46 um).
+- The die is 220.752 x 157.68 um (1.4:1), fixed at the RTL freeze of release 1.2 (1.1: 226.8 x
+  162.0 um). The rows span the full width and stop 0.27 um short of the north and south edges (core
+  220.752 x 157.14 um).
 - The block was built, timed and analysed for drop in R0 only. Another orientation moves the link edges
   away from their neighbours and the M9 straps under the bump lattice, and was not checked.
 - The abstract obstructs M1 to M9 and the threshold layers over the whole outline, so the top routes
@@ -36,7 +37,7 @@ Every signal pin stands on the outline, 0.024 um wide and 0.084 um deep:
    * - ``tone_valid``, ``tone_ready``, ``tone_data[127:0]``
      - west
      - M4
-     - y 79.1 to 91.5
+     - y 74.7 to 87.1
    * - ``chan_valid``, ``chan_ready``, ``chan_data[127:0]``
      - west
      - M4
@@ -44,11 +45,11 @@ Every signal pin stands on the outline, 0.024 um wide and 0.084 um deep:
    * - ``soft_valid``, ``soft_ready``, ``soft_data[111:0]``
      - north
      - M5
-     - x 194.2 to 205.0
+     - x 188.1 to 199.0
    * - ``res_valid``, ``res_ready``, ``res_data[47:0]``
      - east
      - M4
-     - y 72.3 to 77.0
+     - y 67.9 to 72.6
    * - ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``scan_in[15:0]``,
        ``scan_out[15:0]``
      - south

@@ -292,8 +292,34 @@ if {[catch {global_route -end_incremental -verbose} message]} {
 }
 
 # DETAILED ROUTE
+# The router can stop with DRT-1231 on a pin whose own net was not touched, when a new neighbour has
+# taken the access that the pin's old wire ends on. That net's wire is removed as well and the route runs
+# again, at most four more times.
 set drc_report $report_dir/eco_drc.rpt
-set violations [route_details $drc_report]
+for {set attempt 1} {1} {incr attempt} {
+  set route_log ""
+  if {![catch {tee -variable route_log {route_details $drc_report}} violations]} break
+  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$attempt == 5 || ![llength $blocked]} {
+    error $violations
+  }
+  global_route -start_incremental
+  foreach {- pin_name} $blocked {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin_name, which is not in the design"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "detailed route stopped on $pin_name, net [$net getName] to route again"
+  }
+  if {[catch {global_route -end_incremental -verbose} message]} {
+    error "incremental global route overflows: $message"
+  }
+}
 
 # CHECKS
 global_connect
