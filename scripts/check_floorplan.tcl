@@ -305,8 +305,8 @@ proc clock_port {inst} {
   return none
 }
 
-# The next scan flop or the scan output after a net, through any buffers that repair has added. Hold
-# repair strings a dozen buffers or more on some shift paths.
+# The next scan flop or the scan output after a net, through any buffers and hold cells (HB) that repair
+# has added. Hold repair strings a dozen of them or more on some shift paths.
 proc chain_step {net chain} {
   set nets [list $net]
   for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
@@ -324,7 +324,7 @@ proc chain_step {net chain} {
         if {[[$term getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
           return $inst
         }
-        if {[regexp {^(BUF|INV)} $master]} {
+        if {[regexp {^(BUF|INV|HB)} $master]} {
           lappend following [[$inst findITerm Y] getNet]
         }
       }
