@@ -1,4 +1,4 @@
-.PHONY: tree cts route eco finish clock-report clock-report-fault
+.PHONY: tree cts route eco eco2 finish clock-report clock-report-fault
 
 # STAGE INPUTS
 $(BUILD_DIR)/tree.sha256: $(BUILD_DIR)/placed.odb FORCE
@@ -13,7 +13,10 @@ $(BUILD_DIR)/route.sha256: $(BUILD_DIR)/cts.odb FORCE
 $(BUILD_DIR)/eco.sha256: $(BUILD_DIR)/route.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/names.tcl flow/eco.tcl flow/eco_apply.tcl $(SDC_FILES))
 
-$(BUILD_DIR)/final.sha256: $(BUILD_DIR)/eco.odb FORCE
+$(BUILD_DIR)/eco2.sha256: $(BUILD_DIR)/eco.odb FORCE
+	@$(call stamp,$< $(SESSION) flow/names.tcl flow/eco.tcl flow/eco_apply.tcl $(SDC_FILES))
+
+$(BUILD_DIR)/final.sha256: $(BUILD_DIR)/eco2.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/names.tcl flow/finish.tcl $(SDC_FILES))
 
 # STAGES
@@ -30,6 +33,11 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha256
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
 	$(call run,$(OPENROAD) flow/eco_apply.tcl,eco_apply)
 
+# A second round on the first round's database, which saves it unchanged when nothing is left to repair.
+$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2.sha256
+	$(call run,ECO_ROUND=2 $(OPENROAD) flow/eco.tcl,eco2)
+	$(call run,ECO_ROUND=2 $(OPENROAD) flow/eco_apply.tcl,eco2_apply)
+
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DIR)/final.sha256
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)
 
@@ -37,6 +45,7 @@ tree: $(BUILD_DIR)/tree.odb
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
+eco2: $(BUILD_DIR)/eco2.odb
 finish: $(BUILD_DIR)/final.gds
 
 # CLOCK AND PORT REPORT

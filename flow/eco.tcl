@@ -2,7 +2,13 @@ source flow/setup.tcl
 source flow/session.tcl
 source flow/names.tcl
 set ::clock_tree_built 1
-open_stage route
+# ROUND
+# The first round repairs the routed database. A second round repairs what the first round's own route
+# left, from its database, because a route that has to start again moves every wire (runs/r32).
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_from [expr {$eco_round == 1 ? "route" : "eco"}]
+set eco_to [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
+open_stage $eco_from
 name_nets_apart
 
 # EXTRACTED PARASITICS
@@ -12,7 +18,7 @@ name_nets_apart
 # kit has one extraction rule set, so both corners read the same SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $build_dir/eco_before.spef
+set spef $build_dir/${eco_to}_before.spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef

@@ -4,7 +4,13 @@ source flow/names.tcl
 source flow/report.tcl
 source flow/clock.tcl
 set ::clock_tree_built 1
-open_stage route
+# ROUND
+# The first round repairs the routed database. A second round repairs what the first round's own route
+# left, from its database, because a route that has to start again moves every wire (runs/r32).
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_from [expr {$eco_round == 1 ? "route" : "eco"}]
+set eco_to [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
+open_stage $eco_from
 name_nets_apart
 
 set block [ord::get_db_block]
@@ -27,7 +33,7 @@ proc read_extracted {spef} {
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
-set spef $build_dir/eco_before.spef
+set spef $build_dir/${eco_to}_before.spef
 read_extracted $spef
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
@@ -171,7 +177,7 @@ if {$clock_padded} {
 }
 set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$setup_before >= 0 && $hold_before >= 0 && !$electrical_before && !$clock_padded && !$late_swapped && !$clock_moved} {
-  save_stage eco
+  save_stage $eco_to
   puts "eco: nothing to repair"
   exit
 }
@@ -295,7 +301,7 @@ if {[catch {global_route -end_incremental -verbose} message]} {
 # The router can stop with DRT-1231 on a pin whose own net was not touched, when a new neighbour has
 # taken the access that the pin's old wire ends on. That net's wire is removed as well and the route runs
 # again, at most four more times.
-set drc_report $report_dir/eco_drc.rpt
+set drc_report $report_dir/${eco_to}_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   set route_log ""
   if {![catch {tee -variable route_log {route_details $drc_report}} violations]} break
@@ -336,20 +342,20 @@ foreach name $changed_nets {
   }
 }
 if {[llength $unrouted]} {
-  save_stage eco_drc
-  error "the ECO route left [llength $unrouted] changed nets without wires: [lrange $unrouted 0 9] (database eco_drc.odb)"
+  save_stage ${eco_to}_drc
+  error "the ECO route left [llength $unrouted] changed nets without wires: [lrange $unrouted 0 9] (database ${eco_to}_drc.odb)"
 }
 if {$violations} {
-  save_stage eco_drc
-  error "the ECO route ends with $violations violations, markers in $drc_report (database eco_drc.odb)"
+  save_stage ${eco_to}_drc
+  error "the ECO route ends with $violations violations, markers in $drc_report (database ${eco_to}_drc.odb)"
 }
-save_stage eco
+save_stage $eco_to
 
 # TIMING AFTER THE ECO
 # The extraction rewrites the session's wires, so it comes after the database is saved.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $build_dir/eco_after.spef
+set spef $build_dir/${eco_to}_after.spef
 write_spef $spef
 read_extracted $spef
 puts [format "eco: setup WNS %.1f ps (%.1f before), TNS %.1f ps (%.1f before), hold WNS %.1f ps (%.1f before)" \

@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/session.tcl
 source flow/names.tcl
 set ::clock_tree_built 1
-open_stage eco
+open_stage eco2
 
 # FILLERS
 # Plain fillers only, because decap cells placed among routed wires break the spacing to them. Each

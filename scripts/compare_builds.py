@@ -8,7 +8,7 @@ from pathlib import Path
 
 STAGES = ["synth", "floorplan", "pdn", "global", "place", "tree", "cts", "route", "eco", "eco_apply", "finish"]
 OUTPUTS = ["synth.v", "floorplan.odb", "pdn.odb", "global.odb", "placed.odb", "tree.odb", "cts.odb", "route.odb",
-           "eco.odb", "final.odb", "final.v", "final.def", "eco_before.spef", "eco_after.spef", "final.gds"]
+           "eco.odb", "eco2.odb", "final.odb", "final.v", "final.def", "eco_before.spef", "eco_after.spef", "eco2_before.spef", "eco2_after.spef", "final.gds"]
 
 # GDS records whose payload is a time stamp (BGNLIB, BGNSTR), and the SPEF header's date.
 GDS_DATED = {0x0102, 0x0502}
