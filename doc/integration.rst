@@ -8,7 +8,9 @@ These notes give what the modem's top level must provide and may assume. Figures
 release run of 1.1: one clean ``make signoff`` at ``83610e1`` that rebuilt release 1.0's database, ran the
 window-start ECO on it and passed the sign-off of both, followed by a passing ``--release`` run on the
 ECO's configuration (``runs/r26``). They are the ECO database's, which is release 1.1, unless another
-source is named. The block is signed off, and its open items stand at the end.
+source is named. Release 1.2 keeps the ports, the behaviour and the port budgets of 1.1 on a smaller
+outline. Its outline and pin positions below are 1.2's (run S, ``runs/r32``); 1.2 is not signed off
+yet, so the other figures stay 1.1's until it is, and the README gives run S's beside them.
 
 Outline and placement
 ---------------------

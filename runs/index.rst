@@ -351,9 +351,29 @@ stage that gives the figure was not reached.
      -
      - 10,424
      - r27
+   * - freeze of 1.2, placement trial
+     - ``26b0974``
+     - placement
+     - +1.4
+     - 0
+     - -10.4
+     -
+     -
+     - 9,432 (synthesis)
+     - r32
+   * - S, first sign-off of 1.2
+     - ``26b0974``, then ``93c4a7e``
+     - sign-off FAIL (25 passed; slack, clocks)
+     - -0.7
+     - -0.001
+     - -2.4
+     - 0
+     - 0
+     - 11,211 (sign-off's figure)
+     - r32
 
 The RTL was frozen at ``0dd2607`` (r09) and changed once after it, at ``39bed57`` and ``3609677``
-(carry-select adders, r19).
+(carry-select adders, r19). The RTL of release 1.2 was frozen at ``26b0974``.
 
 Function runs: r01 (the RTL as Yosys reads it, and the part-select fix), r03 (gate simulation of the
 first synthesized netlist), r23 (the late-window case).
@@ -363,4 +383,5 @@ and the ``rtl`` check on a floorplan database), r13 (what each timing exception 
 E's hold cells went), r15 (proofs of the surviving mutants), r16 (CI step times), r17 (a broken SDC
 stops the flow), r18 (a shorter logic goal for ABC), r19 (carry-select adders), r20 (run H), r21 (run X at one commit, and run Y), r22 (run Z, the closing run, and the release run), r24 (a repeatable rebuild), r25 (the window-start ECO on the
 release database), r26 (run R, the release run of 1.1), r27 (where the area of 1.2 goes, by unit and resource),
-r28 (hold cells cut at their causes, trials on run R's placement), r29 (the outline rule of 1.2).
+r28 (hold cells cut at their causes, trials on run R's placement), r29 (the outline rule of 1.2), r30 and r31 (the reworked
+re-estimation and normalization), r32 (run S).
