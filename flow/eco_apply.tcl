@@ -146,6 +146,76 @@ foreach pin [all_registers -clock clk -clock_pins] {
   incr clock_moved
 }
 puts "clock: $clock_moved register clock pins over $eco_clock_slew ps at the slow corner moved to a nearer sibling leaf"
+
+# LATE REGISTERS
+# scan_en reaches every register, so the sign-off holds every register within 5% of the period (44.45 ps)
+# of the mean register arrival. A register that ends more than eco_port_margin after the mean at the slow
+# corner moves to the earliest sibling leaf within eco_sibling_reach of it. In run S the staging register's
+# leaves ended 49 ps after a mean that most registers kept early (runs/r32).
+set eco_port_margin 38
+set eco_sibling_reach 30
+set latencies [slow_latencies clk]
+set registers [dict filter $latencies script {inst latency} { expr {![[$inst getMaster] isBlock]} }]
+set mean [expr {[::tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
+set leaf_latency [dict create]
+dict for {inst latency} $registers {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict lappend leaf_latency [$driver getInst] $latency
+  }
+}
+set late_moved 0
+dict for {inst latency} $registers {
+  if {$latency <= $mean + $eco_port_margin} continue
+  set term [$inst findITerm CLK]
+  lassign [$term getAvgXY] found x y
+  set driver [[$term getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set best NULL
+  set best_latency [expr {$latency - 10}]
+  foreach sibling [[[[$driver getInst] findITerm A] getNet] getITerms] {
+    set leaf [$sibling getInst]
+    if {![$sibling isInputSignal] || ![string match BUF* [[$leaf getMaster] getName]]} continue
+    if {![dict exists $leaf_latency $leaf]} continue
+    set values [dict get $leaf_latency $leaf]
+    set leaf_mean [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
+    lassign [[$leaf findITerm Y] getAvgXY] found sx sy
+    if {abs($sx - $x) + abs($sy - $y) > $eco_sibling_reach || $leaf_mean >= $best_latency} continue
+    set best [$leaf findITerm Y]
+    set best_latency $leaf_mean
+  }
+  if {$best eq "NULL"} {
+    puts [format "clock: %s ends %.1f ps after the mean and has no earlier sibling leaf near it" [$inst getName] [expr {$latency - $mean}]]
+    continue
+  }
+  $term disconnect
+  $term connect [$best getNet]
+  incr late_moved
+}
+puts [format "clock: %d registers more than %d ps after the mean register arrival (%.1f ps) moved to an earlier sibling leaf" \
+  $late_moved $eco_port_margin $mean]
+incr clock_moved $late_moved
+
+# A leaf whose registers all end late together has no earlier sibling. It moves up one level, onto the
+# input net of the buffer that drives it, when its earliest register still ends more than the buffer's
+# delay after the mean less the margin, so that no register turns early.
+set leaves_raised 0
+dict for {leaf values} $leaf_latency {
+  if {![string match BUF* [[$leaf getMaster] getName]]} continue
+  set latest [tcl::mathfunc::max {*}$values]
+  if {$latest <= $mean + $eco_port_margin} continue
+  set input [$leaf findITerm A]
+  set parent [[$input getNet] getFirstOutput]
+  if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
+  set upper [[[$parent getInst] findITerm A] getNet]
+  if {[tcl::mathfunc::min {*}$values] - 25 < $mean - $eco_port_margin} continue
+  $input disconnect
+  $input connect $upper
+  incr leaves_raised
+  puts [format "clock: leaf %s (%d registers, latest %.1f ps after the mean) moved up to %s" [$leaf getName] \
+    [llength $values] [expr {$latest - $mean}] [$upper getName]]
+}
+incr clock_moved $leaves_raised
 set late_swapped 0
 for {set round 0} {$round < 3} {incr round} {
   set latencies [slow_latencies clk]
