@@ -107,8 +107,12 @@ Causes
 - Port skew. The mean register arrival sits 49 ps under the latest sink, where run R's sat 43 ps under
   it: most registers end early, and the staging register's leaves end last, as in run F (``runs/r10``).
   The ECO's late-leaf swap found no LVT leaf whose sinks all end 35 ps after the mean, and its padding
-  works on the skew to the latest sink (70 ps target), not on the distance from the mean. This was not
-  mended in this session.
+  works on the skew to the latest sink (70 ps target), not on the distance from the mean. ``457ef2a``
+  moves a register that ends more than 38 ps after the mean to an earlier sibling leaf, and a leaf whose
+  registers all end late up one level. In trial S3 (the second round from run S's ``eco.odb``) no
+  sibling leaf was earlier, five staging leaves moved up, and the estimated skew fell from 67.0 to
+  41.1 ps; the round then swapped 16 cells to SLVT and added 21 hold buffers (setup +8.2 ps, hold
+  +10.0 ps before its route). Its route stopped on the same pin and started again over every wire.
 
 Not run: ``--release`` and a second rebuild of ``93c4a7e`` for
 ``scripts/compare_builds.py`` (a trial build of the frozen RTL and flow gave databases equal to run S's
