@@ -112,7 +112,10 @@ Causes
   registers all end late up one level. In trial S3 (the second round from run S's ``eco.odb``) no
   sibling leaf was earlier, five staging leaves moved up, and the estimated skew fell from 67.0 to
   41.1 ps; the round then swapped 16 cells to SLVT and added 21 hold buffers (setup +8.2 ps, hold
-  +10.0 ps before its route). Its route stopped on the same pin and started again over every wire.
+  +10.0 ps before its route). Its route stopped on the same pin and started again over every wire, and
+  the stage's extraction after it read setup -19.6 ps (TNS -262.7 ps) and hold +3.2 ps. The repair had
+  timed the moved leaves on estimated wires, and the route that started again moved every wire after
+  it. The moves came out of the flow again; the port skew is not mended.
 
 Not run: ``--release`` and a second rebuild of ``93c4a7e`` for
 ``scripts/compare_builds.py`` (a trial build of the frozen RTL and flow gave databases equal to run S's
