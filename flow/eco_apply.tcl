@@ -304,7 +304,7 @@ if {[catch {global_route -end_incremental -verbose} message]} {
 set drc_report $report_dir/${eco_to}_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   set route_log ""
-  if {![catch {tee -variable route_log {route_details $drc_report}} violations]} break
+  if {![catch {tee -variable route_log [list route_details $drc_report]} violations]} break
   set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
   if {$attempt == 5 || ![llength $blocked]} {
     error $violations

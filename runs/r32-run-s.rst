@@ -117,6 +117,11 @@ Causes
   timed the moved leaves on estimated wires, and the route that started again moved every wire after
   it. The moves came out of the flow again; the port skew is not mended.
 
+The retry of ``93c4a7e`` handed the report's path to the router unsubstituted, so both ECO rounds wrote
+their marker report to a file named ``$drc_report`` in the working folder and read its count from
+there (0 markers); the sign-off's own ``routing`` and ``drc`` checks passed. ``tee`` now gets the command
+as a list.
+
 Not run: ``--release`` and a second rebuild of ``93c4a7e`` for
 ``scripts/compare_builds.py`` (a trial build of the frozen RTL and flow gave databases equal to run S's
 from synthesis through ``cts.odb``).
