@@ -11,13 +11,24 @@ $(BUILD_DIR)/route.sha256: $(BUILD_DIR)/cts.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/route.tcl $(SDC_FILES))
 
 $(BUILD_DIR)/eco.sha256: $(BUILD_DIR)/route.odb FORCE
-	@$(call stamp,$< $(SESSION) flow/names.tcl flow/eco.tcl flow/eco_apply.tcl $(SDC_FILES))
+	@$(call stamp,$< $(SESSION) flow/names.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl $(SDC_FILES))
 
 $(BUILD_DIR)/eco2.sha256: $(BUILD_DIR)/eco.odb FORCE
-	@$(call stamp,$< $(SESSION) flow/names.tcl flow/eco.tcl flow/eco_apply.tcl $(SDC_FILES))
+	@$(call stamp,$< $(SESSION) flow/names.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl $(SDC_FILES))
 
 $(BUILD_DIR)/final.sha256: $(BUILD_DIR)/eco2.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/names.tcl flow/finish.tcl $(SDC_FILES))
+
+# ECO ROUTE
+# An ECO round's detailed route runs in sessions of its own, from the database that the round saved. A
+# session that stops on a pin without access point names the pin and fails, and the next session removes
+# that pin's net wire before it routes (flow/eco_route.tcl); five sessions at most. $(1) is the round,
+# $(2) the log's name.
+eco_route = for attempt in 1 2 3 4 5; do \
+	  if ECO_ROUND=$(1) $(OPENROAD) flow/eco_route.tcl > $(BUILD_DIR)/logs/$(2)_$$attempt.log 2>&1; then break; fi; \
+	  if [ $$attempt -eq 5 ] || ! grep -q '^blocked: ' $(BUILD_DIR)/logs/$(2)_$$attempt.log; then \
+	    tail -40 $(BUILD_DIR)/logs/$(2)_$$attempt.log; exit 1; fi; \
+	done
 
 # STAGES
 $(BUILD_DIR)/tree.odb: $(BUILD_DIR)/tree.sha256
@@ -32,11 +43,13 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha256
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha256
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
 	$(call run,$(OPENROAD) flow/eco_apply.tcl,eco_apply)
+	@$(call eco_route,1,eco_route)
 
 # A second round on the first round's database, which saves it unchanged when nothing is left to repair.
 $(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2.sha256
 	$(call run,ECO_ROUND=2 $(OPENROAD) flow/eco.tcl,eco2)
 	$(call run,ECO_ROUND=2 $(OPENROAD) flow/eco_apply.tcl,eco2_apply)
+	@$(call eco_route,2,eco2_route)
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DIR)/final.sha256
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)

@@ -80,6 +80,53 @@ proc place_at_centre {inst loads} {
   $inst setPlacementStatus PLACED
 }
 
+# A new buffer of the master named, fed from the source net, that drives the loads given from their centre.
+proc drive_loads {master inst_name net_name source loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $inst_name]
+  set net [odb::dbNet_create $block $net_name]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  foreach term $loads {
+    $term disconnect
+    $term connect $net
+  }
+  place_at_centre $buffer $loads
+  return $buffer
+}
+
+# Splits loads into groups of at most limit whose half perimeter is at most span (in database units),
+# halving across the longer side.
+proc split_by_span {loads limit span} {
+  set points [lmap term $loads { lrange [$term getAvgXY] 1 2 }]
+  set xs [lsort -real [lmap point $points { lindex $point 0 }]]
+  set ys [lsort -real [lmap point $points { lindex $point 1 }]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] <= $limit && $width + $height <= $span} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lmap pair [lsort -real -index 0 [lmap term $loads point $points { list [lindex $point $axis] $term }]] { lindex $pair 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_span [lrange $sorted 0 $half-1] $limit $span] [split_by_span [lrange $sorted $half end] $limit $span]]
+}
+
+# The register clock pins on a net driven by a tree buffer, or none where another cell drives the net.
+proc leaf_sinks {net} {
+  if {[$net getSigType] ne "CLOCK"} {
+    return {}
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return {}
+  }
+  return [lmap term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    expr {[$term isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]] ? $term : [continue]}
+  }]
+}
+
 set gate_master [[ord::get_db] findMaster $branch_gate_cell]
 set clones {}
 foreach gate $branch_gates {
@@ -198,6 +245,42 @@ foreach {term net} $sram_clocks {
 }
 detailed_placement
 
+# SPREAD LEAVES
+# The tree builder clusters the registers of a small clock gate as one group, and where those registers
+# lie in two clumps a leaf can serve both. In run S the staging word's gates each clock 32 registers in
+# clumps about 40 um apart; a leaf at one clump reached five registers at the other over about 40 um
+# of wire, and on the routed wires they ended 44 to 49 ps after the mean register arrival (the port
+# skew limit is 44.45 ps) while the tree's estimate put them among the rest. A leaf whose registers
+# span more than 30 um (half perimeter) is split into groups within 20 um, and each further group gets
+# a copy of the leaf buffer at its centre, fed from the leaf's own input net.
+set leaf_span 30.0
+set leaf_group_span 20.0
+set split_leaves 0
+set leaf_copies 0
+foreach net [$block getNets] {
+  set flops [lmap term [leaf_sinks $net] { expr {[[[$term getInst] getMaster] isBlock] ? [continue] : $term} }]
+  if {[llength $flops] < 2} continue
+  set xs [lsort -integer [lmap term $flops { lindex [$term getAvgXY] 1 }]]
+  set ys [lsort -integer [lmap term $flops { lindex [$term getAvgXY] 2 }]]
+  if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= [ord::microns_to_dbu $leaf_span]} continue
+  set buffer [[$net getFirstOutput] getInst]
+  set input_net [[$buffer findITerm A] getNet]
+  set groups [split_by_span $flops 1000000 [ord::microns_to_dbu $leaf_group_span]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    while {[$block findInst [$buffer getName]_split_$index] ne "NULL"} {
+      incr index
+    }
+    set copy [drive_loads [[$buffer getMaster] getName] [$buffer getName]_split_$index [$net getName]_split_$index \
+      $input_net $group]
+    [[$copy findITerm Y] getNet] setSigType CLOCK
+    incr leaf_copies
+  }
+  incr split_leaves
+}
+puts "$split_leaves clock leaves over $leaf_span um split, $leaf_copies leaf copies added"
+detailed_placement
+
 # LEAF BUFFERS AT THEIR SINKS
 # The tree builder can leave a leaf buffer at its branch point, far from a few registers that it drives,
 # and the long leaf wire then breaks the clock pin slew limit once routed. A leaf buffer more than 20 um
@@ -205,15 +288,9 @@ detailed_placement
 set leaf_reach 20.0
 set moved 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set flops [lmap term [$net getITerms] {
-    set master [[$term getInst] getMaster]
-    expr {[$term isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]] ? $term : [continue]}
-  }]
+  set flops [leaf_sinks $net]
   if {![llength $flops]} continue
-  set buffer [$driver getInst]
+  set buffer [[$net getFirstOutput] getInst]
   lassign [$buffer getLocation] buffer_x buffer_y
   place_at_centre $buffer $flops
   lassign [$buffer getLocation] centre_x centre_y
@@ -537,16 +614,7 @@ $near_port setLocation [expr {round($port_x)}] [expr {round($port_y)}]
 $near_port setPlacementStatus PLACED
 
 proc scan_enable_branch {name source loads} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  foreach term $loads {
-    $term disconnect
-    $term connect $net
-  }
-  place_at_centre $buffer $loads
+  drive_loads BUFx16f_ASAP7_75t_L ${name}_buffer $name $source $loads
 }
 scan_enable_branch scan_enable_gates $trunk_net $gate_enables
 scan_enable_branch scan_enable_apb $enable_source $apb_enables
@@ -559,35 +627,12 @@ scan_enable_branch scan_enable_apb $enable_source $apb_enables
 # branches of at most 16 leaves within 80 um, and limbs of at most 8 branches. The electrical repair then
 # buffers the few limb inputs from the port. On run G's tree the estimated enable slews outside the APB
 # domain came to 80 to 100 ps for most pins and 200 ps at most.
-proc split_by_span {loads limit span} {
-  set points [lmap term $loads { lrange [$term getAvgXY] 1 2 }]
-  set xs [lsort -real [lmap point $points { lindex $point 0 }]]
-  set ys [lsort -real [lmap point $points { lindex $point 1 }]]
-  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
-  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $loads] <= $limit && $width + $height <= $span} {
-    return [list $loads]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lmap pair [lsort -real -index 0 [lmap term $loads point $points { list [lindex $point $axis] $term }]] { lindex $pair 1 }]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_span [lrange $sorted 0 $half-1] $limit $span] [split_by_span [lrange $sorted $half end] $limit $span]]
-}
-
 proc enable_level {name source loads master limit span} {
   set block [ord::get_db_block]
   set inputs {}
   set index 0
   foreach group [split_by_span $loads $limit [ord::microns_to_dbu $span]] {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$index]
-    set net [odb::dbNet_create $block ${name}_$index]
-    foreach term $group {
-      $term disconnect
-      $term connect $net
-    }
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    place_at_centre $buffer $group
+    set buffer [drive_loads $master ${name}_$index ${name}_$index $source $group]
     lappend inputs [$buffer findITerm A]
     incr index
   }

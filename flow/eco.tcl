@@ -2,12 +2,7 @@ source flow/setup.tcl
 source flow/session.tcl
 source flow/names.tcl
 set ::clock_tree_built 1
-# ROUND
-# The first round repairs the routed database. A second round repairs what the first round's own route
-# left, from its database, because a route that has to start again moves every wire (runs/r32).
-set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_from [expr {$eco_round == 1 ? "route" : "eco"}]
-set eco_to [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
+lassign [eco_round] eco_round eco_from eco_to
 open_stage $eco_from
 name_nets_apart
 

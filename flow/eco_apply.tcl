@@ -4,14 +4,25 @@ source flow/names.tcl
 source flow/report.tcl
 source flow/clock.tcl
 set ::clock_tree_built 1
-# ROUND
-# The first round repairs the routed database. A second round repairs what the first round's own route
-# left, from its database, because a route that has to start again moves every wire (runs/r32).
-set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_from [expr {$eco_round == 1 ? "route" : "eco"}]
-set eco_to [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
+lassign [eco_round] eco_round eco_from eco_to
 open_stage $eco_from
 name_nets_apart
+
+# The detailed route runs in sessions of its own (flow/eco_route.tcl), from the database and the figures
+# that this session leaves. A round's earlier files go first, so that a stale one is never routed.
+set state_file $build_dir/${eco_to}_state.tcl
+foreach name [list $state_file $build_dir/${eco_to}_unrouted.odb $build_dir/${eco_to}_blocked.txt] {
+  file delete $name
+}
+proc write_state {values} {
+  global state_file
+  set file [open $state_file w]
+  puts $file "# Written by flow/eco_apply.tcl for flow/eco_route.tcl."
+  dict for {name value} $values {
+    puts $file [list set $name $value]
+  }
+  close $file
+}
 
 set block [ord::get_db_block]
 if {[info exists ::env(ROUTE_THREADS)]} {
@@ -19,11 +30,7 @@ if {[info exists ::env(ROUTE_THREADS)]} {
 }
 
 # ROUTING LAYERS
-# As the route stage set them, so that the rerouted nets keep to the same layers.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
+set_route_layers
 
 # EXTRACTED PARASITICS
 # The placement estimate comes first only to give the resizer its Steiner trees for the nets that it
@@ -178,18 +185,25 @@ if {$clock_padded} {
 set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$setup_before >= 0 && $hold_before >= 0 && !$electrical_before && !$clock_padded && !$late_swapped && !$clock_moved} {
   save_stage $eco_to
+  write_state [dict create eco_repaired 0]
   puts "eco: nothing to repair"
   exit
 }
 
+# SETUP MARGIN
+# A round that repairs anything is routed again, and the route moves the slack of the repaired paths by a
+# few ps either way: run S's first round repaired setup to +7.1 ps and read -0.7 ps once routed, with 5 ps
+# of margin left after the swaps. Setup is therefore repaired to 5 ps.
+set eco_setup_margin 5
+
 # THRESHOLD SWAPS
-# Each round moves every LVT cell on the worst failing paths to its SLVT twin, launch registers included,
-# which the resizer leaves alone because scan flops are kept from its use. The wires stay valid.
+# Each round moves every LVT cell on the worst paths under the margin to its SLVT twin, launch registers
+# included, which the resizer leaves alone because scan flops are kept from its use. The wires stay valid.
 set swap_rounds 8
 set swap_paths 500
-for {set round 0} {$round < $swap_rounds && [worst_slack -max] < 0} {incr round} {
+for {set round 0} {$round < $swap_rounds && [worst_slack -max] < $eco_setup_margin} {incr round} {
   set moved 0
-  foreach path_end [find_timing_paths -path_delay max -group_path_count $swap_paths -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $swap_paths -endpoint_path_count 1 -slack_max $eco_setup_margin] {
     foreach pin [[$path_end path] pins] {
       set cells [get_cells -of_objects $pin]
       if {![llength $cells]} continue
@@ -232,9 +246,9 @@ puts [format "electrical: %d max slew and %d max capacitance violations left on 
 # failing endpoints, passes, iterations, repairs a pass, footprint matching, verbosity, move sequence,
 # phases and the eight move switches, none of them set. Hold buffers go in at the failing pins.
 set repair_iterations 300
-if {[worst_slack -max] < 0} {
+if {[worst_slack -max] < $eco_setup_margin} {
   est::check_parasitics
-  rsz::repair_setup 0.0 1.0 10000 $repair_iterations 1 0 0 "" "" 0 0 0 0 0 0 0 0
+  rsz::repair_setup [sta::time_ui_sta $eco_setup_margin] 1.0 10000 $repair_iterations 1 0 0 "" "" 0 0 0 0 0 0 0 0
 }
 # The hold margin covers what the estimate of the new nets misses. In run H's first ECO a register padded
 # by the clock step read 5.1 ps of hold slack on the estimate and -3.7 ps once extracted, behind a port
@@ -297,66 +311,8 @@ if {[catch {global_route -end_incremental -verbose} message]} {
   error "incremental global route overflows: $message"
 }
 
-# DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin whose own net was not touched, when a new neighbour has
-# taken the access that the pin's old wire ends on. That net's wire is removed as well and the route runs
-# again, at most four more times.
-set drc_report $report_dir/${eco_to}_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  set route_log ""
-  if {![catch {tee -variable route_log [list route_details $drc_report]} violations]} break
-  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$attempt == 5 || ![llength $blocked]} {
-    error $violations
-  }
-  global_route -start_incremental
-  foreach {- pin_name} $blocked {
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names $pin_name, which is not in the design"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "detailed route stopped on $pin_name, net [$net getName] to route again"
-  }
-  if {[catch {global_route -end_incremental -verbose} message]} {
-    error "incremental global route overflows: $message"
-  }
-}
-
-# CHECKS
-global_connect
-check_supplies
-check_macros
-# Every net that the stage added or changed and that joins two pins or more must have wires again. The
-# router reports no marker for a net that it never routed.
-set unrouted {}
-foreach name $changed_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted $name
-  }
-}
-if {[llength $unrouted]} {
-  save_stage ${eco_to}_drc
-  error "the ECO route left [llength $unrouted] changed nets without wires: [lrange $unrouted 0 9] (database ${eco_to}_drc.odb)"
-}
-if {$violations} {
-  save_stage ${eco_to}_drc
-  error "the ECO route ends with $violations violations, markers in $drc_report (database ${eco_to}_drc.odb)"
-}
-save_stage $eco_to
-
-# TIMING AFTER THE ECO
-# The extraction rewrites the session's wires, so it comes after the database is saved.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $build_dir/${eco_to}_after.spef
-write_spef $spef
-read_extracted $spef
-puts [format "eco: setup WNS %.1f ps (%.1f before), TNS %.1f ps (%.1f before), hold WNS %.1f ps (%.1f before)" \
-  [worst_slack -max] $setup_before [total_negative_slack -max] $tns_before [worst_slack -min] $hold_before]
+# HAND-OVER TO THE ROUTE
+write_state [dict create eco_repaired 1 setup_before $setup_before hold_before $hold_before \
+  tns_before $tns_before changed_nets $changed_nets]
+save_stage ${eco_to}_unrouted
+puts "eco: [llength $changed_nets] changed nets saved for the detailed route in ${eco_to}_unrouted.odb"

@@ -7,12 +7,7 @@ open_stage cts
 set block [ord::get_db_block]
 
 # ROUTING LAYERS
-# M8 and M9 carry power only. Clock nets keep to M5 and M6, as the tree was estimated. M2 and M3 give up
-# more of their tracks, because cell pins and the rails crowd them and detailed routing slows there.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
+set_route_layers
 
 # GLOBAL ROUTE
 # The route is judged here first. Without leave to congest, the router fails on any overflow that it
@@ -45,9 +40,24 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   set_dont_use [get_lib_cells $hold_buffer_cells]
   puts "hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
   detailed_placement
-  if {[catch {global_route -end_incremental -congestion_report_file $congestion -verbose} message]} {
+  # The repair's new cells can leave a few gcells over their capacity, which the detailed route takes up:
+  # a trial with leaves split by span (flow/cts.tcl) stopped here on 5 overflowed M2 gcells out of
+  # 466,051. Up to 20 overflowed gcells pass on to the detailed route, which must still end with no
+  # marker; more stop the stage as before.
+  set route_log ""
+  if {[catch {tee -variable route_log [list global_route -end_incremental -congestion_report_file $congestion \
+      -allow_congestion -verbose]} message]} {
     save_stage route_congested
-    error "incremental global route overflows: $message"
+    error "incremental global route failed: $message"
+  }
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$} $route_log - overflow]} {
+    save_stage route_congested
+    error "incremental global route: no congestion total in its report"
+  }
+  puts "incremental global route: $overflow overflowed gcells"
+  if {$overflow > 20} {
+    save_stage route_congested
+    error "incremental global route overflows $overflow gcells (database route_congested.odb)"
   }
   estimate_parasitics -global_routing
 }

@@ -61,6 +61,28 @@ proc open_stage {stage} {
   set_layers
 }
 
+# ROUTING LAYERS
+# M8 and M9 carry power only. Clock nets keep to M5 and M6, as the tree was estimated. M2 and M3 give up
+# more of their tracks, because cell pins and the rails crowd them and detailed routing slows there. The
+# route stage and every ECO session set the same, so that rerouted nets keep to the same layers.
+proc set_route_layers {} {
+  global min_routing_layer max_routing_layer
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.3
+  set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
+}
+
+# ECO ROUNDS
+# The first round repairs the routed database and the second what the first round's route left, from its
+# database, because each round times its new nets on estimates and their routed wires move the slack by
+# a few ps (runs/r32, runs/r33). ECO_ROUND selects the round. Returns the round, the stage that it starts
+# from and the stage that it saves.
+proc eco_round {} {
+  set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+  return [list $round [expr {$round == 1 ? "route" : "eco"}] [expr {$round == 1 ? "eco" : "eco$round"}]]
+}
+
 proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb

@@ -6,7 +6,8 @@ import re
 import sys
 from pathlib import Path
 
-STAGES = ["synth", "floorplan", "pdn", "global", "place", "tree", "cts", "route", "eco", "eco_apply", "finish"]
+STAGES = ["synth", "floorplan", "pdn", "global", "place", "tree", "cts", "route", "eco", "eco_apply", "eco_route_1", "eco2",
+          "eco2_apply", "eco2_route_1", "finish"]
 OUTPUTS = ["synth.v", "floorplan.odb", "pdn.odb", "global.odb", "placed.odb", "tree.odb", "cts.odb", "route.odb",
            "eco.odb", "eco2.odb", "final.odb", "final.v", "final.def", "eco_before.spef", "eco_after.spef", "eco2_before.spef", "eco2_after.spef", "final.gds"]
 
