@@ -80,6 +80,15 @@ proc place_at_centre {inst loads} {
   $inst setPlacementStatus PLACED
 }
 
+# Moves the loads onto the net of a new driver, and places the driver at their centre.
+proc hang_loads {driver net loads} {
+  foreach term $loads {
+    $term disconnect
+    $term connect $net
+  }
+  place_at_centre $driver $loads
+}
+
 # A new buffer of the master named, fed from the source net, that drives the loads given from their centre.
 proc drive_loads {master inst_name net_name source loads} {
   set block [ord::get_db_block]
@@ -87,11 +96,7 @@ proc drive_loads {master inst_name net_name source loads} {
   set net [odb::dbNet_create $block $net_name]
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
-  foreach term $loads {
-    $term disconnect
-    $term connect $net
-  }
-  place_at_centre $buffer $loads
+  hang_loads $buffer $net $loads
   return $buffer
 }
 
@@ -127,6 +132,24 @@ proc leaf_sinks {net} {
   }]
 }
 
+# A copy of a clock gate, named with the suffix given, on the gate's clock, enable and test enable, that
+# clocks the loads given from their centre.
+proc copy_gate {gate suffix loads} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$suffix]
+  foreach pin {CLK ENA SE} {
+    set net [[$gate findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      [$copy findITerm $pin] connect $net
+    }
+  }
+  set copy_net [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_$suffix]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  hang_loads $copy $copy_net $loads
+  return $copy
+}
+
 set gate_master [[ord::get_db] findMaster $branch_gate_cell]
 set clones {}
 foreach gate $branch_gates {
@@ -137,23 +160,44 @@ foreach gate $branch_gates {
   set index 0
   foreach group [lrange $groups 1 end] {
     incr index
-    set clone [odb::dbInst_create $block $gate_master [$gate getName]_$index]
-    foreach pin {CLK ENA SE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set clone_net [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_$index]
-    $clone_net setSigType CLOCK
-    [$clone findITerm GCLK] connect $clone_net
-    foreach term $group {
-      $term disconnect
-      $term connect $clone_net
-    }
-    place_at_centre $clone $group
-    lappend clones $clone
+    lappend clones [copy_gate $gate $index $group]
   }
   puts "[$gate getName]: [llength $groups] copies of $branch_gate_cell over [llength $loads] loads"
 }
 lappend branch_gates {*}$clones
+detailed_placement
+
+# SPREAD GATES
+# Synthesis gives each register group one clock gate, wherever its registers stand, and the tree builder
+# hangs all of a gate's registers on one buffer beside it. The staging word's 16 gates each clock 32
+# registers in two clumps about 40 um apart. In run S five of them ended 44 to 49 ps after the mean
+# register arrival once routed, against the port skew limit of 44.45 ps, and in trial T, with the leaves
+# of such a gate split by span, the 40 um wire from that buffer to the far leaves read 178 ps of slew and
+# ten registers ended up to 52 ps after the mean (runs/r33). A gate whose loads span more than 30 um
+# (half perimeter) is therefore copied for each further group within 25 um, and each copy stands at the
+# centre of its group, so that the tree brings the clock to every clump.
+set gate_span 30.0
+set gate_group_span 25.0
+set spread_gates 0
+set gate_copies 0
+foreach gate [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }] {
+  if {$gate in $branch_gates || [[$gate findITerm GCLK] getNet] eq "NULL"} continue
+  set loads [lmap term [[[$gate findITerm GCLK] getNet] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+  if {[llength $loads] < 2} continue
+  set xs [lsort -integer [lmap term $loads { lindex [$term getAvgXY] 1 }]]
+  set ys [lsort -integer [lmap term $loads { lindex [$term getAvgXY] 2 }]]
+  if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= [ord::microns_to_dbu $gate_span]} continue
+  set groups [split_by_span $loads [llength $loads] [ord::microns_to_dbu $gate_group_span]]
+  place_at_centre $gate [lindex $groups 0]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    copy_gate $gate copy_$index $group
+    incr index
+    incr gate_copies
+  }
+  incr spread_gates
+}
+puts "$spread_gates clock gates over $gate_span um copied, $gate_copies copies added"
 detailed_placement
 
 # SRAM CLOCK PINS
@@ -243,42 +287,6 @@ foreach {term net} $sram_clocks {
   $sram_buffer setPlacementStatus PLACED
   puts [format "%s clock from a buffer beside it, fed beside %s" $name [$best getName]]
 }
-detailed_placement
-
-# SPREAD LEAVES
-# The tree builder clusters the registers of a small clock gate as one group, and where those registers
-# lie in two clumps a leaf can serve both. In run S the staging word's gates each clock 32 registers in
-# clumps about 40 um apart; a leaf at one clump reached five registers at the other over about 40 um
-# of wire, and on the routed wires they ended 44 to 49 ps after the mean register arrival (the port
-# skew limit is 44.45 ps) while the tree's estimate put them among the rest. A leaf whose registers
-# span more than 30 um (half perimeter) is split into groups within 20 um, and each further group gets
-# a copy of the leaf buffer at its centre, fed from the leaf's own input net.
-set leaf_span 30.0
-set leaf_group_span 20.0
-set split_leaves 0
-set leaf_copies 0
-foreach net [$block getNets] {
-  set flops [lmap term [leaf_sinks $net] { expr {[[[$term getInst] getMaster] isBlock] ? [continue] : $term} }]
-  if {[llength $flops] < 2} continue
-  set xs [lsort -integer [lmap term $flops { lindex [$term getAvgXY] 1 }]]
-  set ys [lsort -integer [lmap term $flops { lindex [$term getAvgXY] 2 }]]
-  if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= [ord::microns_to_dbu $leaf_span]} continue
-  set buffer [[$net getFirstOutput] getInst]
-  set input_net [[$buffer findITerm A] getNet]
-  set groups [split_by_span $flops 1000000 [ord::microns_to_dbu $leaf_group_span]]
-  set index 0
-  foreach group [lrange $groups 1 end] {
-    while {[$block findInst [$buffer getName]_split_$index] ne "NULL"} {
-      incr index
-    }
-    set copy [drive_loads [[$buffer getMaster] getName] [$buffer getName]_split_$index [$net getName]_split_$index \
-      $input_net $group]
-    [[$copy findITerm Y] getNet] setSigType CLOCK
-    incr leaf_copies
-  }
-  incr split_leaves
-}
-puts "$split_leaves clock leaves over $leaf_span um split, $leaf_copies leaf copies added"
 detailed_placement
 
 # LEAF BUFFERS AT THEIR SINKS

@@ -256,6 +256,21 @@ if {[worst_slack -max] < $eco_setup_margin} {
 # detailed route stopped on DRT-1231 (a scan enable pin without access point), so the margin is 10 ps,
 # that of the tree and route stages.
 repair_timing -hold -hold_margin 10
+# The resizer times the nets that it changes on Steiner estimates, which can read more capacitance than
+# the routed wires. In trial E's second round a hold buffer on a neighbouring branch put 17.1 fF on the
+# output of soft_writer.soft_write_data[3] in the estimate, against 10.8 fF routed, so the repair read
+# soft0.macro/wd_in[3] at +10.5 ps and left it alone, and the routed round read -2.7 ps as before. The
+# extracted parasitics are therefore read again, which gives every net that still carries its routed
+# wires those wires (a net that the repair changed keeps its old entry, and the reader names the pins
+# that left it: STA-1651), and hold is repaired once more where it fails on them. The second pass in
+# trial E inserted 4 buffers and mended the SRAM input to +16.5 ps.
+suppress_message STA 1651
+read_extracted $spef
+puts [format "hold WNS %.1f ps on the extracted parasitics read again" [worst_slack -min]]
+if {[worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin 10
+}
+unsuppress_message STA 1651
 puts [format "repaired: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] \
   [total_negative_slack -max] [worst_slack -min]]
 
