@@ -21,19 +21,18 @@ if {[catch {global_route -congestion_report_file $congestion -verbose} message]}
 puts "global route: no overflow"
 
 # INCREMENTAL REPAIR
-# Setup and hold are repaired again on the global-route parasitics only where they fail, and the moved
-# cells are routed again incrementally. The setup repair is bounded, so a stage that misses by much still
-# reaches the detailed route.
+# Slew, capacitance and hold are repaired again on the global-route parasitics where they fail, and the
+# moved cells are routed again incrementally. Setup is left to the ECO stage, which repairs it on the
+# extracted wires: in trial T3 the resizer's setup repair here stopped the stage after about 300 moves
+# with GRT-0228 (an edge usage of 65,535, the router's count gone below zero), and did the same with its
+# last phase left out and with the trunk rule taken off (runs/r33). The global route's estimate also
+# reads the scan enable paths about 100 ps worse than they route.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+if {[worst_slack -min] < 0 || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 10
-  if {[worst_slack -max] < 0} {
-    set iterations [expr {[info exists ::env(REPAIR_ITERATIONS)] ? $::env(REPAIR_ITERATIONS) : $route_repair_iterations}]
-    repair_timing -setup -repair_tns 100 -max_iterations $iterations
-  }
   set cells_before [llength [$block getInsts]]
   unset_dont_use [get_lib_cells $hold_buffer_cells]
   repair_timing -hold -hold_margin 10
