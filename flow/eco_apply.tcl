@@ -244,11 +244,14 @@ puts [format "electrical: %d max slew and %d max capacitance violations left on 
 # repair is therefore called with the placement source kept: the nets that it changes are estimated on
 # Steiner trees, the rest keep their extracted parasitics. Its arguments are the margin, the share of
 # failing endpoints, passes, iterations, repairs a pass, footprint matching, verbosity, move sequence,
-# phases and the eight move switches, none of them set. Hold buffers go in at the failing pins.
+# phases and the eight move switches, of which only buffer removal is barred. In run V's first round the
+# repair removed a buffer of the scan_en tree that the route stage had put in, which left one buffer
+# with 138 test enables of the APB domain (161.8 fF); on the estimate that was faster, and once routed
+# those pins read 231.6 ps of slew and setup -44.3 ps. Hold buffers go in at the failing pins.
 set repair_iterations 300
 if {[worst_slack -max] < $eco_setup_margin} {
   est::check_parasitics
-  rsz::repair_setup [sta::time_ui_sta $eco_setup_margin] 1.0 10000 $repair_iterations 1 0 0 "" "" 0 0 0 0 0 0 0 0
+  rsz::repair_setup [sta::time_ui_sta $eco_setup_margin] 1.0 10000 $repair_iterations 1 0 0 "" "" 0 0 0 0 1 0 0 0
 }
 # The hold margin covers what the estimate of the new nets misses. In run H's first ECO a register padded
 # by the clock step read 5.1 ps of hold slack on the estimate and -3.7 ps once extracted, behind a port

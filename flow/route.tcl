@@ -21,18 +21,22 @@ if {[catch {global_route -congestion_report_file $congestion -verbose} message]}
 puts "global route: no overflow"
 
 # INCREMENTAL REPAIR
-# Slew, capacitance and hold are repaired again on the global-route parasitics where they fail, and the
-# moved cells are routed again incrementally. Setup is left to the ECO stage, which repairs it on the
-# extracted wires: in trial T3 the resizer's setup repair here stopped the stage after about 300 moves
-# with GRT-0228 (an edge usage of 65,535, the router's count gone below zero), and did the same with its
-# last phase left out and with the trunk rule taken off (runs/r33). The global route's estimate also
-# reads the scan enable paths about 100 ps worse than they route.
+# Setup and hold are repaired again on the global-route parasitics only where they fail, and the moved
+# cells are routed again incrementally. The setup repair is bounded, so a stage that misses by much still
+# reaches the detailed route. It removes no buffers: in trial T3 a removal stopped the stage after about
+# 300 moves with GRT-0228 (an edge usage of 65,535, the global router's count gone below zero, when the
+# removed buffer's nets were ripped up), and stopped at the same move with the repair's last phase left
+# out and with the trunk rule taken off; without removals the same repair ended at +0.0 ps (runs/r33).
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-if {[worst_slack -min] < 0 || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 10
+  if {[worst_slack -max] < 0} {
+    set iterations [expr {[info exists ::env(REPAIR_ITERATIONS)] ? $::env(REPAIR_ITERATIONS) : $route_repair_iterations}]
+    repair_timing -setup -repair_tns 100 -max_iterations $iterations -skip_buffer_removal
+  }
   set cells_before [llength [$block getInsts]]
   unset_dont_use [get_lib_cells $hold_buffer_cells]
   repair_timing -hold -hold_margin 10
