@@ -1,18 +1,18 @@
 name,figure,value
 pic,bench_tone_cycles,13
-pic,cell_area_um2,12703.3
-pic,core_area_um2,36619.1
-pic,die_area_um2,36741.6
+pic,cell_area_um2,11468
+pic,core_area_um2,34689
+pic,die_area_um2,34808.2
 pic,excepted_endpoints,714
 pic,exceptions,7
-pic,hold_slack_ns,0.004836
+pic,hold_slack_ns,0.008775
 pic,max_delays_ns,0.889
 pic,period_ns,0.889
-pic,power_mw,79.9398
-pic,setup_slack_ns,0.005976
-pic,synth_cells,75158
-pic,timed_endpoints,62458
-pic,wire_length_um,548024
+pic,power_mw,79.8364
+pic,setup_slack_ns,0.008828
+pic,synth_cells,67258
+pic,timed_endpoints,58989
+pic,wire_length_um,502401
 pic-eco,bench_tone_cycles,13
 pic-eco,cell_area_um2,12707.6
 pic-eco,core_area_um2,36619.1
