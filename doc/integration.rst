@@ -4,13 +4,12 @@ Holsworthy-PIC integration notes
 ``pic`` is a flat hard block on ASAP7, placed six times in the modem. Each instance takes its tones and
 channel estimates from the front end on the west edge, soft symbols from the decoder on the north edge,
 and gives results to the demapper on the east edge. APB, clocks, resets and scan enter on the south edge.
-These notes give what the modem's top level must provide and may assume. Figures come from run R, the
-release run of 1.1: one clean ``make signoff`` at ``83610e1`` that rebuilt release 1.0's database, ran the
-window-start ECO on it and passed the sign-off of both, followed by a passing ``--release`` run on the
-ECO's configuration (``runs/r26``). They are the ECO database's, which is release 1.1, unless another
-source is named. Release 1.2 keeps the ports, the behaviour and the port budgets of 1.1 on a smaller
-outline. Its outline and pin positions below are 1.2's (run S, ``runs/r32``); 1.2 is not signed off
-yet, so the other figures stay 1.1's until it is, and the README gives run S's beside them.
+These notes give what the modem's top level must provide and may assume. They are release 1.2's. Its
+ports, registers, behaviour and port budgets are those of release 1.1, cycle for cycle, on a smaller
+outline, so 1.2 drops into the six instance slots of 1.1 once the top takes the new outline, pins,
+feed points and views below. Figures come from run V, the release run of 1.2 (``make signoff`` signed
+off at ``83fbdf5``, ``SIGNOFF PASS pic: 27 passed``, ``runs/r33``), unless another source is named;
+1.1's figures are those of run R (``runs/r26``).
 
 Outline and placement
 ---------------------
@@ -63,8 +62,8 @@ Clocks
 
 ``clk`` (889 ps) drives the core and ``pclk`` (5 ns) the APB slave. The two are asynchronous. Inside
 the block every crossing is a two-flop synchronizer, or data held still behind a synchronized request.
-``clk`` enters one ``BUFx12f`` beside its pin. Measured on run R's ECO database with extracted
-parasitics (``make eco-clock-report``, and the sign-off's mean register arrival):
+``clk`` enters one ``BUFx12f`` beside its pin. Measured on run V's final database with extracted
+parasitics (``make clock-report``, and the sign-off's mean register arrival):
 
 .. list-table::
    :header-rows: 1
@@ -75,32 +74,32 @@ parasitics (``make eco-clock-report``, and the sign-off's mean register arrival)
      - mean register arrival (ps)
      - sinks
    * - ``clk``, SS
-     - 338.1
-     - 71.3 (limit 80)
-     - 294.8
-     - 11,787
+     - 313.9
+     - 60.9 (limit 80)
+     - 279.3
+     - 10,927
    * - ``clk``, FF
-     - 240.5
-     - 59.9
-     - 199.3
-     - 11,787
+     - 220.0
+     - 49.1
+     - 185.8
+     - 10,927
    * - ``pclk``, SS
-     - 148.8
-     - 13.5
-     - 142.5
+     - 146.8
+     - 12.9
+     - 141.5
      - 184
    * - ``pclk``, FF
-     - 87.4
-     - 9.2
-     - 83.5
+     - 86.4
+     - 8.8
+     - 83.1
      - 184
 
 The front end and the demapper are balanced to the same insertion, so these are the figures to balance
 to. The mean register arrival is the sign-off's, and every port budget below counts from it. Every
-register on a port path stands within 43.2 ps of that mean, inside the sign-off's 44.45 ps, and no
-register clock pin reads over 51.7 ps of slew at TT, inside 60 ps. Release 1.0 (run Z) read 318.9 and
-64.8 ps at SS, 41.4 ps and 31.9 ps: the rebuild of ``runs/r24`` placed and routed the same design
-differently, and the ECO moved the insertion by 0.8 ps.
+register on a port path stands within 34.6 ps of that mean at SS (33.7 ps at TT, 34.1 ps at FF), inside
+the sign-off's 44.45 ps, and no register clock pin reads over 21.2 ps of slew at TT, inside 60 ps.
+Release 1.1 (run R) read 338.1 ps and 71.3 ps at SS, a mean of 294.8 ps and 43.2 ps from it: a top
+balanced to 1.1 must move its insertion target by the difference.
 
 Port budgets
 ------------
@@ -162,13 +161,13 @@ budget later.
      - ``core_reset_sync``, ``apb_reset_sync``
 
 The ready and valid outputs are ANDed with the inverse of the core's synchronized reset after their
-registers, so they fall with ``rst_n``. The block closed these budgets in run E with its own hold cells:
-1,744 of the 7,561 after the clock tree sit on port inputs, because of the zero minimum (r14).
+registers, so they fall with ``rst_n``. The block closes these budgets with its own hold cells: 497 of
+the 1,605 in run V's final database sit on port inputs, because of the zero minimum (``runs/r28``).
 
 Window start
 ------------
 
-Release 1.1 starts the next window back to back when its inputs are in while the current one runs, by
+Release 1.1, and 1.2 with it, starts the next window back to back when its inputs are in while the current one runs, by
 the rule of the interface specification (section Throughput). With R the edge of the first result beat
 of the current window's last tone:
 
@@ -210,14 +209,13 @@ Power
 -----
 
 The block is fed from the modem's bumps straight onto its M9 straps, which the abstract gives as the
-VDD and VSS pins: 11 straps a rail, 1.6 um wide, running the full height. We assumed the lattice of the
-specification (section Power): bump columns over the block's M9 strap pairs, 21.6 um apart, rows 43.2 um
-apart from 10.8 um above the core's lower edge, VDD and VSS alternating along rows and columns, 22 bumps
-a rail. Each 16 um pad is modelled as three feed points 7 um apart along its strap. The points are
+VDD and VSS pins: 10 straps a rail, 1.6 um wide, running the full height, counted from the east edge. We assumed the lattice of the specification
+(section Power): bump columns over the block's M9 strap pairs, 21.6 um apart, rows 43.2 um apart at
+y 11.07, 54.27, 97.47 and 140.67 um, VDD and VSS alternating along rows and columns, 20 bumps a rail. Each 16 um pad is modelled as three feed points 7 um apart along its strap. The points are
 generated from the grid by ``scripts/feed_points.tcl`` and stand under ``[power]`` in the sign-off
 configuration. An instance must therefore sit where the modem's lattice falls on its strap pairs.
 
-The drop analysis (sign-off ``ir``, run R's ECO database) takes the workload's power at
+The drop analysis (sign-off ``ir``, run V's final database) takes the workload's power at
 TT and adds 4 mW for each SRAM, the specification's figure. The block's own static drop against the
 specification's 3% per rail, and what that leaves to the modem's grid between the bumps and the straps,
 since the two levels' drops add:
@@ -226,25 +224,25 @@ since the two levels' drops add:
    :header-rows: 1
 
    * - rail
-     - block (run R)
+     - block (run V)
      - left to the modem's grid
    * - VDD
-     - 2.31% (16.2 mV)
-     - 0.69%
+     - 1.90% (13.3 mV)
+     - 1.10%
    * - VSS
-     - 2.06% (14.4 mV)
-     - 0.94%
+     - 1.42% (9.9 mV)
+     - 1.58%
 
-Workload power at TT is 79.9 mW an instance, 42.9 mW of it in the SRAMs (sign-off ``power``, run R's
-ECO netlist). The SRAM share and the 4 mW per SRAM rest on the typical-only
+Workload power at TT is 79.8 mW an instance, 42.9 mW of it in the SRAMs (sign-off ``power``, run V's
+final netlist; 1.1: 79.9 mW on the larger outline, so the same power falls on 5% less area). The SRAM share and the 4 mW per SRAM rest on the typical-only
 SRAM model and the specification's assumption, so the power and the drop are estimates.
 
 Scan
 ----
 
 Every flop but the reset synchronizers' is an ``SDFHx1`` scan flop with QN only, so each chain inverts.
-The chains were stitched again leaf by leaf after the clock tree (``build/eco/pic/reports/scan_chains.txt``,
-run R, unchanged by the ECO, which added no flop):
+The chains were stitched again leaf by leaf after the clock tree (``build/pic/reports/scan_chains.txt``,
+run V; the ECO rounds added no flop):
 
 .. list-table::
    :header-rows: 1
@@ -252,18 +250,12 @@ run R, unchanged by the ECO, which added no flop):
    * - chains
      - clock
      - flops each
-   * - 1, 2, 4 to 6, 10, 12 to 14
+   * - 0 to 13
      - ``clk``
-     - 785
-   * - 0, 3, 7, 11
+     - 728
+   * - 14
      - ``clk``
-     - 786
-   * - 8
-     - ``clk``
-     - 787
-   * - 9
-     - ``clk``
-     - 783
+     - 727
    * - 15
      - ``pclk``
      - 182
@@ -276,7 +268,7 @@ in mission mode.
 In func ``scan_en`` is timed on ``clk`` alone. Its paths into the APB domain (the SE pins of chain 15
 and of the APB clock gates, 187 pins) are ``clk`` to ``pclk`` crossings under the 889 ps crossing
 bound, and the shift mode holds it at 1. Inside the block they take a path of their own, one strong
-buffer at the APB flops' centre, which passed the sign-off's ``slack`` and ``crossings`` checks in run
+buffer at the APB flops' centre, which passed the sign-off's ``slack`` and ``crossings`` checks in runs V and
 Z. No capture mode is constrained, so the edge of ``scan_en`` between shift
 and capture is covered only by these func figures.
 
@@ -322,8 +314,8 @@ the sign-off run come first (``make signoff`` runs them in that order).
      - a copy of ``final.gds`` from ``make finish``
    * - reports
      - ``clock_and_ports.txt``, ``signoff_report.json``
-     - ``make clock-report`` and ``signoff run signoff/pic.toml`` (for 1.1, ``make eco-clock-report`` and
-       ``signoff run signoff/pic_eco.toml``)
+     - ``make clock-report`` and ``signoff run signoff/pic.toml`` (for 1.1, from its tag, ``make
+       eco-clock-report`` and ``signoff run signoff/pic_eco.toml``)
 
 Run H's views were written by its ``make signoff`` and read back, but for ``pic.spef``, which the
 read-back refused because two clock nets of that database were open; the faulty SDC and LEF were
@@ -332,7 +324,8 @@ read back, and the faulty SDC and LEF were refused. Run X's, run Y's and run Z's
 ``make signoff`` and read back, and the faulty SDC and LEF were refused. Run R wrote the views of both
 its databases: release 1.0's rebuilt one (``make views``, with the faulty SDC and LEF refused) and
 release 1.1's, the ECO database (``make eco-views``, under ``build/eco/pic/views``, with the ECO's
-sign-off report), each read back. The views to integrate are 1.1's.
+sign-off report), each read back. Run V's views were all written by its ``make signoff`` at ``83fbdf5``
+and read back, and the faulty SDC and LEF were refused. The views to integrate are 1.2's, run V's.
 
 Open items
 ----------
@@ -347,8 +340,8 @@ in the runs with their figures.
      - figure
      - limit
    * - size
-     - 87,419 placed cells (run R), 75,162 synthesized
+     - 74,245 placed cells (run V), 67,258 synthesized
      - about 50,000 placed
    * - port skew
-     - 43.2 ps (run R)
+     - 34.6 ps (run V)
      - 44.45 ps

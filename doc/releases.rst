@@ -3,7 +3,72 @@ Releases
 
 Each release is a tagged commit that ``make signoff`` rebuilds from a clean checkout. The README gives the
 current status and its figures; this page keeps what each release changed, its verdicts, and the state of
-the work at release 1.1, with what stayed open.
+the work at releases 1.2 and 1.1, with what stayed open.
+
+Release 1.2
+~~~~~~~~~~~
+
+Released at the commit tagged ``v1.2``. The design is that of the RTL freeze ``26b0974`` and the flow
+that of ``887699a``; the commits after it change ``signoff/pending`` (emptied at ``83fbdf5``),
+``scripts/compare_builds.py`` and the records. Against 1.1 it keeps the ports, the registers and the
+behaviour cycle for cycle, with 1.1's window-start change folded into ``rtl/`` and ``tb/``, and changes:
+
+- normalization and re-estimation reworked after an area analysis and a design review (15,227 to 12,787
+  and 20,748 to 15,315 synthesized cells; ``runs/r27``, ``runs/r30``, ``runs/r31``, R27 to R44 in
+  ``doc/design_review.rst``), and the register file's power entries (126 cells fewer);
+- the outline re-derived at 52% starting utilization: 220.752 x 157.68 um (1.1: 226.8 x 162.0 um), with
+  the M9 straps and the bump feed points counted from the east edge (``runs/r29``);
+- hold repair with the kit's hold buffers, scan chains in clock-tree order and earlier SRAM clock taps:
+  1,605 hold cells in the final database against 7,321 (``runs/r28``, ``runs/r33``);
+- clock gates whose registers spread over more than 30 um are copied for each group, so that no
+  register ends more than 34.6 ps from the mean clock arrival (1.1: 43.2 ps);
+- the ECO stage is two rounds of clock, threshold, setup and hold repair on the routed database, each
+  routed in sessions of its own; 1.1's functional ECO stage stays with ``v1.1``.
+
+The verdicts of the release procedure, on run V (``runs/r33``):
+
+- ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone, built to the clock tree at ``70a977c`` and
+  from the route at ``887699a``, whose stage inputs differ only in the route and ECO scripts, and
+  signed off at ``83fbdf5``: ``SIGNOFF PASS pic: 27 passed``, every project check passed, the hand-off
+  views written and read back, and ``signoff lock`` beside the locked limits LOCK PASS;
+- ``signoff run signoff/pic.toml --release`` on its databases at ``ff1e15f``: ``SIGNOFF PASS pic: 28
+  passed`` (the ``record`` check compared 16 figures with ``runs/signoff.csv``);
+- run W, a second clean build of ``887699a``, equal to run V in every database and stage log
+  (``scripts/compare_builds.py``).
+
+``signoff/pending`` is empty and no limit of the sign-off is missed.
+
+State at release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Closed: the area analysis and the reworked units with their design review, the outline and grid at
+52%, the hold cells cut at their causes (aim 3,600, 1,605 in the final database), the clock tree at
+313.9 ps and 60.9 ps at SS with the port registers within 34.6 ps of the mean (aims 320, 70 and
+40 ps), ``SIGNOFF PASS`` at ``83fbdf5``, a repeatable rebuild from synthesis to GDS, and CI at about 11
+minutes.
+
+Open, each with its record in ``runs/``:
+
+- size: 67,258 synthesized cells against the aim of about 57,000, after three attempts (the two units'
+  rework, the other units' candidates, a second mapping across unit boundaries that placement took
+  back); the plan's floors left out the flops, selects, reciprocals, soft energy and the clip
+  (``runs/r27``). The shared seed table (about 520 cells) and the cross-lane y delay (about 190) were not
+  done. Placed, the block is 74,245 cells against the planned 50,000.
+- mutants: on 1.2 the sign-off draws survivors 0, 28, 92, 96 and 102 and sets 100 aside by its rule.
+  0 and 28 are in the unchanged sequencer and stay proved; 92, 96 and 102 have neither a proof nor a case
+  that catches them. The proofs of 1.1's survivors 92 and 100 cut 1.1's units and are not run.
+- the SAT miter of the reworked blend datapath against 1.1's did not finish in 1,200 s (``runs/r30``).
+- the 300-load gate copies (``runs/r28``, trial 7) are not in the flow.
+- the margins of one database: setup +8.8 ps, hold +8.8 ps at FF, port skew 9.9 ps under its limit;
+  no second outline or seed was tried.
+- OpenROAD faults that the flow works round: the detailed router's DRT-1231 on
+  ``loader.chan_write_word[66]/SE`` in every ECO session on run S's routed database (a session of its
+  own now removes that net's wire and routes again; run V's ECO routes did not stop), and the global
+  router's GRT-0228 when the resizer removes a buffer at global route (buffer removal is barred in the
+  route and ECO stages; ``runs/r33``).
+- 1.1's open items below that 1.2 did not touch: the hold repair's printed count, the split of the
+  ``clk`` to ``pclk`` bound, the window-start sweep at four lanes, the "Text file busy" of one CI run and
+  a run's memory.
 
 Release 1.1
 ~~~~~~~~~~~

@@ -371,6 +371,26 @@ stage that gives the figure was not reached.
      - 0
      - 11,211 (sign-off's figure)
      - r32
+   * - V, the release run of 1.2
+     - ``70a977c``, ``887699a``, then ``83fbdf5``
+     - sign-off PASS (27 passed)
+     - +8.8
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 11,468 (sign-off's figure)
+     - r33
+   * - W, rebuild of ``887699a``
+     - ``887699a``
+     - finish, equal to run V
+     -
+     -
+     -
+     -
+     -
+     -
+     - r33
 
 The RTL was frozen at ``0dd2607`` (r09) and changed once after it, at ``39bed57`` and ``3609677``
 (carry-select adders, r19). The RTL of release 1.2 was frozen at ``26b0974``.
@@ -384,4 +404,4 @@ E's hold cells went), r15 (proofs of the surviving mutants), r16 (CI step times)
 stops the flow), r18 (a shorter logic goal for ABC), r19 (carry-select adders), r20 (run H), r21 (run X at one commit, and run Y), r22 (run Z, the closing run, and the release run), r24 (a repeatable rebuild), r25 (the window-start ECO on the
 release database), r26 (run R, the release run of 1.1), r27 (where the area of 1.2 goes, by unit and resource),
 r28 (hold cells cut at their causes, trials on run R's placement), r29 (the outline rule of 1.2), r30 and r31 (the reworked
-re-estimation and normalization), r32 (run S).
+re-estimation and normalization), r32 (run S), r33 (the port skew at its cause, the ECO route in sessions of its own, runs V and W).

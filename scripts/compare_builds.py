@@ -10,6 +10,8 @@ STAGES = ["synth", "floorplan", "pdn", "global", "place", "tree", "cts", "route"
           "eco2_apply", "eco2_route_1", "finish"]
 OUTPUTS = ["synth.v", "floorplan.odb", "pdn.odb", "global.odb", "placed.odb", "tree.odb", "cts.odb", "route.odb",
            "eco.odb", "eco2.odb", "final.odb", "final.v", "final.def", "eco_before.spef", "eco_after.spef", "eco2_before.spef", "eco2_after.spef", "final.gds"]
+# Written only when the second ECO round repairs something; absent from both builds it agrees.
+OPTIONAL = ["eco2_after.spef"]
 
 # GDS records whose payload is a time stamp (BGNLIB, BGNSTR), and the SPEF header's date.
 GDS_DATED = {0x0102, 0x0502}
@@ -73,7 +75,9 @@ def main():
     # OUTPUT FILES
     for name in OUTPUTS:
         one, two = arguments.first / name, arguments.second / name
-        if not one.exists() or not two.exists():
+        if name in OPTIONAL and not one.exists() and not two.exists():
+            print(f"ABSENT  {name} (in both builds)")
+        elif not one.exists() or not two.exists():
             print(f"MISSING {name}")
             missing += 1
         elif filecmp.cmp(one, two, shallow=False):
