@@ -30,7 +30,8 @@ The verdicts of the release procedure, on run V (``runs/r33``):
 - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone, built to the clock tree at ``70a977c`` and
   from the route at ``887699a``, whose stage inputs differ only in the route and ECO scripts, and
   signed off at ``83fbdf5``: ``SIGNOFF PASS pic: 27 passed``, every project check passed, the hand-off
-  views written and read back, and ``signoff lock`` beside the locked limits LOCK PASS;
+  views written and read back, and ``signoff lock`` beside the locked limits LOCK PASS; again at
+  ``25c701e``, with all eleven steps of ``make signoff`` passed;
 - ``signoff run signoff/pic.toml --release`` on its databases at ``ff1e15f``: ``SIGNOFF PASS pic: 28
   passed`` (the ``record`` check compared 16 figures with ``runs/signoff.csv``);
 - run W, a second clean build of ``887699a``, equal to run V in every database and stage log
@@ -44,8 +45,9 @@ State at release 1.2
 Closed: the area analysis and the reworked units with their design review, the outline and grid at
 52%, the hold cells cut at their causes (aim 3,600, 1,605 in the final database), the clock tree at
 313.9 ps and 60.9 ps at SS with the port registers within 34.6 ps of the mean (aims 320, 70 and
-40 ps), ``SIGNOFF PASS`` at ``83fbdf5``, a repeatable rebuild from synthesis to GDS, and CI at about 11
-minutes.
+40 ps), ``SIGNOFF PASS`` at ``83fbdf5`` and ``25c701e``, a repeatable rebuild from synthesis to GDS, and CI:
+16 of 16 steps with an empty ``HOME`` at ``887699a`` (684 s) and ``25c701e`` (633 s), each beside a
+flow at low priority.
 
 Open, each with its record in ``runs/``:
 

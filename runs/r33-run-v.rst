@@ -123,7 +123,10 @@ four-state reset simulation, the floorplan and scan check on the final database,
 the hand-off views (written and read back), each with its faulty input where it has one, all passing.
 That make's own summary also listed one ``failed views`` line: the views step of the attempt at
 ``887699a`` was still running when the run at ``83fbdf5`` emptied the result file, and wrote its line
-into it. The views of ``83fbdf5`` ran after its sign-off and passed, with ``views-fault``.
+into it. The views of ``83fbdf5`` ran after its sign-off and passed, with ``views-fault``. ``make signoff
+SIGNOFF_FLAGS=--record`` once more at ``25c701e``, with nothing else running in the clone, reused every
+database and listed all eleven steps passed with ``SIGNOFF PASS pic: 27 passed``; ``runs/signoff.csv``
+came out unchanged.
 ``signoff lock`` beside the locked limits gave LOCK PASS at ``83fbdf5``.
 
 ``signoff run signoff/pic.toml -j 8 --release --out build/release`` on the same databases at ``ff1e15f``
