@@ -11,6 +11,7 @@
     "rtl/pic_compress_4to2.sv",
     "rtl/pic_config_sync.sv",
     "rtl/pic_cross_sum.sv",
+    "rtl/pic_id_bit.sv",
     "rtl/pic_lane.sv",
     "rtl/pic_load_path.sv",
     "rtl/pic_loader.sv",

@@ -37,6 +37,13 @@ set units [tee -q -s result.string select -list-mod $design_name/c:* %M A:blackb
 foreach unit $units {
   setattr -mod -set keep_hierarchy 1 $unit
 }
+
+# The ID's revision bits keep their boundary until the ties are mapped, so that no constant reaches the
+# read logic and each bit stays one tie cell on a net of its own.
+set revision_bits [tee -q -s result.string select -list-mod pic_id_bit*]
+foreach module $revision_bits {
+  setattr -mod -set keep_hierarchy 1 $module
+}
 flatten
 
 # GENERIC SYNTHESIS
@@ -74,6 +81,13 @@ opt_clean -purge
 # insbuf visits the joined wires in no fixed order, so two runs number its buffers differently. Each
 # buffer is named after the wire bit that it drives instead, in name order.
 hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
+foreach module $revision_bits {
+  yosys cd $module
+  set tie [lindex [split [string trim [tee -q -s result.string select -list t:TIE*]] /] end]
+  yosys rename $tie revision_tie
+  yosys opt_clean
+  yosys cd ..
+}
 set inserted [tee -q -s result.string insbuf -buf {*}$buffer_cell]
 set renames {}
 foreach {- module cell target} [regexp -all -inline -line {^Add ([^/]+)/(\S+): .* -> \\(.*)$} $inserted] {

@@ -28,7 +28,8 @@ module pic_apb (
   localparam logic [9:0] HELD_BLEND_WORD = 10'h011;
   localparam logic [9:0] HELD_NOISE0_WORD = 10'h012;
   localparam logic [9:0] HELD_NOISE3_WORD = 10'h015;
-  localparam logic [31:0] BLOCK_ID = 32'h5049_4301;
+  localparam logic [23:0] BLOCK_ID = 24'h50_4943;
+  localparam logic [7:0] REVISION = 8'h01;        // base layers; a metal revision moves tie pins
 
   // CROSSINGS FROM THE CORE
   logic       acknowledge_sync;
@@ -189,6 +190,15 @@ module pic_apb (
   assign applied = held_valid_q & core_configured & ~core_shadow_waiting & ~busy;
   assign status = {applied, core_idle, core_configured, held_valid_q, busy, core_in_reset};
 
+  // REVISION FIELD
+  // Each bit of the ID's revision field comes from a tie cell of its own, kept through synthesis, so that
+  // a metal-only change can move the read logic's pin to the tie of the other value beside it.
+  logic [7:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : revision_bit
+    pic_id_bit #(.VALUE(REVISION[bit_index])) tie (.value(revision[bit_index]));
+  end
+
   // READ DATA AND RESPONSE
   // Read data and the error flag are registered in the setup phase, so they are valid for the whole
   // access phase and the access takes no wait state. An access phase waits only in an APB reset and
@@ -204,7 +214,7 @@ module pic_apb (
       PASSES_WORD:      read_value[2:0] = passes_q;
       BLEND_WORD:       read_value[7:0] = blend_q;
       STATUS_WORD:      read_value[5:0] = status;
-      ID_WORD:          read_value = BLOCK_ID;
+      ID_WORD:          read_value = {BLOCK_ID, revision};
       HELD_PASSES_WORD: read_value[2:0] = held_passes_q;
       HELD_BLEND_WORD:  read_value[7:0] = held_blend_q;
       default: begin

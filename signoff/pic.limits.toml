@@ -132,5 +132,5 @@ figure = "macro_area_um2"      # four 256x128 and two 64x256 SRAMs
 min = 8730.0
 
 [[goal]]
-figure = "die_area_um2"        # outline frozen with the RTL: 226.8 x 162.0 um, 1.4:1 at 52% starting utilization
-max = 36742.0
+figure = "die_area_um2"        # outline frozen with release 1.2's RTL: 220.752 x 157.68 um, 1.4:1 at 52% starting utilization
+max = 34809.0
