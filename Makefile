@@ -78,6 +78,9 @@ include flow/views.mk
 # LATE WINDOW CASE
 include tests/late_window/late_window.mk
 
+# METAL REVISION
+include eco/metal.mk
+
 # PICTURES
 # The GUI draws into a virtual display.
 image: $(BUILD_DIR)/placed.odb

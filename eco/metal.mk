@@ -1,0 +1,137 @@
+.PHONY: metal-source metal-synth metal-plan metal-eco metal-dry-runs metal-trial
+
+# METAL REVISION
+# The patches in eco/ change a copy of the sources. The copy is synthesized with the release's script, the
+# changed next-state cones are mapped again onto the spare masters alone and given the nearest free
+# spares, and the base's final database is rewired on M2 to M7 in $(METAL_PIC).
+METAL_DIR := build/metal
+METAL_PIC := $(METAL_DIR)/pic
+METAL_BASE ?= $(BUILD_DIR)
+METAL_BASE_DB ?= $(METAL_BASE)/final.odb
+METAL_SPARES ?= $(METAL_BASE)/reports/spare_cells.csv
+METAL_PATCHES ?= $(sort $(wildcard eco/*.patch))
+METAL_SOURCES = $(shell find rtl tb tests model -type f ! -name '*.pyc' | sort) design.json
+METAL_LIBERTY = $(shell echo 'source flow/setup.tcl; puts [concat [kit_libs SS [lindex $$vt_flavours 0]] [macro_libs]]' | tclsh)
+METAL_REACH ?= 48
+METAL_ROUTE_THREADS ?= 4
+metal_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)/design.json 2>/dev/null)
+metal_run = mkdir -p $(1)/logs && $(2) > $(1)/logs/$(3).log 2>&1 || { tail -40 $(1)/logs/$(3).log; exit 1; }
+
+# CELLS OF A DATABASE
+$(METAL_DIR)/base_cells.csv: $(METAL_BASE_DB) eco/metal_cells.tcl
+	mkdir -p $(@D)
+	$(call metal_run,$(METAL_DIR),METAL_CELLS_DB=$< METAL_CELLS_CSV=$@ $(OPENROAD) eco/metal_cells.tcl,cells)
+
+# PATCHED SOURCES AND THEIR SYNTHESIS
+# $(1) is the folder, $(2) the patches in the order they apply.
+# Every patch must apply in full: a rejected hunk or a patch that is already in stops the stage.
+define metal_variant
+$(1)/source.sha256: FORCE
+	@$$(call stamp,$$(METAL_SOURCES) $(2) eco/design.py)
+
+$(1)/design.json: $(1)/source.sha256
+	rm -rf $(1)/src && mkdir -p $(1)/src
+	cp -r rtl tb tests model design.json $(1)/src/
+	for patch in $(abspath $(2)); do \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(1)/src -i $$$$patch || exit 1; \
+	done
+	python3 eco/design.py $(1)/src/design.json $$@
+
+$(1)/synth.sha256: $(1)/design.json FORCE
+	@$$(call stamp,$$(call metal_files,$(1)) $$(SETUP) flow/synth.tcl)
+
+$(1)/synth/synth.v: $(1)/synth.sha256
+	$$(call metal_run,$(1),BUILD_DIR=$(1)/synth RTL_FILES="$$(call metal_files,$(1))" TMPDIR=/tmp $$(YOSYS) -c flow/synth.tcl,synth)
+endef
+
+$(eval $(call metal_variant,$(METAL_DIR),$(METAL_PATCHES)))
+
+# DRY RUNS
+# The tone flag patch alone, the ID patch alone, and release 1.1's window-start change. The last is taken
+# as the change from the base with tests/late_window/release_1_0_rtl.patch applied (the old netlist) to
+# the base itself (the new netlist), so that its cones are the base's own.
+METAL_DRY := $(METAL_DIR)/dry
+$(eval $(call metal_variant,$(METAL_DRY)/tone,eco/tone_full_on_last_beat.patch))
+$(eval $(call metal_variant,$(METAL_DRY)/id,eco/id_revision.patch))
+$(eval $(call metal_variant,$(METAL_DRY)/window,tests/late_window/release_1_0_rtl.patch))
+
+metal-source: $(METAL_DIR)/design.json
+metal-synth: $(METAL_DIR)/synth/synth.v
+
+# CONE COMPARISON, SPARE-ONLY MAPPING AND ASSIGNMENT
+# $(1) is the folder, $(2) the old netlist, $(3) the new one, $(4) the cells of the database that the
+# spares are taken from, $(5) the netlist that database was built from (old or new).
+define metal_plan
+$(1)/patch.blif: $(2) $(3) $(4) eco/cones.py
+	mkdir -p $(1)/work
+	python3 eco/cones.py --liberty $$(METAL_LIBERTY) --old $(2) --new $(3) --cells $(4) --placed $(5) \
+	  --work $(1)/work --report $(1)/changes.txt --patch $$@
+
+$(1)/plan.tcl: $(1)/patch.blif $$(METAL_SPARES) $(4) eco/spares.py
+	python3 eco/spares.py --liberty $$(METAL_LIBERTY) --patch $(1)/patch.blif --spares $$(METAL_SPARES) --cells $(4) \
+	  --reach $$(METAL_REACH) --work $(1)/work --log $(1)/assignment.csv --table $(1)/table.txt --plan $$@
+endef
+
+$(eval $(call metal_plan,$(METAL_DIR),$(METAL_BASE)/synth.v,$(METAL_DIR)/synth/synth.v,$(METAL_DIR)/base_cells.csv,old))
+
+# REWIRED DATABASE
+# $(1) is the layout folder and $(2) the plan. The detailed route runs in sessions of its own: one that
+# stops on a pin without access point names it, and the next removes that pin's net wire first.
+define metal_layout
+$(1)/start.odb: $$(METAL_BASE_DB)
+	mkdir -p $$(@D) && cp $$< $$@
+
+$(1)/reports/start_timing.txt: $(1)/start.odb eco/metal_timing.tcl $$(SDC_FILES)
+	mkdir -p $$(@D)
+	$$(call metal_run,$(1),METAL_TIMING_DB=$$< METAL_TIMING_REPORT=$$@ $$(OPENROAD) eco/metal_timing.tcl,start_timing)
+
+$(1)/metal_unrouted.odb: $(1)/start.odb $(2) eco/metal_apply.tcl
+	$$(call metal_run,$(1),BUILD_DIR=$(1) METAL_PLAN=$(2) $$(OPENROAD) eco/metal_apply.tcl,apply)
+
+$(1)/eco2.odb: $(1)/metal_unrouted.odb eco/metal_route.tcl
+	rm -f $(1)/metal_blocked.txt
+	for attempt in 1 2 3 4 5; do \
+	  if BUILD_DIR=$(1) ROUTE_THREADS=$$(METAL_ROUTE_THREADS) $$(OPENROAD) eco/metal_route.tcl > $(1)/logs/route_$$$$attempt.log 2>&1; \
+	    then break; fi; \
+	  if [ $$$$attempt -eq 5 ] || ! grep -q '^blocked: ' $(1)/logs/route_$$$$attempt.log; then \
+	    tail -40 $(1)/logs/route_$$$$attempt.log; exit 1; fi; \
+	done
+
+$(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.gds &: $(1)/eco2.odb flow/finish.tcl
+	$$(call metal_run,$(1),BUILD_DIR=$(1) $$(OPENROAD) flow/finish.tcl,finish)
+
+$(1)/reports/metal_timing.txt: $(1)/final.odb eco/metal_timing.tcl $$(SDC_FILES)
+	$$(call metal_run,$(1),METAL_TIMING_DB=$$< METAL_TIMING_REPORT=$$@ $$(OPENROAD) eco/metal_timing.tcl,timing)
+endef
+
+$(eval $(call metal_layout,$(METAL_PIC),$(METAL_DIR)/plan.tcl))
+
+metal-plan: $(METAL_DIR)/plan.tcl
+	@cat $(METAL_DIR)/changes.txt $(METAL_DIR)/table.txt
+
+metal-eco: $(METAL_PIC)/final.gds $(METAL_PIC)/reports/start_timing.txt $(METAL_PIC)/reports/metal_timing.txt
+	@cat $(METAL_DIR)/table.txt $(METAL_PIC)/reports/metal_route.txt
+	@echo "base:"; cat $(METAL_PIC)/reports/start_timing.txt
+	@echo "revision:"; cat $(METAL_PIC)/reports/metal_timing.txt
+
+# The dry runs take their cells and spares from METAL_DRY_DB, which can be a placed database of the base
+# before its final one exists.
+METAL_DRY_DB ?= $(METAL_BASE_DB)
+$(METAL_DRY)/base_cells.csv: $(METAL_DRY_DB) eco/metal_cells.tcl
+	mkdir -p $(@D)
+	$(call metal_run,$(METAL_DRY),METAL_CELLS_DB=$< METAL_CELLS_CSV=$@ $(OPENROAD) eco/metal_cells.tcl,cells)
+
+$(eval $(call metal_plan,$(METAL_DRY)/tone,$(METAL_BASE)/synth.v,$(METAL_DRY)/tone/synth/synth.v,$(METAL_DRY)/base_cells.csv,old))
+$(eval $(call metal_plan,$(METAL_DRY)/id,$(METAL_BASE)/synth.v,$(METAL_DRY)/id/synth/synth.v,$(METAL_DRY)/base_cells.csv,old))
+$(eval $(call metal_plan,$(METAL_DRY)/window,$(METAL_DRY)/window/synth/synth.v,$(METAL_BASE)/synth.v,$(METAL_DRY)/base_cells.csv,new))
+
+# The tone flag and window-start changes must map with every gate on a spare within reach (eco/spares.py
+# fails otherwise). The ID change must move exactly two pins, with no changed register and no gate.
+metal-dry-runs: $(addsuffix /plan.tcl,$(addprefix $(METAL_DRY)/,tone window id))
+	@for run in tone window id; do \
+	  echo "=== $$run"; sed -n '$$p' $(METAL_DRY)/$$run/changes.txt; cat $(METAL_DRY)/$$run/table.txt; \
+	done | tee $(METAL_DRY)/dry_runs.txt
+	@grep -q '^total  *0$$' $(METAL_DRY)/id/table.txt && \
+	  grep -q '^changed registers 0, new registers 0, ID pins moved 2$$' $(METAL_DRY)/id/table.txt && \
+	  grep -q '^spares used 0 ' $(METAL_DRY)/id/table.txt && \
+	  echo "dry runs: PASS (the ID change moves two pins and copies no cone)"

@@ -1,0 +1,226 @@
+source flow/setup.tcl
+source flow/session.tcl
+source flow/names.tcl
+set ::clock_tree_built 1
+open_stage start
+name_nets_apart
+source $::env(METAL_PLAN)
+file mkdir $report_dir
+set block [ord::get_db_block]
+set_route_layers
+
+# BASE FIGURES
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+set places_before [cell_places]
+
+# The incremental global route starts before the first edit, so that it routes every net that the
+# stage changes.
+global_route -start_incremental
+
+# NAMES
+# The database escapes the brackets of a flop's name, as the netlist reader left them.
+proc find_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    error "no cell $name in the database"
+  }
+  return $inst
+}
+
+set touched [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] 1
+  }
+}
+
+# A pin leaves its net for another. The pins moved are counted.
+set pins_moved 0
+proc move_pin {term net} {
+  global pins_moved
+  touch [$term getNet]
+  touch $net
+  if {[$term getNet] ne "NULL"} {
+    $term disconnect
+  }
+  $term connect $net
+  incr pins_moved
+}
+
+proc output_net {inst pin name} {
+  set term [$inst findITerm $pin]
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $term connect $net
+    touch $net
+  }
+  return $net
+}
+
+# The net that a plan reference stands for. An input port is taken behind its buffer.
+proc reference_net {reference} {
+  set block [ord::get_db_block]
+  lassign $reference kind name pin
+  switch $kind {
+    net {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+      return $net
+    }
+    pin {
+      set inst [find_cell $name]
+      return [output_net $inst $pin [string map {\\ "" [ _ ] _ . _ $ _} [$inst getName]]_$pin]
+    }
+    port {
+      set port [$block findBTerm $name]
+      if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "port $name is missing or unconnected"
+      }
+      set net [$port getNet]
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+          return [[[$term getInst] findITerm Y] getNet]
+        }
+      }
+      return $net
+    }
+  }
+  error "unknown reference $reference"
+}
+
+# A spare gets its function only through its pins. Each input leaves the tie net of its cluster, and
+# the output, open until now, takes the plan's net.
+proc free_spare {name master} {
+  set inst [find_cell $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    error "spare $name is a [[$inst getMaster] getName], not a $master"
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] > 1} {
+      error "spare $name is in use already"
+    }
+  }
+  return $inst
+}
+
+# SPARE GATES
+set spare_cells {}
+foreach entry $metal_gates {
+  lassign $entry name master pins output
+  set inst [free_spare $name $master]
+  lassign $output pin net_name
+  set output_term [$inst findITerm $pin]
+  if {[$output_term getNet] ne "NULL"} {
+    move_pin $output_term [reference_net [list net $net_name]]
+  } else {
+    $output_term connect [reference_net [list net $net_name]]
+    touch [$output_term getNet]
+  }
+  lappend spare_cells $name
+}
+foreach entry $metal_gates {
+  lassign $entry name master pins
+  set inst [find_cell $name]
+  foreach connection $pins {
+    lassign $connection pin reference
+    set term [$inst findITerm $pin]
+    set tie [$term getNet]
+    if {$tie eq "NULL" || ![string match spare_*_tie_net_* [$tie getName]]} {
+      error "spare input $name/$pin is not on a tie net of its cluster"
+    }
+    move_pin $term [reference_net $reference]
+  }
+}
+
+# SPARE FLOPS
+# A spare flop keeps its clock, scan enable and chain place. Only its data input leaves the tie.
+foreach entry $metal_flops {
+  lassign $entry name register reference
+  set inst [free_spare $name $scan_cell]
+  move_pin [$inst findITerm D] [reference_net $reference]
+  lappend spare_cells $name
+}
+
+# ENDPOINTS
+foreach entry $metal_endpoints {
+  lassign $entry kind name pin reference
+  set net [reference_net $reference]
+  if {$kind eq "pin"} {
+    move_pin [[find_cell $name] findITerm $pin] $net
+  } else {
+    set driver [[[$block findBTerm $name] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "output $name has no buffer of its own"
+    }
+    move_pin [[$driver getInst] findITerm A] $net
+  }
+}
+
+# ID BITS
+# The loads of a revision tie move to its partner, which is of the value that the revision reads.
+set id_pins 0
+foreach entry $metal_id_moves {
+  lassign $entry tie_name partner_name value
+  set tie [find_cell $tie_name]
+  set partner [find_cell $partner_name]
+  if {[[$partner getMaster] getName] ne $value} {
+    error "partner $partner_name is a [[$partner getMaster] getName], not a $value"
+  }
+  set output [lindex [lmap term [$tie getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+  set loads [lmap term [[$output getNet] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+  set partner_output [lindex [lmap term [$partner getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+  set net [output_net $partner [[$partner_output getMTerm] getName] metal_id_net_[regsub -all {\D} $partner_name ""]]
+  foreach term $loads {
+    move_pin $term $net
+    incr id_pins
+  }
+  puts "ID: $tie_name to $partner_name, [llength $loads] pins"
+}
+
+# NOTHING PLACED
+dict for {name place} [cell_places] {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    error "cell $name was added, moved or resized"
+  }
+}
+if {[dict size $places_before] != [llength [$block getInsts]]} {
+  error "the cell count changed"
+}
+
+# WIRES OF THE TOUCHED NETS
+# Every net that gained or lost a pin is routed again whole, tie nets of the spares included, because a
+# wire left on a pin that changed net would short the two.
+set changed_nets [lsort [dict keys $touched]]
+foreach name $changed_nets {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+if {[catch {global_route -end_incremental -verbose} message]} {
+  error "incremental global route overflows: $message"
+}
+
+set file [open $build_dir/metal_state.tcl w]
+puts $file "# Written by eco/metal_apply.tcl for eco/metal_route.tcl."
+puts $file [list set changed_nets $changed_nets]
+puts $file [list set spare_cells $spare_cells]
+puts $file [list set pins_moved $pins_moved]
+puts $file [list set id_pins $id_pins]
+close $file
+save_stage metal_unrouted
+puts "metal: [llength $spare_cells] spares used, $pins_moved pins moved ($id_pins of them ID pins), [llength $changed_nets] nets to route again"
