@@ -135,3 +135,15 @@ metal-dry-runs: $(addsuffix /plan.tcl,$(addprefix $(METAL_DRY)/,tone window id))
 	  grep -q '^changed registers 0, new registers 0, ID pins moved 2$$' $(METAL_DRY)/id/table.txt && \
 	  grep -q '^spares used 0 ' $(METAL_DRY)/id/table.txt && \
 	  echo "dry runs: PASS (the ID change moves two pins and copies no cone)"
+
+# TRIAL OF A SPARE FLOP
+# One register more on the idle status path takes a spare flop, whose clock and scan connections stay as
+# the base made them. The trial is laid out like the revision, from the same base database.
+METAL_TRIAL := build/metal_trial
+$(eval $(call metal_variant,$(METAL_TRIAL),eco/trial/idle_pipeline.patch))
+$(eval $(call metal_plan,$(METAL_TRIAL),$(METAL_BASE)/synth.v,$(METAL_TRIAL)/synth/synth.v,$(METAL_DIR)/base_cells.csv,old))
+$(eval $(call metal_layout,$(METAL_TRIAL)/pic,$(METAL_TRIAL)/plan.tcl))
+
+metal-trial: $(METAL_TRIAL)/pic/final.gds $(METAL_TRIAL)/pic/reports/metal_timing.txt
+	@cat $(METAL_TRIAL)/changes.txt $(METAL_TRIAL)/table.txt $(METAL_TRIAL)/pic/reports/metal_route.txt
+	@cat $(METAL_TRIAL)/pic/reports/metal_timing.txt
