@@ -18,9 +18,10 @@ metal_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 metal_run = mkdir -p $(1)/logs && $(2) > $(1)/logs/$(3).log 2>&1 || { tail -40 $(1)/logs/$(3).log; exit 1; }
 
 # CELLS OF A DATABASE
-$(METAL_DIR)/base_cells.csv: $(METAL_BASE_DB) eco/metal_cells.tcl
+$(METAL_DIR)/base_cells.csv: $(METAL_BASE_DB) eco/metal_cells.tcl eco/metal_trees.tcl
 	mkdir -p $(@D)
-	$(call metal_run,$(METAL_DIR),METAL_CELLS_DB=$< METAL_CELLS_CSV=$@ $(OPENROAD) eco/metal_cells.tcl,cells)
+	$(call metal_run,$(METAL_DIR),METAL_CELLS_DB=$< METAL_CELLS_CSV=$@ METAL_TAPS_CSV=$(@D)/base_taps.csv \
+	  $(OPENROAD) eco/metal_cells.tcl,cells)
 
 # PATCHED SOURCES AND THEIR SYNTHESIS
 # $(1) is the folder, $(2) the patches in the order they apply.
@@ -69,6 +70,7 @@ $(1)/patch.blif: $(2) $(3) $(4) eco/cones.py
 
 $(1)/plan.tcl: $(1)/patch.blif $$(METAL_SPARES) $(4) eco/spares.py
 	python3 eco/spares.py --liberty $$(METAL_LIBERTY) --patch $(1)/patch.blif --spares $$(METAL_SPARES) --cells $(4) \
+	  --taps $$(dir $(4))base_taps.csv \
 	  --reach $$(METAL_REACH) --work $(1)/work --log $(1)/assignment.csv --table $(1)/table.txt --plan $$@
 endef
 
@@ -85,7 +87,7 @@ $(1)/reports/start_timing.txt: $(1)/start.odb eco/metal_timing.tcl $$(SDC_FILES)
 	mkdir -p $$(@D)
 	$$(call metal_run,$(1),METAL_TIMING_DB=$$< METAL_TIMING_REPORT=$$@ $$(OPENROAD) eco/metal_timing.tcl,start_timing)
 
-$(1)/metal_unrouted.odb: $(1)/start.odb $(2) eco/metal_apply.tcl
+$(1)/metal_unrouted.odb: $(1)/start.odb $(2) eco/metal_apply.tcl eco/metal_trees.tcl
 	$$(call metal_run,$(1),BUILD_DIR=$(1) METAL_PLAN=$(2) $$(OPENROAD) eco/metal_apply.tcl,apply)
 
 $(1)/eco2.odb: $(1)/metal_unrouted.odb eco/metal_route.tcl
@@ -117,9 +119,10 @@ metal-eco: $(METAL_PIC)/final.gds $(METAL_PIC)/reports/start_timing.txt $(METAL_
 # The dry runs take their cells and spares from METAL_DRY_DB, which can be a placed database of the base
 # before its final one exists.
 METAL_DRY_DB ?= $(METAL_BASE_DB)
-$(METAL_DRY)/base_cells.csv: $(METAL_DRY_DB) eco/metal_cells.tcl
+$(METAL_DRY)/base_cells.csv: $(METAL_DRY_DB) eco/metal_cells.tcl eco/metal_trees.tcl
 	mkdir -p $(@D)
-	$(call metal_run,$(METAL_DRY),METAL_CELLS_DB=$< METAL_CELLS_CSV=$@ $(OPENROAD) eco/metal_cells.tcl,cells)
+	$(call metal_run,$(METAL_DRY),METAL_CELLS_DB=$< METAL_CELLS_CSV=$@ METAL_TAPS_CSV=$(@D)/base_taps.csv \
+	  $(OPENROAD) eco/metal_cells.tcl,cells)
 
 $(eval $(call metal_plan,$(METAL_DRY)/tone,$(METAL_BASE)/synth.v,$(METAL_DRY)/tone/synth/synth.v,$(METAL_DRY)/base_cells.csv,old))
 $(eval $(call metal_plan,$(METAL_DRY)/id,$(METAL_BASE)/synth.v,$(METAL_DRY)/id/synth/synth.v,$(METAL_DRY)/base_cells.csv,old))

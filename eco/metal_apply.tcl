@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/session.tcl
 source flow/names.tcl
+source eco/metal_trees.tcl
 set ::clock_tree_built 1
 open_stage start
 name_nets_apart
@@ -45,17 +46,29 @@ proc touch {net} {
   }
 }
 
-# A pin leaves its net for another. The pins moved are counted.
+# A pin leaves its net for another. The spares, the partner ties and their nets are marked do-not-touch,
+# which the database enforces on every connection, so the marks are lifted for the move and set again.
 set pins_moved 0
 proc move_pin {term net} {
   global pins_moved
-  touch [$term getNet]
+  set old [$term getNet]
+  touch $old
   touch $net
-  if {[$term getNet] ne "NULL"} {
+  set held {}
+  foreach object [list [$term getInst] $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {$old ne "NULL"} {
     $term disconnect
+    incr pins_moved
   }
   $term connect $net
-  incr pins_moved
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
 }
 
 proc output_net {inst pin name} {
@@ -63,14 +76,19 @@ proc output_net {inst pin name} {
   set net [$term getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
-    $term connect $net
-    touch $net
+    move_pin $term $net
   }
   return $net
 }
 
-# The net that a plan reference stands for. An input port is taken behind its buffer.
-proc reference_net {reference} {
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The net that a plan reference stands for, seen from the cell that loads it. A buffered net is taken at
+# the copy whose driver is nearest to that cell, and an input port behind its buffer.
+proc reference_net {reference load} {
   set block [ord::get_db_block]
   lassign $reference kind name pin
   switch $kind {
@@ -83,7 +101,18 @@ proc reference_net {reference} {
     }
     pin {
       set inst [find_cell $name]
-      return [output_net $inst $pin [string map {\\ "" [ _ ] _ . _ $ _} [$inst getName]]_$pin]
+      set net [output_net $inst $pin [string map {\\ "" [ _ ] _ . _ $ _} [$inst getName]]_$pin]
+      lassign [centre $load] x y
+      lassign [centre $inst] best_x best_y
+      set best [expr {abs($best_x - $x) + abs($best_y - $y)}]
+      foreach buffer [tree_buffers $net] {
+        lassign [centre $buffer] buffer_x buffer_y
+        if {abs($buffer_x - $x) + abs($buffer_y - $y) < $best} {
+          set best [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+          set net [[$buffer findITerm Y] getNet]
+        }
+      }
+      return $net
     }
     port {
       set port [$block findBTerm $name]
@@ -123,13 +152,7 @@ foreach entry $metal_gates {
   lassign $entry name master pins output
   set inst [free_spare $name $master]
   lassign $output pin net_name
-  set output_term [$inst findITerm $pin]
-  if {[$output_term getNet] ne "NULL"} {
-    move_pin $output_term [reference_net [list net $net_name]]
-  } else {
-    $output_term connect [reference_net [list net $net_name]]
-    touch [$output_term getNet]
-  }
+  move_pin [$inst findITerm $pin] [reference_net [list net $net_name] $inst]
   lappend spare_cells $name
 }
 foreach entry $metal_gates {
@@ -142,7 +165,7 @@ foreach entry $metal_gates {
     if {$tie eq "NULL" || ![string match spare_*_tie_net_* [$tie getName]]} {
       error "spare input $name/$pin is not on a tie net of its cluster"
     }
-    move_pin $term [reference_net $reference]
+    move_pin $term [reference_net $reference $inst]
   }
 }
 
@@ -151,23 +174,24 @@ foreach entry $metal_gates {
 foreach entry $metal_flops {
   lassign $entry name register reference
   set inst [free_spare $name $scan_cell]
-  move_pin [$inst findITerm D] [reference_net $reference]
+  move_pin [$inst findITerm D] [reference_net $reference $inst]
   lappend spare_cells $name
 }
 
 # ENDPOINTS
 foreach entry $metal_endpoints {
   lassign $entry kind name pin reference
-  set net [reference_net $reference]
   if {$kind eq "pin"} {
-    move_pin [[find_cell $name] findITerm $pin] $net
+    set inst [find_cell $name]
   } else {
     set driver [[[$block findBTerm $name] getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       error "output $name has no buffer of its own"
     }
-    move_pin [[$driver getInst] findITerm A] $net
+    set inst [$driver getInst]
+    set pin A
   }
+  move_pin [$inst findITerm $pin] [reference_net $reference $inst]
 }
 
 # ID BITS

@@ -1,8 +1,33 @@
 source flow/setup.tcl
+source eco/metal_trees.tcl
 read_db $::env(METAL_CELLS_DB)
 
 # Every cell by its name without the escapes before brackets, with its centre, and every port. A spare is
-# free while its output drives nothing.
+# free while its inputs sit on the tie nets of its cluster (a spare flop's data input alone, since its
+# clock, scan enable and scan input are live), or while a spare tie drives nothing.
+proc free_spare {inst} {
+  set inputs {}
+  set loads 0
+  foreach term [$inst getITerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    if {[$term isInputSignal]} {
+      lappend inputs $term
+    } elseif {[$term getNet] ne "NULL"} {
+      incr loads [expr {[llength [[$term getNet] getITerms]] - 1}]
+    }
+  }
+  if {![llength $inputs]} {
+    return [expr {!$loads}]
+  }
+  foreach term $inputs {
+    if {[[$inst getMaster] isSequential] && [[$term getMTerm] getName] ne "D"} continue
+    if {[$term getNet] eq "NULL" || ![string match spare_*_tie_net_* [[$term getNet] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set file [open $::env(METAL_CELLS_CSV) w]
@@ -12,15 +37,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2 / $micron}]
   set y [expr {([$box yMin] + [$box yMax]) / 2 / $micron}]
-  set free ""
-  if {[string match spare_* [$inst getName]]} {
-    set free 1
-    foreach term [$inst getITerms] {
-      if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] > 1} {
-        set free 0
-      }
-    }
-  }
+  set free [expr {[string match spare_* [$inst getName]] ? [free_spare $inst] : ""}]
   puts $file [format "%s,%s,%.3f,%.3f,%s" [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName] $x $y $free]
 }
 foreach port [$block getBTerms] {
@@ -30,3 +47,26 @@ foreach port [$block getBTerms] {
 }
 close $file
 puts "[llength [$block getInsts]] cells and [llength [$block getBTerms]] ports written to $::env(METAL_CELLS_CSV)"
+
+# BUFFER TREES
+# A net that the back end buffered can be tapped at any buffer of its tree. Each tree is written by its
+# root pin, with the centre of every buffer in it, so that a spare can take the nearest copy.
+set file [open $::env(METAL_TAPS_CSV) w]
+puts $file instance,pin,x_um,y_um
+set trees 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL RESET}} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set buffers [tree_buffers $net]
+  if {![llength $buffers]} continue
+  set name [string map {\\ ""} [[$driver getInst] getName]]
+  foreach inst $buffers {
+    set box [$inst getBBox]
+    puts $file [format "%s,%s,%.3f,%.3f" $name [[$driver getMTerm] getName] \
+      [expr {([$box xMin] + [$box xMax]) / 2 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2 / $micron}]]
+  }
+  incr trees
+}
+close $file
+puts "$trees buffer trees written to $::env(METAL_TAPS_CSV)"

@@ -70,6 +70,7 @@ def main():
     parser.add_argument('--patch', required=True, help='the cone network from eco/cones.py, with its .json beside it')
     parser.add_argument('--spares', required=True, help='the spare list of the base')
     parser.add_argument('--cells', required=True, help='the cells of the base database (eco/metal_cells.tcl)')
+    parser.add_argument('--taps', required=True, help='the buffer trees of the base database (eco/metal_cells.tcl)')
     parser.add_argument('--reach', type=float, default=48.0, help='farthest spare in um from a gate\'s pins')
     parser.add_argument('--plan', help='the Tcl data for eco/metal_apply.tcl')
     parser.add_argument('--log', help='the assignment of every gate')
@@ -79,6 +80,10 @@ def main():
 
     library = read_liberty(arguments.liberty)
     cells = read_cells(arguments.cells)
+    taps = {}
+    with open(arguments.taps) as file:
+        for row in csv.DictReader(file):
+            taps.setdefault((row['instance'], row['pin']), []).append((float(row['x_um']), float(row['y_um'])))
     with open(arguments.patch.rsplit('.', 1)[0] + '.json') as file:
         plan = json.load(file)
     mapped = map_to_spares(library, arguments.liberty, arguments.patch, arguments.work)
@@ -117,6 +122,16 @@ def main():
             return (float(cells[reference['name']]['x_um']), float(cells[reference['name']]['y_um']))
         return None
 
+    # A buffered net can be tapped at its root or at any buffer of its tree, and eco/metal_apply.tcl takes
+    # the copy nearest to the spare, so the choices of such a leaf come after the fixed pins.
+    def choices_of(reference):
+        place = place_of(reference)
+        if place is None:
+            return None
+        if reference['kind'] == 'pin':
+            return [place] + taps.get((reference['instance'], reference['pin']), [])
+        return [place]
+
     # GATES AND NETS OF THE MAPPED NETWORK
     gates = {}
     for name, (kind, pins) in mapped.instances.items():
@@ -140,14 +155,15 @@ def main():
     unmapped = []
     assignment = {}
 
-    def leaf_place(root):
+    def leaf_choices(root):
         if root in plan['leaves']:
             reference = plan['leaves'][root]
             if reference['kind'] == 'flop':
-                return places.get('flop:' + reference['name'])
-            return place_of(reference)
-        if root in driver_of:
-            return places.get(driver_of[root])
+                place = places.get('flop:' + reference['name'])
+                return [place] if place else None
+            return choices_of(reference)
+        if root in driver_of and driver_of[root] in places:
+            return [places[driver_of[root]]]
         return None
 
     def output_place(label):
@@ -155,12 +171,18 @@ def main():
             return place_of(targets[label])
         return places.get('flop:' + flops[label]['name'])
 
-    def known_pins(name):
+    def known_pins(name, near=None):
         gate = gates[name]
-        points = [leaf_place(root) for root in gate['inputs'].values()]
+        choices = [leaf_choices(root) for root in gate['inputs'].values()]
         for kind, other in loads.get(gate['output'][1], []):
-            points.append(places.get(other) if kind == 'gate' else output_place(other))
-        return [p for p in points if p is not None], len(points)
+            place = places.get(other) if kind == 'gate' else output_place(other)
+            choices.append([place] if place else None)
+        fixed = [c[0] for c in choices if c and len(c) == 1]
+        if near is None and fixed:
+            near = centre(fixed)
+        points = fixed + [min(c, key=lambda p: distance(p, near)) if near else c[0]
+                          for c in choices if c and len(c) > 1]
+        return points, len(choices)
 
     # SPARE FLOPS
     # A new register takes the free spare flop nearest to the placed pins of its cone and of its loads.
@@ -216,7 +238,7 @@ def main():
     # ASSIGNMENT LOG
     rows = []
     for name in sorted(gates):
-        points, count = known_pins(name)
+        points, count = known_pins(name, places[name])
         point = centre(points)
         spare = assignment.get(name, '')
         rows.append({'gate': name, 'master': gates[name]['master'], 'spare': spare or 'unmapped',
