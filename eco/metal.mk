@@ -18,7 +18,7 @@ metal_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 metal_run = mkdir -p $(1)/logs && $(2) > $(1)/logs/$(3).log 2>&1 || { tail -40 $(1)/logs/$(3).log; exit 1; }
 
 # CELLS OF A DATABASE
-$(METAL_DIR)/base_cells.csv: $(METAL_BASE_DB) eco/metal_cells.tcl eco/metal_trees.tcl
+$(METAL_DIR)/base_cells.csv: $(METAL_BASE_DB) eco/metal_cells.tcl eco/metal_procs.tcl
 	mkdir -p $(@D)
 	$(call metal_run,$(METAL_DIR),METAL_CELLS_DB=$< METAL_CELLS_CSV=$@ METAL_TAPS_CSV=$(@D)/base_taps.csv \
 	  $(OPENROAD) eco/metal_cells.tcl,cells)
@@ -87,8 +87,8 @@ $(1)/reports/start_timing.txt: $(1)/start.odb eco/metal_timing.tcl $$(SDC_FILES)
 	mkdir -p $$(@D)
 	$$(call metal_run,$(1),METAL_TIMING_DB=$$< METAL_TIMING_REPORT=$$@ $$(OPENROAD) eco/metal_timing.tcl,start_timing)
 
-$(1)/metal_unrouted.odb: $(1)/start.odb $(2) eco/metal_apply.tcl eco/metal_trees.tcl
-	$$(call metal_run,$(1),BUILD_DIR=$(1) METAL_PLAN=$(2) $$(OPENROAD) eco/metal_apply.tcl,apply)
+$(1)/metal_unrouted.odb: $(1)/start.odb $(1)/reports/start_timing.txt $(2) eco/metal_apply.tcl eco/metal_procs.tcl
+	$$(call metal_run,$(1),BUILD_DIR=$(1) METAL_PLAN=$(2) METAL_SPEF=$(1)/start.spef $$(OPENROAD) eco/metal_apply.tcl,apply)
 
 $(1)/eco2.odb: $(1)/metal_unrouted.odb eco/metal_route.tcl
 	rm -f $(1)/metal_blocked.txt
@@ -119,7 +119,7 @@ metal-eco: $(METAL_PIC)/final.gds $(METAL_PIC)/reports/start_timing.txt $(METAL_
 # The dry runs take their cells and spares from METAL_DRY_DB, which can be a placed database of the base
 # before its final one exists.
 METAL_DRY_DB ?= $(METAL_BASE_DB)
-$(METAL_DRY)/base_cells.csv: $(METAL_DRY_DB) eco/metal_cells.tcl eco/metal_trees.tcl
+$(METAL_DRY)/base_cells.csv: $(METAL_DRY_DB) eco/metal_cells.tcl eco/metal_procs.tcl
 	mkdir -p $(@D)
 	$(call metal_run,$(METAL_DRY),METAL_CELLS_DB=$< METAL_CELLS_CSV=$@ METAL_TAPS_CSV=$(@D)/base_taps.csv \
 	  $(OPENROAD) eco/metal_cells.tcl,cells)

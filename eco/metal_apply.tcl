@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/session.tcl
 source flow/names.tcl
-source eco/metal_trees.tcl
+source eco/metal_procs.tcl
 set ::clock_tree_built 1
 open_stage start
 name_nets_apart
@@ -138,10 +138,8 @@ proc free_spare {name master} {
   if {[[$inst getMaster] getName] ne $master} {
     error "spare $name is a [[$inst getMaster] getName], not a $master"
   }
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] > 1} {
-      error "spare $name is in use already"
-    }
+  if {![spare_is_free $inst]} {
+    error "spare $name is in use already"
   }
   return $inst
 }
@@ -214,6 +212,90 @@ foreach entry $metal_id_moves {
   }
   puts "ID: $tie_name to $partner_name, [llength $loads] pins"
 }
+
+# HOLD ON SPARE HOLD BUFFERS
+# The changed endpoints lose the hold buffers that the base put in front of them. Each endpoint under the
+# margin at the fast corner gets the nearest free spare hold buffer (HB1 to HB4) in front of it, one at a
+# time, while its setup slack stays above the margin. The new nets are estimated and every other net
+# takes the base's extracted wires.
+set hold_margin 10
+set setup_margin 10
+set hold_buffers {}
+proc read_parasitics {} {
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(METAL_SPEF)
+  read_spef -corner fast $::env(METAL_SPEF)
+}
+
+proc free_hold_buffers {} {
+  set free {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_\d+_HB\d_\d+$} [$inst getName]] && [spare_is_free $inst]} {
+      lappend free $inst
+    }
+  }
+  return $free
+}
+
+proc nearest_cell {cells inst} {
+  lassign [centre $inst] x y
+  set best ""
+  foreach cell $cells {
+    lassign [centre $cell] cell_x cell_y
+    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $cell
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+suppress_message STA 1651
+read_parasitics
+set endpoint_pins {}
+foreach entry $metal_endpoints {
+  lassign $entry kind name pin
+  if {$kind eq "pin"} {
+    lappend endpoint_pins [list [find_cell $name] $pin]
+  }
+}
+foreach entry $metal_flops {
+  lappend endpoint_pins [list [find_cell [lindex $entry 0]] D]
+}
+set free_buffers [free_hold_buffers]
+set micron [$block getDbUnitsPerMicron]
+foreach entry $endpoint_pins {
+  lassign $entry inst pin
+  set name [get_pins [$inst getName]/$pin]
+  for {set count 0} {$count < 4} {incr count} {
+    set hold [get_property $name slack_min]
+    set setup [get_property $name slack_max]
+    if {![string is double -strict $hold] || ![string is double -strict $setup]} {
+      error "endpoint [$inst getName]/$pin is not timed"
+    }
+    if {$hold >= $hold_margin || $setup < $setup_margin || ![llength $free_buffers]} break
+    lassign [nearest_cell $free_buffers $inst] buffer distance
+    set free_buffers [lsearch -all -inline -not -exact $free_buffers $buffer]
+    set term [$inst findITerm $pin]
+    set net [$term getNet]
+    set buffered [odb::dbNet_create $block metal_hold_net_[llength $hold_buffers]]
+    move_pin [$buffer findITerm A] $net
+    move_pin [$buffer findITerm Y] $buffered
+    move_pin $term $buffered
+    lappend spare_cells [$buffer getName]
+    lappend hold_buffers [format "%s %s %s/%s hold %.1f ps setup %.1f ps %.1f um" [$buffer getName] \
+      [[$buffer getMaster] getName] [string map {\\ ""} [$inst getName]] $pin $hold $setup [expr {double($distance) / $micron}]]
+    read_parasitics
+  }
+  puts [format "endpoint %s/%s: hold %.1f ps, setup %.1f ps" [string map {\\ ""} [$inst getName]] $pin \
+    [get_property $name slack_min] [get_property $name slack_max]]
+}
+unsuppress_message STA 1651
+set file [open $report_dir/metal_hold.txt w]
+puts $file [join $hold_buffers \n]
+close $file
+puts "hold: [llength $hold_buffers] spare hold buffers inserted"
 
 # NOTHING PLACED
 dict for {name place} [cell_places] {

@@ -1,32 +1,8 @@
 source flow/setup.tcl
-source eco/metal_trees.tcl
+source eco/metal_procs.tcl
 read_db $::env(METAL_CELLS_DB)
 
-# Every cell by its name without the escapes before brackets, with its centre, and every port. A spare is
-# free while its inputs sit on the tie nets of its cluster (a spare flop's data input alone, since its
-# clock, scan enable and scan input are live), or while a spare tie drives nothing.
-proc free_spare {inst} {
-  set inputs {}
-  set loads 0
-  foreach term [$inst getITerms] {
-    if {[$term getSigType] in {POWER GROUND}} continue
-    if {[$term isInputSignal]} {
-      lappend inputs $term
-    } elseif {[$term getNet] ne "NULL"} {
-      incr loads [expr {[llength [[$term getNet] getITerms]] - 1}]
-    }
-  }
-  if {![llength $inputs]} {
-    return [expr {!$loads}]
-  }
-  foreach term $inputs {
-    if {[[$inst getMaster] isSequential] && [[$term getMTerm] getName] ne "D"} continue
-    if {[$term getNet] eq "NULL" || ![string match spare_*_tie_net_* [[$term getNet] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
+# Every cell by its name without the escapes before brackets, with its centre, and every port.
 
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -37,7 +13,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2 / $micron}]
   set y [expr {([$box yMin] + [$box yMax]) / 2 / $micron}]
-  set free [expr {[string match spare_* [$inst getName]] ? [free_spare $inst] : ""}]
+  set free [expr {[string match spare_* [$inst getName]] ? [spare_is_free $inst] : ""}]
   puts $file [format "%s,%s,%.3f,%.3f,%s" [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName] $x $y $free]
 }
 foreach port [$block getBTerms] {
