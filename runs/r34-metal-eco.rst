@@ -1,0 +1,101 @@
+R34: the metal revision of release 1.3
+======================================
+
+Release 1.3's revision (tone full flag on the window's last tone beat, ID revision 0x02) is made on M2
+to M7 and their vias alone, from the base's final database. Every cell, fill cell and placement of the
+base stays. ``make metal-eco`` (``eco/metal.mk``) builds it in ``build/metal``.
+
+The stage
+---------
+
+- ``build/metal/src``: ``rtl/``, ``tb/``, ``tests/``, ``model/`` and ``design.json`` with every patch in
+  ``eco/`` applied (a rejected hunk stops it), and ``build/metal/design.json`` (``eco/design.py``);
+- ``build/metal/synth/synth.v``: the patched RTL through ``flow/synth.tcl`` unchanged;
+- ``eco/cones.py`` compares the base's netlist with the patched one register by register, as release
+  1.1's ECO did, with each ID revision tie as a boundary leaf. A revision bit that changes value is then
+  one pin moved from the base's tie to the partner tie beside it, and no read-data cone changes. Each
+  net of a changed cone whose structure the base also has is taken from the base database at the output
+  of the same gate, so only what the change needs is written out (``patch.blif``);
+- ``eco/spares.py`` maps that network again with ABC, every kit cell barred but the ten combinational
+  spare masters, gives each gate the nearest free spare of its master (Manhattan distance from the
+  spare's centre to the centre of the gate's other pins), a new register the nearest spare flop and a
+  constant a spare tie, and fails on a gate with no free spare within 48 um (twice the cluster pitch).
+  A leaf that the back end buffered counts at the buffer of its tree nearest to the spare;
+- ``eco/metal_apply.tcl`` rewires a copy of the base database: spare inputs leave their cluster's tie
+  nets, the changed endpoints and the ID loads move, each changed endpoint under 10 ps of hold at the
+  fast corner gets the nearest free spare hold buffer, and every touched net loses its wires. No cell is
+  added, removed, moved or resized (the session stops otherwise);
+- ``eco/metal_route.tcl`` routes the touched nets (incremental global route, detailed route on M2 to M7)
+  in sessions of its own, with the base flow's retry on DRT-1231, and fails on a marker, an antenna
+  violation, an unrouted net or a wire on M1. There is no diode repair, since a diode is a new cell;
+- ``flow/finish.tcl`` writes ``final.odb``, ``.def``, ``.v`` and ``.gds``, and ``eco/metal_timing.tcl``
+  times the base and the revision on extracted wires in func and shift at SS, TT and FF, one session a
+  mode and corner.
+
+Dry runs
+--------
+
+``make metal-dry-runs METAL_DRY_DB=<base global.odb>``, against the base's spare list (1,474 spares in
+65 clusters). Release 1.1's window-start change is taken from the base with
+``tests/late_window/release_1_0_rtl.patch`` applied (old netlist) to the base (new netlist), so its
+cones are the base's own and their leaves are the base's nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - tone flag
+     - window start
+     - ID only
+   * - AOI21x1
+     - 3
+     - 7
+     - 0
+   * - AOI22x1
+     - 0
+     - 2
+     - 0
+   * - INVx1
+     - 4
+     - 14
+     - 0
+   * - NAND2x1
+     - 2
+     - 15
+     - 0
+   * - NOR2x1
+     - 3
+     - 17
+     - 0
+   * - OAI21x1
+     - 1
+     - 5
+     - 0
+   * - OAI22x1
+     - 0
+     - 2
+     - 0
+   * - XOR2x1 / XNOR2x1
+     - 0 / 1
+     - 1 / 0
+     - 0
+   * - changed registers
+     - 3
+     - 7
+     - 0
+   * - spares used
+     - 14
+     - 63
+     - 0
+   * - ID pins moved
+     - 0
+     - 0
+     - 2
+   * - largest distance (um)
+     - 27.6
+     - 29.6
+     -
+   * - unmapped gates
+     - 0
+     - 0
+     - 0
