@@ -112,7 +112,7 @@ metal-plan: $(METAL_DIR)/plan.tcl
 	@cat $(METAL_DIR)/changes.txt $(METAL_DIR)/table.txt
 
 metal-eco: $(METAL_PIC)/final.gds $(METAL_PIC)/reports/start_timing.txt $(METAL_PIC)/reports/metal_timing.txt
-	@cat $(METAL_DIR)/table.txt $(METAL_PIC)/reports/metal_route.txt
+	@cat $(METAL_DIR)/table.txt $(METAL_PIC)/reports/metal_apply.txt $(METAL_PIC)/reports/metal_route.txt
 	@echo "base:"; cat $(METAL_PIC)/reports/start_timing.txt
 	@echo "revision:"; cat $(METAL_PIC)/reports/metal_timing.txt
 
@@ -148,5 +148,6 @@ $(eval $(call metal_plan,$(METAL_TRIAL),$(METAL_BASE)/synth.v,$(METAL_TRIAL)/syn
 $(eval $(call metal_layout,$(METAL_TRIAL)/pic,$(METAL_TRIAL)/plan.tcl))
 
 metal-trial: $(METAL_TRIAL)/pic/final.gds $(METAL_TRIAL)/pic/reports/metal_timing.txt
-	@cat $(METAL_TRIAL)/changes.txt $(METAL_TRIAL)/table.txt $(METAL_TRIAL)/pic/reports/metal_route.txt
+	@cat $(METAL_TRIAL)/changes.txt $(METAL_TRIAL)/table.txt $(METAL_TRIAL)/pic/reports/metal_apply.txt \
+	  $(METAL_TRIAL)/pic/reports/metal_route.txt
 	@cat $(METAL_TRIAL)/pic/reports/metal_timing.txt

@@ -329,4 +329,8 @@ puts $file [list set pins_moved $pins_moved]
 puts $file [list set id_pins $id_pins]
 close $file
 save_stage metal_unrouted
-puts "metal: [llength $spare_cells] spares used, $pins_moved pins moved ($id_pins of them ID pins), [llength $changed_nets] nets to route again"
+set summary "[llength $spare_cells] spares used ([llength $hold_buffers] hold buffers), $pins_moved pins moved ($id_pins of them ID pins, [llength $metal_endpoints] endpoints), [llength $changed_nets] nets to route again"
+set file [open $report_dir/metal_apply.txt w]
+puts $file $summary
+close $file
+puts "metal: $summary"
