@@ -803,10 +803,40 @@ def main():
         if found:
             reusable.setdefault(old_cones.signature(root), found)
 
+    # A net that an input port reaches is rebuilt rather than reused, so that the port stays a leaf of its
+    # own and eco/spares.py can put it last, in front of the endpoint. The base's logic from tone_valid
+    # through two OR5 left the revision's tone_ready 110 ps short at SS (runs/r34).
+    from_port = {}
+
+    def reaches_port(start):
+        stack = [start]
+        while stack:
+            root = stack[-1]
+            if root in from_port:
+                stack.pop()
+                continue
+            boundary = new_cones.leaf(root)
+            if boundary is not None:
+                from_port[root] = boundary.startswith('P:')
+                stack.pop()
+                continue
+            name, _ = new.drivers[root]
+            kind, pins = new.instances[name]
+            inputs = [new.find(b) for p, b in pins.items() if new.library[kind].pins.get(p) == 'input']
+            pending = [r for r in inputs if r not in from_port]
+            if pending:
+                stack += pending
+                continue
+            from_port[root] = any(from_port[r] for r in inputs)
+            stack.pop()
+        return from_port[start]
+
     def patch_leaf(root):
         boundary = new_cones.leaf(root)
         if boundary is not None:
             return boundary
+        if reaches_port(root):
+            return None
         found = reusable.get(new_cones.signature(root))
         if found and arguments.placed == 'new':
             found = placed_driver(new, root)

@@ -44,6 +44,69 @@ def map_to_spares(library, liberty, network, folder):
     return netlist
 
 
+# LATE INPUTS
+# An input port arrives late (its external delay, the port buffer and the base's hold buffers), so each
+# endpoint that it reaches is split into its two cofactors, mapped without the port, and joined again by
+# an OAI22 of their complements with the port and its inverse on the select. The port then passes one
+# gate to the endpoint. Returns the network to map and the endpoints so split, by port.
+def split_late_inputs(path, late, folder):
+    with open(path) as file:
+        lines = file.read().split('\n')
+    inputs = next(line.split()[1:] for line in lines if line.startswith('.inputs'))
+    outputs = next(line.split()[1:] for line in lines if line.startswith('.outputs'))
+    blocks = []
+    for line in lines:
+        if line.startswith('.names'):
+            blocks.append([line.split()[1:], []])
+        elif line and not line.startswith('.') and blocks:
+            blocks[-1][1].append(line)
+    fanin = {block[0][-1]: block[0][:-1] for block in blocks}
+
+    def support(node, seen):
+        if node in seen:
+            return set()
+        seen.add(node)
+        if node not in fanin:
+            return {node}
+        found = set()
+        for other in fanin[node]:
+            found |= support(other, seen)
+        return found
+
+    split = {}
+    for label in outputs:
+        reached = [port for port in late if port in support(label, set())]
+        if reached:
+            split[label] = reached[0]
+    if not split:
+        return path, {}
+
+    def renamed(name, copy, port):
+        if name == port:
+            return f'{port}_c{copy}'
+        return name if name in inputs else f'{name}_c{copy}'
+
+    body = []
+    new_outputs = [label for label in outputs if label not in split]
+    for block, rows in blocks:
+        body.append('.names ' + ' '.join(block))
+        body += rows
+    for port in sorted(set(split.values())):
+        for copy in (0, 1):
+            body.append(f'.names {port}_c{copy}' + ('\n1' if copy else ''))
+            for block, rows in blocks:
+                body.append('.names ' + ' '.join(renamed(name, copy, port) for name in block))
+                body += rows
+            for label in sorted(l for l, p in split.items() if p == port):
+                body.append(f'.names {label}_c{copy} n{label}_c{copy}\n0 1')
+                new_outputs.append(f'n{label}_c{copy}')
+    network = os.path.join(folder, 'split.blif')
+    with open(network, 'w') as file:
+        file.write('\n'.join(['.model patch', '.inputs ' + ' '.join(inputs), '.outputs ' + ' '.join(new_outputs)]
+                             + body + ['.end']) + '\n')
+    return network, split
+
+
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
@@ -86,7 +149,9 @@ def main():
             taps.setdefault((row['instance'], row['pin']), []).append((float(row['x_um']), float(row['y_um'])))
     with open(arguments.patch.rsplit('.', 1)[0] + '.json') as file:
         plan = json.load(file)
-    mapped = map_to_spares(library, arguments.liberty, arguments.patch, arguments.work)
+    late = sorted(label for label, reference in plan['leaves'].items() if reference['kind'] == 'port')
+    network, split = split_late_inputs(arguments.patch, late, arguments.work)
+    mapped = map_to_spares(library, arguments.liberty, network, arguments.work)
 
     # FREE SPARES
     spares = {}
@@ -141,6 +206,20 @@ def main():
         if len(outputs) != 1:
             raise SystemExit(f'mapped gate {name} has {len(outputs)} outputs')
         gates[name] = {'master': kind, 'inputs': inputs, 'output': outputs[0]}
+    root_of = {}
+    for port in sorted(set(split.values())):
+        gates[f'late_{port}_inverse'] = {'master': 'INVx1' + KIT_SUFFIX, 'inputs': {'A': port},
+                                         'output': ('Y', f'{port}_inverse')}
+    for label, port in sorted(split.items()):
+        gates[f'late_{label}_select'] = {'master': 'OAI22x1' + KIT_SUFFIX,
+                                         'inputs': {'A1': f'{port}_inverse', 'A2': mapped.find(f'n{label}_c1'),
+                                                    'B1': port, 'B2': mapped.find(f'n{label}_c0')},
+                                         'output': ('Y', f'{label}_selected')}
+        root_of[label] = f'{label}_selected'
+
+    def output_root(label):
+        return root_of.get(label) or mapped.find(label)
+
     driver_of = {gate['output'][1]: name for name, gate in gates.items()}
     targets = {t['output']: t for t in plan['targets']}
     flops = {f['output']: f for f in plan['flops']}
@@ -149,7 +228,7 @@ def main():
         for root in gate['inputs'].values():
             loads.setdefault(root, []).append(('gate', name))
     for label in list(targets) + list(flops):
-        loads.setdefault(mapped.find(label), []).append(('output', label))
+        loads.setdefault(output_root(label), []).append(('output', label))
 
     places = {}
     unmapped = []
@@ -224,7 +303,7 @@ def main():
     # CONSTANTS
     # A constant that reaches an endpoint or a gate takes a spare tie of its value beside its load.
     ties = {}
-    for root in sorted({r for g in gates.values() for r in g['inputs'].values()} | {mapped.find(l) for l in loads}):
+    for root in sorted({r for g in gates.values() for r in g['inputs'].values()} | set(loads)):
         if root not in ('$0', '$1'):
             continue
         for kind, other in loads.get(root, []):
@@ -303,14 +382,14 @@ def main():
         gate_entries.append([assignment[name], gate['master'], pins, [gate['output'][0], net_name(gate['output'][1])]])
     endpoint_entries = []
     for label, target in sorted(targets.items()):
-        source = reference(mapped.find(label), ('output', label))
+        source = reference(output_root(label), ('output', label))
         if target['kind'] == 'pin':
             endpoint_entries.append(['pin', target['instance'], target['pin'], source])
         else:
             endpoint_entries.append(['port', target['name'], '', source])
     flop_entries = []
     for label, flop in sorted(flops.items()):
-        flop_entries.append([flop_assignment[flop['name']], flop['name'], reference(mapped.find(label), ('output', label))])
+        flop_entries.append([flop_assignment[flop['name']], flop['name'], reference(output_root(label), ('output', label))])
     id_entries = [[m['tie'], m['partner'], m['to']] for m in plan['id_moves']]
     with open(arguments.plan, 'w') as file:
         file.write('# Written by eco/spares.py for eco/metal_apply.tcl.\n')
