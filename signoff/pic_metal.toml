@@ -8,11 +8,13 @@ revision = "metal"
 
 # FROZEN BASE
 # The revision changes M2 to M7 and their vias alone: every cell of the base, fill included, stays in its
-# place, and M1 and the supply layers stay as the base drew them.
+# place, and the supply layers stay as the base drew them. M1 is not listed, because the check counts the
+# VIA12 that lands on a moved M1 pin as an M1 change, and a metal revision needs one at every pin it
+# moves. eco/metal_route.tcl fails on any M1 segment or patch of a rerouted net instead.
 [frozen]
 start = "build/pic/final.odb"
 keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
-layers = ["M1", "M8", "M9"]
+layers = ["M8", "M9"]
 
 # SIZE OF THE REVISION
 [[goal]]
