@@ -35,8 +35,9 @@ The stage
 Dry runs
 --------
 
-``make metal-dry-runs METAL_DRY_DB=<base global.odb>``, against the base's spare list (1,474 spares in
-65 clusters). Release 1.1's window-start change is taken from the base with
+``make metal-dry-runs``, against the base's spare list (1,474 spares in 65 clusters), first on the
+base's global placement and again on its final database with the late-input split below. The table is
+the second run. Release 1.1's window-start change is taken from the base with
 ``tests/late_window/release_1_0_rtl.patch`` applied (old netlist) to the base (new netlist), so its
 cones are the base's own and their leaves are the base's nets.
 
@@ -48,31 +49,31 @@ cones are the base's own and their leaves are the base's nets.
      - window start
      - ID only
    * - AOI21x1
-     - 3
+     - 2
      - 7
      - 0
    * - AOI22x1
-     - 0
-     - 2
-     - 0
-   * - INVx1
-     - 4
-     - 14
-     - 0
-   * - NAND2x1
-     - 2
-     - 15
-     - 0
-   * - NOR2x1
-     - 3
-     - 17
-     - 0
-   * - OAI21x1
      - 1
      - 5
      - 0
-   * - OAI22x1
+   * - INVx1
+     - 6
+     - 14
      - 0
+   * - NAND2x1
+     - 6
+     - 12
+     - 0
+   * - NOR2x1
+     - 8
+     - 20
+     - 0
+   * - OAI21x1
+     - 3
+     - 5
+     - 0
+   * - OAI22x1
+     - 3
      - 2
      - 0
    * - XOR2x1 / XNOR2x1
@@ -84,18 +85,83 @@ cones are the base's own and their leaves are the base's nets.
      - 7
      - 0
    * - spares used
-     - 14
-     - 63
+     - 30
+     - 66
      - 0
    * - ID pins moved
      - 0
      - 0
      - 2
    * - largest distance (um)
-     - 27.6
-     - 29.6
+     - 31.4
+     - 42.7
      -
    * - unmapped gates
      - 0
      - 0
      - 0
+
+On the global placement, before the split, the tone flag change took 14 gates (27.6 um at most) and
+the window-start change 63 (29.6 um). Both runs of the ID change moved the two ID pins and nothing
+else.
+
+Rehearsal on the base's routed database
+---------------------------------------
+
+The stage ran first on the base's ``route.odb`` (before its ECO rounds), while the final database was
+still being built. The route stopped once on DRT-1231, on a pin that the revision did not touch::
+
+    [ERROR DRT-1231] Pin result_fifo.entry_q\[14\]\[25\]/D does not have access point
+
+after 16 minutes, and the second session routed clean. The base's own ECO route had stopped on the same
+pin, so the stage now names the pins of the base's last blocked list (``eco2_blocked.txt``) from the
+start.
+
+Setup at SS fell from -31.9 ps (the base before its repair) to -110.1 ps, on ``tone_ready``::
+
+    356.0  692.1 v input external delay
+     69.5  767.7 ^ hold15767/Y (HB4xp67_ASAP7_75t_L)
+     84.2 1028.2 v _083144_/Y (OR5x1_ASAP7_75t_L)
+     83.0 1111.2 ^ spare_57_NOR2_0/Y (NOR2x1_ASAP7_75t_L)
+     44.3 1226.8 ^ spare_30_AOI21_0/Y (AOI21x1_ASAP7_75t_L)
+                 -110.1   slack (VIOLATED)
+
+The cone had reused the base's ``tone_valid`` logic (two OR5 after the port's hold buffers) and put four
+spare gates behind it. The fix is in the mapping: a net that an input port reaches is no longer reused,
+each endpoint that a port reaches is split into its two cofactors, which are mapped without the port,
+and an OAI22 of their complements joins them with the port and its inverse on the select. The port is
+tapped behind its own buffers, where the base's logic takes it. The tone flag change then takes 30
+gates instead of 14, and the apply session estimated +239 ps of setup at the three endpoints, against
++37 ps before. A random simulation of the split network against the cone (3,000 vectors) found no
+difference; the sign-off ``equiv`` check is the proof.
+
+Trial of a spare flop
+---------------------
+
+``make metal-trial`` adds one register on the idle status path
+(``eco/trial/idle_pipeline.patch``: ``config_sync.idle_delayed_q`` in front of ``idle_q``, so the
+synchronizer's source stays ``idle_q`` and its crossing entry holds). It ran on the base's
+``route.odb`` with the stage's code before the late-input split, which the trial does not use::
+
+    new        config_sync.idle_delayed_q (DFFHQNx1_ASAP7_75t_L)
+    changed    cell config_sync.idle_q D
+    spares used 2 (1 gates, 1 flops, 0 ties), unmapped gates 0, largest distance 6.6 um (reach 48 um)
+    2 spares used (0 hold buffers), 4 pins moved (0 of them ID pins, 1 endpoints), 6 nets to route again
+
+The new register is ``spare_15_SDFH_0``: its data input leaves the tie for the base's ``rst | idle``
+net (the old ``idle_q`` input, reused), and ``idle_q`` takes a spare NAND2 of its output and the
+inverted reset. Its clock leaf, scan enable and chain place stay as the base made them, so the chain
+lengths do not change. The route was clean (7 nets, no marker, no antenna violation), and the timing
+after it equals the base's to 0.5 ps in every mode and corner (func SS -31.9 ps setup, FF +2.5 ps
+hold, from the base's route stage).
+
+``signoff run signoff/pic_metal.toml -D revision=metal_trial --only frozen`` against ``route.odb``
+(with its nets named apart, as the finish stage does) passed pins, outline, ports, clock tree and the
+supply layers, with 0 cells added, removed, resized or moved, and failed ``base_layers`` on 467,077
+fill cells. Those are exactly the fillers that the finish stage placed, because ``route.odb`` has no
+fill; from the final database the finish stage places none. ``nets_rerouted`` read 777 for the 7 nets
+that the stage routed: the detailed route's repair passes moved neighbouring wires.
+
+The base gave the trial all it needed, since the register has no asynchronous reset and is clocked by
+``clk``. Every spare flop hangs on a ``clk_regs`` leaf, so a register on ``pclk`` or one with an
+asynchronous reset (the reset synchronizers) has no spare.
