@@ -86,6 +86,23 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc nearest_cell {cells inst} {
+  lassign [centre $inst] x y
+  set best ""
+  foreach cell $cells {
+    lassign [centre $cell] cell_x cell_y
+    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $cell
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+set port_nets [dict create]
+set spare_cells {}
+
 # The net that a plan reference stands for, seen from the cell that loads it. A buffered net is taken at
 # the copy whose driver is nearest to that cell, and an input port behind its buffers.
 proc reference_net {reference load} {
@@ -120,14 +137,35 @@ proc reference_net {reference load} {
         error "port $name is missing or unconnected"
       }
       # The port's own buffer and the hold buffers that the base strung behind it stay in front of the
-      # new load, so that it sees the same delay as the base's logic there.
+      # new loads, and the nearest free spare buffer drives them, so that the base's paths from the port
+      # keep their load. Without it the port buffer of tone_valid took four spread loads more, 19.1 fF
+      # and 125 ps of slew, and tone_buffer_q missed setup at SS by 5.4 ps (runs/r34).
+      global port_nets spare_cells
+      if {[dict exists $port_nets $name]} {
+        return [dict get $port_nets $name]
+      }
       set net [$port getNet]
       for {set depth 0} {$depth < 16} {incr depth} {
         set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
         if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} break
         set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
       }
-      return $net
+      set buffers {}
+      foreach inst [$block getInsts] {
+        if {[regexp {^spare_\d+_BUF_\d+$} [$inst getName]] && [spare_is_free $inst]} {
+          lappend buffers $inst
+        }
+      }
+      lassign [nearest_cell $buffers [[$net getFirstOutput] getInst]] buffer
+      if {$buffer eq ""} {
+        error "no free spare buffer for port $name"
+      }
+      set buffered [odb::dbNet_create $block metal_port_net_[dict size $port_nets]]
+      move_pin [$buffer findITerm A] $net
+      move_pin [$buffer findITerm Y] $buffered
+      lappend spare_cells [$buffer getName]
+      dict set port_nets $name $buffered
+      return $buffered
     }
   }
   error "unknown reference $reference"
@@ -147,7 +185,6 @@ proc free_spare {name master} {
 }
 
 # SPARE GATES
-set spare_cells {}
 foreach entry $metal_gates {
   lassign $entry name master pins output
   set inst [free_spare $name $master]
@@ -239,19 +276,6 @@ proc free_hold_buffers {} {
   return $free
 }
 
-proc nearest_cell {cells inst} {
-  lassign [centre $inst] x y
-  set best ""
-  foreach cell $cells {
-    lassign [centre $cell] cell_x cell_y
-    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $cell
-      set best_distance $distance
-    }
-  }
-  return [list $best $best_distance]
-}
 
 suppress_message STA 1651
 read_parasitics

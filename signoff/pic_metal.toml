@@ -17,6 +17,9 @@ keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
 layers = ["M8", "M9"]
 
 # SIZE OF THE REVISION
+# The plan of the tone flag and ID change routes 71 nets again (69 and the port buffer's two); the first
+# layout read 74 rerouted in the frozen check, which also counts the neighbours that the router moved.
+# The bound allows about a third more.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -27,7 +30,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 100
 
 # BUILT FILES
 [files]
