@@ -165,3 +165,28 @@ that the stage routed: the detailed route's repair passes moved neighbouring wir
 The base gave the trial all it needed, since the register has no asynchronous reset and is clocked by
 ``clk``. Every spare flop hangs on a ``clk_regs`` leaf, so a register on ``pclk`` or one with an
 asynchronous reset (the reset synchronizers) has no spare.
+
+The revision on the base's final database
+-----------------------------------------
+
+``make metal-eco`` on the base's ``final.odb``. The cone comparison is the same as in the dry runs::
+
+    11108 registers and macros compare equal, 3 of 6 inputs that differ in structure are proved equal in function
+    changed    cell loader.tone_full[0] D
+    changed    cell loader.tone_full[1] D
+    changed    cell loader.tone_ready D
+    ID bit 0   apb.revision_bit[0].tie.revision_tie TIEHIx1_ASAP7_75t_L to TIELOx1_ASAP7_75t_L: _058614_/A1 to revision_partner_0
+    ID bit 1   apb.revision_bit[1].tie.revision_tie TIELOx1_ASAP7_75t_L to TIEHIx1_ASAP7_75t_L: _058598_/A1 to revision_partner_1
+
+The first layout (30 spare gates, 72 pins moved, 69 nets routed again, one blocked pin named from the
+start, no marker, no antenna violation, no M1 wire) met hold everywhere but read setup -5.4 ps at SS
+in func, on a path of the base that the revision did not change::
+
+     7   19.1  125.0   68.8  862.8 ^ input404/Y (BUFx2_ASAP7_75t_L)
+     6    4.8   59.6   81.3  978.3 v _083143_/Y (OR5x1_ASAP7_75t_L)
+                            1137.3 ^ loader.tone_buffer_q/D
+                              -5.4   slack (VIOLATED)
+
+The port buffer of ``tone_valid`` had taken the split's inverter and three OAI22, spread over 30 um,
+and its slew rose to 125 ps. The new loads of a port now hang on the nearest free spare buffer behind
+the port's buffers, so the base's loads see one buffer input more.
