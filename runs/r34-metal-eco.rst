@@ -190,3 +190,65 @@ in func, on a path of the base that the revision did not change::
 The port buffer of ``tone_valid`` had taken the split's inverter and three OAI22, spread over 30 um,
 and its slew rose to 125 ps. The new loads of a port now hang on the nearest free spare buffer behind
 the port's buffers, so the base's loads see one buffer input more.
+
+The second layout (the figures of the revision)::
+
+    spares used 30 (30 gates, 0 flops, 0 ties), unmapped gates 0, largest distance 31.4 um (reach 48 um)
+    31 spares used (0 hold buffers), 73 pins moved (2 of them ID pins, 3 endpoints), 70 nets to route again
+    nets routed again 71, detailed route violations 0, antenna violations 0, blocked pins 1
+
+The 31st spare is the port buffer. The detailed route took three repair iterations (196, then 0
+markers after the third) and about 40 minutes on 4 threads, most of it in the first pass over the
+whole block; the finish stage placed no filler. Timing on the extracted wires
+(``eco/metal_timing.tcl``, one session a mode and corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS, base (ps)
+     - setup WNS, revision (ps)
+     - hold WNS, base (ps)
+     - hold WNS, revision (ps)
+   * - func SS
+     - +6.1
+     - +6.0
+     - +25.9
+     - +25.9
+   * - func TT
+     - +94.5
+     - +94.5
+     - +14.2
+     - +14.2
+   * - func FF
+     - +139.5
+     - +139.5
+     - +6.9
+     - +6.9
+   * - shift SS
+     - +644.6
+     - +644.6
+     - +20.6
+     - +20.6
+   * - shift TT
+     - +726.1
+     - +726.1
+     - +14.7
+     - +14.7
+   * - shift FF
+     - +768.7
+     - +768.7
+     - +8.9
+     - +8.8
+
+TNS is 0 in every row. ``signoff run signoff/pic_metal.toml --only frozen`` passed all seven items
+(base layers with fill, pins, outline, ports, clock tree, M8, M9) with 0 cells removed, resized or
+moved and 75 nets rerouted, but counted 2 cells added. The instance lists of the start and the final
+database are equal (547,569 each, the same names, masters and places), the trial without an ID move
+read 0 added, and the revision moves two ID pins onto the two partner ties, which drove nothing in the
+base. The count is taken to be those ties; the goal ``cells_added`` stays at 0 and is open.
+
+Not run here: the bench on the patched RTL (the revision's bench patch is not in ``eco/`` yet), gate
+simulation, coverage and mutants on the revision, ``rtl``, crossings, power, IR, DRC and LVS, and the
+scan shift simulation on ``build/metal/pic/final.v``. The trial was laid out on the base's
+``route.odb``, not on its final database.
