@@ -18,7 +18,7 @@ SESSION := flow/setup.tcl flow/session.tcl flow/report.tcl flow/clock.tcl
 .PHONY: all synth floorplan pdn global place image image-final ci front early check-floorplan check-floorplan-fault \
         model-test frame-table frame-table-fault reset-x reset-x-fault norm-unit norm-unit-fault mutant-proofs mutant-proofs-fault \
         mutant-proofs-hold mutant-proofs-hold-fault \
-        feed-points feed-points-check outline \
+        feed-points feed-points-check outline scan-shift-spare-fault check-floorplan-spare-fault \
         signoff signoff-run check-final scan-shift scan-shift-fault clean FORCE
 
 all: place
@@ -41,7 +41,7 @@ $(BUILD_DIR)/pdn.sha256: $(BUILD_DIR)/floorplan.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/pdn.tcl $(SDC_FILES))
 
 $(BUILD_DIR)/global.sha256: $(BUILD_DIR)/pdn.odb FORCE
-	@$(call stamp,$< $(BUILD_DIR)/unscanned.txt $(SESSION) flow/scan.tcl flow/global.tcl $(SDC_FILES))
+	@$(call stamp,$< $(BUILD_DIR)/unscanned.txt $(SESSION) flow/scan.tcl flow/spares.tcl flow/global.tcl $(SDC_FILES))
 
 $(BUILD_DIR)/placed.sha256: $(BUILD_DIR)/global.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/place.tcl $(SDC_FILES))
@@ -106,6 +106,13 @@ check-floorplan-fault: $(BUILD_DIR)/global.odb
 	  [ $$status -eq 1 ] && grep -q "^FAIL   settings.aspect" $(BUILD_DIR)/logs/check_floorplan_fault.log && \
 	  grep -q "^FAIL   settings.routing_layers" $(BUILD_DIR)/logs/check_floorplan_fault.log && \
 	  echo "the floorplan check fails on the faulty settings, as it must"
+
+# The fault takes four spare clusters out, so the reach must fail. A pass or a crash is an error here.
+check-floorplan-spare-fault: $(BUILD_DIR)/global.odb
+	@FLOORPLAN_DB=$< FLOORPLAN_EDIT=tests/faults/spares_missing_cluster.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD_DIR)/logs/check_floorplan_spare_fault.log 2>&1; status=$$?; cat $(BUILD_DIR)/logs/check_floorplan_spare_fault.log; \
+	  [ $$status -eq 1 ] && grep -q "^FAIL   spares.reach" $(BUILD_DIR)/logs/check_floorplan_spare_fault.log && \
+	  echo "the floorplan check fails without the four clusters, as it must"
 
 front:
 	$(SIGNOFF) run signoff/pic.toml --only lock,design,bench,coverage,mutants -j $(CI_FRONT_JOBS) --out build/ci/front
@@ -205,7 +212,7 @@ CI_FRONT_JOBS ?= 4
 CI_EARLY_JOBS ?= 4
 SHORT_STEPS := model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault \
                late-window late-window-fault norm-unit norm-unit-fault
-PLACED_STEPS := early check-floorplan check-floorplan-fault
+PLACED_STEPS := early check-floorplan check-floorplan-fault check-floorplan-spare-fault
 CI_STEPS := front $(SHORT_STEPS) global $(PLACED_STEPS)
 
 ci-step-%:
@@ -270,13 +277,24 @@ feed-points-check: $(BUILD_DIR)/pdn.odb
 # and its log beside it.
 SIGNOFF_GROUPS := signoff-run \
                   clock-report,clock-report-fault \
-                  scan-shift,scan-shift-fault \
+                  scan-shift,scan-shift-fault,scan-shift-spare-fault \
                   check-final,reset-x,reset-x-fault,feed-points-check
 SIGNOFF_LAST := views views-fault
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff-run: $(BUILD_DIR)/final.gds
 	$(SIGNOFF) run signoff/pic.toml -j 8 $(SIGNOFF_FLAGS)
+
+# The fault ties one spare flop's scan enable low, so exactly one chain must fail and the other fifteen
+# pass. A pass, a build error or a second failing chain is an error here.
+scan-shift-spare-fault: $(BUILD_DIR)/final.v
+	@mkdir -p $(BUILD_DIR)/scan_shift_spare_fault
+	python3 tests/faults/scan_shift_spare_enable_low.py $< $(BUILD_DIR)/scan_shift_spare_fault/final.v
+	@log=$(BUILD_DIR)/scan_shift_spare_fault/run.log; \
+	  scripts/run_scan_shift.sh $(BUILD_DIR)/scan_shift_spare_fault/final.v $(BUILD_DIR)/reports/scan_chains.txt \
+	    $(BUILD_DIR)/scan_shift_spare_fault/run > $$log 2>&1; status=$$?; cat $$log; \
+	  [ $$status -eq 1 ] && [ $$(grep -c '^chain [0-9]*: [0-9]* flops, FAIL' $$log) -eq 1 ] && \
+	  [ $$(grep -c '^chain [0-9]*: [0-9]* flops, PASS' $$log) -eq 15 ]
 
 check-final: $(BUILD_DIR)/final.odb
 	FLOORPLAN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl

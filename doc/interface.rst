@@ -220,6 +220,13 @@ high, no core reset and the same pass count for both windows.
 Frames keep a fixed 13-cycle grid from the core reset, so N stays on the grid that R shows even when the
 block has drained in between. The derivation is in the specification (section Window start).
 
+The first metal revision (ID 0x50494302) sets the tone buffer's full flag when the last tone beat
+moves, as the channel flag has been set since release 1.1, so both links have the same bound:
+
+- The next window runs back to back when C <= R - 27 and T <= R - 27.
+- Otherwise k is the larger of ceil((C - R + 27) / 13) and ceil((T - R + 27) / 13), and a late tone beat
+  alone gives N = T + 40 + ((R - 27 - T) mod 13), which is 40 to 52 cycles after T.
+
 APB
 ---
 
@@ -280,7 +287,7 @@ error, and writes to unmapped or read-only addresses return ``apb_slverr`` and c
      - ID
      - read
      - 0x50494301
-     - block identifier and version
+     - 31:8 block identifier 0x504943, 7:0 revision
    * - 0x040 to 0x054
      - HELD_PASSES, HELD_BLEND, HELD_NOISE0 to HELD_NOISE3
      - read
@@ -291,6 +298,23 @@ Bits of a register above its fields read 0 and are ignored on write. The core's 
 IDLE, APPLIED) pass through two-flop synchronizers that ``presetn`` clears, so they read 0 for a few
 ``pclk`` cycles after an APB reset. HELD_* read an unknown value before the first commit, because the
 held copy has no reset.
+
+The revision field of ID is set in metal. Each of its bits comes from a tie cell in the base layers, and
+a metal revision flips a bit by moving one pin to a tie of the other value beside it. The base layers
+read revision 0x01, and the metal revisions read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ID
+     - change
+   * - base layers
+     - 0x50494301
+     - release 1.2's behaviour with spare cells
+   * - first metal revision
+     - 0x50494302
+     - tone full flag on the last tone beat (section Throughput)
 
 STATUS:
 

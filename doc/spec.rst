@@ -1185,6 +1185,31 @@ the first result 66 to 78 cycles after a later beat, on the same channel sweeps,
 unchanged. The sweeps did not cover stalls
 on the other links or on ``res_ready``.
 
+Metal revision
+^^^^^^^^^^^^^^
+
+The first metal revision (ID 0x50494302) sets the tone buffer's full flag when the loader takes the
+window's last tone beat (edge T), a cycle before tone 191 is written at T + 1, as the channel flag is set
+on the last channel beat. The decision then needs D >= T + 1 for the tone link as for the channel link,
+and the next window follows back to back when B <= R - 27 and T <= R - 27. A late tone beat alone gives
+N = T + 40 + ((R - 27 - T) mod 13).
+
+No read meets the unwritten tone:
+
+- The decision at D >= T + 1 is the first read of the flag. The load frame of tone 0 reads tone 0 from
+  D + 3 on, and tone 191 is first read in its own load frame of pass 0, at least 191 frames after D.
+  Later passes read it again in their own frame 191. This holds for every pass count from 1 to 4,
+  because the buffer holds the window for all its passes and the decision reads the flag once.
+- A core reset (``rst_n``) during a load clears the flags, the tone count and the write register at
+  the same edge, so no flag can stand for a tone that is never written. The sequencer is reset with
+  them and starts no window until a buffer fills again.
+- An APB reset alone (``presetn``) reaches the loader only through the configuration, which the core
+  keeps (section Reset of one domain alone), so a load in progress and its flag go on unchanged.
+- A buffer release clears the flag of the window that is done. The loader takes beats into a buffer only
+  while its flag is clear, and ``tone_ready`` is registered, so the first beat into a released buffer
+  moves at least one edge after the release and its last beat 192 beats after that. A set and a clear of
+  the same flag never meet.
+
 Clocks and resets
 -----------------
 
@@ -1409,6 +1434,173 @@ outline, or have room to spare at the example:
      - 11.3 um
 
 The tone and soft pairs stand 98.8 um apart at the example, against 14 um needed.
+
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a change after tape-out can be made in metal alone. A metal
+revision keeps every cell, fill cell and placement of the base and changes only M2 to M7 and their vias
+(V1 is redrawn with them, because every reconnected pin is on M1). The spares are placed in clusters, and
+an ECO connects a function from the nearest cluster that has it.
+
+Mix
+~~~
+
+The mix follows what an ECO of this design has needed or can be expected to need:
+
+- the window-start change of release 1.1, which rewrote the next-state logic of seven loader and
+  sequencer registers with 73 cells, mostly two-input gates, AND-OR and OR-AND terms and inverters;
+- the tone flag of the metal revision (section Window start), which moves the set term of two flag
+  registers from the write register to the link's accept, a compare and an AND-OR;
+- a register added on a datapath or a control signal, which takes a scan flop, a mux built from AOI22
+  and an inverter (the kit has no 2:1 mux cell), and hold buffers on its short paths;
+- setup and hold repair of the changed paths, which can use only spare buffers and hold buffers, since no
+  base cell may be sized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - master (``_ASAP7_75t_L``)
+     - cluster
+     - control group
+     - channel cluster
+     - reason
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 2 each
+     - 1 each
+     - general logic, compares and enables
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 1 each
+     -
+     - set and clear terms of a flag
+   * - ``AOI22x1``
+     - 2
+     - 2
+     -
+     - a 2:1 mux with an inverter, AND-OR terms
+   * - ``OAI22x1``
+     - 1
+     -
+     -
+     - OR-AND terms
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - 1 ``XOR2x1``
+     -
+     - compares and counter bits
+   * - ``INVx1``
+     - 3
+     - 2
+     - 2
+     - polarity, mux select
+   * - ``BUFx2``
+     - 2
+     -
+     - 2
+     - setup repair of a long ECO wire
+   * - ``HB1xp67`` to ``HB4xp67``
+     - 1 each
+     -
+     - 1 each
+     - hold repair, which needs about 50 ps at SRAM inputs
+   * - ``SDFHx1``
+     - 1
+     - 1
+     -
+     - a register added in an ECO
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     -
+     -
+     - a constant leaf of a changed cone
+   * - total
+     - 23
+     - 12
+     - 10
+     -
+
+Each cluster also holds the ``TIELOx1`` cells that tie its spares' inputs, one for every 24 inputs. These
+are not spares.
+
+Placement
+~~~~~~~~~
+
+``flow/spares.tcl`` inserts the clusters after global placement, before the chains are stitched, and
+the legalizer then places them with the logic. The placement is found by query:
+
+- Nodes stand on a grid of about 24 um over the core (10 columns of 22.08 um and 7 rows of 22.45 um). A
+  node inside a macro's keep-out (the halo and 2 um) moves to the nearest edge of it, and is dropped if a
+  node stands within 12 um.
+- Nodes inside a pair's channel are dropped, because the channels carry the SRAM input registers and
+  their hold buffers under a 50% density limit.
+- A node is added at the standard cell farthest from every node, until every cell outside the channels
+  lies within 23 um of one. This leaves 2 um for the spread of a cluster's cells around its node.
+- A cluster whose nearest cells include at least 100 of the loader, sequencer, staging, APB and
+  configuration transfer gets the control group as well.
+- Each channel gets channel clusters on its axis, the first 4 um from its closed end and then one every
+  24 um towards its mouth, until every cell of the channel lies within 23 um of one.
+
+Distances are Manhattan, from a cell's centre to the spare's centre, with cell centres on a 1 um grid.
+Every standard cell lies within 25 um of a spare of each channel function (INV, BUF, HB1 to HB4, NAND2
+and NOR2). Every standard cell outside the channels lies within 25 um of a spare of each other function
+as well, and every cell in a channel within 55 um, because those spares stand at the channel's mouth
+(49.9 um at most in run X's global placement). The floorplan check measures the figures on the final
+database and fails above them. ``reports/spare_reach.txt`` gives the largest distance for each function.
+
+Connection
+~~~~~~~~~~
+
+- Combinational spares have every input on a tie cell of their cluster and their output open. They and
+  their ties and tie nets are dont_touch, so that no repair sizes, buffers or uses them.
+- Spare flops take the free-running ``clk`` before the tree is built, ``scan_en`` on SE and a tied D. The
+  scan input is left to the stitcher, so they are chained, restitched with the tree and shifted like any
+  other scan flop. A spare flop with a tied clock would stop its chain, one with SE tied low would load
+  its tied D in every shift cycle, and the floorplan check fails an unchained scan flop.
+- The tree builder stops on a dont_touch flop, so spare flops are made dont_touch only after the tree is
+  built, before the first repair. They are clock sinks and count in the insertion delay, the skew and the
+  chain lengths.
+- The hand-off views carry the spare list (instance, master, function, cluster and centre).
+
+Each bit of the ID register's revision field comes from its own tie cell, which synthesis keeps on a net
+with one load, the read logic's pin. The flow places a tie of the other value beside each
+(``revision_partner_<bit>``, output open, dont_touch), so a metal change flips a bit by moving that one
+pin to the partner.
+
+Area
+~~~~
+
+The starting utilization is counted from the synthesized cells, without the spares, as the floorplan
+stops on it (section Outline). The figures below are those of run X's global placement, with 65 clusters
+(56 on the grid, 8 of them with the control group, and 9 in the channels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - area (um2)
+     - starting utilization
+   * - synthesized cells and macros
+     - 67,299 and 6
+     - 9,432.7 and 8,730.1
+     - 52.36%
+   * - spares
+     - 1,474
+     - 154.1
+     -
+   * - ties of the spare inputs, and the revision partners
+     - 129 and 8
+     - 5.6 and 0.4
+     -
+   * - with spares, ties and partners
+     - 68,910 and 6
+     - 18,322.9
+     - 52.82%
+
+The 1,474 spares are 1.9% of the placed cells and 0.44% of the die. The spare flops, one a cluster and
+one a control group, add 64 clock sinks to the 11,105 registers (0.6%) and four flops to each core chain.
 
 Power
 -----

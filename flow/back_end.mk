@@ -17,7 +17,7 @@ $(BUILD_DIR)/eco2.sha256: $(BUILD_DIR)/eco.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/names.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl $(SDC_FILES))
 
 $(BUILD_DIR)/final.sha256: $(BUILD_DIR)/eco2.odb FORCE
-	@$(call stamp,$< $(SESSION) flow/names.tcl flow/finish.tcl $(SDC_FILES))
+	@$(call stamp,$< $(SESSION) flow/names.tcl flow/spares.tcl flow/finish.tcl $(SDC_FILES))
 
 # ECO ROUTE
 # An ECO round's detailed route runs in sessions of its own, from the database that the round saved. A

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/session.tcl
 source flow/names.tcl
+source flow/spares.tcl
 set ::clock_tree_built 1
 open_stage eco2
 
@@ -25,6 +26,8 @@ check_macros
 
 # FINAL VIEWS
 save_stage final
+write_spare_list $report_dir/spare_cells.csv
+report_spare_reach $report_dir/spare_reach.txt
 write_def $build_dir/final.def
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {

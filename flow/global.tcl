@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/session.tcl
 source flow/report.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 open_stage pdn
 
 # SCAN FLOPS
@@ -18,6 +19,12 @@ buffer_ports -inputs -outputs -buffer_cell [lindex $buffer_cell 0]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
+# SPARE CELLS
+# Placed once the logic has found its place, so that the control groups follow it. They join the chains
+# below like any other flop.
+insert_spares
+insert_revision_partners
+
 # SCAN CHAINS
 stitch_scan_chains
 global_connect
@@ -25,6 +32,9 @@ global_connect
 # LEGAL PLACEMENT
 # The stage ends legal, so its database shows taps, keep-outs and chains as the rows hold them.
 detailed_placement
+
+report_spare_reach $report_dir/spare_reach_global.txt
+write_spare_list $report_dir/spare_cells.csv
 
 # CHECKS
 check_constraints

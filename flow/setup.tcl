@@ -56,6 +56,18 @@ set scan_chains 16             ;# 15 on clk, the last on pclk
 set unscanned_module pic_reset_sync
 set place_density 0.62
 
+# SPARE CELLS
+# Counts per cluster, derived in the specification (section Spare cells). Masters are of the first flavour.
+set spare_pitch 24.0            ;# grid of cluster nodes over the core
+set spare_reach 23.0            ;# Manhattan, from a cell outside the channels to a node, 2 um inside the limit
+set spare_tie_pins 24           ;# spare inputs on one tie
+set spare_mix {NAND2x1 2 NOR2x1 2 AOI21x1 1 AOI22x1 2 OAI21x1 1 OAI22x1 1 XOR2x1 1 XNOR2x1 1 INVx1 3
+  BUFx2 2 HB1xp67 1 HB2xp67 1 HB3xp67 1 HB4xp67 1 SDFHx1 1 TIEHIx1 1 TIELOx1 1}
+set spare_control_mix {NAND2x1 2 NOR2x1 2 AOI21x1 1 AOI22x1 2 OAI21x1 1 INVx1 2 XOR2x1 1 SDFHx1 1}
+set spare_channel_mix {INVx1 2 BUFx2 2 HB1xp67 1 HB2xp67 1 HB3xp67 1 HB4xp67 1 NAND2x1 1 NOR2x1 1}
+set spare_control_units {loader seq staging apb config_sync}
+set spare_control_cells 100     ;# control cells nearest a cluster that earn it the control group
+
 # LIBRARIES
 proc kit_libs {corner {flavours ""}} {
   global lib_dir vt_flavours macro_masters

@@ -50,12 +50,18 @@ $(VIEWS_DIR)/clock_and_ports.txt: $(BUILD_DIR)/reports/clock_and_ports.txt $(BUI
 	@[ -s $< ] && [ $< -nt $(BUILD_DIR)/final.odb ] || { echo "$< is missing or older than final.odb: run make clock-report"; exit 1; }
 	cp $< $@
 
+# The spare list is written from the final database, after it is saved.
+$(VIEWS_DIR)/spare_cells.csv: $(BUILD_DIR)/final.odb
+	@[ -s $(BUILD_DIR)/reports/spare_cells.csv ] && [ $(BUILD_DIR)/reports/spare_cells.csv -nt $(BUILD_DIR)/final.odb ] || \
+	  { echo "$(BUILD_DIR)/reports/spare_cells.csv is missing or older than final.odb"; exit 1; }
+	cp $(BUILD_DIR)/reports/spare_cells.csv $@
+
 $(VIEWS_DIR)/signoff_report.json: $(SIGNOFF_DIR)/report.json $(BUILD_DIR)/final.odb
 	@grep -q $$(sha256sum < $(BUILD_DIR)/final.odb | cut -c1-64) $< || { echo "$< does not judge $(BUILD_DIR)/final.odb"; exit 1; }
 	cp $< $@
 
 views: $(VIEWS_DIR)/pic.v $(VIEWS_DIR)/pic.lef $(VIEW_MODELS) $(VIEW_SDCS) $(VIEWS_DIR)/pic.spef \
-       $(VIEWS_DIR)/pic.gds $(VIEWS_DIR)/clock_and_ports.txt $(VIEWS_DIR)/signoff_report.json
+       $(VIEWS_DIR)/pic.gds $(VIEWS_DIR)/clock_and_ports.txt $(VIEWS_DIR)/spare_cells.csv $(VIEWS_DIR)/signoff_report.json
 	@ls -l $^
 
 # READ-BACK FAULTS

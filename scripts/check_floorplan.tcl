@@ -35,6 +35,9 @@ judge settings.chains [expr {$scan_chains == $target_chains}] "$scan_chains chai
 
 # DATABASE
 read_db $database
+if {[info exists ::env(FLOORPLAN_EDIT)]} {
+  source $::env(FLOORPLAN_EDIT)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} {
@@ -373,6 +376,108 @@ if {$spread > 0.05 * [tcl::mathfunc::max {*}$core_lengths]} {
 }
 judge scan.chains [expr {[llength $chain_faults] == 0}] \
   [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 3] {, }] : "[llength $lengths] chains of [join $lengths { }] flops"}]
+
+# SPARE CELLS
+# The counts, masters and reach that the specification gives (section Spare cells). A spare that an ECO
+# has connected is counted as used and keeps its master.
+source flow/spares.tcl
+set spare_masters [dict create]
+foreach {master count} [concat $spare_mix $spare_control_mix $spare_channel_mix] {
+  dict set spare_masters [spare_function $master] ${master}_ASAP7_75t_L
+}
+set channel_functions [lsort -unique [lmap {master count} $spare_channel_mix { spare_function $master }]]
+set spare_count 0
+set used 0
+set spare_faults {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_[0-9]+_([A-Z0-9]+)_[0-9]+$} [$inst getName] -> function] || $function eq "tie"} continue
+  incr spare_count
+  set master [[$inst getMaster] getName]
+  if {![dict exists $spare_masters $function] || [dict get $spare_masters $function] ne $master} {
+    lappend spare_faults "[$inst getName] is $master"
+  }
+  if {$function ne "SDFH" && ![$inst isDoNotTouch]} {
+    lappend spare_faults "[$inst getName] is not dont_touch"
+  }
+  set output_used 0
+  set inputs_tied 1
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {[$term isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1 && $function ne "SDFH"} {
+        set output_used 1
+      }
+    } elseif {[$term isInputSignal] && [[$term getMTerm] getName] ni {CLK SE SI}} {
+      if {$net eq "NULL" || ![string match spare_*_tie_net_* [$net getName]]} {
+        set inputs_tied 0
+      }
+    }
+  }
+  if {$output_used || !$inputs_tied} {
+    incr used
+    if {!$output_used && $function ne "SDFH"} {
+      lappend spare_faults "[$inst getName] has an input off its tie and no load"
+    }
+  }
+}
+judge spares.cells [expr {$spare_count >= 750 && $spare_count <= 1500 && [llength $spare_faults] == 0}] \
+  [expr {[llength $spare_faults] ? [join [lrange $spare_faults 0 3] {, }] : "$spare_count spares, $used used"}]
+
+set reach_faults {}
+set worst_outside 0.0
+set worst_channel 0.0
+set worst_channel_other 0.0
+foreach row [spare_reach] {
+  lassign $row function outside in_channels
+  set worst_outside [expr {max($worst_outside, $outside)}]
+  if {$outside > 25.0} {
+    lappend reach_faults "$function [format %.1f $outside] um"
+  }
+  if {$function in $channel_functions} {
+    set worst_channel [expr {max($worst_channel, $in_channels)}]
+    set channel_limit 25.0
+  } else {
+    set worst_channel_other [expr {max($worst_channel_other, $in_channels)}]
+    set channel_limit 55.0
+  }
+  if {$in_channels > $channel_limit} {
+    lappend reach_faults "$function [format %.1f $in_channels] um in a channel"
+  }
+}
+judge spares.reach [expr {[llength $reach_faults] == 0}] [expr {[llength $reach_faults] ? [join [lrange $reach_faults 0 3] {, }] : \
+  [format "%.1f um outside the channels, %.1f and %.1f um in them" $worst_outside $worst_channel $worst_channel_other]}]
+
+# The revision ties, each with a partner of the other value beside it and one load
+set revision_faults {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set tie [$block findInst "apb.revision_bit\[$bit\].tie.revision_tie"]
+  set partner [$block findInst revision_partner_$bit]
+  if {$tie eq "NULL" || $partner eq "NULL"} {
+    lappend revision_faults "bit $bit has no tie pair"
+    continue
+  }
+  if {[string range [[$tie getMaster] getName] 0 4] eq [string range [[$partner getMaster] getName] 0 4]} {
+    lappend revision_faults "bit $bit has two ties of one value"
+  }
+  lassign [$tie getLocation] tx ty
+  lassign [$partner getLocation] px py
+  if {abs($tx - $px) + abs($ty - $py) > 3.0 * $dbu} {
+    lappend revision_faults "bit $bit's partner stands [format %.1f [um [expr {abs($tx - $px) + abs($ty - $py)}]]] um away"
+  }
+  set loads 0
+  foreach pair [list $tie $partner] {
+    foreach term [$pair getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        incr loads [expr {[llength [[$term getNet] getITerms]] - 1}]
+      }
+    }
+  }
+  if {$loads != 1} {
+    lappend revision_faults "bit $bit has $loads loads on its ties"
+  }
+}
+judge spares.revision_ties [expr {[llength $revision_faults] == 0}] \
+  [expr {[llength $revision_faults] ? [join [lrange $revision_faults 0 3] {, }] : "8 bits, each one pin on a tie pair"}]
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED: $failures" : "FLOORPLAN CHECK PASSED"}]
 exit [expr {$failures ? 1 : 0}]

@@ -1,0 +1,444 @@
+# SPARE CELLS
+# Clusters stand on a grid over the standard-cell area, with an extra control group where the loader,
+# sequencer, staging and APB logic lie, and small clusters of buffers and simple gates in the macro
+# channels. Combinational spares have their inputs on tie cells of their cluster and are dont_touch.
+# Spare flops are left free for the tree builder, which stops on a dont_touch flop, and take clk, scan_en
+# and a tied D, so that the chain scripts stitch them like any other scan flop.
+proc spare_function {master} {
+  regsub {x[0-9p]+$} [string map {_ASAP7_75t_L ""} $master] "" function
+  return $function
+}
+
+proc um_of {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc spare_macro_boxes {margin} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[um_of [$box xMin]] - $margin}] [expr {[um_of [$box yMin]] - $margin}] \
+      [expr {[um_of [$box xMax]] + $margin}] [expr {[um_of [$box yMax]] + $margin}]]
+  }
+  return $boxes
+}
+
+# The channels are the soft blockages that the floorplan puts between the macros of each pair.
+proc spare_channel_boxes {} {
+  set boxes {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend boxes [list [um_of [$box xMin]] [um_of [$box yMin]] [um_of [$box xMax]] [um_of [$box yMax]]]
+  }
+  return $boxes
+}
+
+proc inside {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A node inside a macro moves to the nearest edge of the macro's keep-out.
+proc snap_out {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+  }
+  return [list $x $y]
+}
+
+# Standard cells by 1 um bin, as a dict of bin to a flag that says whether the bin lies in a channel.
+proc spare_cell_bins {channels} {
+  set bins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {int([um_of [expr {([$box xMin] + [$box xMax]) / 2}]])}]
+    set y [expr {int([um_of [expr {([$box yMin] + [$box yMax]) / 2}]])}]
+    dict set bins "$x $y" [inside [expr {$x + 0.5}] [expr {$y + 0.5}] $channels]
+  }
+  return $bins
+}
+
+proc nearest {x y sites} {
+  set best 1e9
+  foreach site $sites {
+    lassign $site sx sy
+    set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+    if {$distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+# Distance from each bin to its nearest node, kept as nodes are added.
+proc bin_distances {bins nodes} {
+  set distances [dict create]
+  dict for {bin channel} $bins {
+    lassign $bin x y
+    dict set distances $bin [nearest [expr {$x + 0.5}] [expr {$y + 0.5}] $nodes]
+  }
+  return $distances
+}
+
+proc add_node {distancesVar x y} {
+  upvar $distancesVar distances
+  dict for {bin distance} $distances {
+    lassign $bin bx by
+    set new [expr {abs($bx + 0.5 - $x) + abs($by + 0.5 - $y)}]
+    if {$new < $distance} {
+      dict set distances $bin $new
+    }
+  }
+}
+
+# The bin farthest from every node, and its distance.
+proc farthest_bin {bins distances in_channel} {
+  set worst -1.0
+  set where {}
+  dict for {bin distance} $distances {
+    if {[dict get $bins $bin] != $in_channel || $distance <= $worst} continue
+    set worst $distance
+    lassign $bin x y
+    set where [list [expr {$x + 0.5}] [expr {$y + 0.5}]]
+  }
+  return [list $worst $where]
+}
+
+# Cluster nodes: the grid, nodes in a macro moved out, then nodes added where a cell is still out of
+# reach. Channels take their own small clusters, so that their density limit holds.
+proc spare_nodes {} {
+  global spare_pitch spare_reach macro_halo
+  set core [[ord::get_db_block] getCoreArea]
+  set x0 [um_of [$core xMin]]
+  set y0 [um_of [$core yMin]]
+  set width [expr {[um_of [$core xMax]] - $x0}]
+  set height [expr {[um_of [$core yMax]] - $y0}]
+  set columns [expr {int(ceil($width / $spare_pitch))}]
+  set rows [expr {int(ceil($height / $spare_pitch))}]
+  set step_x [expr {$width / $columns}]
+  set step_y [expr {$height / $rows}]
+  set macros [spare_macro_boxes [expr {$macro_halo + 2.0}]]
+  set channels [spare_channel_boxes]
+
+  set nodes {}
+  set channel_nodes {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$x0 + ($column + 0.5) * $step_x}]
+      set y [expr {$y0 + ($row + 0.5) * $step_y}]
+      if {[inside $x $y $channels]} continue
+      lassign [snap_out $x $y $macros] x y
+      if {[inside $x $y $macros] || [inside $x $y $channels]} continue
+      if {[llength $nodes] && [nearest $x $y $nodes] < $spare_pitch / 2} continue
+      lappend nodes [list $x $y]
+    }
+  }
+
+  set bins [spare_cell_bins $channels]
+  set distances [bin_distances $bins $nodes]
+  for {set added 0} {$added < 40} {incr added} {
+    lassign [farthest_bin $bins $distances 0] worst where
+    if {$worst <= $spare_reach} break
+    lappend nodes $where
+    add_node distances {*}$where
+  }
+
+  # Channel clusters from the closed end, one a pitch along the channel, while a cell is out of reach.
+  foreach box $channels {
+    lassign $box cx0 cy0 cx1 cy1
+    set x [expr {($cx0 + $cx1) / 2}]
+    set open_north [expr {$cy1 < $y0 + $height - 1.0}]
+    set along [expr {$open_north ? $cy0 + 4.0 : $cy1 - 4.0}]
+    set limit [expr {$open_north ? $cy1 : $cy0}]
+    set step [expr {$open_north ? $spare_pitch : -$spare_pitch}]
+    set in_box [dict filter $bins script {bin channel} {
+      lassign $bin bx by
+      expr {$bx >= $cx0 && $bx < $cx1 && $by >= $cy0 && $by < $cy1}
+    }]
+    if {[dict size $in_box] == 0} continue
+    set box_distances [bin_distances $in_box [concat $nodes $channel_nodes]]
+    while {$open_north ? $along < $limit : $along > $limit} {
+      lappend channel_nodes [list $x $along]
+      add_node box_distances $x $along
+      lassign [farthest_bin $in_box $box_distances 1] worst
+      if {$worst <= $spare_reach} break
+      set along [expr {$along + $step}]
+    }
+  }
+  return [list $nodes $channel_nodes]
+}
+
+# Control cells by the cluster nearest to them, so that the extra group goes where they are dense.
+proc control_counts {nodes} {
+  global spare_control_units
+  set counts [lrepeat [llength $nodes] 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set unit [lindex [split $name .] 0]
+    if {$unit ni $spare_control_units} continue
+    lassign [$inst getLocation] x y
+    set x [um_of $x]
+    set y [um_of $y]
+    set best 1e9
+    set best_index 0
+    set index 0
+    foreach node $nodes {
+      lassign $node nx ny
+      set distance [expr {abs($x - $nx) + abs($y - $ny)}]
+      if {$distance < $best} {
+        set best $distance
+        set best_index $index
+      }
+      incr index
+    }
+    lset counts $best_index [expr {[lindex $counts $best_index] + 1}]
+  }
+  return $counts
+}
+
+proc spare_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+proc clock_port_net {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  return [$port getNet]
+}
+
+# One cluster: its cells in rows around the node, every input on a tie of the cluster.
+proc build_cluster {index x y mix} {
+  global spare_tie_pins
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height 0.27
+  set site_width 0.054
+  set label [format %02d $index]
+  set cells {}
+  foreach {master count} $mix {
+    for {set k 0} {$k < $count} {incr k} {
+      lappend cells ${master}_ASAP7_75t_L
+    }
+  }
+
+  set width 0.0
+  foreach master $cells {
+    set width [expr {$width + [um_of [[$db findMaster $master] getWidth]]}]
+  }
+  set rows [expr {max(1, int(ceil($width / 3.0)))}]
+  set row_width [expr {$width / $rows + 1.0}]
+  set left [expr {$x - $row_width / 2}]
+  set cursor_x $left
+  set cursor_y [expr {$y - $rows * $row_height / 2}]
+
+  set numbers [dict create]
+  set pins {}
+  set created {}
+  set held {}
+  foreach master_name $cells {
+    set master [$db findMaster $master_name]
+    set function [spare_function $master_name]
+    set k [expr {[dict exists $numbers $function] ? [dict get $numbers $function] : 0}]
+    dict set numbers $function [expr {$k + 1}]
+    set name spare_${label}_${function}_$k
+    while {[$block findInst $name] ne "NULL"} {
+      incr k
+      dict set numbers $function [expr {$k + 1}]
+      set name spare_${label}_${function}_$k
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    set cell_width [um_of [$master getWidth]]
+    if {$cursor_x + $cell_width > $left + $row_width} {
+      set cursor_x $left
+      set cursor_y [expr {$cursor_y + $row_height}]
+    }
+    $inst setLocation [expr {round(round($cursor_x / $site_width) * $site_width * $dbu)}] \
+      [expr {round(round($cursor_y / $row_height) * $row_height * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set cursor_x [expr {$cursor_x + $cell_width}]
+    lappend created $inst
+
+    if {$function eq "SDFH"} {
+      [$inst findITerm CLK] connect [clock_port_net clk]
+      [$inst findITerm SE] connect [port_net scan_en]
+      [$inst findITerm QN] connect [spare_net ${name}_qn]
+      lappend pins [$inst findITerm D]
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} {
+        lappend pins $term
+      }
+    }
+    lappend held $inst
+  }
+
+  # Ties for the inputs, each beside the cells it holds
+  set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+  set tie_count [expr {int(ceil([llength $pins] / double($spare_tie_pins)))}]
+  for {set k 0} {$k < $tie_count} {incr k} {
+    set tie [odb::dbInst_create $block $tie_master spare_${label}_tie_$k]
+    set net [spare_net spare_${label}_tie_net_$k]
+    [$tie findITerm L] connect $net
+    set anchor [[lindex $pins [expr {$k * $spare_tie_pins}]] getInst]
+    $tie setLocation {*}[$anchor getLocation]
+    $tie setPlacementStatus PLACED
+    foreach term [lrange $pins [expr {$k * $spare_tie_pins}] [expr {($k + 1) * $spare_tie_pins - 1}]] {
+      $term connect $net
+    }
+    lappend held $tie $net
+  }
+
+  global spare_held
+  lappend spare_held {*}$held
+  return [llength $created]
+}
+
+proc insert_spares {} {
+  global spare_mix spare_control_mix spare_channel_mix spare_control_cells spare_held
+  set spare_held {}
+  lassign [spare_nodes] nodes channel_nodes
+  set counts [control_counts $nodes]
+  set index 0
+  set total 0
+  set control 0
+  foreach node $nodes count $counts {
+    lassign $node x y
+    set mix $spare_mix
+    if {$count >= $spare_control_cells} {
+      lappend mix {*}$spare_control_mix
+      incr control
+    }
+    incr total [build_cluster $index $x $y $mix]
+    incr index
+  }
+  foreach node $channel_nodes {
+    lassign $node x y
+    incr total [build_cluster $index $x $y $spare_channel_mix]
+    incr index
+  }
+  # Connected first, because a dont_touch cell or net takes no new connection, supplies included
+  global_connect
+  foreach object $spare_held {
+    $object setDoNotTouch 1
+  }
+  puts [format "spares: %d cells in %d clusters (%d with the control group, %d in channels)" \
+    $total $index $control [llength $channel_nodes]]
+}
+
+# ID REVISION TIES
+# Each revision bit's tie gets a tie of the other value beside it, with its output open, so that a metal
+# change flips the bit by moving the read logic's one pin to the partner.
+proc insert_revision_partners {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set partners 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^apb\.revision_bit\[([0-9]+)\]\.tie\.revision_tie$} [string map {\\ ""} [$inst getName]] -> bit]} continue
+    set master [[$inst getMaster] getName]
+    set other [expr {[string match TIEHI* $master] ? "TIELOx1_ASAP7_75t_L" : "TIEHIx1_ASAP7_75t_L"}]
+    set partner [odb::dbInst_create $block [$db findMaster $other] revision_partner_$bit]
+    $partner setLocation {*}[$inst getLocation]
+    $partner setPlacementStatus PLACED
+    global_connect
+    $partner setDoNotTouch 1
+    set net [[lindex [$inst getITerms] 0] getNet]
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} {
+        set net [$term getNet]
+      }
+    }
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    set loads [llength [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]]
+    if {$loads != 1} {
+      error "revision bit $bit drives $loads pins, so one moved pin would not flip it"
+    }
+    incr partners
+  }
+  if {$partners != 8} {
+    error "found $partners revision ties, not 8"
+  }
+  puts "revision ties: 8, each with a partner of the other value"
+}
+
+# SPARE LIST AND REACH
+proc write_spare_list {file} {
+  set out [open $file w]
+  puts $out "instance,master,function,cluster,x_um,y_um"
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_([0-9]+)_([A-Z0-9]+)_[0-9]+$} $name -> cluster function] || $function eq "tie"} continue
+    set box [$inst getBBox]
+    lappend rows [format "%s,%s,%s,%s,%.3f,%.3f" $name [[$inst getMaster] getName] $function $cluster \
+      [um_of [expr {([$box xMin] + [$box xMax]) / 2}]] [um_of [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  puts $out [join [lsort $rows] \n]
+  close $out
+}
+
+# Largest Manhattan distance from a standard cell's centre (on a 1 um grid) to a spare of each function,
+# apart for the cells in the channels. Returns function, largest distance outside and inside channels.
+proc spare_reach {} {
+  set by_function [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_[0-9]+_([A-Z0-9]+)_[0-9]+$} [$inst getName] -> function] || $function eq "tie"} continue
+    set box [$inst getBBox]
+    dict lappend by_function $function [list [um_of [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [um_of [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  set bins [spare_cell_bins [spare_channel_boxes]]
+  set sites_seen [dict create]
+  set result {}
+  foreach function [lsort [dict keys $by_function]] {
+    set sites [lsort -unique [dict get $by_function $function]]
+    if {[dict exists $sites_seen $sites]} {
+      lappend result [list $function {*}[dict get $sites_seen $sites]]
+      continue
+    }
+    set distances [bin_distances $bins $sites]
+    set outside [lindex [farthest_bin $bins $distances 0] 0]
+    set inside_channels [lindex [farthest_bin $bins $distances 1] 0]
+    dict set sites_seen $sites [list $outside $inside_channels]
+    lappend result [list $function $outside $inside_channels]
+  }
+  return $result
+}
+
+proc report_spare_reach {file} {
+  set out [open $file w]
+  puts $out [format "%-8s %8s %8s %16s %16s" function cells clusters "reach_um" "channels_um"]
+  set counts [dict create]
+  set clusters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_([0-9]+)_([A-Z0-9]+)_[0-9]+$} [$inst getName] -> cluster function] || $function eq "tie"} continue
+    dict incr counts $function
+    dict set clusters $function $cluster 1
+  }
+  foreach row [spare_reach] {
+    lassign $row function outside inside_channels
+    puts $out [format "%-8s %8d %8d %16.1f %16.1f" $function [dict get $counts $function] \
+      [dict size [dict get $clusters $function]] $outside $inside_channels]
+  }
+  close $out
+  puts [read [open $file]]
+}
