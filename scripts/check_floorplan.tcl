@@ -449,8 +449,14 @@ judge spares.reach [expr {[llength $reach_faults] == 0}] [expr {[llength $reach_
 
 # The revision ties, each with a partner of the other value beside it and one load
 set revision_faults {}
+set revision_ties [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^apb\.revision_bit\[([0-9]+)\]\.tie\.revision_tie$} [string map {\\ ""} [$inst getName]] -> bit]} {
+    dict set revision_ties $bit $inst
+  }
+}
 for {set bit 0} {$bit < 8} {incr bit} {
-  set tie [$block findInst "apb.revision_bit\[$bit\].tie.revision_tie"]
+  set tie [expr {[dict exists $revision_ties $bit] ? [dict get $revision_ties $bit] : "NULL"}]
   set partner [$block findInst revision_partner_$bit]
   if {$tie eq "NULL" || $partner eq "NULL"} {
     lappend revision_faults "bit $bit has no tie pair"
