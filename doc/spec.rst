@@ -1205,6 +1205,11 @@ No read meets the unwritten tone:
   them and starts no window until a buffer fills again.
 - An APB reset alone (``presetn``) reaches the loader only through the configuration, which the core
   keeps (section Reset of one domain alone), so a load in progress and its flag go on unchanged.
+- The flag gates only ``tone_ready``. The write register takes the beat, its address and its buffer at
+  the accept, as in the base, so tone 191 is written at T + 1 into the buffer that it was taken for,
+  whatever the flag reads.
+- The flag's synchronous reset has priority over the new set term, so a core reset at edge T, with
+  ``tone_valid`` held high through it, leaves the flag clear.
 - A buffer release clears the flag of the window that is done. The loader takes beats into a buffer only
   while its flag is clear, and ``tone_ready`` is registered, so the first beat into a released buffer
   moves at least one edge after the release and its last beat 192 beats after that. A set and a clear of
@@ -1558,9 +1563,12 @@ Connection
   scan input is left to the stitcher, so they are chained, restitched with the tree and shifted like any
   other scan flop. A spare flop with a tied clock would stop its chain, one with SE tied low would load
   its tied D in every shift cycle, and the floorplan check fails an unchained scan flop.
-- The tree builder stops on a dont_touch flop, so spare flops are made dont_touch only after the tree is
-  built, before the first repair. They are clock sinks and count in the insertion delay, the skew and the
-  chain lengths.
+- The tree builder stops on a dont_touch flop, and the resizer cannot buffer a scan hop whose load is a
+  dont_touch flop, so spare flops are never dont_touch. Their scan hops take hold buffers like any other,
+  and the floorplan check fails a spare flop that a repair has sized. They are clock sinks on the free
+  tree and count in the insertion delay, the skew and the chain lengths. Their leaves differ from those
+  of the gated registers around them, so the hops into and out of a spare flop part high in the tree and
+  need more hold buffers in shift mode than a hop between neighbours.
 - The hand-off views carry the spare list (instance, master, function, cluster and centre).
 
 Each bit of the ID register's revision field comes from its own tie cell, which synthesis keeps on a net
@@ -1599,8 +1607,28 @@ stops on it (section Outline). The figures below are those of run X's global pla
      - 18,322.9
      - 52.82%
 
-The 1,474 spares are 1.9% of the placed cells and 0.44% of the die. The spare flops, one a cluster and
-one a control group, add 64 clock sinks to the 11,105 registers (0.6%) and four flops to each core chain.
+The 1,474 spares are 2.1% of the cells and 0.44% of the core. The spare flops, one a grid cluster and one
+a control group, add 64 clock sinks to the 11,105 registers (0.6%), four or five to each ``clk`` chain.
+
+Limits
+~~~~~~
+
+A metal revision can do only what these spares allow:
+
+- Signals of the base route on M2 to M7 alone (the floorplan check holds the routing layers), so M1
+  carries only the cells' own shapes and every pin is reached through V1. A pin can therefore be moved
+  without a change to M1.
+- Every spare flop is on ``clk``. No register can be added in the ``pclk`` domain, and a new synchronizer
+  needs two flops, which only a cluster with the control group holds.
+- ASAP7 scan flops have no reset. A register with an enable and a synchronous reset takes an AOI22, three
+  inverters and two NAND2, most of a grid cluster's simple gates.
+- Every spare is LVT and no base cell may be sized, so a changed path that would need SLVT or a larger
+  drive cannot be closed in metal. Repair in a revision has only the spare buffers and hold buffers.
+- The reach above is to the nearest spare of a function. A change of release 1.1's size (73 cells) needs
+  the spares of several clusters, so its gates stand farther apart. The mapper's dry run of that change
+  gives the distances that such an ECO meets (``runs/r34``).
+- A spare flop is balanced only into the skew window of the free tree, so it is not a port register and
+  should not drive an SRAM input without a check of its arrival.
 
 Power
 -----

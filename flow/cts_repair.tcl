@@ -5,17 +5,6 @@ set ::clock_tree_built 1
 open_stage tree
 
 set block [ord::get_db_block]
-
-# SPARE FLOPS
-# The tree builder needs them free, so they become dont_touch only now, before any repair can size them.
-set spare_flops 0
-foreach inst [$block getInsts] {
-  if {[string match spare_*_SDFH_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr spare_flops
-  }
-}
-puts "spare flops held: $spare_flops"
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_tree "tree"
