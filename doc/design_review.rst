@@ -10,7 +10,10 @@ finding below gives the failing case, its severity, the fix and the test or run 
 plan of release 1.2 had five findings before it was filed (R27 to R31, with R32 and R33 on wording), and
 its reworked normalization and re-estimation were then reviewed from the requirements and the changed
 sections of the specification alone, once for ordinary operation, once at limits, errors and mode changes
-and once against the budgets (R34 to R44). The last
+and once against the budgets (R34 to R44). The spare cells and the metal revision of release 1.3 had
+seven findings before the base's flow run (R45 to R51), and the changed sections of the specification
+and the interface specification were then reviewed from the requirements alone, once at limits, errors
+and mode changes and once against the budgets (R52 to R63). The last
 column names a test only once it exists; its status is in the README and in ``runs/``.
 
 .. list-table::
@@ -310,6 +313,129 @@ column names a test only once it exists; its status is in the README and in ``ru
        figures, and E_l < 24 x 512^2 where it can be equal.
      - low
      - Wording corrected.
+     - none needed
+   * - R45
+     - Spares. A spare scan flop with its clock tied stops its chain, one with its scan enable tied low
+       loads its tied D in every shift cycle, and a dont_touch flop stops the tree builder. The floorplan
+       check fails an unchained scan flop.
+     - serious
+     - Spare flops take ``clk``, ``scan_en`` and a tied D, the stitcher gives them their scan input, and
+       they are never dont_touch.
+     - floorplan and scan check on the final database; ``make scan-shift``; ``make scan-shift-spare-fault``
+       (one spare's scan enable tied low fails its chain)
+   * - R46
+     - Spares. The kit has no 2:1 mux, and synthesis maps to gates that no spare holds, so a changed cone
+       can be left with gates that have no spare.
+     - serious
+     - Changed cones are mapped a second time onto the spare masters alone, a mux from AOI22 and an
+       inverter.
+     - ``make metal-dry-runs`` (the tone flag and 1.1's window-start change map with no unmapped gate)
+   * - R47
+     - ID revision. A changed ID constant would be folded into the read logic, so the revision would copy
+       whole read-data cones and add tie cells, failing the frozen base layers.
+     - serious
+     - Each revision bit is a kept tie cell on a net with one load, with a partner tie of the other value
+       beside it, and the cone comparison treats the tie nets as leaves.
+     - floorplan check (``spares.revision_ties``); the ID-only dry run moves two pins and adds no cell
+   * - R48
+     - Spares. A 25 um reach cannot hold inside the channel pair's channel, where the density limit leaves
+       no room for a full cluster.
+     - moderate
+     - Small channel clusters of buffers, hold buffers, inverters, NAND2 and NOR2, and a stated reach for
+       the other functions in the channels.
+     - floorplan check (``spares.reach``, 25 and 55 um); ``make check-floorplan-spare-fault``
+   * - R49
+     - Spares. Counting the spares into the starting utilization would move the floorplan's stop and the
+       outline.
+     - low
+     - The start is counted from the synthesized cells, and the specification gives it with and without the
+       spares.
+     - specification, section Spare cells, Area
+   * - R50
+     - Metal revision. Every reconnected pin is on M1, so V1 changes with M2 to M7, and a mask list of M2
+       to M7 alone is wrong.
+     - low
+     - The integration notes list the changed masks from a per-layer comparison of the two GDS files.
+     - integration notes, section Metal revision
+   * - R51
+     - ID and sign-off. A revision field above bit 15 would break the allowed constant outputs, and the
+       revision's sign-off record would compare against the base's figures.
+     - low
+     - The field is bits 7:0, and the revision's first sign-off run writes its own record with
+       ``--record``.
+     - sign-off of ``signoff/pic_metal.toml``
+   * - R52
+     - Base layers. A signal routed on M1 between a tie and its pin could not be moved in metal, and the
+       revision would short the two ties.
+     - serious
+     - Signals route on M2 to M7 only, which the flow sets and the floorplan check holds; the revision's
+       frozen check keeps M1.
+     - floorplan check (``routing.database_layers``); ``[frozen]`` of the revision's sign-off
+   * - R53
+     - Metal revision. With the flag set at T, tone 191 is written at T + 1 under a set flag. If the flag
+       gated the write or chose the buffer, tone 191 would be lost or written into the other buffer.
+     - serious
+     - The flag gates only ``tone_ready``; the write register takes beat, address and buffer at the accept
+       and is unchanged.
+     - specification, section Metal revision; ``make late-window-revision``
+   * - R54
+     - Metal revision. A core reset at edge T with ``tone_valid`` held meets the new set term; without
+       reset priority the flag would survive for a buffer that was cleared.
+     - serious
+     - The synchronous reset has priority over the set term, as in the RTL patch.
+     - bench ``+test=core_reset`` on the revision; equivalence with the patched RTL
+   * - R55
+     - Metal revision. The base and the revision differ only when (R - 27 - T) mod 13 = 0, so the workload
+       run cannot tell them apart.
+     - moderate
+     - The late-window sweep moves the tone link edge by edge on both, and its fault run shows the base
+       failing the revision's rule.
+     - ``make late-window-revision`` and its fault run
+   * - R56
+     - Spares. Spare flops on the free tree part from their gated neighbours high in the tree, so their
+       scan hops need more hold buffers in shift mode.
+     - moderate
+     - Stated, and the hold cells are counted on the final database.
+     - hold cell count of run X (``runs/r34``)
+   * - R57
+     - Spares. A register with an enable and a reset takes most of a grid cluster, no register can be added
+       on ``pclk``, and no base cell can be sized in metal.
+     - moderate
+     - Stated in the specification, section Spare cells, Limits.
+     - none needed
+   * - R58
+     - Spares. The reach is to the nearest spare of each function, while an ECO of 1.1's size needs several
+       clusters, and a wide datapath register needs many spare flops far apart.
+     - moderate
+     - Stated with the distances of the mapper's dry runs.
+     - ``make metal-dry-runs``
+   * - R59
+     - Spares. Spare flops count in the skew window that places the SRAM clocks, and a spare flop at an
+       edge of the window moves the SRAMs.
+     - moderate
+     - Stated; the clock report gives insertion, skew and the SRAM margins on the final database with the
+       spare flops.
+     - ``make clock-report``
+   * - R60
+     - Spares. A cluster spreads beyond 2 um where the density is high, so the reach measured at the node
+       may not hold.
+     - low
+     - The reach is measured on the legalized spares, at global placement and on the final database.
+     - floorplan check on ``global.odb`` and ``final.odb``
+   * - R61
+     - Spares. Figures of section Area were wrong (share of the cells, flops per chain).
+     - low
+     - Corrected.
+     - none needed
+   * - R62
+     - Spares. The SLVT share counted over all cells rises with 1,611 LVT spare and tie cells.
+     - low
+     - Stated; the share is small (about 5%) against the 25% limit.
+     - floorplan check (``cells.slvt_share``)
+   * - R63
+     - Spares. Spare flops are on ``clk`` only, so an APB-side change cannot add a register.
+     - low
+     - Stated under Limits.
      - none needed
 
 The review of the ECO worked these cases through and found them safe:
