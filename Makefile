@@ -228,6 +228,11 @@ ci-step-norm-unit-fault: | ci-step-norm-unit
 
 $(addprefix ci-step-,$(PLACED_STEPS)): | ci-step-global
 
+# The late-window sweep in CI moves the channel link alone in the three late-window cases, which keeps it
+# near a minute. The whole sweep runs in make signoff.
+ci-step-late-window: export LATE_WINDOW_CASES = late_window_pass1 late_window_pass2 late_window_pass3
+ci-step-late-window: export LATE_WINDOW_LINKS = channel
+
 ci:
 	@mkdir -p build/ci; : > build/ci/ci.result; start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j 6 $(addprefix ci-step-,$(CI_STEPS)); \
@@ -271,7 +276,8 @@ feed-points-check: $(BUILD_DIR)/pdn.odb
 SIGNOFF_GROUPS := signoff-run \
                   clock-report,clock-report-fault \
                   scan-shift,scan-shift-fault \
-                  check-final,reset-x,reset-x-fault,feed-points-check
+                  check-final,reset-x,reset-x-fault,feed-points-check \
+                  late-window,late-window-revision,late-window-revision-fault
 SIGNOFF_LAST := views views-fault
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.

@@ -12,14 +12,19 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 CLOCK_GATE_MODEL = "tests/reset_x/ICGx1_ASAP7_75t_L.v"
-CASES = ["late_window_pass1", "late_window_pass2", "late_window_pass3"]
+TONE_LINK_PATCH = ROOT / "tests" / "late_window" / "tone_link_bench.patch"
+CASES = ["pass1", "late_window_pass1", "workload", "late_window_pass2", "pass3", "late_window_pass3", "pass4"]
+LINKS = {"channel": "C", "tone": "T"}
 FIRST_BEAT = -150
 LAST_BEAT = 52
 BUILD_JOBS = 4
 RUN_SECONDS = 120
 
-FIGURES = re.compile(r"^late window: beat (-?\d+), gap (-?\d+), latency (-?\d+), rule \((a|b)\) gap (-?\d+) "
-                     r"latency (-?\d+), tone beat (-?\d+)")
+FIGURES = re.compile(r"^late window: held (channel|tone) beat (-?\d+), gap (-?\d+), latency (-?\d+), rule \((a|b)\) "
+                     r"gap (-?\d+) latency (-?\d+), channel beat (-?\d+), tone beat (-?\d+) "
+                     r"\(edges C (\d+), T (\d+), R (\d+), N (\d+)\)")
+FIGURE_NAMES = ["link", "beat", "gap", "latency", "rule", "rule_gap", "rule_latency", "channel", "tone",
+                "channel_edge", "tone_edge", "reference_edge", "next_edge"]
 
 
 class Report:
@@ -48,6 +53,8 @@ def checkout_commit():
 
 
 # SCRATCH COPY
+# The tone link patch goes in first and the given patches after it, so that a bench patch of the revision
+# applies to the same text as it does over tb/ alone.
 def prepare(out, patches, report):
     source = out / "src"
     shutil.rmtree(source, ignore_errors=True)
@@ -95,8 +102,9 @@ def build(out, source, report):
 
 # RUNS
 def simulate(job):
-    binary, source, log, case, beat, period = job
-    command = [str(binary), "+test=late_window", f"+case={case}", f"+beat={beat}", f"+period_ns={period}"]
+    binary, source, log, case, link, beat, period, leads = job
+    command = [str(binary), "+test=late_window", f"+case={case}", f"+link={link}", f"+beat={beat}",
+               f"+period_ns={period}"]
     try:
         result = subprocess.run(command, cwd=source, capture_output=True, text=True, timeout=RUN_SECONDS)
         text = result.stdout + result.stderr
@@ -106,7 +114,7 @@ def simulate(job):
         text = output.decode(errors="replace") if isinstance(output, bytes) else output
         status = "time-out"
     log.write_text(text)
-    return judge(text, status)
+    return judge(text, status, link, leads)
 
 
 class Outcome:
@@ -116,20 +124,34 @@ class Outcome:
         self.passed = verdict.endswith("holds")
 
 
-def judge(text, status):
+# frames that a last beat costs against its lead, as the interface specification gives them
+def frames_late(offset, lead):
+    return max(0, -(-(offset + lead) // 13))
+
+
+def rule_gap(figures, leads):
+    return 13 * (1 + max(frames_late(figures["channel"], leads["channel"]), frames_late(figures["tone"], leads["tone"])))
+
+
+# The sweep works the rule out again from the edges that the bench printed, so a bench that was built
+# with another rule than the one asked for fails every run.
+def judge(text, status, link, leads):
     lines = text.splitlines()
     figures = None
     for line in lines:
         match = FIGURES.match(line)
         if match:
-            values = match.groups()
-            figures = {"beat": int(values[0]), "gap": int(values[1]), "latency": int(values[2]), "rule": values[3],
-                       "rule_gap": int(values[4]), "rule_latency": int(values[5]), "tone": int(values[6])}
+            figures = {name: value if name in ("link", "rule") else int(value)
+                       for name, value in zip(FIGURE_NAMES, match.groups())}
     failures = [line for line in lines if line.startswith("BENCH FAIL")]
     errors = [line for line in lines if line.startswith("%Error") or "Assertion failed" in line]
     passed = [line for line in lines if line.strip() == "BENCH PASS"]
     if status == "time-out":
         return Outcome(figures, "time-out")
+    if figures and figures["link"] != link:
+        return Outcome(figures, f"the bench held the {figures['link']} link")
+    if figures and figures["rule_gap"] != rule_gap(figures, leads):
+        return Outcome(figures, f"the bench's rule gives gap {figures['rule_gap']}, the sweep's {rule_gap(figures, leads)}")
     if failures:
         message = failures[0].split(": ", 1)[-1]
         if figures and message.startswith(f"late window rule ({figures['rule']}) broken"):
@@ -143,6 +165,8 @@ def judge(text, status):
         return Outcome(figures, "no verdict")
     if figures is None:
         return Outcome(figures, "no figures")
+    if figures["next_edge"] - figures["reference_edge"] != rule_gap(figures, leads):
+        return Outcome(figures, f"rule ({figures['rule']}) broken")
     return Outcome(figures, f"rule ({figures['rule']}) holds")
 
 
@@ -156,12 +180,14 @@ def case_passes(source, case):
 
 
 # TABLES
-def tabulate(report, source, case, beats, results):
+def tabulate(report, source, case, link, beats, results, leads):
+    symbol = LINKS[link]
+    name = f"{case} {link}"
     report.line()
-    report.line(f"{case}: pass count {case_passes(source, case)}, window 1's last channel beat C at R {beats[0]:+d} "
+    report.line(f"{name}: pass count {case_passes(source, case)}, window 1's last {link} beat {symbol} at R {beats[0]:+d} "
                 f"to R {beats[-1]:+d}, R the first result beat of window 0's last tone")
-    report.line(f"{'C - R':>6} {'gap':>5} {'latency':>8} {'rule gap':>9} {'rule latency':>13}  verdict")
-    outcomes = [results[(case, beat)] for beat in beats]
+    report.line(f"{symbol + ' - R':>6} {'gap':>5} {'latency':>8} {'rule gap':>9} {'rule latency':>13}  verdict")
+    outcomes = [results[(case, link, beat)] for beat in beats]
     for beat, outcome in zip(beats, outcomes):
         figures = outcome.figures
         if figures is None:
@@ -171,25 +197,48 @@ def tabulate(report, source, case, beats, results):
                         f"{figures['rule_latency']:>13}  {outcome.verdict}")
 
     failed = [beat for beat, outcome in zip(beats, outcomes) if not outcome.passed]
-    report.line(f"{case}: {len(beats) - len(failed)} of {len(beats)} runs keep the rule")
+    report.line(f"{name}: {len(beats) - len(failed)} of {len(beats)} runs keep the rule")
     for rule in "ab":
         applies = [(beat, outcome.figures) for beat, outcome in zip(beats, outcomes)
                    if outcome.figures and outcome.figures["rule"] == rule]
         if not applies:
             continue
-        broken = [beat for beat, figures in applies if not results[(case, beat)].passed]
+        broken = [beat for beat, figures in applies if not results[(case, link, beat)].passed]
         figure = "gap" if rule == "a" else "latency"
         measured = [figures[figure] for _, figures in applies]
         stated = [figures["rule_" + figure] for _, figures in applies]
         late = [figures["gap"] - figures["rule_gap"] for _, figures in applies]
-        report.line(f"{case}: rule ({rule}) at {len(applies)} beats ({spans([beat for beat, _ in applies])}), broken at "
+        report.line(f"{name}: rule ({rule}) at {len(applies)} beats ({spans([beat for beat, _ in applies])}), broken at "
                     f"{len(broken)}{f' ({spans(broken)})' if broken else ''}; {figure} {span(measured)} against "
                     f"{span(stated)}, {max(late)} cycles after the rule at worst")
     others = [(beat, outcome.verdict) for beat, outcome in zip(beats, outcomes)
               if not outcome.passed and not outcome.verdict.endswith("broken")]
     for beat, verdict in others:
-        report.line(f"{case}: beat {beat} failed without a rule verdict: {verdict}")
-    return len(failed)
+        report.line(f"{name}: beat {beat} failed without a rule verdict: {verdict}")
+
+    # The edge is the latest beat up to which every run of the sweep went back to back.
+    edge = None
+    for beat, outcome in zip(beats, outcomes):
+        if outcome.figures is None or outcome.figures["gap"] != 13:
+            break
+        edge = beat
+    found = "none in the sweep" if edge is None else from_reference(edge)
+    report.line(f"edge: {name} back to back up to {symbol} = {found}, the rule's edge {symbol} = {from_reference(-leads[link])}")
+    return {"case": case, "link": link, "passes": case_passes(source, case), "points": len(beats), "failed": failed,
+            "edge": edge}
+
+
+def from_reference(offset):
+    return f"R {'-' if offset < 0 else '+'} {abs(offset)}"
+
+
+def summarize(report, rows, leads):
+    report.line()
+    report.line(f"{'pass count':>10}  {'case':<18} {'link':<8} {'points':>6} {'kept':>5}  {'edge':<8} rule edge")
+    for row in sorted(rows, key=lambda row: (row["link"], str(row["passes"]), row["case"])):
+        edge = "none" if row["edge"] is None else from_reference(row["edge"])
+        report.line(f"{row['passes']:>10}  {row['case']:<18} {row['link']:<8} {row['points']:>6} "
+                    f"{row['points'] - len(row['failed']):>5}  {edge:<8} {from_reference(-leads[row['link']])}")
 
 
 def span(values):
@@ -209,7 +258,11 @@ def spans(beats):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out", type=Path)
-    parser.add_argument("--patch", action="append", type=Path, default=[], help="RTL patch after the bench patch")
+    parser.add_argument("--patch", action="append", type=Path, default=[],
+                        help="bench or RTL patch, after the tone link patch")
+    parser.add_argument("--link", action="append", dest="links", choices=sorted(LINKS))
+    parser.add_argument("--channel-lead", type=int, default=27, help="latest C - R for back to back, negated")
+    parser.add_argument("--tone-lead", type=int, default=28, help="latest T - R for back to back, negated")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--first", type=int, default=FIRST_BEAT)
     parser.add_argument("--last", type=int, default=LAST_BEAT)
@@ -220,14 +273,17 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     report = Report(out / "sweep.txt")
     cases = arguments.cases or CASES
+    links = arguments.links or ["channel"]
+    leads = {"channel": arguments.channel_lead, "tone": arguments.tone_lead}
     beats = list(range(arguments.first, arguments.last + 1))
-    total = len(cases) * len(beats)
+    total = len(cases) * len(links) * len(beats)
     start = time.time()
-    report.line(f"late_window: checkout at {checkout_commit()}, {len(cases)} cases, beats {beats[0]} to {beats[-1]}, "
-                f"{arguments.jobs} runs side by side")
+    report.line(f"late_window: checkout at {checkout_commit()}, {len(cases)} cases, links {' and '.join(links)}, "
+                f"beats {beats[0]} to {beats[-1]}, {arguments.jobs} runs side by side")
+    report.line(f"rule: back to back when C <= R - {leads['channel']} and T <= R - {leads['tone']}")
 
     # A build that fails leaves every run failed.
-    patches = [patch.resolve() for patch in arguments.patch]
+    patches = [TONE_LINK_PATCH] + [patch.resolve() for patch in arguments.patch]
     source = prepare(out, patches, report)
     binary, period = build(out, source, report) if source else (None, None)
     if binary is None:
@@ -235,17 +291,21 @@ def main():
         return 1
 
     jobs = []
-    for case in cases:
-        (out / "logs" / case).mkdir(parents=True, exist_ok=True)
-        for beat in beats:
-            jobs.append((binary, source, out / "logs" / case / f"beat_{beat}.log", case, beat, period))
+    for link in links:
+        for case in cases:
+            folder = out / "logs" / link / case
+            folder.mkdir(parents=True, exist_ok=True)
+            for beat in beats:
+                jobs.append((binary, source, folder / f"beat_{beat}.log", case, link, beat, period, leads))
     sweep_start = time.time()
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         outcomes = list(pool.map(simulate, jobs))
-    results = {(job[3], job[4]): outcome for job, outcome in zip(jobs, outcomes)}
+    results = {(job[3], job[4], job[5]): outcome for job, outcome in zip(jobs, outcomes)}
     report.line(f"{total} runs in {time.time() - sweep_start:.0f} s")
 
-    failed = sum(tabulate(report, source, case, beats, results) for case in cases)
+    rows = [tabulate(report, source, case, link, beats, results, leads) for link in links for case in cases]
+    failed = sum(len(row["failed"]) for row in rows)
+    summarize(report, rows, leads)
     report.line()
     report.line(f"total {time.time() - start:.0f} s, logs in {out / 'logs'}")
     if failed:
