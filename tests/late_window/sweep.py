@@ -53,8 +53,8 @@ def checkout_commit():
 
 
 # SCRATCH COPY
-# The tone link patch goes in first and the given patches after it, so that a bench patch of the revision
-# applies to the same text as it does over tb/ alone.
+# The tone link patch goes in first. It leaves the lines of ID_VALUE and TONE_LEAD alone, so a bench patch
+# written over tb/ still applies after it without offset or fuzz.
 def prepare(out, patches, report):
     source = out / "src"
     shutil.rmtree(source, ignore_errors=True)
@@ -65,10 +65,10 @@ def prepare(out, patches, report):
     for patch in patches:
         log = out / f"patch_{patch.stem}.log"
         with open(log, "w") as handle:
-            status = subprocess.run(["patch", "-p1", "--batch", "--no-backup-if-mismatch", "-i", str(patch)],
+            status = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-i", str(patch)],
                                     cwd=source, stdout=handle, stderr=subprocess.STDOUT).returncode
-        if status != 0:
-            report.line(f"patch {patch} does not apply, see {log}")
+        if status != 0 or "fuzz" in log.read_text():
+            report.line(f"patch {patch} does not apply in full, see {log}")
             return None
         report.line(f"applied {patch} (sha256 {sha(patch)})")
     return source
