@@ -277,7 +277,7 @@ SIGNOFF_GROUPS := signoff-run \
                   clock-report,clock-report-fault \
                   scan-shift,scan-shift-fault \
                   check-final,reset-x,reset-x-fault,feed-points-check \
-                  late-window,late-window-revision,late-window-revision-fault
+                  late-window,late-window-fault,late-window-revision,late-window-revision-fault
 SIGNOFF_LAST := views views-fault
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
