@@ -396,7 +396,8 @@ The RTL was frozen at ``0dd2607`` (r09) and changed once after it, at ``39bed57`
 (carry-select adders, r19). The RTL of release 1.2 was frozen at ``26b0974``.
 
 Function runs: r01 (the RTL as Yosys reads it, and the part-select fix), r03 (gate simulation of the
-first synthesized netlist), r23 (the late-window case), r34 (the tone link in the late-window sweep, and the metal revision's bench).
+first synthesized netlist), r23 (the late-window case), r34 (the tone link in the late-window sweep, and
+the metal revision's bench).
 
 Other records: r11 (the ECO stage on run E's routed database), r12 (register names of unpacked arrays
 and the ``rtl`` check on a floorplan database), r13 (what each timing exception covers), r14 (where run
