@@ -379,7 +379,7 @@ The seed table stays in this unit (section Re-estimation, Seed table).
 Risks and checks:
 
 - The power path of item 1 takes up to 16 cycles more with traffic and none without. The late-window
-  bench runs and the 609-run sweep (``make late-window``) must show the same start edges.
+  bench runs and the late-window sweep (``make late-window``) must show the same start edges.
 - Item 4 has a margin of three cycles. The frame-table check does not model the unit's slots, so the
   margin rests on the argument above and on the bench and unit runs with back-to-back tones.
 - Items 3, 5 and 6 are checked by ``make norm-unit``. It compares the reciprocal with the model on all
