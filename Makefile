@@ -16,7 +16,8 @@ SETUP := flow/setup.tcl
 SESSION := flow/setup.tcl flow/session.tcl flow/report.tcl flow/clock.tcl
 
 .PHONY: all synth floorplan pdn global place image image-final ci front early check-floorplan check-floorplan-fault \
-        model-test frame-table frame-table-fault reset-x reset-x-fault norm-unit norm-unit-fault mutant-proofs mutant-proofs-fault \
+        model-test frame-table frame-table-fault reset-x reset-x-fault norm-unit norm-unit-fault blend-unit blend-unit-fault \
+        mutant-proofs mutant-proofs-fault \
         mutant-proofs-hold mutant-proofs-hold-fault \
         feed-points feed-points-check outline \
         signoff signoff-run check-final scan-shift scan-shift-fault clean FORCE
@@ -127,16 +128,31 @@ frame-table-fault:
 # The reciprocal over every m16 and the ends of every exponent, and the unit's beats and powers at the
 # rounding and saturation edges and on random tones, against the model.
 norm-unit:
-	scripts/run_norm_unit.sh build/norm_unit
+	scripts/run_unit_bench.sh norm build/norm_unit
 
 # Each fault must fail its own bench: a refine sum that drops the carry into column 31, and beat and SINR
 # saturation decided without the carry of the rounding half. A pass, or a failure to build, is an error.
 norm-unit-fault:
 	@for fault in low_carry:recip beat_half:norm sinr_half:norm; do \
-	  scripts/run_norm_unit.sh --patch tests/faults/norm_unit_$${fault%%:*}.patch build/norm_unit_fault \
+	  scripts/run_unit_bench.sh --patch tests/faults/norm_unit_$${fault%%:*}.patch norm build/norm_unit_fault \
 	    > build/norm_unit_fault.log 2>&1; status=$$?; cat build/norm_unit_fault.log; \
 	  [ $$status -eq 1 ] && grep -q "^$${fault##*:}_unit: FAIL [0-9]* errors" build/norm_unit_fault.log || exit 1; \
 	done
+
+# BLEND UNIT TEST
+# The blend against the model over its operand ranges, with the corrections of 2^20 + 9 that a truncating
+# clip turns into 9, the 16-bit saturation and rounding edges, every exponent and the guard.
+blend-unit:
+	scripts/run_unit_bench.sh blend build/blend_unit
+
+# The clip that keeps 20 bits by truncation must fail the bench on the R40 corrections. A pass, or a
+# failure to build, is an error.
+blend-unit-fault:
+	@scripts/run_unit_bench.sh --patch tests/faults/blend_unit_truncated_clip.patch blend build/blend_unit_fault \
+	  > build/blend_unit_fault.log 2>&1; status=$$?; cat build/blend_unit_fault.log; \
+	  [ $$status -eq 1 ] && grep -q "^blend_unit: FAIL [0-9]* errors" build/blend_unit_fault.log && \
+	  grep -q "^blend_unit: cycle [0-9]*: RB 0 entry 0 (antenna 0, layer 0): I 9 Q -9, model I 32767 Q -32768" \
+	    build/blend_unit_fault.log
 
 # MUTANT PROOFS
 # Survivors of the mutant check that are equivalent in pic, proved on the units around them (runs/r15).
@@ -204,7 +220,7 @@ early: $(BUILD_DIR)/global.odb
 CI_FRONT_JOBS ?= 4
 CI_EARLY_JOBS ?= 4
 SHORT_STEPS := model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault \
-               late-window late-window-fault norm-unit norm-unit-fault
+               late-window late-window-fault norm-unit norm-unit-fault blend-unit blend-unit-fault
 PLACED_STEPS := early check-floorplan check-floorplan-fault
 CI_STEPS := front $(SHORT_STEPS) global $(PLACED_STEPS)
 
@@ -225,6 +241,8 @@ ci-step-late-window: | ci-step-mutant-proofs-fault
 ci-step-late-window-fault: | ci-step-late-window
 ci-step-norm-unit: | ci-step-late-window-fault
 ci-step-norm-unit-fault: | ci-step-norm-unit
+ci-step-blend-unit: | ci-step-norm-unit-fault
+ci-step-blend-unit-fault: | ci-step-blend-unit
 
 $(addprefix ci-step-,$(PLACED_STEPS)): | ci-step-global
 
