@@ -18,7 +18,8 @@ SESSION := flow/setup.tcl flow/session.tcl flow/report.tcl flow/clock.tcl
 .PHONY: all synth floorplan pdn global place image image-final ci front early check-floorplan check-floorplan-fault \
         model-test frame-table frame-table-fault reset-x reset-x-fault norm-unit norm-unit-fault blend-unit blend-unit-fault \
         mutant-proofs mutant-proofs-fault \
-        mutant-proofs-hold mutant-proofs-hold-fault \
+        mutant-proofs-hold mutant-proofs-hold-fault mutant-proofs-noise mutant-proofs-noise-fault \
+        mutant-proofs-reest mutant-proofs-reest-fault \
         feed-points feed-points-check outline \
         signoff signoff-run check-final scan-shift scan-shift-fault clean FORCE
 
@@ -155,9 +156,8 @@ blend-unit-fault:
 	    build/blend_unit_fault.log
 
 # MUTANT PROOFS
-# Survivors of the mutant check that are equivalent in pic, proved on the units around them (runs/r15).
-# The proofs of survivors 92 and 100 cut release 1.1's normalization and re-estimation, whose registers
-# the rework of 1.2 replaced, so they are not run on 1.2 (the README lists both as open).
+# Survivors of the mutant check that are equivalent in pic, proved on the units around them (runs/r15,
+# runs/r34).
 comma := ,
 space := $(subst ,, )
 list = $(subst $(space),$(comma),$(strip $(1)))
@@ -188,6 +188,57 @@ mutant-proofs-hold-fault:
 	  --invariants tests/mutants/seq_loaded_hold_reset.sv --depth 2 build/mutant_proofs/seq_loaded_hold_reset_fault \
 	  > build/mutant_proofs_hold_fault.log 2>&1; status=$$?; \
 	  cat build/mutant_proofs_hold_fault.log; [ $$status -eq 2 ] && grep -q "^prove_mutant: DIFFERENT" build/mutant_proofs_hold_fault.log
+
+# Mutant 92 takes the noise in every normalization step but step 3. The denominator and the reciprocal
+# pipeline load in every cycle, so they are compared under their valid bits, and the beats under
+# beat_valid. The proof takes about 3 minutes, so it stays out of CI.
+NOISE_DIFFER := $(addprefix norm.,noise_q denominator_q) $(addprefix norm.reciprocal.,exponent normal_fraction_q \
+  seed_q seed_fraction_q estimate_sum_q estimate_carry_q estimate_seed_q estimate_q deviation_seed_q refine_sum_q \
+  refine_carry_q mantissa)
+NOISE_SHARED := $(addprefix norm.,product_in_phase product_quadrature total_in_phase_rows total_quadrature_rows \
+  total_in_phase total_quadrature power_rows power_adder others_tree others_adder) \
+  $(addprefix norm.reciprocal.,estimate_product estimate_adder refine_tree)
+NOISE_PROOF := --blocks config_sync,seq,norm_gate,norm --differ $(call list,$(NOISE_DIFFER)) \
+  --share $(call list,$(NOISE_SHARED)) --qualify beat_data=beat_valid --invariants tests/mutants/norm_noise_capture.sv \
+  --depth 2
+
+mutant-proofs-noise:
+	tests/mutants/prove_mutant.py $(NOISE_PROOF) --patch tests/mutants/norm_noise_capture.patch \
+	  build/mutant_proofs/norm_noise_capture
+
+# Mutant 92 with one more change, denominator_valid_q set by reset, must be found different on the same
+# cut, sharing and invariants as its proof.
+mutant-proofs-noise-fault:
+	@mkdir -p build; tests/mutants/prove_mutant.py $(NOISE_PROOF) --patch tests/mutants/norm_noise_capture_fault.patch \
+	  build/mutant_proofs/norm_noise_capture_fault > build/mutant_proofs_noise_fault.log 2>&1; status=$$?; \
+	  cat build/mutant_proofs_noise_fault.log; [ $$status -eq 2 ] && grep -q "^prove_mutant: DIFFERENT" build/mutant_proofs_noise_fault.log
+
+# Mutant 102 inverts load_blend in the mutant's view of next_q, which only the re-estimation clock
+# enable reads, so that clock opens in extra cycles. Its proof assumes that re-estimation is quiet while
+# its gate is shut, which the first step proves on the original alone. The two steps take about 7
+# minutes each, so they stay out of CI.
+REEST_DIFFER := seq.next_q seq.reest_enable_q reest_gate.gate.enable_latch $(addprefix reest.,mean_q square_sum_q \
+  square_carry_q square_layer_q square_first_q square_last_q recip_value_q normal_fraction_q seed_fraction_q seed_q \
+  recip_mantissa_q recip_weight_q read_correlation_q partial_i_sum_q partial_i_carry_q partial_q_sum_q \
+  partial_q_carry_q partial_exponent_q sum_i_q sum_q_q sum_exponent_q clip_i_q clip_q_q clip_guard_q blend_entry \
+  blend_entry_index)
+REEST_SHARED := $(addprefix reest.,product_in_phase product_quadrature square_in_phase square_quadrature square_rows \
+  energy_rows energy_adder total_quadrature_rows total_in_phase total_quadrature)
+REEST_PROOF := --blocks config_sync,seq,reest_gate,reest --differ $(call list,$(REEST_DIFFER)) \
+  --share $(call list,$(REEST_SHARED)) --qualify blend_entry=blend_entry_valid,blend_entry_index=blend_entry_valid \
+  --invariants tests/mutants/seq_next_bit13.sv --depth 2 --limit 2400
+
+mutant-proofs-reest:
+	tests/mutants/prove_mutant.py --blocks config_sync,seq,reest_gate,reest --pdr --invariants tests/mutants/reest_quiet.sv \
+	  --limit 2400 build/mutant_proofs/reest_quiet
+	tests/mutants/prove_mutant.py $(REEST_PROOF) --patch tests/mutants/seq_next_bit13.patch build/mutant_proofs/seq_next_bit13
+
+# Mutant 102 with one more change, blend_start_q set by reset, must be found different on the same cut,
+# sharing and invariants as its proof.
+mutant-proofs-reest-fault:
+	@mkdir -p build; tests/mutants/prove_mutant.py $(REEST_PROOF) --patch tests/mutants/seq_next_bit13_fault.patch \
+	  build/mutant_proofs/seq_next_bit13_fault > build/mutant_proofs_reest_fault.log 2>&1; status=$$?; \
+	  cat build/mutant_proofs_reest_fault.log; [ $$status -eq 2 ] && grep -q "^prove_mutant: DIFFERENT" build/mutant_proofs_reest_fault.log
 
 # A mutant that moves the accumulator load by a cycle must be found different, so a proof or a crash here is
 # an error.

@@ -1,0 +1,4 @@
+  `include "reest_quiet.svh"
+
+  always_comb
+    assert (reest_quiet);
