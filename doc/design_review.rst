@@ -251,7 +251,8 @@ column names a test only once it exists; its status is in the README and in ``ru
        half wraps to 0.
      - serious
      - Saturation is decided on the rounded value, with the carry of the half included.
-     - unit test of the rounding against the model at both edges (planned)
+     - ``make norm-unit`` (beats at 32767.5 and a SINR at 65535.5 against the model) and
+       ``make norm-unit-fault`` (beat and SINR saturation without the carry of the half must fail)
    * - R36
      - Re-estimation rework. A factor ring that turns every cycle has a phase that depends on stalls: one
        skipped frame slot (13 = 1 mod 4) blends layer l with f and k of layer l+1.
@@ -285,13 +286,16 @@ column names a test only once it exists; its status is in the README and in ``ru
        and loses the saturation.
      - serious
      - The clip saturates to 20 bits.
-     - comparison of the blend datapath with 1.1's over its operand ranges (planned)
+     - ``make blend-unit`` (the blend against the model over its operand ranges, corrections of
+       2^20 + 9 among them) and ``make blend-unit-fault`` (a clip that truncates to 20 bits must fail).
+       The comparison with 1.1's datapath by a SAT miter is still not done.
    * - R41
      - Normalization rework. The folded refine tree could drop the carry of bits 30:0 into bit 31, which
        the table edge X = 2^k needs.
      - low
      - The full carry chain below bit 31 is kept.
-     - all 32,768 values of m16 against the model (planned)
+     - ``make norm-unit`` (all 32,768 values of m16 and both ends of every exponent against the model)
+       and ``make norm-unit-fault`` (a carry into column 31 dropped must fail)
    * - R42
      - Normalization rework. The channel powers take up to 32 cycles, not 29, and p_3 of RB 0 lands at b +
        42, not b + 39.

@@ -797,9 +797,18 @@ Checks
   the unit, the two saturation branches of the clip and of the blend add among them.
 - With the first-tone zero moved back in front of the select, 5 of the 12 runs fail (``stalls`` seed 1,
   ``late_decoder``, ``res_end``, ``apb`` and the late-window run at three passes).
+- The blend is checked by ``make blend-unit``, a unit testbench of ``pic_reest`` on the frame grid
+  against the model's blend. It drives the soft means and the lane products of each RB's 12 tones, so
+  that E_l, C' and h cover their ranges: every k of 10 to 22 at both ends of its octave, E = 0, 1023,
+  1024 and 24 x 512^2, C' at +-12 x 2^25, weights 0, 1 and 255, corrections on a rounding half, sums at
+  both ends of sat16, and corrections of 2^20 + 9 and -(2^20 + 9) that a clip truncating to 20 bits
+  would turn into 9 and -9 (R40). Most RBs follow the last one back to back. On ``912ccf1`` it passes
+  6,704 entries of 419 RBs, and ``make blend-unit-fault`` shows it failing on 337 entries of a copy whose
+  clip truncates. The bench also passes on 1.1's unit.
 - The comparison with 1.1's datapath by a SAT miter is not done. A miter of both units over one RB's
   last tone and its blend, with the multipliers cut out, did not decide within 1,200 s, neither on the
-  unit nor on the broken copy above, so it gives no result and is not part of the project.
+  unit nor on the broken copy above, so it gives no result and is not part of the project. The unit
+  bench compares the two units only on its own vectors.
 - Bits 2:0 of the C products are not checked in the unit. The bench's simulator runs without
   assertions, so an assertion there would never fire. The lane formats give the bound.
 - Timing of the 30-bit accumulate adds, with the row select, the first-tone gate and the wire from the

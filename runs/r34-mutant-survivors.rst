@@ -1,0 +1,176 @@
+R34: the surviving mutants of release 1.2 and the blend unit bench
+=================================================================
+
+Release 1.2 left three survivors of the sign-off's mutant draw without a proof or a case (92, 96 and
+102), and finding R40 of the design review without a test. This record takes them up on the RTL of 1.2
+with the ID revision field of ``dcf97cd`` (``rtl/pic_apb.sv``, ``rtl/pic_id_bit.sv``). Nothing in
+``rtl/`` or ``tb/`` changed. The checks ran with ``YOSYS_MAX_THREADS=4``, ``TMPDIR=/tmp`` and at most
+four jobs.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``signoff run signoff/pic.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/mut``
+       at ``dcf97cd``
+     - mutants 93.3% (28 of 30, 3 proved equivalent by the command), control 85.0% (17 of 20, 1 set
+       aside), survivors 0, 28, 92, 96 and 102, 100 set aside; the numbers of runs S and V
+   * - ``make mutant-proofs-noise``
+     - survivor 92 PROVED, basecase and induction at depth 2 (150 s)
+   * - ``make mutant-proofs-noise-fault``
+     - DIFFERENT at step 1 on ``denominator_valid_q``, as it must be (5 s)
+   * - ``make mutant-proofs-reest``
+     - ``reest_quiet.sv`` PROVED by PDR on the original (388 s), then survivor 102 PROVED, basecase and
+       induction at depth 2 (456 s; 847 s for both steps)
+   * - ``make mutant-proofs-reest-fault``
+     - DIFFERENT at step 1 on ``blend_start_q``, as it must be (5 s)
+   * - ``make mutant-proofs``, ``mutant-proofs-fault``
+     - survivor 28 PROVED, the fault DIFFERENT at step 11 on ``z_load`` (4 s for both)
+   * - ``make blend-unit``
+     - PASS, 419 RBs, 6,704 entries, 3,716 of them changed by the blend (5 s)
+   * - ``make blend-unit-fault``
+     - the copy with a truncating clip fails on 337 entries, the first of them the correction of
+       2^20 + 9 (5 s)
+   * - ``make norm-unit``, ``norm-unit-fault``
+     - unchanged by the shared script: PASS, and each fault fails (12,611 reciprocal errors, 154 beat
+       errors, 3 SINR errors)
+
+Survivors
+---------
+
+The draw on 1.2 keeps the numbers of the release, so the ID revision field moved none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - outcome
+   * - 0
+     - ``seq.loaded_hold_q`` resets to 1
+     - proved (``make mutant-proofs-hold``, r15); the sequencer and the lanes are those of 1.1
+   * - 28
+     - ``seq.passes_q`` taken at frame cycle 10 in place of 2
+     - proved (``make mutant-proofs``, r15)
+   * - 92
+     - ``rtl/pic_norm.sv:466``, the condition of ``noise_q <= noise`` inverted, so the noise is taken
+       in every normalization step but step 3
+     - proved on ``config_sync``, ``seq``, ``norm_gate`` and ``norm`` of 1.2 by k-induction at depth 2
+       (``norm_noise_capture.sv``)
+   * - 96
+     - ``rtl/pic_seq.sv:258``, ``seq.next_q[28]`` (``compute_tone.blend``) inverted
+     - neither a proof nor a case; stays a survivor (below)
+   * - 102
+     - ``rtl/pic_seq.sv:258``, ``seq.next_q[13]`` (``load_blend``) inverted
+     - proved on ``config_sync``, ``seq``, ``reest_gate`` and ``reest`` of 1.2 in two steps
+       (``reest_quiet.sv`` by PDR, then ``seq_next_bit13.sv`` by k-induction at depth 2)
+
+A register mutant inverts the flop's output for every reader, its own hold path included, so in the
+mutant's view bit b of ``next_q`` alternates in frame cycles 0 to 10, is inverted in cycle 11 and right
+again in cycle 12, where ``current_q`` takes it. The patches in ``tests/mutants`` model it that way, as
+the command's mutated netlist does (``build/ci/mut/mutants/mutated.v``).
+
+Mutant 92. The active noise changes only at an apply, which falls in cycle 0 of a window's first frame
+or while the core is idle. A tone is in normalization steps 1 to 11 in frame cycles 2 to 12 and in step
+12 in cycle 0 of the next frame, so no apply meets steps 1 to 12, and the denominators read the noise in
+steps 5 to 12. The original holds the configuration's value from step 4, the mutant from step 1. The
+denominator and the reciprocal load in every cycle, so the miter compares them where their valid bits
+mark them, and the SINR products where they take the estimate multiplier. 1.1's invariants carried over
+with the names of 1.2's reciprocal and its one-step-later interference count.
+
+Mutant 102. Only the re-estimation clock enable reads ``next_q.load_blend``, and ``current_q`` takes the
+right value, so the mutant's clock opens in extra cycles and never closes where the original's is open
+(when ``next_q.load_blend`` is set, the pending tone is a blend tone, which keeps the enable up). PDR
+first proves on the original alone that re-estimation is idle, with nothing arriving, whenever its gate
+is shut. The miter assumes that, and holds every register equal except those that load in every
+cycle, which it compares only where their valid bits or reciprocal steps read them. 1.1's proof of the
+same bit (its survivor 100) carried over with the registers of 1.2's unit: the guard, index and entry
+pipelines of 1.1 are gone and the factors sit in a ring, which is compared in every cycle.
+
+Mutant 96
+---------
+
+``next_q.compute_tone.blend`` is read only together with ``next_q.compute``, which is low in frame cycles
+0 to 10, so the mutant differs from the original in cycle 11 alone, in two places:
+
+- the re-estimation clock enable, which the mutant raises for one cycle before a tone of another pass,
+  and lowers for one cycle before a blend tone that follows a stall with nothing else of a blend pass in
+  flight. In both cases re-estimation is idle with nothing arriving, which we read from the RTL (the
+  proof of 102 covers only extra cycles).
+- the prefetch hold ``blend_coming`` for the last tone of an RB. In a blend pass the next RB's word is
+  prefetched a few frames after the RB's first tone and held until the next boundary, so no prefetch
+  waits at the last tone (read from the RTL). Before the last tone of a window's last pass, the prefetch
+  of the next window's RB 0 can be waiting for that word, and if the loader writes it in cycle 10, the
+  original prefetches in cycle 11 and the mutant in cycle 12.
+
+The second case changes no port. The next window's tone 0 loads only once all its channel beats are
+in. The original then takes the path of the specification (section Window start), where RB 0's prefetch
+and channel powers end at least 32 cycles before the window's last channel beat, and the mutant's path
+is one cycle longer. The loader's next write comes at least five cycles after RB 0's, so neither
+prefetch meets it, and STATUS shows the core busy while the loader holds a part of a window. We found no
+port at which a testbench case could catch the mutant.
+
+A proof would have to carry the one-cycle lag through the staging register, the channel SRAM and the
+channel powers of normalization, and bound the loader's progress against the powers' latency. The
+sign-off's cut (``seq`` and ``reest``, with the loader's flags as free inputs) finds the early and late
+prefetch at ``chan_access``, which ``pic`` never shows at a port. We did not write that proof, and no
+bounded check was run, because a search from reset reaches the last tone of a window only after about
+2,500 cycles. 96 stays a survivor. The bars of the sign-off (26 of 30, 14 of 20) are met with it.
+
+Blend unit bench
+----------------
+
+``tests/blend_unit/pic_blend_unit_tb.sv`` drives ``pic_reest`` as the sequencer does in a blend pass:
+tone t's soft means with ``energy_valid`` in cycle 1 of its load frame, its four antenna rows of lane
+products in cycles 8 to 11 of the frame after its compute frame, and ``blend_start`` in cycle 9 of the
+last tone's correlate frame. Loads wait for the compute of the tone before, stalls add whole frames, and
+an RB's first tone never loads in the blend frame, so 380 of the 418 RB changes are back to back and the
+next RB's first products meet the reads of row 3. The bench holds the staging register: it holds a
+random word until the capture in cycle 3 of the blend frame, and the blend's own entries after it. Each
+entry is checked against the model's ``blend_rb`` and must come in cycle 14 + i of the blend frame, and
+``blend_done`` in cycle 30. The data buses carry random values while their valid is low.
+
+``tests/blend_unit/gen_vectors.py`` writes the vectors from the model. Each RB is given E_l, C'[a][l]
+and h[a][l], and the generator finds 24 means of 10 bits whose squares add up to E_l and splits C' into
+12 products within +-2^25. Nineteen edge RBs come first:
+
+- corrections of 2^20 + 9 and -(2^20 + 9) at h = 0 and at both ends of h, and of 2^18 and 2^18 + 1 (y at
+  and past its 20-bit limit), at k = 10, 10, 12 and 13;
+- sums h + correction of 32766 to 32769 and -32767 to -32770 at four exponents up to the largest E;
+- C' f exactly on a rounding half (it rounds up) and one C' below it;
+- the guard at E = 0, 1023, 1024 and 1025 with C' at +-12 x 2^25;
+- every k of 10 to 22 at 2^k and 2^(k+1) - 1, and E = 24 x 512^2, at weights 1 and 255;
+- weight 0 with C' at its limits.
+
+400 random RBs follow, with E drawn by octave (one layer in ten under the guard), C' by bit length up to
+12 x 2^25, h at its ends or random, and one entry in seven placed at a 16-bit edge or a rounding half.
+Near the top of the range not every E is a sum of 24 squares of 10-bit means, and a drawn E steps down
+to the next one that is.
+
+The fault ``tests/faults/blend_unit_truncated_clip.patch`` removes the clip's saturation, so that it keeps
+bits 19:0 of y. The bench then reports entry 0 of RB 0 as I 9 and Q -9 against 32767 and -32768, the
+case of R40, and 337 entries in all. Two more faulty copies were run by hand and not kept: without the
+rounding half as the carry in, 2,622 entries fail, and with the guard at k < 9, 95.
+
+With ``rtl/pic_reest.sv`` taken from ``v1.1`` by a scratch patch, the bench passes as well, so 1.1's
+unit and 1.2's agree on these vectors. That is not the exhaustive comparison that the SAT miter of r30
+was to give, which stays undone.
+
+The two unit benches now share ``scripts/run_unit_bench.sh`` (``norm`` or ``blend``), which replaces
+``scripts/run_norm_unit.sh``. CI runs ``blend-unit`` and ``blend-unit-fault`` after
+``norm-unit-fault`` in the function lane, about 11 s together.
+
+Not checked
+-----------
+
+- Mutant 96, as above.
+- The proofs start from zero in the registers without a reset and take the other inputs of their units
+  free, as in r15. The proofs of 92 and 102 and their faults stay out of CI for time; CI still runs the
+  proof of 28 and its fault.
+- The two new faults change a register at reset, so they show that the miters compare the units, not
+  that the invariants are tight.
+- ``make ci`` was not run as a whole. The new steps were timed alone, not beside global placement.
