@@ -237,8 +237,6 @@ def edge_rbs():
         for a in range(ANTENNAS):
             odd = [1, -1, 3, -5][a]
             value = half_correlation(odd, energy, 128)
-            if abs(value) > CORRELATION_LIMIT:
-                value = half_correlation(odd, 1024, 128)
             set_entry(rb, a, layer, 0, -1, value)
             set_entry(rb, a, layer, 1, 0, value - 1)
     rbs.append(rb)
