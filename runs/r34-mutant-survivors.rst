@@ -19,6 +19,9 @@ Checks
        at ``dcf97cd``
      - mutants 93.3% (28 of 30, 3 proved equivalent by the command), control 85.0% (17 of 20, 1 set
        aside), survivors 0, 28, 92, 96 and 102, 100 set aside; the numbers of runs S and V
+   * - the same at ``28e59cb``, the tree of this record (the commit after it changes only the blend
+       unit's generator)
+     - the same figures and survivors, mutants in 272 s
    * - ``make mutant-proofs-noise``
      - survivor 92 PROVED, basecase and induction at depth 2 (150 s)
    * - ``make mutant-proofs-noise-fault``
