@@ -1,5 +1,5 @@
 R34: the surviving mutants of release 1.2 and the blend unit bench
-=================================================================
+==================================================================
 
 Release 1.2 left three survivors of the sign-off's mutant draw without a proof or a case (92, 96 and
 102), and finding R40 of the design review without a test. This record takes them up on the RTL of 1.2
@@ -33,14 +33,16 @@ Checks
      - DIFFERENT at step 1 on ``blend_start_q``, as it must be (5 s)
    * - ``make mutant-proofs``, ``mutant-proofs-fault``
      - survivor 28 PROVED, the fault DIFFERENT at step 11 on ``z_load`` (4 s for both)
+   * - ``make mutant-proofs-hold``
+     - survivor 0 PROVED (108 s)
    * - ``make blend-unit``
      - PASS, 419 RBs, 6,704 entries, 3,716 of them changed by the blend (5 s)
    * - ``make blend-unit-fault``
      - the copy with a truncating clip fails on 337 entries, the first of them the correction of
        2^20 + 9 (5 s)
    * - ``make norm-unit``, ``norm-unit-fault``
-     - unchanged by the shared script: PASS, and each fault fails (12,611 reciprocal errors, 154 beat
-       errors, 3 SINR errors)
+     - unchanged by the shared script: PASS, and each fault fails (dropped carry: 12,611 reciprocal and
+       79 beat errors; beat half: 154; SINR half: 3)
 
 Survivors
 ---------
@@ -55,10 +57,10 @@ The draw on 1.2 keeps the numbers of the release, so the ID revision field moved
      - outcome
    * - 0
      - ``seq.loaded_hold_q`` resets to 1
-     - proved (``make mutant-proofs-hold``, r15); the sequencer and the lanes are those of 1.1
+     - proved again here (``make mutant-proofs-hold``, r15)
    * - 28
      - ``seq.passes_q`` taken at frame cycle 10 in place of 2
-     - proved (``make mutant-proofs``, r15)
+     - proved again here (``make mutant-proofs``, r15)
    * - 92
      - ``rtl/pic_norm.sv:466``, the condition of ``noise_q <= noise`` inverted, so the noise is taken
        in every normalization step but step 3
