@@ -199,6 +199,7 @@ set eco_setup_margin 5
 # THRESHOLD SWAPS
 # Each round moves every LVT cell on the worst paths under the margin to its SLVT twin, launch registers
 # included, which the resizer leaves alone because scan flops are kept from its use. The wires stay valid.
+# Spare flops on shift paths stay as they are, because no repair of the base may size a spare.
 set swap_rounds 8
 set swap_paths 500
 for {set round 0} {$round < $swap_rounds && [worst_slack -max] < $eco_setup_margin} {incr round} {
@@ -206,8 +207,7 @@ for {set round 0} {$round < $swap_rounds && [worst_slack -max] < $eco_setup_marg
   foreach path_end [find_timing_paths -path_delay max -group_path_count $swap_paths -endpoint_path_count 1 -slack_max $eco_setup_margin] {
     foreach pin [[$path_end path] pins] {
       set cells [get_cells -of_objects $pin]
-      if {![llength $cells]} continue
-      set inst [sta::sta_to_db_inst $cells]
+      if {[llength $cells] != 1 || [catch {sta::sta_to_db_inst $cells} inst] || [string match spare_* [$inst getName]]} continue
       set name [[$inst getMaster] getName]
       if {![string match *_ASAP7_75t_L $name] || [sta::is_clock [get_pins [get_full_name $pin]]]} continue
       set twin [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} $name]]
