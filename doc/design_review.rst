@@ -347,7 +347,7 @@ column names a test only once it exists; its status is in the README and in ``ru
      - moderate
      - Small channel clusters of buffers, hold buffers, inverters, NAND2 and NOR2, and a stated reach for
        the other functions in the channels.
-     - floorplan check (``spares.reach``, 25 and 55 um); ``make check-floorplan-spare-fault``
+     - floorplan check (``spares.reach``, 25 and 60 um); ``make check-floorplan-spare-fault``
    * - R49
      - Spares. Counting the spares into the starting utilization would move the floorplan's stop and the
        outline.

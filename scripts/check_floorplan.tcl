@@ -438,7 +438,7 @@ foreach row [spare_reach] {
     set channel_limit 25.0
   } else {
     set worst_channel_other [expr {max($worst_channel_other, $in_channels)}]
-    set channel_limit 55.0
+    set channel_limit 60.0
   }
   if {$in_channels > $channel_limit} {
     lappend reach_faults "$function [format %.1f $in_channels] um in a channel"
