@@ -1,0 +1,336 @@
+source flow/setup.tcl
+source flow/session.tcl
+source flow/names.tcl
+source eco/metal_procs.tcl
+set ::clock_tree_built 1
+open_stage start
+name_nets_apart
+source $::env(METAL_PLAN)
+file mkdir $report_dir
+set block [ord::get_db_block]
+set_route_layers
+
+# BASE FIGURES
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+set places_before [cell_places]
+
+# The incremental global route starts before the first edit, so that it routes every net that the
+# stage changes.
+global_route -start_incremental
+
+# NAMES
+# The database escapes the brackets of a flop's name, as the netlist reader left them.
+proc find_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    error "no cell $name in the database"
+  }
+  return $inst
+}
+
+set touched [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] 1
+  }
+}
+
+# A pin leaves its net for another. The spares, the partner ties and their nets are marked do-not-touch,
+# which the database enforces on every connection, so the marks are lifted for the move and set again.
+set pins_moved 0
+proc move_pin {term net} {
+  global pins_moved
+  set old [$term getNet]
+  touch $old
+  touch $net
+  set held {}
+  foreach object [list [$term getInst] $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {$old ne "NULL"} {
+    $term disconnect
+    incr pins_moved
+  }
+  $term connect $net
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+}
+
+proc output_net {inst pin name} {
+  set term [$inst findITerm $pin]
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    move_pin $term $net
+  }
+  return $net
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The net that a plan reference stands for, seen from the cell that loads it. A buffered net is taken at
+# the copy whose driver is nearest to that cell, and an input port behind its buffer.
+proc reference_net {reference load} {
+  set block [ord::get_db_block]
+  lassign $reference kind name pin
+  switch $kind {
+    net {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+      return $net
+    }
+    pin {
+      set inst [find_cell $name]
+      set net [output_net $inst $pin [string map {\\ "" [ _ ] _ . _ $ _} [$inst getName]]_$pin]
+      lassign [centre $load] x y
+      lassign [centre $inst] best_x best_y
+      set best [expr {abs($best_x - $x) + abs($best_y - $y)}]
+      foreach buffer [tree_buffers $net] {
+        lassign [centre $buffer] buffer_x buffer_y
+        if {abs($buffer_x - $x) + abs($buffer_y - $y) < $best} {
+          set best [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+          set net [[$buffer findITerm Y] getNet]
+        }
+      }
+      return $net
+    }
+    port {
+      set port [$block findBTerm $name]
+      if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "port $name is missing or unconnected"
+      }
+      set net [$port getNet]
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+          return [[[$term getInst] findITerm Y] getNet]
+        }
+      }
+      return $net
+    }
+  }
+  error "unknown reference $reference"
+}
+
+# A spare gets its function only through its pins. Each input leaves the tie net of its cluster, and
+# the output, open until now, takes the plan's net.
+proc free_spare {name master} {
+  set inst [find_cell $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    error "spare $name is a [[$inst getMaster] getName], not a $master"
+  }
+  if {![spare_is_free $inst]} {
+    error "spare $name is in use already"
+  }
+  return $inst
+}
+
+# SPARE GATES
+set spare_cells {}
+foreach entry $metal_gates {
+  lassign $entry name master pins output
+  set inst [free_spare $name $master]
+  lassign $output pin net_name
+  move_pin [$inst findITerm $pin] [reference_net [list net $net_name] $inst]
+  lappend spare_cells $name
+}
+foreach entry $metal_gates {
+  lassign $entry name master pins
+  set inst [find_cell $name]
+  foreach connection $pins {
+    lassign $connection pin reference
+    set term [$inst findITerm $pin]
+    set tie [$term getNet]
+    if {$tie eq "NULL" || ![string match spare_*_tie_net_* [$tie getName]]} {
+      error "spare input $name/$pin is not on a tie net of its cluster"
+    }
+    move_pin $term [reference_net $reference $inst]
+  }
+}
+
+# SPARE FLOPS
+# A spare flop keeps its clock, scan enable and chain place. Only its data input leaves the tie.
+foreach entry $metal_flops {
+  lassign $entry name register reference
+  set inst [free_spare $name $scan_cell]
+  move_pin [$inst findITerm D] [reference_net $reference $inst]
+  lappend spare_cells $name
+}
+
+# ENDPOINTS
+foreach entry $metal_endpoints {
+  lassign $entry kind name pin reference
+  if {$kind eq "pin"} {
+    set inst [find_cell $name]
+  } else {
+    set driver [[[$block findBTerm $name] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "output $name has no buffer of its own"
+    }
+    set inst [$driver getInst]
+    set pin A
+  }
+  move_pin [$inst findITerm $pin] [reference_net $reference $inst]
+}
+
+# ID BITS
+# The loads of a revision tie move to its partner, which is of the value that the revision reads.
+set id_pins 0
+foreach entry $metal_id_moves {
+  lassign $entry tie_name partner_name value
+  set tie [find_cell $tie_name]
+  set partner [find_cell $partner_name]
+  if {[[$partner getMaster] getName] ne $value} {
+    error "partner $partner_name is a [[$partner getMaster] getName], not a $value"
+  }
+  set output [lindex [lmap term [$tie getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+  set loads [lmap term [[$output getNet] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+  set partner_output [lindex [lmap term [$partner getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+  set net [output_net $partner [[$partner_output getMTerm] getName] metal_id_net_[regsub -all {\D} $partner_name ""]]
+  foreach term $loads {
+    move_pin $term $net
+    incr id_pins
+  }
+  puts "ID: $tie_name to $partner_name, [llength $loads] pins"
+}
+
+# HOLD ON SPARE HOLD BUFFERS
+# The changed endpoints lose the hold buffers that the base put in front of them. Each endpoint under the
+# margin at the fast corner gets the nearest free spare hold buffer (HB1 to HB4) in front of it, one at a
+# time, while its setup slack stays above the margin. The new nets are estimated and every other net
+# takes the base's extracted wires.
+set hold_margin 10
+set setup_margin 10
+set hold_buffers {}
+proc read_parasitics {} {
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(METAL_SPEF)
+  read_spef -corner fast $::env(METAL_SPEF)
+}
+
+proc free_hold_buffers {} {
+  set free {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_\d+_HB\d_\d+$} [$inst getName]] && [spare_is_free $inst]} {
+      lappend free $inst
+    }
+  }
+  return $free
+}
+
+proc nearest_cell {cells inst} {
+  lassign [centre $inst] x y
+  set best ""
+  foreach cell $cells {
+    lassign [centre $cell] cell_x cell_y
+    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $cell
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+suppress_message STA 1651
+read_parasitics
+set endpoint_pins {}
+foreach entry $metal_endpoints {
+  lassign $entry kind name pin
+  if {$kind eq "pin"} {
+    lappend endpoint_pins [list [find_cell $name] $pin]
+  }
+}
+foreach entry $metal_flops {
+  lappend endpoint_pins [list [find_cell [lindex $entry 0]] D]
+}
+set free_buffers [free_hold_buffers]
+set micron [$block getDbUnitsPerMicron]
+foreach entry $endpoint_pins {
+  lassign $entry inst pin
+  set name [get_pins [$inst getName]/$pin]
+  for {set count 0} {$count < 4} {incr count} {
+    set hold [get_property $name slack_min]
+    set setup [get_property $name slack_max]
+    if {![string is double -strict $hold] || ![string is double -strict $setup]} {
+      error "endpoint [$inst getName]/$pin is not timed"
+    }
+    if {$hold >= $hold_margin || $setup < $setup_margin || ![llength $free_buffers]} break
+    lassign [nearest_cell $free_buffers $inst] buffer distance
+    set free_buffers [lsearch -all -inline -not -exact $free_buffers $buffer]
+    set term [$inst findITerm $pin]
+    set net [$term getNet]
+    set buffered [odb::dbNet_create $block metal_hold_net_[llength $hold_buffers]]
+    move_pin [$buffer findITerm A] $net
+    move_pin [$buffer findITerm Y] $buffered
+    move_pin $term $buffered
+    lappend spare_cells [$buffer getName]
+    lappend hold_buffers [format "%s %s %s/%s hold %.1f ps setup %.1f ps %.1f um" [$buffer getName] \
+      [[$buffer getMaster] getName] [string map {\\ ""} [$inst getName]] $pin $hold $setup [expr {double($distance) / $micron}]]
+    read_parasitics
+  }
+  puts [format "endpoint %s/%s: hold %.1f ps, setup %.1f ps" [string map {\\ ""} [$inst getName]] $pin \
+    [get_property $name slack_min] [get_property $name slack_max]]
+}
+unsuppress_message STA 1651
+set file [open $report_dir/metal_hold.txt w]
+puts $file [join $hold_buffers \n]
+close $file
+puts "hold: [llength $hold_buffers] spare hold buffers inserted"
+
+# NOTHING PLACED
+dict for {name place} [cell_places] {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    error "cell $name was added, moved or resized"
+  }
+}
+if {[dict size $places_before] != [llength [$block getInsts]]} {
+  error "the cell count changed"
+}
+
+# WIRES OF THE TOUCHED NETS
+# Every net that gained or lost a pin is routed again whole, tie nets of the spares included, because a
+# wire left on a pin that changed net would short the two.
+set changed_nets [lsort [dict keys $touched]]
+foreach name $changed_nets {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+if {[catch {global_route -end_incremental -verbose} message]} {
+  error "incremental global route overflows: $message"
+}
+
+set file [open $build_dir/metal_state.tcl w]
+puts $file "# Written by eco/metal_apply.tcl for eco/metal_route.tcl."
+puts $file [list set changed_nets $changed_nets]
+puts $file [list set spare_cells $spare_cells]
+puts $file [list set pins_moved $pins_moved]
+puts $file [list set id_pins $id_pins]
+close $file
+save_stage metal_unrouted
+set summary "[llength $spare_cells] spares used ([llength $hold_buffers] hold buffers), $pins_moved pins moved ($id_pins of them ID pins, [llength $metal_endpoints] endpoints), [llength $changed_nets] nets to route again"
+set file [open $report_dir/metal_apply.txt w]
+puts $file $summary
+close $file
+puts "metal: $summary"
