@@ -78,7 +78,10 @@ $(eval $(call metal_plan,$(METAL_DIR),$(METAL_BASE)/synth.v,$(METAL_DIR)/synth/s
 
 # REWIRED DATABASE
 # $(1) is the layout folder and $(2) the plan. The detailed route runs in sessions of its own: one that
-# stops on a pin without access point names it, and the next removes that pin's net wire first.
+# stops on a pin without access point names it, and the next removes that pin's net wire first. The pins
+# on which the base's last ECO round stopped are named from the start, because a fresh session on the
+# base's database stopped on the same pin after 16 minutes (runs/r34).
+METAL_BLOCKED ?= $(wildcard $(METAL_BASE)/eco2_blocked.txt)
 define metal_layout
 $(1)/start.odb: $$(METAL_BASE_DB)
 	mkdir -p $$(@D) && cp $$< $$@
@@ -92,6 +95,7 @@ $(1)/metal_unrouted.odb: $(1)/start.odb $(1)/reports/start_timing.txt $(2) eco/m
 
 $(1)/eco2.odb: $(1)/metal_unrouted.odb eco/metal_route.tcl
 	rm -f $(1)/metal_blocked.txt
+	$$(if $$(METAL_BLOCKED),cat $$(METAL_BLOCKED) > $(1)/metal_blocked.txt)
 	for attempt in 1 2 3 4 5; do \
 	  if BUILD_DIR=$(1) ROUTE_THREADS=$$(METAL_ROUTE_THREADS) $$(OPENROAD) eco/metal_route.tcl > $(1)/logs/route_$$$$attempt.log 2>&1; \
 	    then break; fi; \

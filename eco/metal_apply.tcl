@@ -87,7 +87,7 @@ proc centre {inst} {
 }
 
 # The net that a plan reference stands for, seen from the cell that loads it. A buffered net is taken at
-# the copy whose driver is nearest to that cell, and an input port behind its buffer.
+# the copy whose driver is nearest to that cell, and an input port behind its buffers.
 proc reference_net {reference load} {
   set block [ord::get_db_block]
   lassign $reference kind name pin
@@ -119,11 +119,13 @@ proc reference_net {reference load} {
       if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         error "port $name is missing or unconnected"
       }
+      # The port's own buffer and the hold buffers that the base strung behind it stay in front of the
+      # new load, so that it sees the same delay as the base's logic there.
       set net [$port getNet]
-      foreach term [$net getITerms] {
-        if {[$term isInputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
-          return [[[$term getInst] findITerm Y] getNet]
-        }
+      for {set depth 0} {$depth < 16} {incr depth} {
+        set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+        if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
       }
       return $net
     }
