@@ -19,7 +19,7 @@ SESSION := flow/setup.tcl flow/session.tcl flow/report.tcl flow/clock.tcl
         model-test frame-table frame-table-fault reset-x reset-x-fault norm-unit norm-unit-fault blend-unit blend-unit-fault \
         mutant-proofs mutant-proofs-fault \
         mutant-proofs-hold mutant-proofs-hold-fault mutant-proofs-noise mutant-proofs-noise-fault \
-        mutant-proofs-reest mutant-proofs-reest-fault \
+        mutant-proofs-reest mutant-proofs-reest-fault mutant-proofs-seq96-gate mutant-proofs-seq96-gate-fault \
         feed-points feed-points-check outline scan-shift-spare-fault check-floorplan-spare-fault \
         signoff signoff-run check-final scan-shift scan-shift-fault clean FORCE
 
@@ -246,6 +246,30 @@ mutant-proofs-reest-fault:
 	@mkdir -p build; tests/mutants/prove_mutant.py $(REEST_PROOF) --patch tests/mutants/seq_next_bit13_fault.patch \
 	  build/mutant_proofs/seq_next_bit13_fault > build/mutant_proofs_reest_fault.log 2>&1; status=$$?; \
 	  cat build/mutant_proofs_reest_fault.log; [ $$status -eq 2 ] && grep -q "^prove_mutant: DIFFERENT" build/mutant_proofs_reest_fault.log
+
+# Mutant 96 inverts the compute tone's blend bit in the mutant's view of next_q, which is read only in
+# cycle 11, by the re-estimation clock enable and by the prefetch's blend_coming. The gate step proves
+# the design with only the enable's read inverted equal to the original. Its first step proves on the
+# original alone that re-estimation is quiet whenever either enable is low. The two steps take about 25
+# minutes, so they stay out of CI. The prefetch step is not proved (runs/r34).
+SEQ96_DIFFER := $(filter-out seq.next_q,$(REEST_DIFFER))
+SEQ96_PROOF := --blocks config_sync,seq,reest_gate,reest --differ $(call list,$(SEQ96_DIFFER)) \
+  --share $(call list,$(REEST_SHARED)) --qualify blend_entry=blend_entry_valid,blend_entry_index=blend_entry_valid \
+  --invariants tests/mutants/seq_blend_gate_cycle11.sv --depth 2 --limit 2400
+
+mutant-proofs-seq96-gate:
+	tests/mutants/prove_mutant.py --blocks config_sync,seq,reest_gate,reest --pdr \
+	  --invariants tests/mutants/reest_quiet_cycle11.sv --limit 2400 build/mutant_proofs/reest_quiet_cycle11
+	tests/mutants/prove_mutant.py $(SEQ96_PROOF) --patch tests/mutants/seq_blend_gate_cycle11.patch \
+	  build/mutant_proofs/seq_blend_gate_cycle11
+
+# The gate step with one more change, blend_start_q set by reset, must be found different on the same
+# cut, sharing and invariants.
+mutant-proofs-seq96-gate-fault:
+	@mkdir -p build; tests/mutants/prove_mutant.py $(SEQ96_PROOF) --patch tests/mutants/seq_blend_gate_cycle11_fault.patch \
+	  build/mutant_proofs/seq_blend_gate_cycle11_fault > build/mutant_proofs_seq96_gate_fault.log 2>&1; status=$$?; \
+	  cat build/mutant_proofs_seq96_gate_fault.log; [ $$status -eq 2 ] && \
+	  grep -q "^prove_mutant: DIFFERENT" build/mutant_proofs_seq96_gate_fault.log
 
 # A mutant that moves the accumulator load by a cycle must be found different, so a proof or a crash here is
 # an error.

@@ -1,0 +1,4 @@
+  `include "reest_quiet_cycle11.svh"
+
+  always_comb
+    assert (reest_quiet);
