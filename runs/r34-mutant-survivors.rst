@@ -68,7 +68,8 @@ The draw on 1.2 keeps the numbers of the release, so the ID revision field moved
        (``norm_noise_capture.sv``)
    * - 96
      - ``rtl/pic_seq.sv:258``, ``seq.next_q[28]`` (``compute_tone.blend``) inverted
-     - neither a proof nor a case; stays a survivor (below)
+     - the re-estimation gate's part proved, the prefetch's part neither proved nor caught; stays a
+       survivor (below)
    * - 102
      - ``rtl/pic_seq.sv:258``, ``seq.next_q[13]`` (``load_blend``) inverted
      - proved on ``config_sync``, ``seq``, ``reest_gate`` and ``reest`` of 1.2 in two steps
@@ -126,6 +127,70 @@ prefetch at ``chan_access``, which ``pic`` never shows at a port. We did not wri
 bounded check was run, because a search from reset reaches the last tone of a window only after about
 2,500 cycles. 96 stays a survivor. The bars of the sign-off (26 of 30, 14 of 20) are met with it.
 
+Mutant 96 by its two readers
+----------------------------
+
+We took 96 up again and split it at its two readers. The intermediate design G
+(``tests/mutants/seq_blend_gate_cycle11.patch``) inverts the compute tone's blend bit in cycle 11 for the
+re-estimation clock enable only. The mutant itself is ``tests/mutants/seq_next_bit28.patch``, modelled
+as the patch of 102 with bit 28 in place of 13. Equivalence at the ports of ``pic`` is transitive, so 96
+is proved once G is shown equal to the original (the gate step) and the mutant equal to G (the prefetch
+step). Only the gate step is proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make mutant-proofs-seq96-gate``
+     - ``reest_quiet_cycle11.sv`` PROVED by PDR on the original, then G PROVED, basecase and
+       induction at depth 2 (PDR 1,210 s, miter 225 s, 1,438 s for the target)
+   * - ``make mutant-proofs-seq96-gate-fault``
+     - DIFFERENT at step 1 on ``blend_start_q``, as it must be (5 s)
+   * - ``prove_mutant.py --blocks config_sync,loader,seq,staging,reest_gate,reest --pdr --invariants
+       tests/mutants/prefetch_cycle11.sv``, by hand
+     - undecided, time-out after 3,000 s (``--limit 3000``)
+   * - ``make mutant-proofs-reest``, ``mutant-proofs-reest-fault``, again after the shared includes
+     - ``reest_quiet.sv`` and survivor 102 PROVED again (621 s for both steps), the fault DIFFERENT at
+       step 1 on ``blend_start_q`` (4 s)
+
+Gate step. G's enable differs from the original's only for the clock edge that ends cycle 12. The PDR
+step proves on the original alone that re-estimation is idle, with nothing arriving, whenever either
+enable is low. The miter assumes that, allows the two enables and gate latches to differ in cycle 12
+(and the latch in cycle 0 while the clock is high), and compares the re-estimation registers under their
+valid bits as the proof of 102 does. That comparison and the idle condition now sit in
+``reest_data_same.svh`` and ``reest_idle.svh``, which 102's files include as well.
+
+Prefetch step. The mutant and G differ only in ``blend_coming`` in cycle 11, before the compute frame of
+an RB's last tone. ``prefetch_cycle11.sv`` states on the original what the analysis above read from the
+RTL: before a blend pass's last tone the prefetch is held for another reason, so the mutant never
+prefetches early, and outside a blend pass the original prefetches there only RB 0 of the next window,
+written by the loader in cycle 10, with the loader's next write no earlier than cycle 15. A first run on
+``config_sync``, ``loader``, ``seq`` and ``staging`` was stopped after 25 minutes without a verdict. It
+took ``blend_done`` free, which keeps the channel state in its blend until any cycle, so the first claim
+does not hold on that cut. The run in the table adds re-estimation and its gate and did not decide
+either, so both claims still rest on reading the RTL.
+
+The miter of G against the mutant was not written. It needs, beyond the tools of the other proofs:
+
+- the cut ``config_sync``, ``loader``, ``seq``, ``staging``, the channel SRAM pair, ``norm_gate`` and
+  ``norm``, with G as the base, which ``prove_mutant.py`` cannot take yet (it compares against the
+  repository's RTL);
+- the SRAM pair as an uninterpreted memory. The original's read data is free. The mutant's is the
+  original's when both read the same address in the same cycle, the original's last read of that
+  address when no write has come to it since, and free otherwise. This is sound because the miter holds
+  the two copies' writes equal, and a read returns the last word written to its address;
+- the lag of the channel power count. The mutant's count starts a cycle late, so it runs none or one
+  square behind the original's, one when the cycle after the original's ``stage_valid`` is free of beats
+  and weight products. Its last square can then come up to five cycles after the original's. The squares
+  of one entry meet in the two copies in different cycles, so the shared multipliers and adders need a
+  memory of the original's last square operands and results;
+- a cycle count in the invariants that bounds the lag against the loader. The mutant's powers must be
+  ready before the next window's last channel beat, at least 14 words of four beats after cycle 15,
+  while the count needs 16 free cycles and at most two tones' beats remain.
+
+96 stays a survivor. No bounded check was run, for the reason above.
+
 Blend unit bench
 ----------------
 
@@ -172,7 +237,7 @@ The two unit benches now share ``scripts/run_unit_bench.sh`` (``norm`` or ``blen
 Not checked
 -----------
 
-- Mutant 96, as above.
+- Mutant 96's prefetch step, as above.
 - The proofs start from zero in the registers without a reset and take the other inputs of their units
   free, as in r15. The proofs of 92 and 102 and their faults stay out of CI for time; CI still runs the
   proof of 28 and its fault.
