@@ -80,7 +80,7 @@ $(eval $(call metal_plan,$(METAL_DIR),$(METAL_BASE)/synth.v,$(METAL_DIR)/synth/s
 # $(1) is the layout folder and $(2) the plan. The detailed route runs in sessions of its own: one that
 # stops on a pin without access point names it, and the next removes that pin's net wire first. The pins
 # on which the base's last ECO round stopped are named from the start, because a fresh session on the
-# base's database stopped on the same pin after 16 minutes (runs/r34).
+# base's database stopped on the same pin after 16 minutes (runs/r36).
 METAL_BLOCKED ?= $(wildcard $(METAL_BASE)/eco2_blocked.txt)
 define metal_layout
 $(1)/start.odb: $$(METAL_BASE_DB)
