@@ -21,6 +21,7 @@ SESSION := flow/setup.tcl flow/session.tcl flow/report.tcl flow/clock.tcl
         mutant-proofs-hold mutant-proofs-hold-fault mutant-proofs-noise mutant-proofs-noise-fault \
         mutant-proofs-reest mutant-proofs-reest-fault mutant-proofs-seq96-gate mutant-proofs-seq96-gate-fault \
         feed-points feed-points-check outline scan-shift-spare-fault check-floorplan-spare-fault \
+        metal-signoff-run metal-scan-shift metal-check-final metal-clock-report metal-views \
         signoff signoff-run check-final scan-shift scan-shift-fault clean FORCE
 
 all: place
@@ -381,7 +382,7 @@ SIGNOFF_GROUPS := signoff-run \
                   scan-shift,scan-shift-fault,scan-shift-spare-fault \
                   check-final,reset-x,reset-x-fault,feed-points-check \
                   late-window,late-window-fault,late-window-revision,late-window-revision-fault
-SIGNOFF_LAST := views views-fault
+SIGNOFF_LAST := views views-fault metal-signoff-run metal-scan-shift metal-check-final metal-clock-report metal-views
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff-run: $(BUILD_DIR)/final.gds
@@ -398,6 +399,29 @@ scan-shift-spare-fault: $(BUILD_DIR)/final.v
 	  [ $$status -eq 1 ] && [ $$(grep -c '^chain [0-9]*: [0-9]* flops, FAIL' $$log) -eq 1 ] && \
 	  [ $$(grep -c '^chain [0-9]*: [0-9]* flops, PASS' $$log) -eq 15 ]
 
+# METAL REVISION CHECKS
+# The revision keeps the base's chains, so its scan shift runs on the base's chain record.
+METAL_SIGNOFF_DIR := build/signoff/pic-metal
+
+metal-signoff-run: metal-eco
+	$(SIGNOFF) run signoff/pic_metal.toml -j 8 --out $(METAL_SIGNOFF_DIR) $(SIGNOFF_FLAGS)
+
+metal-scan-shift: $(METAL_PIC)/final.v
+	scripts/run_scan_shift.sh $< $(BUILD_DIR)/reports/scan_chains.txt $(METAL_PIC)/scan_shift
+
+metal-check-final: $(METAL_PIC)/final.odb
+	FLOORPLAN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+metal-clock-report: $(METAL_PIC)/final.odb
+	@mkdir -p $(METAL_PIC)/reports
+	REPORT_DB=$< $(OPENROAD) scripts/report_clock_and_ports.tcl | tee $(METAL_PIC)/reports/clock_and_ports.txt
+
+# The view rules would build final.odb again through the base's stages, so the revision's finished files
+# are taken as they are.
+metal-views: $(METAL_PIC)/final.gds
+	$(MAKE) --no-print-directory BUILD_DIR=$(METAL_PIC) SIGNOFF_DIR=$(METAL_SIGNOFF_DIR) \
+	  $(addprefix -o $(METAL_PIC)/final.,odb def v gds) views
+
 check-final: $(BUILD_DIR)/final.odb
 	FLOORPLAN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -412,7 +436,8 @@ signoff: $(BUILD_DIR)/final.gds
 	for step in $(SIGNOFF_LAST); do $(call run_step,$$step); done; \
 	for log in $(BUILD_DIR)/signoff-logs/*.log; do echo "=== $$log"; tail -15 $$log; done; \
 	cat $(BUILD_DIR)/signoff.result; \
-	echo "$$(grep -h '^SIGNOFF' $(BUILD_DIR)/signoff-logs/signoff-run.log || echo 'no verdict')"; \
+	echo "base: $$(grep -h '^SIGNOFF' $(BUILD_DIR)/signoff-logs/signoff-run.log || echo 'no verdict')"; \
+	echo "metal revision: $$(grep -h '^SIGNOFF' $(BUILD_DIR)/signoff-logs/metal-signoff-run.log || echo 'no verdict')"; \
 	! grep -q '^failed' $(BUILD_DIR)/signoff.result
 
 clean:

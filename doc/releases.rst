@@ -5,6 +5,63 @@ Each release is a tagged commit that ``make signoff`` rebuilds from a clean chec
 current status and its figures; this page keeps what each release changed, its verdicts, and the state of
 the work at releases 1.2 and 1.1, with what stayed open.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 adds spare cells in the base layers and a first metal revision, built by one ``make
+signoff``. Against 1.2 the base keeps the ports, the registers and the behaviour cycle for cycle, and
+changes:
+
+- 1,474 spare cells in 65 clusters with 129 input ties, placed after global placement on a 24 um grid,
+  with control groups beside the loader, sequencer, staging and APB logic and small clusters in the pair
+  channels (specification, section Spare cells; ``flow/spares.tcl``). The floorplan check holds their
+  masters, connection and reach, and fails without four clusters; the scan shift fails with one spare
+  flop's scan enable tied low;
+- an ID revision field in bits 7:0, each bit from a kept tie cell with a partner tie of the other value
+  beside it, so that a metal change flips a bit by moving one pin;
+- the spare list in the hand-off views.
+
+The metal revision (``make metal-eco``, ``eco/``) raises the tone full flag on the last tone beat, so
+that both links meet the same back-to-back bound (C <= R - 27 and T <= R - 27), and reads ID
+0x50494302. It maps the three changed registers' cones onto 14 spares and moves the two ID pins, routes
+37 nets on M2 to M7 and adds, removes, moves or sizes no cell (``runs/r36``).
+
+The verdicts of the release procedure:
+
+- base, run X (``runs/r37``): ``SIGNOFF FAIL pic (not signed off): 27 passed; failed: clocks, record``,
+  every project check passed, views written and read back; run Y equal to it;
+- metal revision: the stage's route on run X; its sign-off not yet run;
+- ``signoff lock``: LOCK PASS, with the die area goal of 34,809 um2 that release 1.2's outline gives;
+- CI: 19 of 19 steps with an empty ``HOME`` at ``0b0cfe8`` (493 s).
+
+The release is not signed off: the base misses the port skew by 3.0 ps on two spare flops, and its
+record, both in ``signoff/pending``. It is not tagged.
+
+State at release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+Closed: the spare plan with its design review (R45 to R63 in ``doc/design_review.rst``), the spares and
+the ID ties in the base, the mapper's dry runs (the tone flag 14 spares at 27.6 um at most, release
+1.1's window-start change 63 spares at 29.6 um at most, the ID change two pins and no cell), the metal
+revision's stage, the tone-link sweep on the base and the revision with its fault run (``runs/r35``),
+the proofs of survivors 92 and 102 and the blend unit bench for finding R40 (``runs/r34``).
+
+Open, each with its record in ``runs/``:
+
+- the base's port skew and clock aims: two spare flops at 47.4 ps from the mean arrival (limit 44.45 ps),
+  insertion 348.7 ps and skew 71.0 ps at SS against the aims of 320 and 70 ps. The spare flops sit alone
+  on the free tree among gated registers, and one of them is the tree's latest sink. The fix, an ECO
+  move of each late spare flop's clock pin to an earlier leaf, was not run (``runs/r37``);
+- ``runs/signoff.csv`` is 1.2's until the base passes;
+- the metal revision's sign-off (``signoff/pic_metal.toml``, first with ``--record``, then ``--release``);
+- mutant 96 stays a survivor, with its clock gate half proved and its prefetch half undecided
+  (``runs/r34``);
+- the spares' limits: no spare flop on ``pclk``, LVT only, no base cell sized in metal;
+- the trial of a spare flop through the stage (``make metal-trial``) was run by the stage's development
+  on a stand-in base, not on run X (``runs/r36``);
+- 1.2's open items stand: the cell-count aim, the SAT miter, the 300-load gate copies, the margins of
+  one database and the worked-round OpenROAD faults.
+
 Release 1.2
 ~~~~~~~~~~~
 

@@ -1,4 +1,4 @@
-R34: the metal revision of release 1.3
+R36: the metal revision of release 1.3
 ======================================
 
 Release 1.3's revision (tone full flag on the window's last tone beat, ID revision 0x02) is made on M2
