@@ -400,7 +400,7 @@ column names a test only once it exists; its status is in the README and in ``ru
        scan hops need more hold buffers in shift mode.
      - moderate
      - Stated, and the hold cells are counted on the final database.
-     - hold cell count of run X (``runs/r37``)
+     - hold cell count of run AA (``runs/r37``)
    * - R57
      - Spares. A register with an enable and a reset takes most of a grid cluster, no register can be added
        on ``pclk``, and no base cell can be sized in metal.

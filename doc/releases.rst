@@ -28,9 +28,9 @@ that both links meet the same back-to-back bound (C <= R - 27 and T <= R - 27), 
 
 The verdicts of the release procedure:
 
-- base, run X (``runs/r37``): ``SIGNOFF FAIL pic (not signed off): 27 passed; failed: clocks, record``,
-  every project check passed, views written and read back; run Y equal to it;
-- metal revision: the stage's route on run X; its sign-off not yet run;
+- base, run AA (``runs/r37``): ``SIGNOFF FAIL pic (not signed off): 27 passed; failed: clocks, record``,
+  every project check passed, views written and read back; run AB equal to it;
+- metal revision: the stage's route on run AA; its sign-off not yet run;
 - ``signoff lock``: LOCK PASS, with the die area goal of 34,809 um2 that release 1.2's outline gives;
 - CI: 19 of 19 steps with an empty ``HOME`` at ``0b0cfe8`` (493 s).
 
@@ -58,7 +58,7 @@ Open, each with its record in ``runs/``:
   (``runs/r34``);
 - the spares' limits: no spare flop on ``pclk``, LVT only, no base cell sized in metal;
 - the trial of a spare flop through the stage (``make metal-trial``) was run by the stage's development
-  on a stand-in base, not on run X (``runs/r36``);
+  on a stand-in base, not on run AA (``runs/r36``);
 - 1.2's open items stand: the cell-count aim, the SAT miter, the 300-load gate copies, the margins of
   one database and the worked-round OpenROAD faults.
 

@@ -1560,7 +1560,7 @@ Distances are Manhattan, from a cell's centre to the spare's centre, with cell c
 Every standard cell lies within 25 um of a spare of each channel function (INV, BUF, HB1 to HB4, NAND2
 and NOR2). Every standard cell outside the channels lies within 25 um of a spare of each other function
 as well, and every cell in a channel within 60 um, because those spares stand at the channel's mouth.
-Run X measured 49.9 um at global placement and 56.0 um on its final database, where repair had added
+Run AA measured 49.9 um at global placement and 56.0 um on its final database, where repair had added
 hold buffers deep in the channels. The floorplan check measures the figures on the final database and
 fails above them. ``reports/spare_reach.txt`` gives the largest distance for each function.
 
@@ -1590,7 +1590,7 @@ Area
 ~~~~
 
 The starting utilization is counted from the synthesized cells, without the spares, as the floorplan
-stops on it (section Outline). The figures below are those of run X's global placement, with 65 clusters
+stops on it (section Outline). The figures below are those of run AA's global placement, with 65 clusters
 (56 on the grid, 8 of them with the control group, and 9 in the channels).
 
 .. list-table::

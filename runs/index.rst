@@ -391,7 +391,7 @@ stage that gives the figure was not reached.
      -
      -
      - r33
-   * - X, the base of 1.3 with spare cells
+   * - AA, the base of 1.3 with spare cells
      - ``eb41776``, ``4adb9f7``, ``73922f0``
      - sign-off FAIL (27 passed; clocks, record)
      - +9.4
@@ -401,9 +401,9 @@ stage that gives the figure was not reached.
      - 0
      - 11,698 (sign-off's figure)
      - r37
-   * - Y, rebuild of ``546b600`` brought to ``73922f0``
+   * - AB, rebuild of ``546b600`` brought to ``73922f0``
      - ``73922f0``
-     - finish, equal to run X
+     - finish, equal to run AA
      -
      -
      -
@@ -425,5 +425,5 @@ E's hold cells went), r15 (proofs of the surviving mutants), r16 (CI step times)
 stops the flow), r18 (a shorter logic goal for ABC), r19 (carry-select adders), r20 (run H), r21 (run X at one commit, and run Y), r22 (run Z, the closing run, and the release run), r24 (a repeatable rebuild), r25 (the window-start ECO on the
 release database), r26 (run R, the release run of 1.1), r27 (where the area of 1.2 goes, by unit and resource),
 r28 (hold cells cut at their causes, trials on run R's placement), r29 (the outline rule of 1.2), r30 and r31 (the reworked
-re-estimation and normalization), r32 (run S), r33 (the port skew at its cause, the ECO route in sessions of its own, runs V and W), r37 (runs X and Y, the base of 1.3),
+re-estimation and normalization), r32 (run S), r33 (the port skew at its cause, the ECO route in sessions of its own, runs V and W), r37 (runs AA and AB, the base of 1.3),
 r34 (the surviving mutants of 1.2 and the blend unit bench).

@@ -1,10 +1,10 @@
-R37: run X, the base of release 1.3 with spare cells
+R37: run AA, the base of release 1.3 with spare cells
 ====================================================
 
-Run X built release 1.2's design with the spare cells and the ID revision ties (section Spare cells of
+Run AA built release 1.2's design with the spare cells and the ID revision ties (section Spare cells of
 the specification) through ``make finish`` and ``make signoff`` in ``/work/main``'s build folder. Synthesis
 to the clock tree ran at ``eb41776``, the tree repair at ``4adb9f7`` and the ECO rounds and the finish
-at ``73922f0``; the stage inputs of those commits are those of ``aff0407``. Run Y, a clean clone of
+at ``73922f0``; the stage inputs of those commits are those of ``aff0407``. Run AB, a clean clone of
 ``546b600`` brought to ``73922f0`` at the same stages, gave the same databases.
 
 Spares
@@ -63,7 +63,7 @@ Before and after
    :header-rows: 1
 
    * - figure
-     - run X, 1.3 base
+     - run AA, 1.3 base
      - run V, 1.2
    * - synthesized cells
      - 67,293 (sign-off's count)
@@ -113,9 +113,9 @@ whole core, among gated registers. The aims of 320 ps of insertion and 70 ps of 
 Repeatability
 -------------
 
-``scripts/compare_builds.py`` on runs X and Y: every database, netlist, SPEF and the GDS equal; two logs
+``scripts/compare_builds.py`` on runs AA and AB: every database, netlist, SPEF and the GDS equal; two logs
 differ, the synthesis log from line 29,298 and the second ECO round's first route session, which stopped
-on DRT-1231 in run X (``loader.chan_write_word[100]/SE``) and not in run Y. Both rounds ended in the same
+on DRT-1231 in run AA (``loader.chan_write_word[100]/SE``) and not in run AB. Both rounds ended in the same
 database.
 
 Not run: the ECO move of the late spare flops, and a ``--record`` of the 1.3 figures.
