@@ -4,12 +4,13 @@ Holsworthy-PIC integration notes
 ``pic`` is a flat hard block on ASAP7, placed six times in the modem. Each instance takes its tones and
 channel estimates from the front end on the west edge, soft symbols from the decoder on the north edge,
 and gives results to the demapper on the east edge. APB, clocks, resets and scan enter on the south edge.
-These notes give what the modem's top level must provide and may assume. They are release 1.2's. Its
-ports, registers, behaviour and port budgets are those of release 1.1, cycle for cycle, on a smaller
-outline, so 1.2 drops into the six instance slots of 1.1 once the top takes the new outline, pins,
-feed points and views below. Figures come from run V, the release run of 1.2 (``make signoff`` signed
-off at ``83fbdf5``, ``SIGNOFF PASS pic: 27 passed``, ``runs/r33``), unless another source is named;
-1.1's figures are those of run R (``runs/r26``).
+These notes give what the modem's top level must provide and may assume. They are release 1.3's: the
+base, which is release 1.2's block with spare cells and an ID revision field in the base layers, and
+its first metal revision. Ports, registers, outline, pins, feed points and port budgets are those of
+release 1.2, and the revision changes only the tone link's back-to-back bound and the ID. Figures come
+from run AA, the base of 1.3 (``runs/r37``), and from release 1.2's run V (``runs/r33``) where the base
+did not change them; the revision's are in ``runs/r36``. Neither 1.3 database is signed off yet (see
+Open items).
 
 Outline and placement
 ---------------------
@@ -276,6 +277,40 @@ A flat shift analysis at the top must read ``pic_shift.sdc`` with SEQ Liberty fi
 arcs carry no ``(ENA) + (!ENA * SE)`` condition, as the sign-off's copies do. With the kit's own files
 the case analysis on ``scan_en`` stops the clock at every gate and only 1,859 of 25,220 endpoints are
 timed (r13). The block's Liberty models are written in func mode only.
+
+Spare cells and metal revisions
+-------------------------------
+
+The base layers carry 1,474 spare cells in 65 clusters (specification, section Spare cells). The hand-off
+views list them in ``spare_cells.csv`` (instance, master, function, cluster and centre in um), which
+the finish stage writes from the final database. A spare whose inputs are on its cluster's
+``spare_<cluster>_tie_net_<k>`` and whose output is open is free; the floorplan check counts used ones.
+Spare flops are chained and clocked like every other flop, so a metal revision keeps the chains.
+
+The ID register reads 0x504943 in bits 31:8 and the revision in bits 7:0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - ID
+     - behaviour
+   * - base layers
+     - 0x50494301
+     - release 1.2's, tone link bound T <= R - 28
+   * - first metal revision
+     - 0x50494302
+     - tone full flag on the last tone beat, T <= R - 27 (interface specification, section Throughput)
+
+Each revision bit is ``apb.revision_bit[<bit>].tie.revision_tie`` on net ``apb.revision[<bit>]``,
+with ``revision_partner_<bit>`` of the other value beside it. A later revision flips a bit by moving the
+one load pin of that net to the partner.
+
+The first revision changes the masks from M2 to M7 and the vias V1 to V6 only; every cell, fill cell and
+placement of the base stays, and M1, M8 and M9 stay as the base drew them. It uses 14 spares (INVx1 4,
+NOR2x1 3, AOI21x1 3, NAND2x1 2, OAI21x1 1, XNOR2x1 1) for the next state of ``loader.tone_full[1:0]``
+and ``loader.tone_ready``, and moves the load pins of ``apb.revision[0]`` and ``apb.revision[1]``.
+MASK_TABLE
 
 Hand-off views
 --------------

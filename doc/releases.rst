@@ -30,12 +30,13 @@ The verdicts of the release procedure:
 
 - base, run AA (``runs/r37``): ``SIGNOFF FAIL pic (not signed off): 27 passed; failed: clocks, record``,
   every project check passed, views written and read back; run AB equal to it;
-- metal revision: the stage's route on run AA; its sign-off not yet run;
+- metal revision: routed clean on run AA's database (38 nets, no cell changed), setup at SS -103.1 ps,
+  hold met; its sign-off verdict not recorded;
 - ``signoff lock``: LOCK PASS, with the die area goal of 34,809 um2 that release 1.2's outline gives;
 - CI: 19 of 19 steps with an empty ``HOME`` at ``0b0cfe8`` (493 s).
 
 The release is not signed off: the base misses the port skew by 3.0 ps on two spare flops, and its
-record, both in ``signoff/pending``. It is not tagged.
+record, both in ``signoff/pending``, and the revision misses setup at SS by 103.1 ps. It is not tagged.
 
 State at release 1.3
 ~~~~~~~~~~~~~~~~~~~~
@@ -53,7 +54,8 @@ Open, each with its record in ``runs/``:
   on the free tree among gated registers, and one of them is the tree's latest sink. The fix, an ECO
   move of each late spare flop's clock pin to an earlier leaf, was not run (``runs/r37``);
 - ``runs/signoff.csv`` is 1.2's until the base passes;
-- the metal revision's sign-off (``signoff/pic_metal.toml``, first with ``--record``, then ``--release``);
+- the metal revision's setup at SS (-103.1 ps on the tone-flag cone of x1 spares up to 27.6 um apart),
+  its sign-off (``signoff/pic_metal.toml``, first with ``--record``, then ``--release``) and its views;
 - mutant 96 stays a survivor, with its clock gate half proved and its prefetch half undecided
   (``runs/r34``);
 - the spares' limits: no spare flop on ``pclk``, LVT only, no base cell sized in metal;

@@ -99,3 +99,24 @@ cones are the base's own and their leaves are the base's nets.
      - 0
      - 0
      - 0
+
+On run AA
+---------
+
+``make metal-eco`` on run AA's final database (base timing func SS setup +6.1 ps in the stage's own
+timing, hold +25.9 ps): the cone comparison found three changed registers, ``loader.tone_full[0]``,
+``loader.tone_full[1]`` and ``loader.tone_ready``, and the two ID bits. The mapper used 14 spares (largest
+distance 27.6 um), the apply moved 33 pins (2 of them ID pins) and the route took 38 nets::
+
+    14 spares used (0 hold buffers), 33 pins moved (2 of them ID pins, 3 endpoints), 37 nets to route again
+    metal route: 0 violations, 0 antenna violations, 0 changed nets unrouted, 0 with M1 wires
+    timing func  SS: setup WNS  -103.1 ps, TNS   -223.5 ps, hold WNS    25.9 ps, TNS      0.0 ps
+    timing func  TT: setup WNS    85.3 ps, TNS      0.0 ps, hold WNS    14.2 ps, TNS      0.0 ps
+    timing func  FF: setup WNS   140.0 ps, TNS      0.0 ps, hold WNS     6.9 ps, TNS      0.0 ps
+
+The revision misses setup at SS by 103.1 ps: the new set term runs from the tone link's input through a
+chain of x1 spares spread over three clusters, and no base cell may be sized. Not tried: spare buffers on
+the longest hops, mapping with fewer levels, or taking the compare from a base net. The sign-off of
+``signoff/pic_metal.toml`` was started on this database at the end of the session; its verdict is not
+recorded here. The trial of a spare flop ran on a stand-in base (a pre-ECO database), where it used one
+spare flop and one NAND2, routed 7 nets with no violation and left timing as the stand-in's.
