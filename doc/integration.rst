@@ -306,11 +306,77 @@ Each revision bit is ``apb.revision_bit[<bit>].tie.revision_tie`` on net ``apb.r
 with ``revision_partner_<bit>`` of the other value beside it. A later revision flips a bit by moving the
 one load pin of that net to the partner.
 
-The first revision changes the masks from M2 to M7 and the vias V1 to V6 only; every cell, fill cell and
-placement of the base stays, and M1, M8 and M9 stay as the base drew them. It uses 14 spares (INVx1 4,
+The first revision keeps every cell, fill cell and placement of the base. It uses 14 spares (INVx1 4,
 NOR2x1 3, AOI21x1 3, NAND2x1 2, OAI21x1 1, XNOR2x1 1) for the next state of ``loader.tone_full[1:0]``
 and ``loader.tone_ready``, and moves the load pins of ``apb.revision[0]`` and ``apb.revision[1]``.
-MASK_TABLE
+
+The per-layer comparison of the two GDS files (``scripts/compare_masks.py``, run AA's base against its
+revision) finds 13 of 49 layers changed. Every other layer, the front-end layers, M8, M9, V7 and V8
+among them, is the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS layer
+     - mask
+     - XOR area (um2)
+     - polygons
+   * - 19/0
+     - M1
+     - 0.0090
+     - 49
+   * - 20/0
+     - M2
+     - 1.5679
+     - 806
+   * - 21/0
+     - V1
+     - 0.0431
+     - 133
+   * - 25/0
+     - V2
+     - 0.1302
+     - 402
+   * - 30/0
+     - M3
+     - 3.7016
+     - 786
+   * - 35/0
+     - V3
+     - 0.0540
+     - 125
+   * - 40/0
+     - M4
+     - 3.2906
+     - 372
+   * - 45/0
+     - V4
+     - 0.0288
+     - 50
+   * - 50/0
+     - M5
+     - 3.4236
+     - 159
+   * - 55/0
+     - V5
+     - 0.0338
+     - 44
+   * - 60/0
+     - M6
+     - 15.3325
+     - 74
+   * - 65/0
+     - V6
+     - 0.0072
+     - 7
+   * - 70/0
+     - M7
+     - 0.9780
+     - 11
+
+M1 changes by 0.009 um2 in 49 polygons, although no wire was routed on M1: the via cells of V1 carry
+their M1 landing pads, which move with the redrawn vias. A metal revision of this block therefore
+changes M1 as well, and the frozen check's ``layers`` entry for M1 is to be read against that.
 
 Hand-off views
 --------------

@@ -56,6 +56,8 @@ Open, each with its record in ``runs/``:
 - ``runs/signoff.csv`` is 1.2's until the base passes;
 - the metal revision's setup at SS (-103.1 ps on the tone-flag cone of x1 spares up to 27.6 um apart),
   its sign-off (``signoff/pic_metal.toml``, first with ``--record``, then ``--release``) and its views;
+- the revision's GDS changes M1 by 0.009 um2 in 49 polygons (the V1 via cells' M1 pads) besides M2 to
+  M7 and V1 to V6, so it is not a change of M2 to M7 and their vias alone;
 - mutant 96 stays a survivor, with its clock gate half proved and its prefetch half undecided
   (``runs/r34``);
 - the spares' limits: no spare flop on ``pclk``, LVT only, no base cell sized in metal;
