@@ -31,7 +31,7 @@ The verdicts of the release procedure:
 - base, run AA (``runs/r37``): ``SIGNOFF FAIL pic (not signed off): 27 passed; failed: clocks, record``,
   every project check passed, views written and read back; run AB equal to it;
 - metal revision: routed clean on run AA's database (38 nets, no cell changed), setup at SS -103.1 ps,
-  hold met; its sign-off verdict not recorded;
+  hold met; ``signoff run signoff/pic_metal.toml`` on it gave ``SIGNOFF FAIL pic-metal (not signed off): 25 passed; failed: frozen, slack, clocks, goals, record``: M1 changes at 36 places (V1 vias with their M1 pads), setup -98.5 ps at SS, the base's port skew, 2 cells counted as added against the goal of 0, and no record of its own yet.
 - ``signoff lock``: LOCK PASS, with the die area goal of 34,809 um2 that release 1.2's outline gives;
 - CI: 19 of 19 steps with an empty ``HOME`` at ``0b0cfe8`` (493 s).
 

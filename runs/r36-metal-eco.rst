@@ -116,7 +116,15 @@ distance 27.6 um), the apply moved 33 pins (2 of them ID pins) and the route too
 
 The revision misses setup at SS by 103.1 ps: the new set term runs from the tone link's input through a
 chain of x1 spares spread over three clusters, and no base cell may be sized. Not tried: spare buffers on
-the longest hops, mapping with fewer levels, or taking the compare from a base net. The sign-off of
-``signoff/pic_metal.toml`` was started on this database at the end of the session; its verdict is not
-recorded here. The trial of a spare flop ran on a stand-in base (a pre-ECO database), where it used one
+the longest hops, mapping with fewer levels, or taking the compare from a base net. The sign-off on this database (``signoff run signoff/pic_metal.toml
+--out build/signoff/pic-metal``)::
+
+    FAIL  frozen       7 of 8 items passed
+            fail layer/M1: 36 changes: _025014_ (VIA12 new at 41.013 123.543), _025694_ (VIA12 gone from 43.425 123.039), ...
+    FAIL  goals        5 of 6 items passed
+            fail cells_added: 2 (at most 0)
+    SIGNOFF FAIL pic-metal (not signed off): 25 passed; failed: frozen, slack, clocks, goals, record
+
+Base layers, pins, outline, ports and the clock tree passed the frozen check; M1 did not, because the
+VIA12 cells that land on the moved pins carry M1 shapes. The two added cells were not identified. The trial of a spare flop ran on a stand-in base (a pre-ECO database), where it used one
 spare flop and one NAND2, routed 7 nets with no violation and left timing as the stand-in's.
