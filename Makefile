@@ -16,9 +16,12 @@ SETUP := flow/setup.tcl
 SESSION := flow/setup.tcl flow/session.tcl flow/report.tcl flow/clock.tcl
 
 .PHONY: all synth floorplan pdn global place image image-final ci front early check-floorplan check-floorplan-fault \
-        model-test frame-table frame-table-fault reset-x reset-x-fault norm-unit norm-unit-fault mutant-proofs mutant-proofs-fault \
-        mutant-proofs-hold mutant-proofs-hold-fault \
-        feed-points feed-points-check outline \
+        model-test frame-table frame-table-fault reset-x reset-x-fault norm-unit norm-unit-fault blend-unit blend-unit-fault \
+        mutant-proofs mutant-proofs-fault \
+        mutant-proofs-hold mutant-proofs-hold-fault mutant-proofs-noise mutant-proofs-noise-fault \
+        mutant-proofs-reest mutant-proofs-reest-fault mutant-proofs-seq96-gate mutant-proofs-seq96-gate-fault \
+        feed-points feed-points-check outline scan-shift-spare-fault check-floorplan-spare-fault \
+        metal-signoff-run metal-scan-shift metal-check-final metal-clock-report metal-views \
         signoff signoff-run check-final scan-shift scan-shift-fault clean FORCE
 
 all: place
@@ -41,7 +44,7 @@ $(BUILD_DIR)/pdn.sha256: $(BUILD_DIR)/floorplan.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/pdn.tcl $(SDC_FILES))
 
 $(BUILD_DIR)/global.sha256: $(BUILD_DIR)/pdn.odb FORCE
-	@$(call stamp,$< $(BUILD_DIR)/unscanned.txt $(SESSION) flow/scan.tcl flow/global.tcl $(SDC_FILES))
+	@$(call stamp,$< $(BUILD_DIR)/unscanned.txt $(SESSION) flow/scan.tcl flow/spares.tcl flow/global.tcl $(SDC_FILES))
 
 $(BUILD_DIR)/placed.sha256: $(BUILD_DIR)/global.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/place.tcl $(SDC_FILES))
@@ -110,6 +113,13 @@ check-floorplan-fault: $(BUILD_DIR)/global.odb
 	  grep -q "^FAIL   settings.routing_layers" $(BUILD_DIR)/logs/check_floorplan_fault.log && \
 	  echo "the floorplan check fails on the faulty settings, as it must"
 
+# The fault takes four spare clusters out, so the reach must fail. A pass or a crash is an error here.
+check-floorplan-spare-fault: $(BUILD_DIR)/global.odb
+	@FLOORPLAN_DB=$< FLOORPLAN_EDIT=tests/faults/spares_missing_cluster.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD_DIR)/logs/check_floorplan_spare_fault.log 2>&1; status=$$?; cat $(BUILD_DIR)/logs/check_floorplan_spare_fault.log; \
+	  [ $$status -eq 1 ] && grep -q "^FAIL   spares.reach" $(BUILD_DIR)/logs/check_floorplan_spare_fault.log && \
+	  echo "the floorplan check fails without the four clusters, as it must"
+
 front:
 	$(SIGNOFF) run signoff/pic.toml --only lock,design,bench,coverage,mutants -j $(CI_FRONT_JOBS) --out build/ci/front
 
@@ -130,21 +140,35 @@ frame-table-fault:
 # The reciprocal over every m16 and the ends of every exponent, and the unit's beats and powers at the
 # rounding and saturation edges and on random tones, against the model.
 norm-unit:
-	scripts/run_norm_unit.sh build/norm_unit
+	scripts/run_unit_bench.sh norm build/norm_unit
 
 # Each fault must fail its own bench: a refine sum that drops the carry into column 31, and beat and SINR
 # saturation decided without the carry of the rounding half. A pass, or a failure to build, is an error.
 norm-unit-fault:
 	@for fault in low_carry:recip beat_half:norm sinr_half:norm; do \
-	  scripts/run_norm_unit.sh --patch tests/faults/norm_unit_$${fault%%:*}.patch build/norm_unit_fault \
+	  scripts/run_unit_bench.sh --patch tests/faults/norm_unit_$${fault%%:*}.patch norm build/norm_unit_fault \
 	    > build/norm_unit_fault.log 2>&1; status=$$?; cat build/norm_unit_fault.log; \
 	  [ $$status -eq 1 ] && grep -q "^$${fault##*:}_unit: FAIL [0-9]* errors" build/norm_unit_fault.log || exit 1; \
 	done
 
+# BLEND UNIT TEST
+# The blend against the model over its operand ranges, with the corrections of 2^20 + 9 that a truncating
+# clip turns into 9, the 16-bit saturation and rounding edges, every exponent and the guard.
+blend-unit:
+	scripts/run_unit_bench.sh blend build/blend_unit
+
+# The clip that keeps 20 bits by truncation must fail the bench on the R40 corrections. A pass, or a
+# failure to build, is an error.
+blend-unit-fault:
+	@scripts/run_unit_bench.sh --patch tests/faults/blend_unit_truncated_clip.patch blend build/blend_unit_fault \
+	  > build/blend_unit_fault.log 2>&1; status=$$?; cat build/blend_unit_fault.log; \
+	  [ $$status -eq 1 ] && grep -q "^blend_unit: FAIL [0-9]* errors" build/blend_unit_fault.log && \
+	  grep -q "^blend_unit: cycle [0-9]*: RB 0 entry 0 (antenna 0, layer 0): I 9 Q -9, model I 32767 Q -32768" \
+	    build/blend_unit_fault.log
+
 # MUTANT PROOFS
-# Survivors of the mutant check that are equivalent in pic, proved on the units around them (runs/r15).
-# The proofs of survivors 92 and 100 cut release 1.1's normalization and re-estimation, whose registers
-# the rework of 1.2 replaced, so they are not run on 1.2 (the README lists both as open).
+# Survivors of the mutant check that are equivalent in pic, proved on the units around them (runs/r15,
+# runs/r34).
 comma := ,
 space := $(subst ,, )
 list = $(subst $(space),$(comma),$(strip $(1)))
@@ -175,6 +199,81 @@ mutant-proofs-hold-fault:
 	  --invariants tests/mutants/seq_loaded_hold_reset.sv --depth 2 build/mutant_proofs/seq_loaded_hold_reset_fault \
 	  > build/mutant_proofs_hold_fault.log 2>&1; status=$$?; \
 	  cat build/mutant_proofs_hold_fault.log; [ $$status -eq 2 ] && grep -q "^prove_mutant: DIFFERENT" build/mutant_proofs_hold_fault.log
+
+# Mutant 92 takes the noise in every normalization step but step 3. The denominator and the reciprocal
+# pipeline load in every cycle, so they are compared under their valid bits, and the beats under
+# beat_valid. The proof takes about 3 minutes, so it stays out of CI.
+NOISE_DIFFER := $(addprefix norm.,noise_q denominator_q) $(addprefix norm.reciprocal.,exponent normal_fraction_q \
+  seed_q seed_fraction_q estimate_sum_q estimate_carry_q estimate_seed_q estimate_q deviation_seed_q refine_sum_q \
+  refine_carry_q mantissa)
+NOISE_SHARED := $(addprefix norm.,product_in_phase product_quadrature total_in_phase_rows total_quadrature_rows \
+  total_in_phase total_quadrature power_rows power_adder others_tree others_adder) \
+  $(addprefix norm.reciprocal.,estimate_product estimate_adder refine_tree)
+NOISE_PROOF := --blocks config_sync,seq,norm_gate,norm --differ $(call list,$(NOISE_DIFFER)) \
+  --share $(call list,$(NOISE_SHARED)) --qualify beat_data=beat_valid --invariants tests/mutants/norm_noise_capture.sv \
+  --depth 2
+
+mutant-proofs-noise:
+	tests/mutants/prove_mutant.py $(NOISE_PROOF) --patch tests/mutants/norm_noise_capture.patch \
+	  build/mutant_proofs/norm_noise_capture
+
+# Mutant 92 with one more change, denominator_valid_q set by reset, must be found different on the same
+# cut, sharing and invariants as its proof.
+mutant-proofs-noise-fault:
+	@mkdir -p build; tests/mutants/prove_mutant.py $(NOISE_PROOF) --patch tests/mutants/norm_noise_capture_fault.patch \
+	  build/mutant_proofs/norm_noise_capture_fault > build/mutant_proofs_noise_fault.log 2>&1; status=$$?; \
+	  cat build/mutant_proofs_noise_fault.log; [ $$status -eq 2 ] && grep -q "^prove_mutant: DIFFERENT" build/mutant_proofs_noise_fault.log
+
+# Mutant 102 inverts load_blend in the mutant's view of next_q, which only the re-estimation clock
+# enable reads, so that clock opens in extra cycles. Its proof assumes that re-estimation is quiet while
+# its gate is shut, which the first step proves on the original alone. The two steps take about 7
+# minutes each, so they stay out of CI.
+REEST_DIFFER := seq.next_q seq.reest_enable_q reest_gate.gate.enable_latch $(addprefix reest.,mean_q square_sum_q \
+  square_carry_q square_layer_q square_first_q square_last_q recip_value_q normal_fraction_q seed_fraction_q seed_q \
+  recip_mantissa_q recip_weight_q read_correlation_q partial_i_sum_q partial_i_carry_q partial_q_sum_q \
+  partial_q_carry_q partial_exponent_q sum_i_q sum_q_q sum_exponent_q clip_i_q clip_q_q clip_guard_q blend_entry \
+  blend_entry_index)
+REEST_SHARED := $(addprefix reest.,product_in_phase product_quadrature square_in_phase square_quadrature square_rows \
+  energy_rows energy_adder total_quadrature_rows total_in_phase total_quadrature)
+REEST_PROOF := --blocks config_sync,seq,reest_gate,reest --differ $(call list,$(REEST_DIFFER)) \
+  --share $(call list,$(REEST_SHARED)) --qualify blend_entry=blend_entry_valid,blend_entry_index=blend_entry_valid \
+  --invariants tests/mutants/seq_next_bit13.sv --depth 2 --limit 2400
+
+mutant-proofs-reest:
+	tests/mutants/prove_mutant.py --blocks config_sync,seq,reest_gate,reest --pdr --invariants tests/mutants/reest_quiet.sv \
+	  --limit 2400 build/mutant_proofs/reest_quiet
+	tests/mutants/prove_mutant.py $(REEST_PROOF) --patch tests/mutants/seq_next_bit13.patch build/mutant_proofs/seq_next_bit13
+
+# Mutant 102 with one more change, blend_start_q set by reset, must be found different on the same cut,
+# sharing and invariants as its proof.
+mutant-proofs-reest-fault:
+	@mkdir -p build; tests/mutants/prove_mutant.py $(REEST_PROOF) --patch tests/mutants/seq_next_bit13_fault.patch \
+	  build/mutant_proofs/seq_next_bit13_fault > build/mutant_proofs_reest_fault.log 2>&1; status=$$?; \
+	  cat build/mutant_proofs_reest_fault.log; [ $$status -eq 2 ] && grep -q "^prove_mutant: DIFFERENT" build/mutant_proofs_reest_fault.log
+
+# Mutant 96 inverts the compute tone's blend bit in the mutant's view of next_q, which is read only in
+# cycle 11, by the re-estimation clock enable and by the prefetch's blend_coming. The gate step proves
+# the design with only the enable's read inverted equal to the original. Its first step proves on the
+# original alone that re-estimation is quiet whenever either enable is low. The two steps take about 25
+# minutes, so they stay out of CI. The prefetch step is not proved (runs/r34).
+SEQ96_DIFFER := $(filter-out seq.next_q,$(REEST_DIFFER))
+SEQ96_PROOF := --blocks config_sync,seq,reest_gate,reest --differ $(call list,$(SEQ96_DIFFER)) \
+  --share $(call list,$(REEST_SHARED)) --qualify blend_entry=blend_entry_valid,blend_entry_index=blend_entry_valid \
+  --invariants tests/mutants/seq_blend_gate_cycle11.sv --depth 2 --limit 2400
+
+mutant-proofs-seq96-gate:
+	tests/mutants/prove_mutant.py --blocks config_sync,seq,reest_gate,reest --pdr \
+	  --invariants tests/mutants/reest_quiet_cycle11.sv --limit 2400 build/mutant_proofs/reest_quiet_cycle11
+	tests/mutants/prove_mutant.py $(SEQ96_PROOF) --patch tests/mutants/seq_blend_gate_cycle11.patch \
+	  build/mutant_proofs/seq_blend_gate_cycle11
+
+# The gate step with one more change, blend_start_q set by reset, must be found different on the same
+# cut, sharing and invariants.
+mutant-proofs-seq96-gate-fault:
+	@mkdir -p build; tests/mutants/prove_mutant.py $(SEQ96_PROOF) --patch tests/mutants/seq_blend_gate_cycle11_fault.patch \
+	  build/mutant_proofs/seq_blend_gate_cycle11_fault > build/mutant_proofs_seq96_gate_fault.log 2>&1; status=$$?; \
+	  cat build/mutant_proofs_seq96_gate_fault.log; [ $$status -eq 2 ] && \
+	  grep -q "^prove_mutant: DIFFERENT" build/mutant_proofs_seq96_gate_fault.log
 
 # A mutant that moves the accumulator load by a cycle must be found different, so a proof or a crash here is
 # an error.
@@ -207,8 +306,8 @@ early: $(BUILD_DIR)/global.odb
 CI_FRONT_JOBS ?= 4
 CI_EARLY_JOBS ?= 4
 SHORT_STEPS := model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault \
-               late-window late-window-fault norm-unit norm-unit-fault
-PLACED_STEPS := early check-floorplan check-floorplan-fault
+               late-window late-window-fault norm-unit norm-unit-fault blend-unit blend-unit-fault
+PLACED_STEPS := early check-floorplan check-floorplan-fault check-floorplan-spare-fault
 CI_STEPS := front $(SHORT_STEPS) global $(PLACED_STEPS)
 
 ci-step-%:
@@ -228,8 +327,15 @@ ci-step-late-window: | ci-step-mutant-proofs-fault
 ci-step-late-window-fault: | ci-step-late-window
 ci-step-norm-unit: | ci-step-late-window-fault
 ci-step-norm-unit-fault: | ci-step-norm-unit
+ci-step-blend-unit: | ci-step-norm-unit-fault
+ci-step-blend-unit-fault: | ci-step-blend-unit
 
 $(addprefix ci-step-,$(PLACED_STEPS)): | ci-step-global
+
+# The late-window sweep in CI moves the channel link alone in the three late-window cases, which keeps it
+# near a minute. The whole sweep runs in make signoff.
+ci-step-late-window: export LATE_WINDOW_CASES = late_window_pass1 late_window_pass2 late_window_pass3
+ci-step-late-window: export LATE_WINDOW_LINKS = channel
 
 ci:
 	@mkdir -p build/ci; : > build/ci/ci.result; start=$$(date +%s); \
@@ -273,13 +379,48 @@ feed-points-check: $(BUILD_DIR)/pdn.odb
 # and its log beside it.
 SIGNOFF_GROUPS := signoff-run \
                   clock-report,clock-report-fault \
-                  scan-shift,scan-shift-fault \
-                  check-final,reset-x,reset-x-fault,feed-points-check
-SIGNOFF_LAST := views views-fault
+                  scan-shift,scan-shift-fault,scan-shift-spare-fault \
+                  check-final,reset-x,reset-x-fault,feed-points-check \
+                  late-window,late-window-fault,late-window-revision,late-window-revision-fault
+SIGNOFF_LAST := views views-fault metal-signoff-run metal-scan-shift metal-check-final metal-clock-report metal-views
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff-run: $(BUILD_DIR)/final.gds
 	$(SIGNOFF) run signoff/pic.toml -j 8 $(SIGNOFF_FLAGS)
+
+# The fault ties one spare flop's scan enable low, so exactly one chain must fail and the other fifteen
+# pass. A pass, a build error or a second failing chain is an error here.
+scan-shift-spare-fault: $(BUILD_DIR)/final.v
+	@mkdir -p $(BUILD_DIR)/scan_shift_spare_fault
+	python3 tests/faults/scan_shift_spare_enable_low.py $< $(BUILD_DIR)/scan_shift_spare_fault/final.v
+	@log=$(BUILD_DIR)/scan_shift_spare_fault/run.log; \
+	  scripts/run_scan_shift.sh $(BUILD_DIR)/scan_shift_spare_fault/final.v $(BUILD_DIR)/reports/scan_chains.txt \
+	    $(BUILD_DIR)/scan_shift_spare_fault/run > $$log 2>&1; status=$$?; cat $$log; \
+	  [ $$status -eq 1 ] && [ $$(grep -c '^chain [0-9]*: [0-9]* flops, FAIL' $$log) -eq 1 ] && \
+	  [ $$(grep -c '^chain [0-9]*: [0-9]* flops, PASS' $$log) -eq 15 ]
+
+# METAL REVISION CHECKS
+# The revision keeps the base's chains, so its scan shift runs on the base's chain record.
+METAL_SIGNOFF_DIR := build/signoff/pic-metal
+
+metal-signoff-run: metal-eco
+	$(SIGNOFF) run signoff/pic_metal.toml -j 8 --out $(METAL_SIGNOFF_DIR) $(SIGNOFF_FLAGS)
+
+metal-scan-shift: $(METAL_PIC)/final.v
+	scripts/run_scan_shift.sh $< $(BUILD_DIR)/reports/scan_chains.txt $(METAL_PIC)/scan_shift
+
+metal-check-final: $(METAL_PIC)/final.odb
+	FLOORPLAN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+metal-clock-report: $(METAL_PIC)/final.odb
+	@mkdir -p $(METAL_PIC)/reports
+	REPORT_DB=$< $(OPENROAD) scripts/report_clock_and_ports.tcl | tee $(METAL_PIC)/reports/clock_and_ports.txt
+
+# The view rules would build final.odb again through the base's stages, so the revision's finished files
+# are taken as they are.
+metal-views: $(METAL_PIC)/final.gds
+	$(MAKE) --no-print-directory BUILD_DIR=$(METAL_PIC) SIGNOFF_DIR=$(METAL_SIGNOFF_DIR) \
+	  $(addprefix -o $(METAL_PIC)/final.,odb def v gds) views
 
 check-final: $(BUILD_DIR)/final.odb
 	FLOORPLAN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
@@ -295,7 +436,8 @@ signoff: $(BUILD_DIR)/final.gds
 	for step in $(SIGNOFF_LAST); do $(call run_step,$$step); done; \
 	for log in $(BUILD_DIR)/signoff-logs/*.log; do echo "=== $$log"; tail -15 $$log; done; \
 	cat $(BUILD_DIR)/signoff.result; \
-	echo "$$(grep -h '^SIGNOFF' $(BUILD_DIR)/signoff-logs/signoff-run.log || echo 'no verdict')"; \
+	echo "base: $$(grep -h '^SIGNOFF' $(BUILD_DIR)/signoff-logs/signoff-run.log || echo 'no verdict')"; \
+	echo "metal revision: $$(grep -h '^SIGNOFF' $(BUILD_DIR)/signoff-logs/metal-signoff-run.log || echo 'no verdict')"; \
 	! grep -q '^failed' $(BUILD_DIR)/signoff.result
 
 clean:

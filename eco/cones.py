@@ -805,7 +805,7 @@ def main():
 
     # A net that an input port reaches is rebuilt rather than reused, so that the port stays a leaf of its
     # own and eco/spares.py can put it last, in front of the endpoint. The base's logic from tone_valid
-    # through two OR5 left the revision's tone_ready 110 ps short at SS (runs/r34).
+    # through two OR5 left the revision's tone_ready 110 ps short at SS (runs/r36).
     from_port = {}
 
     def reaches_port(start):

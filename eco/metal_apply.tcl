@@ -139,7 +139,7 @@ proc reference_net {reference load} {
       # The port's own buffer and the hold buffers that the base strung behind it stay in front of the
       # new loads, and the nearest free spare buffer drives them, so that the base's paths from the port
       # keep their load. Without it the port buffer of tone_valid took four spread loads more, 19.1 fF
-      # and 125 ps of slew, and tone_buffer_q missed setup at SS by 5.4 ps (runs/r34).
+      # and 125 ps of slew, and tone_buffer_q missed setup at SS by 5.4 ps (runs/r36).
       global port_nets spare_cells
       if {[dict exists $port_nets $name]} {
         return [dict get $port_nets $name]

@@ -391,12 +391,33 @@ stage that gives the figure was not reached.
      -
      -
      - r33
+   * - AA, the base of 1.3 with spare cells
+     - ``eb41776``, ``4adb9f7``, ``73922f0``
+     - sign-off FAIL (27 passed; clocks, record)
+     - +9.4
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 11,698 (sign-off's figure)
+     - r37
+   * - AB, rebuild of ``546b600`` brought to ``73922f0``
+     - ``73922f0``
+     - finish, equal to run AA
+     -
+     -
+     -
+     -
+     -
+     -
+     - r37
 
 The RTL was frozen at ``0dd2607`` (r09) and changed once after it, at ``39bed57`` and ``3609677``
 (carry-select adders, r19). The RTL of release 1.2 was frozen at ``26b0974``.
 
 Function runs: r01 (the RTL as Yosys reads it, and the part-select fix), r03 (gate simulation of the
-first synthesized netlist), r23 (the late-window case).
+first synthesized netlist), r23 (the late-window case), r35 (the tone link in the late-window sweep, and
+the metal revision's bench).
 
 Other records: r11 (the ECO stage on run E's routed database), r12 (register names of unpacked arrays
 and the ``rtl`` check on a floorplan database), r13 (what each timing exception covers), r14 (where run
@@ -404,4 +425,5 @@ E's hold cells went), r15 (proofs of the surviving mutants), r16 (CI step times)
 stops the flow), r18 (a shorter logic goal for ABC), r19 (carry-select adders), r20 (run H), r21 (run X at one commit, and run Y), r22 (run Z, the closing run, and the release run), r24 (a repeatable rebuild), r25 (the window-start ECO on the
 release database), r26 (run R, the release run of 1.1), r27 (where the area of 1.2 goes, by unit and resource),
 r28 (hold cells cut at their causes, trials on run R's placement), r29 (the outline rule of 1.2), r30 and r31 (the reworked
-re-estimation and normalization), r32 (run S), r33 (the port skew at its cause, the ECO route in sessions of its own, runs V and W), r34 (the metal revision of 1.3: dry runs, a spare flop trial and the revision on the base's final database).
+re-estimation and normalization), r32 (run S), r33 (the port skew at its cause, the ECO route in sessions of its own, runs V and W), r37 (runs AA and AB, the base of 1.3),
+r34 (the surviving mutants of 1.2 and the blend unit bench), r36 (the metal revision of 1.3: dry runs, a spare flop trial and the revision on run AA).

@@ -1,4 +1,4 @@
-R34: the metal revision of release 1.3
+R36: the metal revision of release 1.3
 ======================================
 
 Release 1.3's revision (tone full flag on the window's last tone beat, ID revision 0x02) is made on M2
@@ -166,10 +166,38 @@ The base gave the trial all it needed, since the register has no asynchronous re
 ``clk``. Every spare flop hangs on a ``clk_regs`` leaf, so a register on ``pclk`` or one with an
 asynchronous reset (the reset synchronizers) has no spare.
 
-The revision on the base's final database
------------------------------------------
+The first revision on run AA
+----------------------------
 
-``make metal-eco`` on the base's ``final.odb``. The cone comparison is the same as in the dry runs::
+``make metal-eco`` on run AA's final database (base timing func SS setup +6.1 ps in the stage's own
+timing, hold +25.9 ps): the cone comparison found three changed registers, ``loader.tone_full[0]``,
+``loader.tone_full[1]`` and ``loader.tone_ready``, and the two ID bits. The mapper used 14 spares (largest
+distance 27.6 um), the apply moved 33 pins (2 of them ID pins) and the route took 38 nets::
+
+    14 spares used (0 hold buffers), 33 pins moved (2 of them ID pins, 3 endpoints), 37 nets to route again
+    metal route: 0 violations, 0 antenna violations, 0 changed nets unrouted, 0 with M1 wires
+    timing func  SS: setup WNS  -103.1 ps, TNS   -223.5 ps, hold WNS    25.9 ps, TNS      0.0 ps
+    timing func  TT: setup WNS    85.3 ps, TNS      0.0 ps, hold WNS    14.2 ps, TNS      0.0 ps
+    timing func  FF: setup WNS   140.0 ps, TNS      0.0 ps, hold WNS     6.9 ps, TNS      0.0 ps
+
+The revision missed setup at SS by 103.1 ps: the new set term ran from the tone link's input through a
+chain of x1 spares spread over three clusters (the rehearsal above shows the same path). The sign-off on this database (``signoff run signoff/pic_metal.toml
+--out build/signoff/pic-metal``)::
+
+    FAIL  frozen       7 of 8 items passed
+            fail layer/M1: 36 changes: _025014_ (VIA12 new at 41.013 123.543), _025694_ (VIA12 gone from 43.425 123.039), ...
+    FAIL  goals        5 of 6 items passed
+            fail cells_added: 2 (at most 0)
+    SIGNOFF FAIL pic-metal (not signed off): 25 passed; failed: frozen, slack, clocks, goals, record
+
+Base layers, pins, outline, ports and the clock tree passed the frozen check; M1 did not, because the
+VIA12 cells that land on the moved pins carry M1 shapes. The frozen layers are now the supply layers
+alone, for that reason.
+
+Run AA with the late-input split
+-------------------------------
+
+``make metal-eco`` on run AA's ``final.odb`` again, with the split. The cone comparison is the same::
 
     11108 registers and macros compare equal, 3 of 6 inputs that differ in structure are proved equal in function
     changed    cell loader.tone_full[0] D
