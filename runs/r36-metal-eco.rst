@@ -274,7 +274,26 @@ TNS is 0 in every row. ``signoff run signoff/pic_metal.toml --only frozen`` pass
 moved and 75 nets rerouted, but counted 2 cells added. The instance lists of the start and the final
 database are equal (547,569 each, the same names, masters and places), the trial without an ID move
 read 0 added, and the revision moves two ID pins onto the two partner ties, which drove nothing in the
-base. The count is taken to be those ties; the goal ``cells_added`` stays at 0 and is open.
+base. The count is taken to be those ties, but the check gives no list. The goal ``cells_added`` stays at 0
+and is open.
+
+The other sign-off groups on the same database, each with ``--only`` and its own ``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - checks
+     - result
+   * - equiv (against ``build/metal/synth/synth.v``)
+     - PASS, 6 of 6 (compared with ``scan_en`` = 0)
+   * - slack, corners, parasitics, electrical, sdc, constrained, exceptions
+     - PASS; setup +9.4 ps, hold +6.9 ps
+   * - clocks
+     - FAIL, 15 of 16: port skew at SS 47.4 ps on ``spare_48_SDFH_1``, the base's own open item
+   * - routing, placement, structure
+     - PASS; antenna N/A (the kit has no antenna rules)
+
+The ``equiv`` pass is the proof that the late-input split keeps the function.
 
 Not run here: the bench on the patched RTL (the revision's bench patch is not in ``eco/`` yet), gate
 simulation, coverage and mutants on the revision, ``rtl``, crossings, power, IR, DRC and LVS, and the
