@@ -200,6 +200,46 @@ foreach gate [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst get
 puts "$spread_gates clock gates over $gate_span um copied, $gate_copies copies added"
 detailed_placement
 
+# SPARE FLOPS AMONG THEIR NEIGHBOURS
+# Spare flops on the free clock stood alone among gated registers. In run AA the tree builder gave them
+# leaves of their own two or three flops, its free tree took a level more, and the latest spare flop ended
+# 47.4 ps after the mean arrival (runs/r38). Each spare flop therefore joins the clock net of the nearest
+# register of its own domain, gated or free, so that the tree balances it among its neighbours. Every
+# clock gate's test enable is scan_en, so a spare flop behind a gate still shifts with its chain.
+set domain_registers [dict create]
+set spare_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+  if {[$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+  if {[regexp {^spare_\d+_SDFH_\d+$} [$inst getName]]} {
+    lappend spare_flops $inst
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domain_registers [clock_source $inst] [list $x $y [[$inst findITerm CLK] getNet]]
+}
+set spare_nets [dict create]
+foreach spare $spare_flops {
+  set domain [clock_source $spare]
+  lassign [$spare getLocation] x y
+  set best ""
+  set best_distance 1e30
+  foreach register [dict get $domain_registers $domain] {
+    lassign $register register_x register_y net
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set term [$spare findITerm CLK]
+  $term disconnect
+  $term connect $best
+  dict incr spare_nets [expr {[llength [$best getBTerms]] ? "free $domain" : "gated $domain"}]
+}
+puts "spare flops on the clock net of their nearest register: [join [lmap {kind count} $spare_nets { list $count $kind }] {, }]"
+
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own, clocked well ahead of the registers. The SRAM clock
 # pins therefore leave their net while the tree is built and join the register tree afterwards.
@@ -222,9 +262,14 @@ if {[llength $sram_clocks] != 2 * $macro_count} {
 # TREE
 # The tree's own non-default rules are left off, because repair after the tree can stop on them (ODB-0445).
 # The trunk gets its rule once the stage is repaired.
+# The clock gates form the tree builder's macro net, which takes another H-tree level once a leaf region
+# holds more than 15 clusters. Run V's 419 gates made 105 clusters of up to four and three levels. Run
+# AA's spares pushed 32 more gate copies over the spread span, its 451 gates made 113 clusters and four
+# levels, and every register's clock came about 22 ps later (runs/r38). Clusters of up to five gates
+# keep three levels.
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -macro_clustering_size 5 -repair_clock_nets -apply_ndr none
 
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each SRAM clock pin gets a strong buffer of its own beside it, fed from the net above the nearest

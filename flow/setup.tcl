@@ -67,6 +67,7 @@ set spare_control_mix {NAND2x1 2 NOR2x1 2 AOI21x1 1 AOI22x1 2 OAI21x1 1 INVx1 2 
 set spare_channel_mix {INVx1 2 BUFx2 2 HB1xp67 1 HB2xp67 1 HB3xp67 1 HB4xp67 1 NAND2x1 1 NOR2x1 1}
 set spare_control_units {loader seq staging apb config_sync}
 set spare_control_cells 100     ;# control cells nearest a cluster that earn it the control group
+set spare_pclk_flops 2          ;# spare flops on pclk in the cluster nearest the APB registers
 
 # LIBRARIES
 proc kit_libs {corner {flavours ""}} {

@@ -2,8 +2,13 @@
 # Clusters stand on a grid over the standard-cell area, with an extra control group where the loader,
 # sequencer, staging and APB logic lie, and small clusters of buffers and simple gates in the macro
 # channels. Combinational spares have their inputs on tie cells of their cluster and are dont_touch.
-# Spare flops are left free for the tree builder, which stops on a dont_touch flop, and take clk, scan_en
-# and a tied D, so that the chain scripts stitch them like any other scan flop.
+# Spare flops are left free for the tree builder, which stops on a dont_touch flop, and take their
+# domain's clock, scan_en and a tied D, so that the chain scripts stitch them like any other scan flop.
+# The tree stage moves each onto the clock net of its nearest register. The cluster nearest the APB
+# registers also holds spare flops on pclk.
+# Every spare tie and revision partner drives a net of its own with no load. A cell with no signal
+# connection at all drops out of a netlist reader's cell list, and the first revision that gave it a load
+# then counted it as a cell added.
 proc spare_function {master} {
   regsub {x[0-9p]+$} [string map {_ASAP7_75t_L ""} $master] "" function
   return $function
@@ -233,9 +238,12 @@ proc build_cluster {index x y mix} {
   set site_width 0.054
   set label [format %02d $index]
   set cells {}
-  foreach {master count} $mix {
+  set clocks [dict create]
+  foreach {entry count} $mix {
+    lassign [split $entry :] master clock
     for {set k 0} {$k < $count} {incr k} {
       lappend cells ${master}_ASAP7_75t_L
+      lappend clocks [expr {$clock eq "" ? "clk" : $clock}]
     }
   }
 
@@ -253,7 +261,7 @@ proc build_cluster {index x y mix} {
   set pins {}
   set created {}
   set held {}
-  foreach master_name $cells {
+  foreach master_name $cells clock $clocks {
     set master [$db findMaster $master_name]
     set function [spare_function $master_name]
     set k [expr {[dict exists $numbers $function] ? [dict get $numbers $function] : 0}]
@@ -277,7 +285,7 @@ proc build_cluster {index x y mix} {
     lappend created $inst
 
     if {$function eq "SDFH"} {
-      [$inst findITerm CLK] connect [clock_port_net clk]
+      [$inst findITerm CLK] connect [clock_port_net $clock]
       [$inst findITerm SE] connect [port_net scan_en]
       [$inst findITerm QN] connect [spare_net ${name}_qn]
       lappend pins [$inst findITerm D]
@@ -286,6 +294,10 @@ proc build_cluster {index x y mix} {
     foreach term [$inst getITerms] {
       if {[$term isInputSignal]} {
         lappend pins $term
+      } elseif {[$term isOutputSignal] && [string match TIE* $function]} {
+        set net [spare_net ${name}_[string tolower [[$term getMTerm] getName]]]
+        $term connect $net
+        lappend held $net
       }
     }
     lappend held $inst
@@ -312,11 +324,46 @@ proc build_cluster {index x y mix} {
   return [llength $created]
 }
 
+# The grid node nearest the centre of the pclk registers
+proc apb_node {nodes} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+    if {[string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+    if {[clock_source $inst] ne "pclk"} continue
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + [um_of $inst_x]}]
+    set y [expr {$y + [um_of $inst_y]}]
+    incr count
+  }
+  if {!$count} {
+    error "no register on pclk"
+  }
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  set best 0
+  set best_distance 1e9
+  set index 0
+  foreach node $nodes {
+    lassign $node node_x node_y
+    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
 proc insert_spares {} {
-  global spare_mix spare_control_mix spare_channel_mix spare_control_cells spare_held
+  global spare_mix spare_control_mix spare_channel_mix spare_control_cells spare_held spare_pclk_flops
   set spare_held {}
   lassign [spare_nodes] nodes channel_nodes
   set counts [control_counts $nodes]
+  set apb [apb_node $nodes]
   set index 0
   set total 0
   set control 0
@@ -326,6 +373,9 @@ proc insert_spares {} {
     if {$count >= $spare_control_cells} {
       lappend mix {*}$spare_control_mix
       incr control
+    }
+    if {$index == $apb} {
+      lappend mix SDFHx1:pclk $spare_pclk_flops
     }
     incr total [build_cluster $index $x $y $mix]
     incr index
@@ -340,13 +390,13 @@ proc insert_spares {} {
   foreach object $spare_held {
     $object setDoNotTouch 1
   }
-  puts [format "spares: %d cells in %d clusters (%d with the control group, %d in channels)" \
-    $total $index $control [llength $channel_nodes]]
+  puts [format "spares: %d cells in %d clusters (%d with the control group, %d in channels), %d flops on pclk in cluster %02d" \
+    $total $index $control [llength $channel_nodes] $spare_pclk_flops $apb]
 }
 
 # ID REVISION TIES
-# Each revision bit's tie gets a tie of the other value beside it, with its output open, so that a metal
-# change flips the bit by moving the read logic's one pin to the partner.
+# Each revision bit's tie gets a tie of the other value beside it, driving a net with no load, so that a
+# metal change flips the bit by moving the read logic's one pin to the partner's net.
 proc insert_revision_partners {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -358,8 +408,15 @@ proc insert_revision_partners {} {
     set partner [odb::dbInst_create $block [$db findMaster $other] revision_partner_$bit]
     $partner setLocation {*}[$inst getLocation]
     $partner setPlacementStatus PLACED
+    set partner_net [spare_net revision_partner_net_$bit]
+    foreach term [$partner getITerms] {
+      if {[$term isOutputSignal]} {
+        $term connect $partner_net
+      }
+    }
     global_connect
     $partner setDoNotTouch 1
+    $partner_net setDoNotTouch 1
     set net [[lindex [$inst getITerms] 0] getNet]
     foreach term [$inst getITerms] {
       if {[$term isOutputSignal]} {

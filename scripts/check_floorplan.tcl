@@ -407,6 +407,9 @@ foreach inst [$block getInsts] {
       if {$net ne "NULL" && [llength [$net getITerms]] > 1 && $function ne "SDFH"} {
         set output_used 1
       }
+      if {$net eq "NULL" && [string match TIE* $function]} {
+        lappend spare_faults "[$inst getName] drives no net"
+      }
     } elseif {[$term isInputSignal] && [[$term getMTerm] getName] ni {CLK SE SI}} {
       if {$net eq "NULL" || ![string match spare_*_tie_net_* [$net getName]]} {
         set inputs_tied 0
@@ -420,8 +423,35 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Spare flops by the clock port behind their clock pin
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set net [[$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  return none
+}
+set flop_clocks [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]+_SDFH_[0-9]+$} [$inst getName]]} {
+    dict incr flop_clocks [clock_port $inst]
+  }
+}
+set pclk_flops [expr {[dict exists $flop_clocks pclk] ? [dict get $flop_clocks pclk] : 0}]
+if {$pclk_flops != $spare_pclk_flops} {
+  lappend spare_faults "$pclk_flops spare flops on pclk, not $spare_pclk_flops"
+}
+if {[llength [dict keys $flop_clocks]] > 2 || [dict exists $flop_clocks none]} {
+  lappend spare_faults "spare flops clocked by [join [dict keys $flop_clocks] {, }]"
+}
 judge spares.cells [expr {$spare_count >= 750 && $spare_count <= 1500 && [llength $spare_faults] == 0}] \
-  [expr {[llength $spare_faults] ? [join [lrange $spare_faults 0 3] {, }] : "$spare_count spares, $used used"}]
+  [expr {[llength $spare_faults] ? [join [lrange $spare_faults 0 3] {, }] : "$spare_count spares, $used used, flops [join [lmap {clock count} $flop_clocks { list $count on $clock }] {, }]"}]
 
 set reach_faults {}
 set worst_outside 0.0
@@ -447,7 +477,7 @@ foreach row [spare_reach] {
 judge spares.reach [expr {[llength $reach_faults] == 0}] [expr {[llength $reach_faults] ? [join [lrange $reach_faults 0 3] {, }] : \
   [format "%.1f um outside the channels, %.1f and %.1f um in them" $worst_outside $worst_channel $worst_channel_other]}]
 
-# The revision ties, each with a partner of the other value beside it and one load
+# The revision ties, each with a partner of the other value beside it and one load. Both drive a net.
 set revision_faults {}
 set revision_ties [dict create]
 foreach inst [$block getInsts] {
@@ -473,9 +503,12 @@ for {set bit 0} {$bit < 8} {incr bit} {
   set loads 0
   foreach pair [list $tie $partner] {
     foreach term [$pair getITerms] {
-      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-        incr loads [expr {[llength [[$term getNet] getITerms]] - 1}]
+      if {![$term isOutputSignal]} continue
+      if {[$term getNet] eq "NULL"} {
+        lappend revision_faults "[$pair getName] drives no net"
+        continue
       }
+      incr loads [expr {[llength [[$term getNet] getITerms]] - 1}]
     }
   }
   if {$loads != 1} {
