@@ -1113,7 +1113,8 @@ RB 0 takes the following path from the edge b at which its fourth row moves:
      - edge
    * - the loader writes the word into the channel SRAM
      - b + 1
-   * - the loader's word count shows it, and the sequencer decides the prefetch
+   * - the loader's word count shows it, and the sequencer decides the prefetch if the staging register
+       is free (below)
      - b + 2
    * - prefetch read of the channel SRAM
      - b + 3
@@ -1129,8 +1130,23 @@ RB 0 takes the following path from the edge b at which its fourth row moves:
      - b + 27 to b + 43
 
 The prefetch also needs the staging register. The current window's last boundary load (tone 180 of its
-last pass) frees it, and the prefetch may start in cycle 4 of the frame after that load frame, so
-the powers are ready at least seven frames before the decision that a back-to-back start needs.
+last pass) frees it, but that load frame writes H and p from the staging word and its powers up to cycle
+17 (section Frame table). The prefetch of the next window's RB 0 is therefore decided in cycle 4 of the
+frame after that load frame at the earliest, and it reads at the edge that ends cycle 5. Nothing else
+holds it back, because the last pass never blends and no boundary load can come before tone 0 of the next
+window, which waits for this word. With the word in the SRAM by then, the powers are ready at least seven
+frames before the decision that a back-to-back start needs.
+
+The read of the next window's RB 0 (chip enable with read at address {0, slot, RB 0}) is the first read of
+that address after the loader's write, and it comes exactly at the later of the edges W + 2 and F:
+
+- W is the edge at which the loader writes the word, b + 1 in the table above, or later if a sequencer
+  access held the port;
+- F is the edge that ends cycle 5 of the frame after the current window's last boundary load frame. When
+  no window runs, F has passed and the read comes at W + 2.
+
+For example, a word written at the edge that ends cycle 10 of the frame that loads the current window's
+tone 191 is read at the edge that ends cycle 12 of that frame.
 
 The later words follow RB 0 on the link at least five cycles apart (four rows and the cycle in which the
 loader's word register is written), so the window's last channel beat comes at least 75 cycles after b.
