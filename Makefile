@@ -306,7 +306,8 @@ early: $(BUILD_DIR)/global.odb
 CI_FRONT_JOBS ?= 4
 CI_EARLY_JOBS ?= 4
 SHORT_STEPS := model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault \
-               late-window late-window-fault norm-unit norm-unit-fault blend-unit blend-unit-fault
+               late-window late-window-fault norm-unit norm-unit-fault blend-unit blend-unit-fault \
+               late-window-prefetch late-window-prefetch-fault
 PLACED_STEPS := early check-floorplan check-floorplan-fault check-floorplan-spare-fault
 CI_STEPS := front $(SHORT_STEPS) global $(PLACED_STEPS)
 
@@ -329,6 +330,8 @@ ci-step-norm-unit: | ci-step-late-window-fault
 ci-step-norm-unit-fault: | ci-step-norm-unit
 ci-step-blend-unit: | ci-step-norm-unit-fault
 ci-step-blend-unit-fault: | ci-step-blend-unit
+ci-step-late-window-prefetch: | ci-step-blend-unit-fault
+ci-step-late-window-prefetch-fault: | ci-step-late-window-prefetch
 
 $(addprefix ci-step-,$(PLACED_STEPS)): | ci-step-global
 
@@ -381,7 +384,8 @@ SIGNOFF_GROUPS := signoff-run \
                   clock-report,clock-report-fault \
                   scan-shift,scan-shift-fault,scan-shift-spare-fault \
                   check-final,reset-x,reset-x-fault,feed-points-check \
-                  late-window,late-window-fault,late-window-revision,late-window-revision-fault
+                  late-window,late-window-fault,late-window-revision,late-window-revision-fault \
+                  late-window-prefetch,late-window-prefetch-fault
 SIGNOFF_LAST := views views-fault metal-signoff-run metal-scan-shift metal-check-final metal-clock-report metal-views
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.

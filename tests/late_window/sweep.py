@@ -13,18 +13,22 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 CLOCK_GATE_MODEL = "tests/reset_x/ICGx1_ASAP7_75t_L.v"
 TONE_LINK_PATCH = ROOT / "tests" / "late_window" / "tone_link_bench.patch"
+PREFETCH_CHECK = "tests/late_window/prefetch_check.sv"
 CASES = ["pass1", "late_window_pass1", "workload", "late_window_pass2", "pass3", "late_window_pass3", "pass4"]
-LINKS = {"channel": "C", "tone": "T"}
+LINKS = {"channel": "C", "tone": "T", "rb0": "b"}
+HELD = {"channel": "last channel beat", "tone": "last tone beat", "rb0": "RB 0 fourth row"}
 FIRST_BEAT = -150
 LAST_BEAT = 52
 BUILD_JOBS = 4
 RUN_SECONDS = 120
 
-FIGURES = re.compile(r"^late window: held (channel|tone) beat (-?\d+), gap (-?\d+), latency (-?\d+), rule \((a|b)\) "
+FIGURES = re.compile(r"^late window: held (channel|tone|rb0) beat (-?\d+), gap (-?\d+), latency (-?\d+), rule \((a|b)\) "
                      r"gap (-?\d+) latency (-?\d+), channel beat (-?\d+), tone beat (-?\d+) "
                      r"\(edges C (\d+), T (\d+), R (\d+), N (\d+)\)")
 FIGURE_NAMES = ["link", "beat", "gap", "latency", "rule", "rule_gap", "rule_latency", "channel", "tone",
                 "channel_edge", "tone_edge", "reference_edge", "next_edge"]
+PREFETCH_READ = re.compile(r"^prefetch check: slot (\d) RB 0 read at edge (\d+), write at (\d+) in frame cycle (\w+), "
+                           r"staging register free from (\d+), set by the (write|last boundary load)$")
 
 
 class Report:
@@ -75,15 +79,17 @@ def prepare(out, patches, report):
 
 
 # BUILD
-def build(out, source, report):
+def build(out, source, report, jobs, prefetch_check):
     design = json.loads((source / "design.json").read_text())
     bench = design["bench"]
     models = sorted(str(path.relative_to(source)) for path in (source / "tb" / "models").glob("*.v"))
-    command = ["verilator", "--binary", "--timing", "-j", str(BUILD_JOBS), "-Wno-fatal",
+    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "-Wno-fatal",
                "--top-module", bench["top"], "--timescale", bench.get("timescale", "1ns/1ps"),
                "--Mdir", str(out / "obj"), "-o", "pic_tb"]
     command += [f"-I{folder}" for folder in design.get("inc", []) + bench.get("inc", [])]
     command += models + [CLOCK_GATE_MODEL] + design["files"] + bench["files"]
+    if prefetch_check:
+        command.append(PREFETCH_CHECK)
     shutil.rmtree(out / "obj", ignore_errors=True)
     start = time.time()
     try:
@@ -102,7 +108,7 @@ def build(out, source, report):
 
 # RUNS
 def simulate(job):
-    binary, source, log, case, link, beat, period, leads = job
+    binary, source, log, case, link, beat, period, leads, prefetch_check = job
     command = [str(binary), "+test=late_window", f"+case={case}", f"+link={link}", f"+beat={beat}",
                f"+period_ns={period}"]
     try:
@@ -114,13 +120,14 @@ def simulate(job):
         text = output.decode(errors="replace") if isinstance(output, bytes) else output
         status = "time-out"
     log.write_text(text)
-    return judge(text, status, link, leads)
+    return judge(text, status, link, leads, prefetch_check)
 
 
 class Outcome:
-    def __init__(self, figures, verdict):
+    def __init__(self, figures, verdict, reads=None):
         self.figures = figures
         self.verdict = verdict
+        self.reads = reads or []
         self.passed = verdict.endswith("holds")
 
 
@@ -134,10 +141,13 @@ def rule_gap(figures, leads):
 
 
 # The sweep works the rule out again from the edges that the bench printed, so a bench that was built
-# with another rule than the one asked for fails every run.
-def judge(text, status, link, leads):
+# with another rule than the one asked for fails every run. With the prefetch check a run also needs the
+# checked prefetch reads of RB 0 of both windows.
+def judge(text, status, link, leads, prefetch_check=False):
     lines = text.splitlines()
     figures = None
+    reads = [match.groups() for match in map(PREFETCH_READ.match, lines) if match]
+    prefetch_failures = [line for line in lines if line.startswith("prefetch check: FAIL")]
     for line in lines:
         match = FIGURES.match(line)
         if match:
@@ -148,6 +158,8 @@ def judge(text, status, link, leads):
     passed = [line for line in lines if line.strip() == "BENCH PASS"]
     if status == "time-out":
         return Outcome(figures, "time-out")
+    if prefetch_failures:
+        return Outcome(figures, prefetch_failures[0].split(": ", 1)[-1], reads)
     if figures and figures["link"] != link:
         return Outcome(figures, f"the bench held the {figures['link']} link")
     if figures and figures["rule_gap"] != rule_gap(figures, leads):
@@ -167,7 +179,9 @@ def judge(text, status, link, leads):
         return Outcome(figures, "no figures")
     if figures["next_edge"] - figures["reference_edge"] != rule_gap(figures, leads):
         return Outcome(figures, f"rule ({figures['rule']}) broken")
-    return Outcome(figures, f"rule ({figures['rule']}) holds")
+    if prefetch_check and [read[0] for read in reads] != ["0", "1"]:
+        return Outcome(figures, f"prefetch check: {len(reads)} reads of RB 0 checked, not one for each window", reads)
+    return Outcome(figures, f"rule ({figures['rule']}) holds", reads)
 
 
 def case_passes(source, case):
@@ -179,12 +193,59 @@ def case_passes(source, case):
         return "unknown"
 
 
+# SIGN-OFF BENCH RUNS
+# The sign-off bench's own runs on the same build, so that the prefetch check also meets window starts
+# after drains, stalls and resets, where the staging register's release sets the read.
+def bench_run(job):
+    binary, source, log, arguments = job
+    try:
+        result = subprocess.run([str(binary)] + arguments.split(), cwd=source, capture_output=True, text=True,
+                                timeout=RUN_SECONDS)
+        text = result.stdout + result.stderr
+        status = result.returncode
+    except subprocess.TimeoutExpired:
+        text = ""
+        status = "time-out"
+    log.write_text(text)
+    lines = text.splitlines()
+    reads = [match.groups() for match in map(PREFETCH_READ.match, lines) if match]
+    failures = [line for line in lines if line.startswith(("prefetch check: FAIL", "BENCH FAIL"))]
+    if status == "time-out":
+        return "time-out"
+    if failures:
+        return failures[0]
+    if status != 0:
+        return f"exit status {status}"
+    if "BENCH PASS" not in (line.strip() for line in lines):
+        return "no verdict"
+    if not reads:
+        return "no read of a next window's RB 0 checked"
+    by_write = sum(1 for read in reads if read[5] == "write")
+    return (f"BENCH PASS, {len(reads)} reads of a next window's RB 0 checked, {by_write} set by the write and "
+            f"{len(reads) - by_write} by the last boundary load")
+
+
+def bench_runs(binary, source, out, report, jobs):
+    runs = json.loads((source / "design.json").read_text())["bench"]["plusargs"]
+    folder = out / "logs" / "bench"
+    folder.mkdir(parents=True, exist_ok=True)
+    work = [(binary, source, folder / f"run_{index}.log", arguments) for index, arguments in enumerate(runs)]
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        verdicts = list(pool.map(bench_run, work))
+    report.line()
+    for arguments, verdict in zip(runs, verdicts):
+        report.line(f"bench {arguments}: {verdict}")
+    failed = sum(1 for verdict in verdicts if not verdict.startswith("BENCH PASS"))
+    report.line(f"bench: {len(runs) - failed} of {len(runs)} sign-off bench runs pass with the prefetch check")
+    return failed
+
+
 # TABLES
 def tabulate(report, source, case, link, beats, results, leads):
     symbol = LINKS[link]
     name = f"{case} {link}"
     report.line()
-    report.line(f"{name}: pass count {case_passes(source, case)}, window 1's last {link} beat {symbol} at R {beats[0]:+d} "
+    report.line(f"{name}: pass count {case_passes(source, case)}, window 1's {HELD[link]} {symbol} at R {beats[0]:+d} "
                 f"to R {beats[-1]:+d}, R the first result beat of window 0's last tone")
     report.line(f"{symbol + ' - R':>6} {'gap':>5} {'latency':>8} {'rule gap':>9} {'rule latency':>13}  verdict")
     outcomes = [results[(case, link, beat)] for beat in beats]
@@ -223,9 +284,32 @@ def tabulate(report, source, case, link, beats, results, leads):
             break
         edge = beat
     found = "none in the sweep" if edge is None else from_reference(edge)
-    report.line(f"edge: {name} back to back up to {symbol} = {found}, the rule's edge {symbol} = {from_reference(-leads[link])}")
+    if link in leads:
+        report.line(f"edge: {name} back to back up to {symbol} = {found}, the rule's edge {symbol} = {from_reference(-leads[link])}")
+    else:
+        report.line(f"edge: {name} back to back up to {symbol} = {found}")
+    prefetch_summary(report, name, beats, outcomes)
     return {"case": case, "link": link, "passes": case_passes(source, case), "points": len(beats), "failed": failed,
             "edge": edge}
+
+
+# window 1's RB 0 read, by the term of the rule that set its edge
+def prefetch_summary(report, name, beats, outcomes):
+    by_write = {}
+    by_boundary = []
+    for beat, outcome in zip(beats, outcomes):
+        for slot, read, write, cycle, free, cause in outcome.reads[1:2]:
+            if cause == "write":
+                by_write.setdefault(cycle, []).append(beat)
+            else:
+                by_boundary.append(beat)
+    if not by_write and not by_boundary:
+        return
+    cycles = sorted(by_write, key=lambda cycle: int(cycle) if cycle.isdigit() else 99)
+    counts = ", ".join(f"{cycle} ({len(by_write[cycle])})" for cycle in cycles) or "none"
+    report.line(f"prefetch: {name} window 1's RB 0 read set by the write at {sum(map(len, by_write.values()))} beats, "
+                f"written in frame cycles {counts}; set by the last boundary load at {len(by_boundary)} beats"
+                f"{f' ({spans(by_boundary)})' if by_boundary else ''}")
 
 
 def from_reference(offset):
@@ -237,8 +321,9 @@ def summarize(report, rows, leads):
     report.line(f"{'pass count':>10}  {'case':<18} {'link':<8} {'points':>6} {'kept':>5}  {'edge':<8} rule edge")
     for row in sorted(rows, key=lambda row: (row["link"], str(row["passes"]), row["case"])):
         edge = "none" if row["edge"] is None else from_reference(row["edge"])
+        rule_edge = from_reference(-leads[row["link"]]) if row["link"] in leads else "-"
         report.line(f"{row['passes']:>10}  {row['case']:<18} {row['link']:<8} {row['points']:>6} "
-                    f"{row['points'] - len(row['failed']):>5}  {edge:<8} {from_reference(-leads[row['link']])}")
+                    f"{row['points'] - len(row['failed']):>5}  {edge:<8} {rule_edge}")
 
 
 def span(values):
@@ -264,6 +349,11 @@ def main():
     parser.add_argument("--channel-lead", type=int, default=27, help="latest C - R for back to back, negated")
     parser.add_argument("--tone-lead", type=int, default=28, help="latest T - R for back to back, negated")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--build-jobs", type=int, default=BUILD_JOBS)
+    parser.add_argument("--prefetch-check", action="store_true",
+                        help="compile the check of the next window's RB 0 prefetch beside the bench")
+    parser.add_argument("--bench-runs", action="store_true",
+                        help="with --prefetch-check, also run the sign-off bench's runs on the same build")
     parser.add_argument("--first", type=int, default=FIRST_BEAT)
     parser.add_argument("--last", type=int, default=LAST_BEAT)
     parser.add_argument("--case", action="append", dest="cases")
@@ -285,7 +375,7 @@ def main():
     # A build that fails leaves every run failed.
     patches = [TONE_LINK_PATCH] + [patch.resolve() for patch in arguments.patch]
     source = prepare(out, patches, report)
-    binary, period = build(out, source, report) if source else (None, None)
+    binary, period = build(out, source, report, arguments.build_jobs, arguments.prefetch_check) if source else (None, None)
     if binary is None:
         report.line(f"late_window: FAIL ({total} of {total} runs break the rule)")
         return 1
@@ -296,7 +386,8 @@ def main():
             folder = out / "logs" / link / case
             folder.mkdir(parents=True, exist_ok=True)
             for beat in beats:
-                jobs.append((binary, source, folder / f"beat_{beat}.log", case, link, beat, period, leads))
+                jobs.append((binary, source, folder / f"beat_{beat}.log", case, link, beat, period, leads,
+                             arguments.prefetch_check))
     sweep_start = time.time()
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         outcomes = list(pool.map(simulate, jobs))
@@ -306,10 +397,16 @@ def main():
     rows = [tabulate(report, source, case, link, beats, results, leads) for link in links for case in cases]
     failed = sum(len(row["failed"]) for row in rows)
     summarize(report, rows, leads)
+    bench_failed = 0
+    if arguments.prefetch_check and arguments.bench_runs:
+        bench_failed = bench_runs(binary, source, out, report, arguments.jobs)
     report.line()
     report.line(f"total {time.time() - start:.0f} s, logs in {out / 'logs'}")
+    if bench_failed:
+        report.line(f"late_window: FAIL ({bench_failed} sign-off bench runs fail with the prefetch check)")
     if failed:
         report.line(f"late_window: FAIL ({failed} of {total} runs break the rule)")
+    if failed or bench_failed:
         return 1
     report.line("late_window: PASS")
     return 0
