@@ -255,7 +255,8 @@ mutant-proofs-reest-fault:
 # cycle 11, by the re-estimation clock enable and by the prefetch's blend_coming. The gate step proves
 # the design with only the enable's read inverted equal to the original. Its first step proves on the
 # original alone that re-estimation is quiet whenever either enable is low. The two steps take about 25
-# minutes, so they stay out of CI. The prefetch step is not proved (runs/r34).
+# minutes, so they stay out of CI. The prefetch step is not proved, but the bench check of
+# late-window-prefetch-fault catches it (runs/r34).
 SEQ96_DIFFER := $(filter-out seq.next_q,$(REEST_DIFFER))
 SEQ96_PROOF := --blocks config_sync,seq,reest_gate,reest --differ $(call list,$(SEQ96_DIFFER)) \
   --share $(call list,$(REEST_SHARED)) --qualify blend_entry=blend_entry_valid,blend_entry_index=blend_entry_valid \

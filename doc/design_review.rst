@@ -13,8 +13,9 @@ sections of the specification alone, once for ordinary operation, once at limits
 and once against the budgets (R34 to R44). The spare cells and the metal revision of release 1.3 had
 seven findings before the base's flow run (R45 to R51), and the changed sections of the specification
 and the interface specification were then reviewed from the requirements alone, once at limits, errors
-and mode changes and once against the budgets (R52 to R63). The last
-column names a test only once it exists; its status is in the README and in ``runs/``.
+and mode changes and once against the budgets (R52 to R63). R64 came from the mutant check of release
+1.2, not from a review of the plan. The last column names a test only once it exists; its status is in
+the README and in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -441,6 +442,17 @@ column names a test only once it exists; its status is in the README and in ``ru
      - low
      - Stated under Limits.
      - none needed
+   * - R64
+     - Mutant 96 inverts the compute tone's blend bit in cycle 11. When the loader writes the next window's
+       RB 0 in cycle 10 of the frame that loads the current window's tone 191 (fourth row at R - 27), the
+       mutant reads it one edge later than the original. No port shows it, and the prefetch step of its
+       proof did not decide, so the delay had neither a proof nor a test.
+     - low
+     - The specification (section Window start) gives the read's edge exactly, at the later of two edges
+       after the loader's write and cycle 5 of the frame after the last boundary load, and a bench check
+       holds the read to it. The sign-off's mutant count is unchanged, because its bench has no such case.
+     - ``make late-window-prefetch`` (the original keeps the edge) and ``make late-window-prefetch-fault``
+       (mutant 96 must fail the check at R - 27 alone), R34 in ``runs/``
 
 The review of the ECO worked these cases through and found them safe:
 

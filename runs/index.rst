@@ -426,4 +426,4 @@ stops the flow), r18 (a shorter logic goal for ABC), r19 (carry-select adders), 
 release database), r26 (run R, the release run of 1.1), r27 (where the area of 1.2 goes, by unit and resource),
 r28 (hold cells cut at their causes, trials on run R's placement), r29 (the outline rule of 1.2), r30 and r31 (the reworked
 re-estimation and normalization), r32 (run S), r33 (the port skew at its cause, the ECO route in sessions of its own, runs V and W), r37 (runs AA and AB, the base of 1.3),
-r34 (the surviving mutants of 1.2 and the blend unit bench), r36 (the metal revision of 1.3: dry runs, a spare flop trial and the revision on run AA).
+r34 (the surviving mutants of 1.2, the blend unit bench and the bench check of the prefetch edge that catches mutant 96), r36 (the metal revision of 1.3: dry runs, a spare flop trial and the revision on run AA).

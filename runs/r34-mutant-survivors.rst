@@ -68,8 +68,8 @@ The draw on 1.2 keeps the numbers of the release, so the ID revision field moved
        (``norm_noise_capture.sv``)
    * - 96
      - ``rtl/pic_seq.sv:258``, ``seq.next_q[28]`` (``compute_tone.blend``) inverted
-     - the re-estimation gate's part proved, the prefetch's part neither proved nor caught; stays a
-       survivor (below)
+     - the re-estimation gate's part proved, the prefetch's part not proved but caught by the bench check
+       of the prefetch edge in a sweep of its own; stays a survivor of the sign-off's draw (below)
    * - 102
      - ``rtl/pic_seq.sv:258``, ``seq.next_q[13]`` (``load_blend``) inverted
      - proved on ``config_sync``, ``seq``, ``reest_gate`` and ``reest`` of 1.2 in two steps
@@ -191,6 +191,77 @@ The miter of G against the mutant was not written. It needs, beyond the tools of
 
 96 stays a survivor. No bounded check was run, for the reason above.
 
+Mutant 96 against the prefetch edge
+-----------------------------------
+
+Instead of the prefetch step's proof, the specification now gives the edge of the read that the mutant
+moves (section Window start). The next window's RB 0 is read (chip enable with read at {0, slot, RB 0})
+as the first read of that address after the loader's write, exactly at the later of W + 2 and F. W is the
+loader's write and F the edge that ends cycle 5 of the frame after the current window's last boundary load
+frame. Both terms come from the steps that the specification already had: the RB 0 path from b + 1 to
+b + 3, and the H and p writes of a boundary frame up to cycle 17. The RTL in ``rtl/`` keeps the rule in
+every run below.
+
+``tests/late_window/prefetch_check.sv`` is bound into ``pic`` beside the bench. It watches the channel
+SRAM's chip enable, write enable and address, and finds the load frame of tone 180 by the tone SRAM's read
+together with ``tone_load``, which the specification puts in frame cycle 1. The active pass count tells it
+which tone 180 is the window's last boundary load. It fails when the next window's RB 0 is read before
+the staging register is free or before the loader wrote it, at any edge other than the rule's, or not at
+the rule's edge. It prints every read that it checked with the term that set its edge. Blend write-backs
+go to the running window's slot, so a write to the next window's RB 0 address is always the loader's.
+
+The stimulus had to be new. The late-window bench holds only window 1's last channel beat, so RB 0 is
+written during window 0's first frames and F sets the read. Of the sign-off bench's runs only
+``late_decoder`` holds window 1's words, and only until RBs of window 0's blend pass, long before the last
+pass. ``tests/late_window/rb0_link_bench.patch`` adds ``+link=rb0`` to the sweep's
+copy of the bench, which holds the fourth row of window 1's RB 0 to the edge b = R + N, with R the first
+result beat of window 0's last tone, while the later rows follow as soon as they can be taken. At
+b = R - 27 the loader writes the word in cycle 10 of the frame that loads tone 191, which is the case of
+the mutant. ``make late-window-prefetch`` sweeps b from R - 40 to R - 14 at pass counts 1 to 3, which puts
+the write in every frame cycle at least twice, and then runs the sign-off bench's 12 runs on the same
+build with the check. ``make late-window-prefetch-fault`` runs the sweep on a copy with
+``tests/mutants/seq_next_bit28.patch`` and must fail on the check at b = R - 27 alone in each case. Both
+are in CI's short steps, after ``blend-unit-fault``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command (at ``e8416d9``, ``LATE_WINDOW_JOBS=2 LATE_WINDOW_BUILD_JOBS=2``)
+     - result
+   * - ``make late-window-prefetch``
+     - PASS. 81 of 81 sweep runs keep the edge and the late-window rule, every read set by the write, in
+       frame cycles 0 to 12 (two runs each, three in cycle 10). The 12 sign-off bench runs pass with 2 to
+       5 reads checked each, 37 in all, 22 of them set by the last boundary load. 68 s (build 53 s, sweep 11 s)
+   * - ``make late-window-prefetch-fault``
+     - the mutant fails at b = R - 27 in each of the three cases and nowhere else (78 of 81 runs pass),
+       as it must. 67 s (build 55 s)
+   * - the same sweep from b = R - 180 to R + 20, by hand, on the RTL and on the mutant
+     - RTL: 603 of 603 runs pass. F sets the read up to b = R - 165 and the write from R - 164 on, and
+       window 1 goes back to back up to b = R - 102 (134 s). Mutant: fails at b = R - 27 alone in each
+       case (118 s)
+   * - the sign-off bench's 12 runs on the mutant's build, by hand
+     - all pass with the check, because none reaches the case
+   * - ``make late-window``, ``late-window-fault`` with CI's cases, after the sweep's changes
+     - PASS (134 s), and release 1.0's RTL fails 351 of 609 runs, as it must (125 s)
+   * - ``signoff run signoff/pic.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/front``
+       at ``e8416d9``
+     - the same mutant figures as above, 93.3% and 85.0%, survivors 0, 28, 92, 96 and 102 (mutants in
+       282 s)
+
+The mutant's lines in the fault run, one for each case:
+
+.. code-block:: text
+
+   late_window_pass1 rb0: beat -27 failed without a rule verdict: FAIL at edge 3077: slot 1 RB 0 not read at edge 3077, the rule's edge (write at 3075 in frame cycle 10, staging register free from 2940)
+   late_window_pass2 rb0: beat -27 failed without a rule verdict: FAIL at edge 5573: slot 1 RB 0 not read at edge 5573, the rule's edge (write at 5571 in frame cycle 10, staging register free from 5436)
+   late_window_pass3 rb0: beat -27 failed without a rule verdict: FAIL at edge 8069: slot 1 RB 0 not read at edge 8069, the rule's edge (write at 8067 in frame cycle 10, staging register free from 7932)
+   mutant 96 fails the prefetch check at b = R - 27 alone, as it must
+
+96 is now caught, but only by this check. The sign-off's bench is the locked bench alone, which never
+reaches the case, so the command's draw still lists 96 as a survivor and its figures do not change. The
+check stops the run at the rule's edge, so the mutant's own read one edge later was not seen in these
+runs. It was read from the RTL above.
+
 Blend unit bench
 ----------------
 
@@ -237,7 +308,12 @@ The two unit benches now share ``scripts/run_unit_bench.sh`` (``norm`` or ``blen
 Not checked
 -----------
 
-- Mutant 96's prefetch step, as above.
+- Mutant 96's prefetch step, as above. The bench check catches the mutant but proves nothing for other
+  stimulus.
+- The check covers the read of the next window's RB 0 only, not the prefetches within a window or the
+  blend's read and write-back. None of the 81 sweep runs had a loader write held by a sequencer access.
+  The bench's ``late_decoder`` run has such waits, but nothing shows whether one of them was the write
+  of a next window's RB 0, so W later than b + 1 is not known to be exercised.
 - The proofs start from zero in the registers without a reset and take the other inputs of their units
   free, as in r15. The proofs of 92 and 102 and their faults stay out of CI for time; CI still runs the
   proof of 28 and its fault.
