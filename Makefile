@@ -262,7 +262,8 @@ mutant-proofs-reest-fault:
 # cycle 11, by the re-estimation clock enable and by the prefetch's blend_coming. The gate step proves
 # the design with only the enable's read inverted equal to the original. Its first step proves on the
 # original alone that re-estimation is quiet whenever either enable is low. The two steps take about 25
-# minutes, so they stay out of CI. The prefetch step is not proved (runs/r34).
+# minutes, so they stay out of CI. The prefetch step is not proved, but the bench check of
+# late-window-prefetch-fault catches it (runs/r34).
 SEQ96_DIFFER := $(filter-out seq.next_q,$(REEST_DIFFER))
 SEQ96_PROOF := --blocks config_sync,seq,reest_gate,reest --differ $(call list,$(SEQ96_DIFFER)) \
   --share $(call list,$(REEST_SHARED)) --qualify blend_entry=blend_entry_valid,blend_entry_index=blend_entry_valid \
@@ -313,7 +314,8 @@ early: $(BUILD_DIR)/global.odb
 CI_FRONT_JOBS ?= 4
 CI_EARLY_JOBS ?= 4
 SHORT_STEPS := model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault \
-               late-window late-window-fault norm-unit norm-unit-fault blend-unit blend-unit-fault
+               late-window late-window-fault norm-unit norm-unit-fault blend-unit blend-unit-fault \
+               late-window-prefetch late-window-prefetch-fault
 PLACED_STEPS := early check-floorplan check-floorplan-fault check-floorplan-spare-fault check-floorplan-tie-fault
 CI_STEPS := front $(SHORT_STEPS) global $(PLACED_STEPS)
 
@@ -336,6 +338,8 @@ ci-step-norm-unit: | ci-step-late-window-fault
 ci-step-norm-unit-fault: | ci-step-norm-unit
 ci-step-blend-unit: | ci-step-norm-unit-fault
 ci-step-blend-unit-fault: | ci-step-blend-unit
+ci-step-late-window-prefetch: | ci-step-blend-unit-fault
+ci-step-late-window-prefetch-fault: | ci-step-late-window-prefetch
 
 $(addprefix ci-step-,$(PLACED_STEPS)): | ci-step-global
 
@@ -388,7 +392,8 @@ SIGNOFF_GROUPS := signoff-run \
                   clock-report,clock-report-fault \
                   scan-shift,scan-shift-fault,scan-shift-spare-fault \
                   check-final,reset-x,reset-x-fault,feed-points-check \
-                  late-window,late-window-fault,late-window-revision,late-window-revision-fault
+                  late-window,late-window-fault,late-window-revision,late-window-revision-fault \
+                  late-window-prefetch,late-window-prefetch-fault
 SIGNOFF_LAST := views views-fault metal-signoff-run metal-scan-shift metal-check-final metal-clock-report metal-views
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
