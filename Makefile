@@ -306,7 +306,7 @@ early: $(BUILD_DIR)/global.odb
 CI_FRONT_JOBS ?= 4
 CI_EARLY_JOBS ?= 4
 SHORT_STEPS := model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault \
-               late-window late-window-fault norm-unit norm-unit-fault blend-unit blend-unit-fault
+               late-window late-window-fault norm-unit norm-unit-fault blend-unit blend-unit-fault metal-clock-fault
 PLACED_STEPS := early check-floorplan check-floorplan-fault check-floorplan-spare-fault
 CI_STEPS := front $(SHORT_STEPS) global $(PLACED_STEPS)
 
@@ -329,6 +329,7 @@ ci-step-norm-unit: | ci-step-late-window-fault
 ci-step-norm-unit-fault: | ci-step-norm-unit
 ci-step-blend-unit: | ci-step-norm-unit-fault
 ci-step-blend-unit-fault: | ci-step-blend-unit
+ci-step-metal-clock-fault: | ci-step-blend-unit-fault
 
 $(addprefix ci-step-,$(PLACED_STEPS)): | ci-step-global
 

@@ -637,6 +637,25 @@ def match_gates(old_sinks, new_sinks, old_gates, new_gates):
     return old_names, new_names
 
 
+# CLOCK OF A NEW REGISTER
+# The clock port and the clock gate (by its name in the base netlist, none when free-running) that a new
+# register needs. A spare flop samples on the rising edge, so an inverted clock or one from logic fails.
+def register_clock(netlist, gate_names, name):
+    kind, pins = netlist.instances[name]
+    if 'CLK' not in pins:
+        raise SystemExit(f'new register {name} has no clock pin')
+    source, origin, inverted = netlist.clock_source(pins['CLK'])
+    gate = ''
+    if source == 'gate':
+        gate = gate_names[origin]
+        source, origin, more = netlist.clock_source(netlist.instances[origin][1]['CLK'])
+        inverted ^= more
+    if source != 'port' or inverted:
+        raise SystemExit(f'new register {name} is clocked from {source} {origin}'
+                         + (' inverted' if inverted else '') + ', which no spare flop can take')
+    return {'port': origin, 'gate': gate}
+
+
 # BASE DATABASE
 # The cells of the base's database by name, without the escapes that it puts before brackets, with their
 # masters and centres (written by eco/metal_cells.tcl).
@@ -885,7 +904,7 @@ def main():
         if instance in new.macros or not kind.startswith('DFFHQN'):
             raise SystemExit(f'new register {instance} is a {kind}, which no spare flop replaces')
         label = f'o{len(outputs):05d}'
-        flops.append({'name': instance, 'output': label})
+        flops.append({'name': instance, 'output': label, 'clock': register_clock(new, new_names, instance)})
         outputs.append((label, pins['D']))
 
     inputs = {}
@@ -896,7 +915,7 @@ def main():
                               '.outputs ' + ' '.join(label for label, _ in outputs)] + network + ['.end']) + '\n')
     plan = {'changed_registers': [old_by_key[k] for k in changed_registers], 'targets': targets, 'flops': flops,
             'leaves': {label: reference(key) for key, label in inputs.items()}, 'id_moves': id_moves,
-            'removed_registers': [old_by_key[k] for k in removed]}
+            'removed_registers': [old_by_key[k] for k in removed], 'clock_gates': sorted(old_gates)}
     with open(arguments.patch.rsplit('.', 1)[0] + '.json', 'w') as file:
         json.dump(plan, file, indent=1)
         file.write('\n')

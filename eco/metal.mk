@@ -1,4 +1,4 @@
-.PHONY: metal-source metal-synth metal-plan metal-eco metal-dry-runs metal-trial
+.PHONY: metal-source metal-synth metal-plan metal-eco metal-dry-runs metal-trial metal-clock-fault
 
 # METAL REVISION
 # The patches in eco/ change a copy of the sources. The copy is synthesized with the release's script, the
@@ -13,6 +13,10 @@ METAL_PATCHES ?= $(sort $(wildcard eco/*.patch))
 METAL_SOURCES = $(shell find rtl tb tests model -type f ! -name '*.pyc' | sort) design.json
 METAL_LIBERTY = $(shell echo 'source flow/setup.tcl; puts [concat [kit_libs SS [lindex $$vt_flavours 0]] [macro_libs]]' | tclsh)
 METAL_REACH ?= 48
+# A spare flop whose clock pin moves takes a leaf buffer within 15 um. In run AA 99% of the registers sit
+# within 9.4 um of their leaf buffer and the tree stage moves a leaf buffer that lies 20 um from its
+# registers, so the moved pin's wire stays within the base's own leaf wires (runs/r36).
+METAL_CLOCK_REACH ?= 15
 METAL_ROUTE_THREADS ?= 4
 metal_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)/design.json 2>/dev/null)
 metal_run = mkdir -p $(1)/logs && $(2) > $(1)/logs/$(3).log 2>&1 || { tail -40 $(1)/logs/$(3).log; exit 1; }
@@ -20,7 +24,7 @@ metal_run = mkdir -p $(1)/logs && $(2) > $(1)/logs/$(3).log 2>&1 || { tail -40 $
 # CELLS OF A DATABASE
 $(METAL_DIR)/base_cells.csv: $(METAL_BASE_DB) eco/metal_cells.tcl eco/metal_procs.tcl
 	mkdir -p $(@D)
-	$(call metal_run,$(METAL_DIR),METAL_CELLS_DB=$< METAL_CELLS_CSV=$@ METAL_TAPS_CSV=$(@D)/base_taps.csv \
+	$(call metal_run,$(METAL_DIR),METAL_CELLS_DB=$< METAL_CELLS_CSV=$@ METAL_TAPS_CSV=$(@D)/base_taps.csv METAL_CLOCKS_CSV=$(@D)/base_clocks.csv \
 	  $(OPENROAD) eco/metal_cells.tcl,cells)
 
 # PATCHED SOURCES AND THEIR SYNTHESIS
@@ -70,7 +74,7 @@ $(1)/patch.blif: $(2) $(3) $(4) eco/cones.py
 
 $(1)/plan.tcl: $(1)/patch.blif $$(METAL_SPARES) $(4) eco/spares.py
 	python3 eco/spares.py --liberty $$(METAL_LIBERTY) --patch $(1)/patch.blif --spares $$(METAL_SPARES) --cells $(4) \
-	  --taps $$(dir $(4))base_taps.csv \
+	  --taps $$(dir $(4))base_taps.csv --clocks $$(dir $(4))base_clocks.csv --clock-reach $$(METAL_CLOCK_REACH) \
 	  --reach $$(METAL_REACH) --work $(1)/work --log $(1)/assignment.csv --table $(1)/table.txt --plan $$@
 endef
 
@@ -125,7 +129,7 @@ metal-eco: $(METAL_PIC)/final.gds $(METAL_PIC)/reports/start_timing.txt $(METAL_
 METAL_DRY_DB ?= $(METAL_BASE_DB)
 $(METAL_DRY)/base_cells.csv: $(METAL_DRY_DB) eco/metal_cells.tcl eco/metal_procs.tcl
 	mkdir -p $(@D)
-	$(call metal_run,$(METAL_DRY),METAL_CELLS_DB=$< METAL_CELLS_CSV=$@ METAL_TAPS_CSV=$(@D)/base_taps.csv \
+	$(call metal_run,$(METAL_DRY),METAL_CELLS_DB=$< METAL_CELLS_CSV=$@ METAL_TAPS_CSV=$(@D)/base_taps.csv METAL_CLOCKS_CSV=$(@D)/base_clocks.csv \
 	  $(OPENROAD) eco/metal_cells.tcl,cells)
 
 $(eval $(call metal_plan,$(METAL_DRY)/tone,$(METAL_BASE)/synth.v,$(METAL_DRY)/tone/synth/synth.v,$(METAL_DRY)/base_cells.csv,old))
@@ -143,11 +147,29 @@ metal-dry-runs: $(addsuffix /plan.tcl,$(addprefix $(METAL_DRY)/,tone window id))
 	  grep -q '^spares used 0 ' $(METAL_DRY)/id/table.txt && \
 	  echo "dry runs: PASS (the ID change moves two pins and copies no cone)"
 
-# TRIAL OF A SPARE FLOP
-# One register more on the idle status path takes a spare flop, whose clock and scan connections stay as
-# the base made them. The trial is laid out like the revision, from the same base database.
+# CLOCK FAULT
+# A new register below a clock gate, with a free pclk spare flop beside the gate's leaf and the only free
+# clk spare flop within reach 38 um or more from every leaf of that gate. The mapper must refuse both. It reads
+# the case's own tables, so no database is needed.
+METAL_CLOCK_CASE := tests/cases/metal_clock_fault
+metal-clock-fault:
+	@mkdir -p build/metal_clock_fault; \
+	  python3 eco/spares.py --liberty $(METAL_LIBERTY) --patch $(METAL_CLOCK_CASE)/patch.blif \
+	  --spares $(METAL_CLOCK_CASE)/spares.csv --cells $(METAL_CLOCK_CASE)/cells.csv --taps $(METAL_CLOCK_CASE)/taps.csv \
+	  --clocks $(METAL_CLOCK_CASE)/clocks.csv --clock-reach $(METAL_CLOCK_REACH) --reach $(METAL_REACH) \
+	  --work build/metal_clock_fault --plan build/metal_clock_fault/plan.tcl > build/metal_clock_fault/spares.log 2>&1; \
+	  status=$$?; cat build/metal_clock_fault/spares.log; \
+	  [ $$status -eq 1 ] && [ ! -e build/metal_clock_fault/plan.tcl ] && \
+	  grep -q '^no free spare flop for apb.status_delayed_q on clk below gate _070001_: ' build/metal_clock_fault/spares.log && \
+	  echo "metal clock fault: the mapper refuses a register that no spare flop of its clock can reach, as it must"
+
+# TRIAL OF A SPARE FLOP, A SPARE TIE AND AN ID BIT
+# One register more on the idle status path takes a spare flop on its own clock, a clear of the
+# configuration acknowledge in shift takes a spare tie, and the ID change moves two pins. The trial is
+# laid out like the revision, from the same base database.
 METAL_TRIAL := build/metal_trial
-$(eval $(call metal_variant,$(METAL_TRIAL),eco/trial/idle_pipeline.patch))
+METAL_TRIAL_PATCHES := eco/trial/idle_pipeline.patch eco/trial/acknowledge_scan_clear.patch eco/id_revision.patch
+$(eval $(call metal_variant,$(METAL_TRIAL),$(METAL_TRIAL_PATCHES)))
 $(eval $(call metal_plan,$(METAL_TRIAL),$(METAL_BASE)/synth.v,$(METAL_TRIAL)/synth/synth.v,$(METAL_DIR)/base_cells.csv,old))
 $(eval $(call metal_layout,$(METAL_TRIAL)/pic,$(METAL_TRIAL)/plan.tcl))
 

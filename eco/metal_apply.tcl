@@ -87,7 +87,10 @@ proc centre {inst} {
 }
 
 proc nearest_cell {cells inst} {
-  lassign [centre $inst] x y
+  return [nearest_to $cells {*}[centre $inst]]
+}
+
+proc nearest_to {cells x y} {
   set best ""
   foreach cell $cells {
     lassign [centre $cell] cell_x cell_y
@@ -156,7 +159,14 @@ proc reference_net {reference load} {
           lappend buffers $inst
         }
       }
-      lassign [nearest_cell $buffers [[$net getFirstOutput] getInst]] buffer
+      # A port whose net fans out at once (scan_en) is taken at its pin.
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lassign [nearest_cell $buffers [$driver getInst]] buffer
+      } else {
+        set box [$port getBBox]
+        lassign [nearest_to $buffers [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] buffer
+      }
       if {$buffer eq ""} {
         error "no free spare buffer for port $name"
       }
@@ -207,12 +217,28 @@ foreach entry $metal_gates {
 }
 
 # SPARE FLOPS
-# A spare flop keeps its clock, scan enable and chain place. Only its data input leaves the tie.
+# A spare flop keeps its scan enable and chain place, and its data input leaves the tie. The plan names a
+# leaf net where the flop's own leaf is not on the register's clock: the clock pin then moves onto that
+# leaf, which must be a clock net.
+set clock_moves {}
 foreach entry $metal_flops {
-  lassign $entry name register reference
+  lassign $entry name register reference leaf
   set inst [free_spare $name $scan_cell]
   move_pin [$inst findITerm D] [reference_net $reference $inst]
   lappend spare_cells $name
+  if {$leaf eq ""} continue
+  set net [$block findNet [string map {[ \\[ ] \\]} $leaf]]
+  if {$net eq "NULL"} {
+    set net [$block findNet $leaf]
+  }
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    error "leaf $leaf of $register is not a clock net of the database"
+  }
+  set clock_pin [$inst findITerm CLK]
+  set old_leaf [[$clock_pin getNet] getName]
+  move_pin $clock_pin $net
+  lappend clock_moves "$name $old_leaf $leaf"
+  puts "clock: $name from $old_leaf to $leaf for $register"
 }
 
 # ENDPOINTS
@@ -353,9 +379,10 @@ puts $file [list set changed_nets $changed_nets]
 puts $file [list set spare_cells $spare_cells]
 puts $file [list set pins_moved $pins_moved]
 puts $file [list set id_pins $id_pins]
+puts $file [list set clock_moves $clock_moves]
 close $file
 save_stage metal_unrouted
-set summary "[llength $spare_cells] spares used ([llength $hold_buffers] hold buffers), $pins_moved pins moved ($id_pins of them ID pins, [llength $metal_endpoints] endpoints), [llength $changed_nets] nets to route again"
+set summary "[llength $spare_cells] spares used ([llength $hold_buffers] hold buffers), $pins_moved pins moved ($id_pins of them ID pins, [llength $clock_moves] clock pins, [llength $metal_endpoints] endpoints), [llength $changed_nets] nets to route again"
 set file [open $report_dir/metal_apply.txt w]
 puts $file $summary
 close $file

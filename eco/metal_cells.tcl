@@ -2,23 +2,30 @@ source flow/setup.tcl
 source eco/metal_procs.tcl
 read_db $::env(METAL_CELLS_DB)
 
-# Every cell by its name without the escapes before brackets, with its centre, and every port.
+# Every cell by its name without the escapes before brackets, with its centre and a register's clock net,
+# and every port.
 
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set file [open $::env(METAL_CELLS_CSV) w]
-puts $file instance,master,x_um,y_um,free
+puts $file instance,master,x_um,y_um,free,clock
+set clocked [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^(FILLER|TAPCELL)} [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2 / $micron}]
   set y [expr {([$box yMin] + [$box yMax]) / 2 / $micron}]
   set free [expr {[string match spare_* [$inst getName]] ? [spare_is_free $inst] : ""}]
-  puts $file [format "%s,%s,%.3f,%.3f,%s" [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName] $x $y $free]
+  set clock [register_clock $inst]
+  if {$clock ne "NULL"} {
+    dict lappend clocked $clock $inst
+  }
+  set clock [expr {$clock eq "NULL" ? "" : [string map {\\ ""} [$clock getName]]}]
+  puts $file [format "%s,%s,%.3f,%.3f,%s,%s" [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName] $x $y $free $clock]
 }
 foreach port [$block getBTerms] {
   set box [$port getBBox]
-  puts $file [format "%s,PORT,%.3f,%.3f," [$port getName] [expr {([$box xMin] + [$box xMax]) / 2 / $micron}] \
+  puts $file [format "%s,PORT,%.3f,%.3f,," [$port getName] [expr {([$box xMin] + [$box xMax]) / 2 / $micron}] \
     [expr {([$box yMin] + [$box yMax]) / 2 / $micron}]]
 }
 close $file
@@ -46,3 +53,41 @@ foreach net [$block getNets] {
 }
 close $file
 puts "$trees buffer trees written to $::env(METAL_TAPS_CSV)"
+
+# CLOCK LEAVES
+# Every net that clocks a register, with the cell that drives it, the clock port behind it and the clock
+# gate above it (empty for the free-running tree). A revision can hang a spare flop on any of them.
+proc centre_um {inst} {
+  set box [$inst getBBox]
+  set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2 / $micron}]]
+}
+
+set file [open $::env(METAL_CLOCKS_CSV) w]
+puts $file net,driver,x_um,y_um,port,gate,registers,farthest_um
+set leaves 0
+dict for {net registers} $clocked {
+  lassign [clock_origin $net] port gate
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set source [string map {\\ ""} [[$driver getInst] getName]]
+    lassign [centre_um [$driver getInst]] x y
+  } elseif {[llength [$net getBTerms]]} {
+    set port_box [[lindex [$net getBTerms] 0] getBBox]
+    set source [[lindex [$net getBTerms] 0] getName]
+    set x [expr {([$port_box xMin] + [$port_box xMax]) / 2 / $micron}]
+    set y [expr {([$port_box yMin] + [$port_box yMax]) / 2 / $micron}]
+  } else {
+    error "clock net [$net getName] has no driver"
+  }
+  set farthest 0.0
+  foreach inst $registers {
+    lassign [centre_um $inst] register_x register_y
+    set farthest [expr {max($farthest, abs($register_x - $x) + abs($register_y - $y))}]
+  }
+  puts $file [format "%s,%s,%.3f,%.3f,%s,%s,%d,%.3f" [string map {\\ ""} [$net getName]] $source $x $y $port \
+    [string map {\\ ""} $gate] [llength $registers] $farthest]
+  incr leaves
+}
+close $file
+puts "$leaves clock leaves written to $::env(METAL_CLOCKS_CSV)"

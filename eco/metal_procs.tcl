@@ -43,3 +43,47 @@ proc tree_buffers {net} {
   }
   return $buffers
 }
+
+# The net on the clock pin of a register (a flop or latch, not a clock gate or macro), or NULL.
+proc register_clock {inst} {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+    return NULL
+  }
+  set term [$inst findITerm CLK]
+  if {$term eq "NULL"} {
+    return NULL
+  }
+  return [$term getNet]
+}
+
+# The clock port behind a clock net and the first clock gate above it, through buffers. A net behind an
+# inverter or other logic has no port, so no spare flop is hung on it.
+proc clock_origin {net} {
+  set gate ""
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [list [[lindex [$net getBTerms] 0] getName] $gate]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list "" $gate]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {$gate eq ""} {
+        set gate [$inst getName]
+      }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list "" $gate]
+    }
+    if {$net eq "NULL"} {
+      return [list "" $gate]
+    }
+  }
+  return [list "" $gate]
+}

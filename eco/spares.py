@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import gzip
 import json
 import os
 import re
@@ -18,18 +19,47 @@ TIE_NAME = re.compile(r'spare_\d+_TIE(HI|LO)_\d+$')
 
 
 # SPARE-ONLY MAPPING
-# The cone network is mapped again by ABC with every cell of the kit barred but the combinational spare
-# masters. The kit has no 2:1 mux, so ABC builds one from AOI22 or OAI22 and an inverter.
+# The cone network is mapped again by ABC on a library of the combinational spare masters alone. The kit
+# has no 2:1 mux, so ABC builds one from AOI22 or OAI22 and an inverter.
+# The library is written as one file, because ABC drops a file that keeps fewer than three cell classes
+# once the other cells are barred, and the kit's buffer, AO and OA files keep two each.
+def spare_library(liberty, folder):
+    cells = {}
+    header = None
+    for path in liberty:
+        if 'fakeram' in path or '_SEQ_' in path:
+            continue
+        opener = gzip.open if path.endswith('.gz') else open
+        with opener(path, 'rt') as file:
+            text = file.read()
+        for match in re.finditer(r'\bcell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{', text):
+            if header is None:
+                header = text[:match.start()]
+            if match.group(1) not in {m + KIT_SUFFIX for m in SPARE_MASTERS}:
+                continue
+            depth = 0
+            for end in range(match.end() - 1, len(text)):
+                depth += {'{': 1, '}': -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            cells[match.group(1)] = text[match.start():end + 1]
+    missing = sorted({m + KIT_SUFFIX for m in SPARE_MASTERS} - set(cells))
+    if missing or header is None:
+        raise SystemExit(f'the kit\'s Liberty files lack {" ".join(missing)}')
+    path = os.path.join(folder, 'spares.lib')
+    with open(path, 'w') as file:
+        file.write(header + '\n'.join(cells[name] for name in sorted(cells)) + '\n}\n')
+    return path
+
+
 def map_to_spares(library, liberty, network, folder):
     allowed = {m + KIT_SUFFIX for m in SPARE_MASTERS}
-    barred = sorted(name for name in library if name not in allowed)
     mapped = os.path.join(folder, 'mapped.v')
     script = os.path.join(folder, 'map.ys')
     with open(script, 'w') as file:
         file.write(f'read_blif -sop {network}\n')
         file.write('hierarchy -top patch\ntechmap\nopt -fast\n')
-        file.write('abc ' + ' '.join(f'-liberty {path}' for path in liberty if 'fakeram' not in path and '_SEQ_' not in path) + ' '
-                   + ' '.join(f'-dont_use {name}' for name in barred) + '\n')
+        file.write(f'abc -liberty {spare_library(liberty, folder)}\n')
         file.write(f'opt_clean -purge\nstat\nwrite_verilog -noattr -noexpr -nohex -nodec {mapped}\n')
     log = os.path.join(folder, 'map.log')
     with open(log, 'w') as file:
@@ -107,6 +137,28 @@ def split_late_inputs(path, late, folder):
     return network, split
 
 
+# A copy of a clock gate in the base database is named after its gate with _copy_<n> or _<n> added (the
+# tree stage's spread and branch gates). A name that reads as two gates of the base netlist, or as none,
+# is not guessed.
+def gate_identity(name, known):
+    if not name:
+        return ''
+    found = {name} & known
+    for pattern in (r'(.+)_copy_\d+', r'(.+)_\d+'):
+        match = re.fullmatch(pattern, name)
+        if match and match.group(1) in known:
+            found.add(match.group(1))
+    if len(found) != 1:
+        raise SystemExit(f'clock gate {name} of the base database reads as {len(found)} gates of the base netlist '
+                         f'({" ".join(sorted(found)) or "none"})')
+    return found.pop()
+
+
+def clock_text(clock):
+    port, gate = clock
+    return f'{port} below gate {gate}' if gate else f'{port}, free-running'
+
+
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
@@ -134,7 +186,10 @@ def main():
     parser.add_argument('--spares', required=True, help='the spare list of the base')
     parser.add_argument('--cells', required=True, help='the cells of the base database (eco/metal_cells.tcl)')
     parser.add_argument('--taps', required=True, help='the buffer trees of the base database (eco/metal_cells.tcl)')
+    parser.add_argument('--clocks', required=True, help='the clock leaves of the base database (eco/metal_cells.tcl)')
     parser.add_argument('--reach', type=float, default=48.0, help='farthest spare in um from a gate\'s pins')
+    parser.add_argument('--clock-reach', type=float, default=20.0,
+                        help='farthest leaf buffer in um from a spare flop whose clock pin moves')
     parser.add_argument('--plan', help='the Tcl data for eco/metal_apply.tcl')
     parser.add_argument('--log', help='the assignment of every gate')
     parser.add_argument('--table', help='the summary table')
@@ -263,20 +318,60 @@ def main():
                           for c in choices if c and len(c) > 1]
         return points, len(choices)
 
+    # CLOCK LEAVES
+    # Each leaf net of the base by its clock port and gate, and each free spare flop by the leaf it hangs on.
+    # A leaf behind logic has no port and is never used.
+    leaves = {}
+    with open(arguments.clocks) as file:
+        for row in csv.DictReader(file):
+            if row['port'] and flops:
+                leaves[row['net']] = ((row['port'], gate_identity(row['gate'], set(plan['clock_gates']))),
+                                      (float(row['x_um']), float(row['y_um'])))
+
+    def spare_clock(name):
+        leaf = leaves.get(cells[name].get('clock') or '')
+        return leaf[0] if leaf else None
+
     # SPARE FLOPS
-    # A new register takes the free spare flop nearest to the placed pins of its cone and of its loads.
+    # A new register takes the free spare flop on its own clock (port and gate) nearest to the placed pins
+    # of its cone and of its loads. Where none is within reach, the nearest free spare flop of its domain
+    # whose clock pin can move onto a leaf of that clock is taken: the leaf buffer must lie within the
+    # clock reach of the spare. A spare flop never changes domain.
     flop_assignment = {}
+    clock_moves = {}
+    flop_lines = []
     for label, flop in flops.items():
         points = [place_of(r) for r in plan['leaves'].values() if r['kind'] in ('pin', 'port')]
         points += [place_of(t) for t in plan['targets']]
         if not points:
             raise SystemExit(f'new register {flop["name"]} has no placed pin nearby')
         point = centre(points)
-        found = nearest(FLOP_MASTER, point)
+        clock = (flop['clock']['port'], flop['clock']['gate'])
+        candidates = sorted((distance(place, point), name, place) for name, place in spares.get(FLOP_MASTER, [])
+                            if name not in taken and distance(place, point) <= arguments.reach
+                            and spare_clock(name) is not None and spare_clock(name)[0] == clock[0])
+        found = next(((name, place, '') for _, name, place in candidates if spare_clock(name) == clock), None)
         if found is None:
-            raise SystemExit(f'no free spare flop within {arguments.reach} um of {flop["name"]}')
-        flop_assignment[flop['name']] = found[0]
-        places['flop:' + flop['name']] = found[1]
+            for _, name, place in candidates:
+                reached = sorted((distance(leaf_place, place), net) for net, (leaf_clock, leaf_place) in leaves.items()
+                                 if leaf_clock == clock and distance(leaf_place, place) <= arguments.clock_reach)
+                if reached:
+                    found = (name, place, reached[0][1])
+                    break
+        if found is None:
+            raise SystemExit(f'no free spare flop for {flop["name"]} on {clock_text(clock)}: none on that clock '
+                             f'within {arguments.reach:g} um, and none of {clock[0]} within {arguments.reach:g} um '
+                             f'has a leaf of that clock within {arguments.clock_reach:g} um')
+        name, place, leaf = found
+        taken.add(name)
+        flop_assignment[flop['name']] = name
+        places['flop:' + flop['name']] = place
+        if leaf:
+            clock_moves[flop['name']] = leaf
+            flop_lines.append(f'flop {flop["name"]} on {clock_text(clock)}: {name}, clock pin moved to {leaf} '
+                              f'({distance(leaves[leaf][1], place):.1f} um)')
+        else:
+            flop_lines.append(f'flop {flop["name"]} on {clock_text(clock)}: {name} on {cells[name]["clock"]}')
 
     # NEAREST FREE SPARE
     # Gates are placed one at a time, each when the most of its pins are placed, at the spare nearest to
@@ -344,6 +439,8 @@ def main():
                  f'ID pins moved {moved}')
     table.append(f'spares used {used} ({len(assignment)} gates, {len(flop_assignment)} flops, {len(ties)} ties), '
                  f'unmapped gates {len(unmapped)}, largest distance {largest:.1f} um (reach {arguments.reach:g} um)')
+    table += flop_lines
+    table.append(f'clock pins moved {len(clock_moves)} (clock reach {arguments.clock_reach:g} um)')
     text = '\n'.join(table)
     print(text)
     if arguments.table:
@@ -389,7 +486,8 @@ def main():
             endpoint_entries.append(['port', target['name'], '', source])
     flop_entries = []
     for label, flop in sorted(flops.items()):
-        flop_entries.append([flop_assignment[flop['name']], flop['name'], reference(output_root(label), ('output', label))])
+        flop_entries.append([flop_assignment[flop['name']], flop['name'], reference(output_root(label), ('output', label)),
+                             clock_moves.get(flop['name'], '')])
     id_entries = [[m['tie'], m['partner'], m['to']] for m in plan['id_moves']]
     with open(arguments.plan, 'w') as file:
         file.write('# Written by eco/spares.py for eco/metal_apply.tcl.\n')
