@@ -285,7 +285,12 @@ The base layers carry 1,474 spare cells in 65 clusters (specification, section S
 views list them in ``spare_cells.csv`` (instance, master, function, cluster and centre in um), which
 the finish stage writes from the final database. A spare whose inputs are on its cluster's
 ``spare_<cluster>_tie_net_<k>`` and whose output is open is free; the floorplan check counts used ones.
-Spare flops are chained and clocked like every other flop, so a metal revision keeps the chains.
+Spare flops are chained and clocked like every other flop, so a metal revision keeps the chains. Each
+spare flop hangs on the clock leaf of the nearest register of its domain, gated or free-running, and the
+cluster nearest the APB registers holds two spare flops on ``pclk``, in the ``pclk`` chain. Every spare
+tie drives a net of its own without load (``<instance>_h`` or ``<instance>_l``), and so does every
+revision partner (``revision_partner_net_<bit>``), so that a revision adds loads to nets and no cell
+appears in the frozen check's netlist that the base lacked.
 
 The ID register reads 0x504943 in bits 31:8 and the revision in bits 7:0:
 
@@ -306,13 +311,20 @@ Each revision bit is ``apb.revision_bit[<bit>].tie.revision_tie`` on net ``apb.r
 with ``revision_partner_<bit>`` of the other value beside it. A later revision flips a bit by moving the
 one load pin of that net to the partner.
 
+A later revision that adds a register takes a spare flop on the register's own clock. Where none is in
+reach, the clock pin of a spare flop of the same domain moves onto an existing leaf net of that clock
+whose leaf buffer lies within 15 um (specification, section Spare cells). That leaf is routed again and
+gains a sink, so its skew is to be checked in the revision's timing.
+
 The first revision keeps every cell, fill cell and placement of the base. It uses 14 spares (INVx1 4,
 NOR2x1 3, AOI21x1 3, NAND2x1 2, OAI21x1 1, XNOR2x1 1) for the next state of ``loader.tone_full[1:0]``
 and ``loader.tone_ready``, and moves the load pins of ``apb.revision[0]`` and ``apb.revision[1]``.
 
-The per-layer comparison of the two GDS files (``scripts/compare_masks.py``, run AA's base against its
-revision) finds 13 of 49 layers changed. Every other layer, the front-end layers, M8, M9, V7 and V8
-among them, is the same:
+A metal revision changes these masks: M1 (only the VIA12 landing pads of the pins that it moves), V1
+to V6 and M2 to M7. The front-end layers, V7, V8, M8 and M9 stay as the base drew them. The per-layer
+comparison of the two GDS files (``scripts/compare_masks.py``, run AA's ``final.gds`` against its first
+revision, the 14-spare layout of ``runs/r36``) finds 13 of 49 layers changed, and every other layer the
+same:
 
 .. list-table::
    :header-rows: 1
@@ -374,9 +386,10 @@ among them, is the same:
      - 0.9780
      - 11
 
-M1 changes by 0.009 um2 in 49 polygons, although no wire was routed on M1: the via cells of V1 carry
-their M1 landing pads, which move with the redrawn vias. A metal revision of this block therefore
-changes M1 as well, and the frozen check's ``layers`` entry for M1 is to be read against that.
+M1 changes by 0.009 um2 in 49 polygons, although no wire was routed on M1. The via cells of V1 carry
+their M1 landing pads, which move with the redrawn vias, so the M1 mask of a revision differs from the
+base's in those pads alone. The frozen check therefore holds M8 and M9 and not M1, and the metal route
+fails on any M1 wire of a rerouted net.
 
 Hand-off views
 --------------

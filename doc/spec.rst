@@ -1453,9 +1453,9 @@ Spare cells
 -----------
 
 The base layers carry spare cells, so that a change after tape-out can be made in metal alone. A metal
-revision keeps every cell, fill cell and placement of the base and changes only M2 to M7 and their vias
-(V1 is redrawn with them, because every reconnected pin is on M1). The spares are placed in clusters, and
-an ECO connects a function from the nearest cluster that has it.
+revision keeps every cell, fill cell and placement of the base and changes M2 to M7, V1 to V6, and M1 only
+in the via pads of the pins that it moves (section Limits). The spares are placed in clusters, and an ECO
+connects a function from the nearest cluster that has it.
 
 Mix
 ~~~
@@ -1569,22 +1569,35 @@ Connection
 
 - Combinational spares have every input on a tie cell of their cluster and their output open. They and
   their ties and tie nets are dont_touch, so that no repair sizes, buffers or uses them.
-- Spare flops take the free-running ``clk`` before the tree is built, ``scan_en`` on SE and a tied D. The
-  scan input is left to the stitcher, so they are chained, restitched with the tree and shifted like any
-  other scan flop. A spare flop with a tied clock would stop its chain, one with SE tied low would load
-  its tied D in every shift cycle, and the floorplan check fails an unchained scan flop.
+- Spare flops take ``scan_en`` on SE and a tied D. The scan input is left to the stitcher, so they are
+  chained, restitched with the tree and shifted like any other scan flop. A spare flop with a tied clock
+  would stop its chain, one with SE tied low would load its tied D in every shift cycle, and the floorplan
+  check fails an unchained scan flop.
+- Each spare flop is clocked like the register nearest to it in its own domain. The spares are inserted
+  on the free-running ``clk``, and in the tree stage each spare flop's clock pin leaves that net for the
+  clock net of the nearest register of its domain, gated or free-running (the leaf of a clock gate's
+  register group, or a leaf of the free-running tree). Every clock gate has ``scan_en`` on its test
+  enable, so a spare flop on a gated leaf still shifts. A revision then finds a spare flop on the clock
+  that most new registers need, the one of the logic around them.
+- The cluster nearest the APB registers holds two spare flops on ``pclk`` (``spare_<cluster>_SDFH_<k>``
+  like the others), stitched into the ``pclk`` chain. Every other spare flop is on ``clk``.
 - The tree builder stops on a dont_touch flop, and the resizer cannot buffer a scan hop whose load is a
   dont_touch flop, so spare flops are never dont_touch. Their scan hops take hold buffers like any other,
-  and the floorplan check fails a spare flop that a repair has sized. They are clock sinks on the free
-  tree and count in the insertion delay, the skew and the chain lengths. Their leaves differ from those
-  of the gated registers around them, so the hops into and out of a spare flop part high in the tree and
-  need more hold buffers in shift mode than a hop between neighbours.
+  and the floorplan check fails a spare flop that a repair has sized. They are sinks of the leaf they join
+  and count in the insertion delay, the skew and the chain lengths.
 - The hand-off views carry the spare list (instance, master, function, cluster and centre).
 
 Each bit of the ID register's revision field comes from its own tie cell, which synthesis keeps on a net
 with one load, the read logic's pin. The flow places a tie of the other value beside each
-(``revision_partner_<bit>``, output open, dont_touch), so a metal change flips a bit by moving that one
-pin to the partner.
+(``revision_partner_<bit>``, dont_touch), so a metal change flips a bit by moving that one pin to the
+partner.
+
+Every spare tie (``spare_<cluster>_TIEHI_<k>``, ``spare_<cluster>_TIELO_<k>``) drives a net of its own
+with no load, named ``<instance>_h`` or ``<instance>_l``, and every revision partner drives
+``revision_partner_net_<bit>`` with no load. A revision that uses such a tie only adds a load to a net
+that the base already has. The sign-off frozen check takes a cell with no signal connection for an
+absent one, so a tie whose output was left open in the base counted as a cell added once a revision gave
+it a load. Run AA's revision counted its two partners so (``runs/r36``).
 
 Area
 ~~~~
@@ -1625,11 +1638,23 @@ Limits
 
 A metal revision can do only what these spares allow:
 
-- Signals of the base route on M2 to M7 alone (the floorplan check holds the routing layers), so M1
-  carries only the cells' own shapes and every pin is reached through V1. A pin can therefore be moved
-  without a change to M1.
-- Every spare flop is on ``clk``. No register can be added in the ``pclk`` domain, and a new synchronizer
-  needs two flops, which only a cluster with the control group holds.
+- Signals of the base route on M2 to M7 alone (the floorplan check holds the routing layers), so every
+  pin is reached through a VIA12, whose M1 landing pad is drawn with it. A moved pin takes a new VIA12, so
+  a metal revision changes M1 as well, in the via pads of the moved pins only. Its masks are M1, V1 to V6
+  and M2 to M7. The base layers, V7, V8, M8 and M9 stay as they are. Run AA's first revision (14 spares,
+  ``runs/r36``) changed 13 of 49 GDS layers against run AA's ``final.gds`` (``scripts/compare_masks.py``),
+  M1 by 0.009 um2 of via pads in 49 polygons.
+- A new register takes a free spare flop on its own clock, which is its domain and its clock gate, or a
+  free-running leaf for an ungated register. Where no such spare flop is within reach, the revision takes
+  the nearest free spare flop of the same domain and moves its clock pin onto the nearest existing leaf net
+  of the register's clock (a free-running leaf, or a leaf of a copy of the register's gate) whose leaf
+  buffer lies within 15 um of the spare. In run AA 99% of the registers lie within 9.4 um of their leaf
+  buffer, and the tree stage keeps every leaf buffer within 20 um of its registers' centre. The leaf so
+  used is touched and routed again, and the spare flop becomes one of its sinks, which changes the clock
+  tree that the revision's frozen check compares with the base. A ``clk`` register never takes a ``pclk``
+  spare flop, nor the reverse, and the revision fails where no leaf is within the bound.
+- Two spare flops stand on ``pclk``, both in the cluster nearest the APB registers. A new synchronizer
+  needs two flops of the receiving domain near each other.
 - ASAP7 scan flops have no reset. A register with an enable and a synchronous reset takes an AOI22, three
   inverters and two NAND2, most of a grid cluster's simple gates.
 - Every spare is LVT and no base cell may be sized, so a changed path that would need SLVT or a larger
