@@ -1650,9 +1650,10 @@ A metal revision can do only what these spares allow:
   of the register's clock (a free-running leaf, or a leaf of a copy of the register's gate) whose leaf
   buffer lies within 15 um of the spare. In run AA 99% of the registers lie within 9.4 um of their leaf
   buffer, and the tree stage keeps every leaf buffer within 20 um of its registers' centre. The leaf so
-  used is touched and routed again, and the spare flop becomes one of its sinks, which changes the clock
-  tree that the revision's frozen check compares with the base. A ``clk`` register never takes a ``pclk``
-  spare flop, nor the reverse, and the revision fails where no leaf is within the bound.
+  used is touched and routed again, and the spare flop becomes one of its sinks. The sign-off frozen
+  check's ``clock_tree`` item reports each moved spare flop as a changed sink, so a revision that moves
+  clock pins lists exactly those spare flops under the check's ``except``, with the reason. A ``clk`` register never takes a ``pclk`` spare flop,
+  nor the reverse, and the revision fails where no leaf is within the bound.
 - Two spare flops stand on ``pclk``, both in the cluster nearest the APB registers. A new synchronizer
   needs two flops of the receiving domain near each other.
 - ASAP7 scan flops have no reset. A register with an enable and a synchronous reset takes an AOI22, three

@@ -52,13 +52,15 @@ endef
 $(eval $(call metal_variant,$(METAL_DIR),$(METAL_PATCHES)))
 
 # DRY RUNS
-# The tone flag patch alone, the ID patch alone, and release 1.1's window-start change. The last is taken
+# The tone flag patch alone, the ID patch alone, a register under a clock gate (a spare flop of run AA's
+# kind has to move its clock pin for it), and release 1.1's window-start change. The last is taken
 # as the change from the base with tests/late_window/release_1_0_rtl.patch applied (the old netlist) to
 # the base itself (the new netlist), so that its cones are the base's own.
 METAL_DRY := $(METAL_DIR)/dry
 $(eval $(call metal_variant,$(METAL_DRY)/tone,eco/tone_full_on_last_beat.patch))
 $(eval $(call metal_variant,$(METAL_DRY)/id,eco/id_revision.patch))
 $(eval $(call metal_variant,$(METAL_DRY)/window,tests/late_window/release_1_0_rtl.patch))
+$(eval $(call metal_variant,$(METAL_DRY)/gated,eco/trial/weight_gated.patch))
 
 metal-source: $(METAL_DIR)/design.json
 metal-synth: $(METAL_DIR)/synth/synth.v
@@ -134,18 +136,20 @@ $(METAL_DRY)/base_cells.csv: $(METAL_DRY_DB) eco/metal_cells.tcl eco/metal_procs
 
 $(eval $(call metal_plan,$(METAL_DRY)/tone,$(METAL_BASE)/synth.v,$(METAL_DRY)/tone/synth/synth.v,$(METAL_DRY)/base_cells.csv,old))
 $(eval $(call metal_plan,$(METAL_DRY)/id,$(METAL_BASE)/synth.v,$(METAL_DRY)/id/synth/synth.v,$(METAL_DRY)/base_cells.csv,old))
+$(eval $(call metal_plan,$(METAL_DRY)/gated,$(METAL_BASE)/synth.v,$(METAL_DRY)/gated/synth/synth.v,$(METAL_DRY)/base_cells.csv,old))
 $(eval $(call metal_plan,$(METAL_DRY)/window,$(METAL_DRY)/window/synth/synth.v,$(METAL_BASE)/synth.v,$(METAL_DRY)/base_cells.csv,new))
 
 # The tone flag and window-start changes must map with every gate on a spare within reach (eco/spares.py
 # fails otherwise). The ID change must move exactly two pins, with no changed register and no gate.
-metal-dry-runs: $(addsuffix /plan.tcl,$(addprefix $(METAL_DRY)/,tone window id))
-	@for run in tone window id; do \
+metal-dry-runs: $(addsuffix /plan.tcl,$(addprefix $(METAL_DRY)/,tone window id gated))
+	@for run in tone window id gated; do \
 	  echo "=== $$run"; sed -n '$$p' $(METAL_DRY)/$$run/changes.txt; cat $(METAL_DRY)/$$run/table.txt; \
 	done | tee $(METAL_DRY)/dry_runs.txt
 	@grep -q '^total  *0$$' $(METAL_DRY)/id/table.txt && \
 	  grep -q '^changed registers 0, new registers 0, ID pins moved 2$$' $(METAL_DRY)/id/table.txt && \
 	  grep -q '^spares used 0 ' $(METAL_DRY)/id/table.txt && \
-	  echo "dry runs: PASS (the ID change moves two pins and copies no cone)"
+	  grep -q '^clock pins moved [1-9]' $(METAL_DRY)/gated/table.txt && \
+	  echo "dry runs: PASS (the ID change moves two pins and copies no cone, the gated register moves a clock pin)"
 
 # CLOCK FAULT
 # A new register below a clock gate, with a free pclk spare flop beside the gate's leaf and the only free

@@ -299,3 +299,158 @@ Not run here: the bench on the patched RTL (the revision's bench patch is not in
 simulation, coverage and mutants on the revision, ``rtl``, crossings, power, IR, DRC and LVS, and the
 scan shift simulation on ``build/metal/pic/final.v``. The trial was laid out on the base's
 ``route.odb``, not on its final database.
+
+Spare flops by clock, a spare tie and the frozen count
+-------------------------------------------------------
+
+The base of 1.3 is being changed so that each spare flop hangs on the clock leaf of the nearest register
+of its own domain, and so that spare ties and revision partners drive loadless nets of their own. The
+stage was changed to match, and tried on run AA's final database (``METAL_BASE`` set to run AA's copy),
+which still has every spare flop on a free-running ``clk`` leaf and every spare tie unconnected.
+
+The mapper's rule for a new register:
+
+- ``eco/cones.py`` reads the register's clock from the patched synthesis, as its port and its clock gate
+  (by the base netlist's name of that gate), and fails on an inverted clock or one from logic;
+- ``eco/metal_cells.tcl`` writes every clock leaf of the base database (``base_clocks.csv``: the driver
+  and its centre, the port behind it, the clock gate above it) and every register's clock net. A gate
+  copy of the tree stage (``<gate>_copy_<n>``, ``<gate>_<n>``) counts as its gate, and a name that reads as
+  two gates of the base netlist or as none stops the mapper;
+- the register takes the free spare flop on its own clock nearest to its pins, within 48 um. If there
+  is none, it takes the nearest free spare flop of its domain within 48 um that has a leaf of the
+  register's clock within 15 um, and ``eco/metal_apply.tcl`` moves that flop's clock pin onto the leaf,
+  which is then routed again with the other touched nets. A ``clk`` register never takes a ``pclk``
+  spare flop, nor the reverse.
+
+The 15 um bound comes from run AA's leaves. 10,985 registers on ``clk`` leaves lie a median 2.6 um from
+their leaf buffer, 99% within 9.4 um and the farthest 34.9 um, and the tree stage moves a leaf buffer
+that stands 20 um from its registers' centre. Of 1,500 registers drawn at random, a spare flop within
+48 um with a leaf of the register's own clock within 10 um was found for 92%, within 15 um for 98.8% and
+within 20 um for 99.3%. The 88 free-running leaves stand a median 5.7 um apart (90% within 26.9 um).
+
+``make metal-clock-fault`` (in CI, about 3 s, no database) gives the mapper a register below a gate with
+a free ``pclk`` spare flop beside the gate's leaf and the only free ``clk`` spare flop 38 um or more from
+every leaf of that gate. It fails as it must::
+
+    no free spare flop for apb.status_delayed_q on clk below gate _070001_: none on that clock within 48 um, and none of clk within 48 um has a leaf of that clock within 15 um
+
+The spare-only mapping itself failed at first, on every change (``ERROR: ABC failed with status B``).
+ABC refuses a Liberty file that keeps fewer than three cell classes once the others are barred, so of
+the four kit files only the simple gates' was read, without the inverter, and the mapper crashed. The
+mapper now writes one library of the ten spare masters (``work/spares.lib``). ``make metal-plan`` on run
+AA then gave the revision's plan as before, cell for cell (30 spare gates, the same assignment file, 31.4
+um at most, 2 ID bits). The port buffer is chosen by the apply session, which was not run for it.
+
+A dry run of a register under a clock gate (``eco/trial/weight_gated.patch``, a second register for the
+weight's low bit under the configuration's enable) moved clock pins on run AA::
+
+    flop config_sync.weight_low_q on clk below gate _058898_: spare_01_SDFH_0, clock pin moved to clknet_2_2__leaf__000805__copy_0 (10.2 um)
+    flop config_sync.weight_q[0] on clk below gate _058898_: spare_00_SDFH_1, clock pin moved to clknet_2_0__leaf__000805__copy_0 (9.6 um)
+
+The second flop is the base's ``config_sync.weight[0]``, which synthesis named ``weight_q[0]`` in the
+patched netlist, so the cone comparison read it as one register removed and one added. The apply session
+moved both clock pins. Its unrouted database, checked with ``--only frozen``, failed ``clock_tree`` on
+exactly those two::
+
+    fail clock_tree: 2 changes: spare_00_SDFH_1 (was on clkbuf_leaf_78_clk_regs.Y, is on clkbuf_2_0__f__000805__copy_0.Y), spare_01_SDFH_0 (was on clkbuf_leaf_77_clk_regs.Y, is on clkbuf_2_2__f__000805__copy_0.Y)
+
+With ``except = ["spare_*_SDFH_*"]`` and its reason in ``signoff/pic_metal.toml`` the same database
+passed (``note: clock_tree: frozen.except allows 2 changes``), but the trial below, which moves no clock
+pin, then failed the check's ``listed`` item (``fail listed: 1 frozen.except names that match no
+change: spare_*_SDFH_*``). An except entry must match a change, so it is not in the shared configuration:
+the tone revision and the trial move no clock pin and need none. A revision that moves clock pins must
+list exactly the moved spare flops, as its plan table and the failure name them, with the reason above.
+
+The trial on run AA
+~~~~~~~~~~~~~~~~~~~
+
+``make metal-trial`` now applies ``eco/trial/idle_pipeline.patch``, ``eco/trial/acknowledge_scan_clear.patch``
+and ``eco/id_revision.patch``. None of the dry runs takes a spare tie, so the second patch clears the
+configuration acknowledge while ``scan_en`` is high. That changes nothing in operation or test, because
+``scan_en`` is low in operation and in every capture cycle, and while it is high the flop loads its
+scan input. Its cofactor for ``scan_en`` high is a constant, which the late-input split puts on an OAI22
+input. The plan::
+
+    new        config_sync.idle_delayed_q (DFFHQNx1_ASAP7_75t_L)
+    changed    cell config_sync.config_acknowledge D
+    changed    cell config_sync.idle_q D
+    spares used 7 (5 gates, 1 flops, 1 ties), unmapped gates 0, largest distance 8.5 um (reach 48 um)
+    flop config_sync.idle_delayed_q on clk, free-running: spare_05_SDFH_0 on clknet_leaf_80_clk_regs
+    clock pins moved 0 (clock reach 15 um)
+    9 spares used (2 hold buffers), 20 pins moved (2 of them ID pins, 0 clock pins, 2 endpoints), 24 nets to route again
+    nets routed again 25, detailed route violations 0, antenna violations 0, blocked pins 1
+
+The spare tie is ``spare_00_TIEHI_0`` on the OAI22's A2, and ``scan_en`` is taken at its pin by a spare
+buffer, since its port net fans out at once (the apply session stopped on that case before it was
+handled). The route took 41 minutes on 4 threads (84, 6, then 0 violations), and the whole trial 51
+minutes. Timing on the extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS, base (ps)
+     - setup WNS, trial (ps)
+     - hold WNS, base (ps)
+     - hold WNS, trial (ps)
+   * - func SS
+     - +6.1
+     - -2.7
+     - +25.9
+     - +25.9
+   * - func TT
+     - +94.5
+     - +88.7
+     - +14.2
+     - +14.2
+   * - func FF
+     - +139.5
+     - +135.1
+     - +6.9
+     - +6.9
+   * - shift SS
+     - +644.6
+     - +641.6
+     - +20.6
+     - +20.6
+   * - shift TT
+     - +726.1
+     - +723.5
+     - +14.7
+     - +14.7
+   * - shift FF
+     - +768.7
+     - +766.3
+     - +8.9
+     - +8.9
+
+The trial misses setup at SS by 2.7 ps (TNS -4.5 ps), on the base's path from ``scan_en`` to the test
+enable of a branch clock gate::
+
+     3   16.1   16.8   27.2  730.1 v scan_enable_port_buffer/Y (BUFx16f_ASAP7_75t_SL)
+     2    3.0   16.8   49.4  779.5 v scan_enable_gates_buffer/Y (BUFx24_ASAP7_75t_SL)
+     4    6.4   26.4   94.6  986.0 v wire14098/Y (BUFx24_ASAP7_75t_SL)
+                            987.8 v reest_gate.gate_1/SE (ICGx8DC_ASAP7_75t_SL)
+                             -2.7   slack (VIOLATED)
+
+The spare buffer that the trial hung on the port net is a third load there, and the net was routed
+again. A revision that needs ``scan_en`` should take it behind one of its buffers with slack. This was
+not laid out again.
+
+``signoff run signoff/pic_metal.toml -D revision=metal_trial --only frozen`` (with ``build/pic/final.odb``
+linked to run AA's) passed all seven items, with 0 cells removed, resized or moved, 29 nets rerouted and
+3 cells added. The check's netlists (``frozen/start.v``, ``layout/final.v``), read into Yosys JSON with the
+commands of ``netlist/start.log.cmd`` and ``final.log.cmd``, hold the same cells but for the 466,114
+fillers and 5,203 tap cells that ``final.v`` leaves out, none of them connected. No cell changes master,
+and exactly three change from no connection to one::
+
+    revision_partner_0   TIELOx1_ASAP7_75t_L   ()  to  (.L(metal_id_net_0))
+    revision_partner_1   TIEHIx1_ASAP7_75t_L   ()  to  (.H(metal_id_net_1))
+    spare_00_TIEHI_0     TIEHIx1_ASAP7_75t_L   ()  to  (.H(spare_00_TIEHI_0_H))
+
+These are the two ID partners and the spare tie, each without a net in run AA. On a base whose ties
+drive nets of their own the count is to read 0, which the new base's run is to show.
+
+Not run here: the trial on the new base, the bench, equiv and the other sign-off groups on the trial,
+a routed layout with a clock pin moved, ``make metal-eco`` (the revision's plan was checked with ``make
+metal-plan``), ``make metal-dry-runs`` in full, and the mask comparison of the trial's GDS.
