@@ -315,7 +315,7 @@ CI_FRONT_JOBS ?= 4
 CI_EARLY_JOBS ?= 4
 SHORT_STEPS := model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault \
                late-window late-window-fault norm-unit norm-unit-fault blend-unit blend-unit-fault \
-               late-window-prefetch late-window-prefetch-fault
+               late-window-prefetch late-window-prefetch-fault metal-clock-fault
 PLACED_STEPS := early check-floorplan check-floorplan-fault check-floorplan-spare-fault check-floorplan-tie-fault
 CI_STEPS := front $(SHORT_STEPS) global $(PLACED_STEPS)
 
@@ -340,6 +340,7 @@ ci-step-blend-unit: | ci-step-norm-unit-fault
 ci-step-blend-unit-fault: | ci-step-blend-unit
 ci-step-late-window-prefetch: | ci-step-blend-unit-fault
 ci-step-late-window-prefetch-fault: | ci-step-late-window-prefetch
+ci-step-metal-clock-fault: | ci-step-late-window-prefetch-fault
 
 $(addprefix ci-step-,$(PLACED_STEPS)): | ci-step-global
 
