@@ -1619,7 +1619,7 @@ Area
 ~~~~
 
 The starting utilization is counted from the synthesized cells, without the spares, as the floorplan
-stops on it (section Outline). The figures below are those of run AA's global placement, with 65 clusters
+stops on it (section Outline). The figures below are those of run AC's global placement, with 65 clusters
 (56 on the grid, 8 of them with the control group, and 9 in the channels).
 
 .. list-table::
@@ -1634,20 +1634,21 @@ stops on it (section Outline). The figures below are those of run AA's global pl
      - 9,432.7 and 8,730.1
      - 52.36%
    * - spares
-     - 1,474
-     - 154.1
+     - 1,476
+     - 154.8
      -
    * - ties of the spare inputs, and the revision partners
      - 129 and 8
      - 5.6 and 0.4
      -
    * - with spares, ties and partners
-     - 68,910 and 6
-     - 18,322.9
+     - 68,912 and 6
+     - 18,323.6
      - 52.82%
 
-The 1,474 spares are 2.1% of the cells and 0.44% of the core. The spare flops, one a grid cluster and one
-a control group, add 64 clock sinks to the 11,105 registers (0.6%), four or five to each ``clk`` chain.
+The 1,476 spares are 2.1% of the cells and 0.45% of the core. The spare flops, one a grid cluster, one a
+control group and two on ``pclk``, add 64 sinks to the ``clk`` tree's 10,927 registers (0.6%), four or five
+to each ``clk`` chain, and two to the ``pclk`` chain's 182.
 
 Limits
 ~~~~~~
@@ -1679,8 +1680,9 @@ A metal revision can do only what these spares allow:
 - The reach above is to the nearest spare of a function. A change of release 1.1's size (73 cells) needs
   the spares of several clusters, so its gates stand farther apart. The mapper's dry run of that change
   gives the distances that such an ECO meets (``runs/r36``).
-- A spare flop is balanced only into the skew window of the free tree, so it is not a port register and
-  should not drive an SRAM input without a check of its arrival.
+- A spare flop is balanced with the registers of the leaf it joined, within the skew window of the whole
+  tree. A spare flop whose clock pin a revision moves is balanced with nothing, so its new leaf's arrival
+  must be read again before it drives an SRAM input or a port.
 
 Power
 -----

@@ -416,6 +416,30 @@ foreach inst [$block getInsts] {
       }
     }
   }
+  # An unused spare flop reaches no compared point: through buffers, its output feeds scan inputs and
+  # scan_out ports alone
+  if {$function eq "SDFH" && $inputs_tied} {
+    set nets [list [[$inst findITerm QN] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} continue
+      foreach port [$net getBTerms] {
+        if {![string match scan_out* [$port getName]]} {
+          lappend spare_faults "[$inst getName] drives port [$port getName]"
+        }
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        if {[regexp {^(BUF|HB)} [[$cell getMaster] getName]] && ![string match spare_* [$cell getName]]} {
+          lappend nets [[$cell findITerm Y] getNet]
+        } elseif {[[$load getMTerm] getName] ne "SI"} {
+          lappend spare_faults "[$inst getName] drives [$cell getName]/[[$load getMTerm] getName], not a scan input"
+        }
+      }
+    }
+  }
   if {$output_used || !$inputs_tied} {
     incr used
     if {!$output_used && $function ne "SDFH"} {
