@@ -14,7 +14,8 @@ and once against the budgets (R34 to R44). The spare cells and the metal revisio
 seven findings before the base's flow run (R45 to R51), and the changed sections of the specification
 and the interface specification were then reviewed from the requirements alone, once at limits, errors
 and mode changes and once against the budgets (R52 to R63). R64 came from the mutant check of release
-1.2, not from a review of the plan. The last column names a test only once it exists; its status is in
+1.2, not from a review of the plan. R65 to R69 came from runs AA and AC, and R70 to R74 were worked
+through against the plan that closed release 1.3 before its runs. The last column names a test only once it exists; its status is in
 the README and in ``runs/``.
 
 .. list-table::
@@ -453,6 +454,82 @@ the README and in ``runs/``.
        holds the read to it. The sign-off's mutant count is unchanged, because its bench has no such case.
      - ``make late-window-prefetch`` (the original keeps the edge) and ``make late-window-prefetch-fault``
        (mutant 96 must fail the check at R - 27 alone), R34 in ``runs/``
+   * - R65
+     - Spares. Spare flops on the free-running tree stand far from its registers, so the tree builder gives
+       them leaves of their own. In run AA the four latest leaves held only spare flops, and
+       ``spare_48_SDFH_1`` ended 47.4 ps after the mean arrival (bar 44.45 ps).
+     - serious
+     - Each spare flop joins the clock net of the nearest register of its own domain in the tree stage,
+       gated or free (specification, section Spare cells, Connection).
+     - ``signoff run signoff/pic.toml`` on run AC (port skew 38.1 ps), ``make clock-report``, ``runs/r38``
+   * - R66
+     - Clock tree. The spares spread register groups, the tree stage copies 32 more clock gates, and the
+       tree builder's net of gates takes a fourth H-tree level, which makes every register about 22 ps
+       later (run AA, 348.7 ps of insertion against 313.9 ps in run V).
+     - moderate
+     - The gates' net clusters up to five gates, which keeps three levels.
+     - tree stage log and ``make clock-report`` of run AC (322.3 ps, 2.3 ps over the aim), ``runs/r38``
+   * - R67
+     - Spares. A revision partner or spare tie with its output on no net drops out of the frozen check's
+       cell list, so the first revision that gives it a load counts it as a cell added (2 in run AA's
+       revision, 3 in the trial with a spare tie).
+     - moderate
+     - Every spare tie and partner drives a net of its own with no load.
+     - frozen check of the revision and the trial on run AC (``cells_added``), ``runs/r36``
+   * - R68
+     - Metal revision. A moved pin takes a new VIA12 whose M1 landing pad is drawn with it, so a revision
+       is no change of M2 to M7 and their vias alone, as the plan said.
+     - moderate
+     - The specification and the integration notes give the masks as M1 (via pads only), V1 to V6 and M2
+       to M7. The frozen layers are M8 and M9, and the stage fails on any M1 wire of a rerouted net.
+     - ``scripts/compare_masks.py`` on run AC's two GDS files, ``runs/r36``
+   * - R69
+     - Spares. Behind a synthesis clock gate, an unused spare flop's next state is the gate's enable
+       choosing between its tie and its own output. The sign-off's equivalence check leaves 27 such flops
+       undecided in run AC.
+     - moderate
+     - None in the design. The floorplan check holds that an unused spare flop's output reaches scan
+       inputs and ``scan_out`` alone, and the item stands in ``signoff/pending`` as a tool row.
+     - ``make check-final``, ``make check-floorplan-flop-fault``, ``runs/r38``
+   * - R70
+     - Metal revision. A mapper that takes the nearest spare flop by distance alone can give a ``clk``
+       register a flop whose gate is shut in reset, or one on ``pclk``, which makes two crossings that no
+       constraint lists.
+     - serious
+     - A new register takes a spare flop on its own clock and gate, or one of its domain whose clock pin
+       moves onto a leaf of that clock within 15 um, and the mapper fails otherwise.
+     - ``make metal-clock-fault``, ``make metal-trial``, ``runs/r36``
+   * - R71
+     - Metal revision. A clock pin moved in metal makes the stage strip and reroute a whole base leaf,
+       and no clock figure of the revision was measured.
+     - moderate
+     - The clock report runs on the revision's final database in ``make signoff``, the sign-off's clock
+       check runs on the revision and the trial, and a revision that moves clock pins lists exactly those
+       flops under the frozen check's ``except``.
+     - ``make metal-clock-report``, trial sign-off, ``runs/r36``
+   * - R72
+     - Spares. A fix of the loadless ties through a spare's own inputs gives a tie pair two loads, which
+       the floorplan check fails, and makes the mapper take that spare as used. A fix of the partners
+       alone leaves the spare ties.
+     - moderate
+     - Both kinds drive a net of their own, and the floorplan check fails a tie or partner that drives no
+       net.
+     - ``make check-floorplan-tie-fault``
+   * - R73
+     - Release. The revision can size no base cell, and in run AA its new loads on a port buffer turned a
+       base path from +6.1 to -5.4 ps at SS, so a base released first could leave the revision no way to
+       close.
+     - serious
+     - The base is taken only once ``make metal-eco`` on its final database meets setup and hold, in the
+       same ``make signoff``.
+     - ``make signoff`` of run AC, ``runs/r38``
+   * - R74
+     - Release. A close sequence in which the base's run with ``--record`` carries stale pending rows, or
+       ``--release`` runs with a row pending, cannot end in a pass.
+     - low
+     - The record is renewed first, a row leaves ``signoff/pending`` as soon as its item passes, and a
+       row that must stay gives SIGNOFF OPEN with the release going ahead unsigned.
+     - run AC's sign-off runs, ``runs/r38``
 
 The review of the ECO worked these cases through and found them safe:
 
