@@ -8,9 +8,9 @@ These notes give what the modem's top level must provide and may assume. They ar
 base, which is release 1.2's block with spare cells and an ID revision field in the base layers, and
 its first metal revision. Ports, registers, outline, pins, feed points and port budgets are those of
 release 1.2, and the revision changes only the tone link's back-to-back bound and the ID. Figures come
-from run AA, the base of 1.3 (``runs/r37``), and from release 1.2's run V (``runs/r33``) where the base
-did not change them; the revision's are in ``runs/r36``. Neither 1.3 database is signed off yet (see
-Open items).
+from run AC, the base of 1.3 (``runs/r38``), and from release 1.2's run V (``runs/r33``) where the base
+did not change them; the revision's are in ``runs/r36``. Neither 1.3 database is signed off (see Open
+items).
 
 Outline and placement
 ---------------------
@@ -316,15 +316,16 @@ reach, the clock pin of a spare flop of the same domain moves onto an existing l
 whose leaf buffer lies within 15 um (specification, section Spare cells). That leaf is routed again and
 gains a sink, so its skew is to be checked in the revision's timing.
 
-The first revision keeps every cell, fill cell and placement of the base. It uses 14 spares (INVx1 4,
-NOR2x1 3, AOI21x1 3, NAND2x1 2, OAI21x1 1, XNOR2x1 1) for the next state of ``loader.tone_full[1:0]``
-and ``loader.tone_ready``, and moves the load pins of ``apb.revision[0]`` and ``apb.revision[1]``.
+The first revision keeps every cell, fill cell and placement of the base. On run AC it uses 30 spare
+gates (NOR2x1 8, INVx1 6, NAND2x1 6, OAI21x1 3, OAI22x1 3, AOI21x1 2, AOI22x1 1, XNOR2x1 1) for the next
+state of ``loader.tone_full[1:0]`` and ``loader.tone_ready``, and a spare buffer that takes the new loads
+of the ``tone_valid`` port, and moves the load pins of ``apb.revision[0]`` and ``apb.revision[1]``.
 
 A metal revision changes these masks: M1 (only the VIA12 landing pads of the pins that it moves), V1
 to V6 and M2 to M7. The front-end layers, V7, V8, M8 and M9 stay as the base drew them. The per-layer
-comparison of the two GDS files (``scripts/compare_masks.py``, run AA's ``final.gds`` against its first
-revision, the 14-spare layout of ``runs/r36``) finds 13 of 49 layers changed, and every other layer the
-same:
+comparison of the two GDS files (``scripts/compare_masks.py``, run AC's ``final.gds`` against its
+revision, the layout of 30 spare gates and a port buffer in ``runs/r36``) finds 13 of 49 layers changed,
+and every other layer the same:
 
 .. list-table::
    :header-rows: 1
@@ -335,58 +336,58 @@ same:
      - polygons
    * - 19/0
      - M1
-     - 0.0090
-     - 49
+     - 0.0214
+     - 113
    * - 20/0
      - M2
-     - 1.5679
-     - 806
+     - 4.0411
+     - 2473
    * - 21/0
      - V1
-     - 0.0431
-     - 133
+     - 0.1147
+     - 354
    * - 25/0
      - V2
-     - 0.1302
-     - 402
+     - 0.2819
+     - 870
    * - 30/0
      - M3
-     - 3.7016
-     - 786
+     - 12.7717
+     - 1576
    * - 35/0
      - V3
-     - 0.0540
-     - 125
+     - 0.0873
+     - 202
    * - 40/0
      - M4
-     - 3.2906
-     - 372
+     - 5.8788
+     - 470
    * - 45/0
      - V4
-     - 0.0288
-     - 50
+     - 0.0564
+     - 98
    * - 50/0
      - M5
-     - 3.4236
-     - 159
+     - 5.9892
+     - 297
    * - 55/0
      - V5
-     - 0.0338
-     - 44
+     - 0.0699
+     - 91
    * - 60/0
      - M6
-     - 15.3325
-     - 74
+     - 23.3075
+     - 145
    * - 65/0
      - V6
-     - 0.0072
-     - 7
+     - 0.0082
+     - 8
    * - 70/0
      - M7
-     - 0.9780
-     - 11
+     - 0.2035
+     - 12
 
-M1 changes by 0.009 um2 in 49 polygons, although no wire was routed on M1. The via cells of V1 carry
+M1 changes by 0.0214 um2 in 113 polygons, although no wire was routed on M1. The via cells of V1 carry
 their M1 landing pads, which move with the redrawn vias, so the M1 mask of a revision differs from the
 base's in those pads alone. The frozen check therefore holds M8 and M9 and not M1, and the metal route
 fails on any M1 wire of a rerouted net.
@@ -439,13 +440,18 @@ read back, and the faulty SDC and LEF were refused. Run X's, run Y's and run Z's
 its databases: release 1.0's rebuilt one (``make views``, with the faulty SDC and LEF refused) and
 release 1.1's, the ECO database (``make eco-views``, under ``build/eco/pic/views``, with the ECO's
 sign-off report), each read back. Run V's views were all written by its ``make signoff`` at ``83fbdf5``
-and read back, and the faulty SDC and LEF were refused. The views to integrate are 1.2's, run V's.
+and read back, and the faulty SDC and LEF were refused. Run AC's ``make signoff`` at ``a5a899e`` wrote
+and read back the base's views (``make views``, with the faulty SDC and LEF refused) and the metal
+revision's (``make metal-views``, under ``build/metal/pic/views``), each with the spare list. The views
+to integrate are 1.3's, run AC's, the revision's for a die built with it.
 
 Open items
 ----------
 
-``signoff/pending`` is empty, so no sign-off target is missed. These items stand in the README and
-in the runs with their figures.
+Neither 1.3 database is signed off. ``signoff/pending`` holds one row for each: the sign-off's
+equivalence check leaves undecided the next state of 27 unused spare flops behind synthesis clock gates
+(``runs/r38``). They have no function, and the floorplan check holds that their outputs reach only scan
+inputs and ``scan_out``. These items stand in the README and in the runs with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -454,8 +460,8 @@ in the runs with their figures.
      - figure
      - limit
    * - size
-     - 74,245 placed cells (run V), 67,258 synthesized
+     - 76,236 placed cells (run AC), 67,293 synthesized
      - about 50,000 placed
-   * - port skew
-     - 34.6 ps (run V)
-     - 44.45 ps
+   * - clock insertion at SS
+     - 322.3 ps (run AC)
+     - aim 320 ps, cap 350 ps

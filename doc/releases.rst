@@ -9,60 +9,64 @@ Release 1.3
 ~~~~~~~~~~~
 
 Release 1.3 adds spare cells in the base layers and a first metal revision, built by one ``make
-signoff``. Against 1.2 the base keeps the ports, the registers and the behaviour cycle for cycle, and
-changes:
+signoff``. It is tagged ``v1.3`` and not signed off. Against 1.2 the base keeps the ports, the registers
+and the behaviour cycle for cycle, and changes:
 
-- 1,474 spare cells in 65 clusters with 129 input ties, placed after global placement on a 24 um grid,
+- 1,476 spare cells in 65 clusters with 129 input ties, placed after global placement on a 24 um grid,
   with control groups beside the loader, sequencer, staging and APB logic and small clusters in the pair
-  channels (specification, section Spare cells; ``flow/spares.tcl``). The floorplan check holds their
-  masters, connection and reach, and fails without four clusters; the scan shift fails with one spare
-  flop's scan enable tied low;
+  channels (specification, section Spare cells; ``flow/spares.tcl``). Each spare flop joins the clock net
+  of its nearest register in the tree stage, and two of them are on ``pclk`` by the APB registers. Spare
+  ties and revision partners drive loadless nets of their own;
 - an ID revision field in bits 7:0, each bit from a kept tie cell with a partner tie of the other value
   beside it, so that a metal change flips a bit by moving one pin;
-- the spare list in the hand-off views.
+- the clock gates' net of the tree builder clusters up to five gates, which keeps run V's three H-tree
+  levels with the gate copies that the spares cause (``runs/r38``);
+- the floorplan check holds the spares' masters, connection, clocks and reach, and fails without four
+  clusters, with ties that drive no net and with a spare flop on a functional pin; the scan shift fails
+  with one spare flop's scan enable tied low; the spare list is in the hand-off views.
 
 The metal revision (``make metal-eco``, ``eco/``) raises the tone full flag on the last tone beat, so
 that both links meet the same back-to-back bound (C <= R - 27 and T <= R - 27), and reads ID
-0x50494302. It maps the three changed registers' cones onto 14 spares and moves the two ID pins, routes
-37 nets on M2 to M7 and adds, removes, moves or sizes no cell (``runs/r36``).
+0x50494302. On run AC it maps the three changed registers' cones onto 30 spare gates, takes a spare
+buffer at the ``tone_valid`` port, moves the two ID pins and routes 70 nets, adding, removing, moving
+or sizing no cell. Its masks are M1 (via pads only), V1 to V6 and M2 to M7 (``runs/r36``). The mapper
+takes a spare flop on the new register's own clock, or moves a spare flop's clock pin onto a leaf of that
+clock within 15 um. The specification states the edge of the next window's RB 0 prefetch, which the
+prefetch-edge check holds and on which mutant 96 fails (``runs/r34``).
 
-The verdicts of the release procedure:
+The verdicts of the release procedure, run AC at ``a5a899e`` with the stage inputs of ``dae8a36``:
 
-- base, run AA (``runs/r37``): ``SIGNOFF FAIL pic (not signed off): 27 passed; failed: clocks, record``,
-  every project check passed, views written and read back; run AB equal to it;
-- metal revision: routed clean on run AA's database (38 nets, no cell changed), setup at SS -103.1 ps,
-  hold met; ``signoff run signoff/pic_metal.toml`` on it gave ``SIGNOFF FAIL pic-metal (not signed off): 25 passed; failed: frozen, slack, clocks, goals, record``: M1 changes at 36 places (V1 vias with their M1 pads), setup -98.5 ps at SS, the base's port skew, 2 cells counted as added against the goal of 0, and no record of its own yet.
-- ``signoff lock``: LOCK PASS, with the die area goal of 34,809 um2 that release 1.2's outline gives;
-- CI: 19 of 19 steps with an empty ``HOME`` at ``0b0cfe8`` (493 s).
-
-The release is not signed off: the base misses the port skew by 3.0 ps on two spare flops, and its
-record, both in ``signoff/pending``, and the revision misses setup at SS by 103.1 ps. It is not tagged.
+- base: ``make signoff SIGNOFF_FLAGS=--record`` renewed the record, with every project check passing
+  and the views written and read back; the plain run then gave ``SIGNOFF OPEN pic (not signed off): 28
+  passed; open: equiv``, and ``--release`` fails on that open row;
+- metal revision: ``make metal-eco`` met setup and hold in both modes at every corner, ``signoff run
+  signoff/pic_metal.toml --record`` failed only ``equiv`` on the same spare flops, with ``frozen`` 7 of 7
+  and no cell added; its ``--release`` run fails on the open row; its scan shift, floorplan check, clock
+  report and views passed;
+- the trial of a spare flop: ``SIGNOFF FAIL pic-metal_trial``, with the moved clock pin in ``frozen``,
+  hold on the moved flop's scan input and the bench's ID check (``runs/r36``);
+- ``signoff lock``: LOCK PASS;
+- CI and the second build: below, under State at release 1.3.
 
 State at release 1.3
 ~~~~~~~~~~~~~~~~~~~~
 
-Closed: the spare plan with its design review (R45 to R63 in ``doc/design_review.rst``), the spares and
-the ID ties in the base, the mapper's dry runs (the tone flag 14 spares at 27.6 um at most, release
-1.1's window-start change 63 spares at 29.6 um at most, the ID change two pins and no cell), the metal
-revision's stage, the tone-link sweep on the base and the revision with its fault run (``runs/r35``),
-the proofs of survivors 92 and 102 and the blend unit bench for finding R40 (``runs/r34``).
+Closed: the spare plan with its design review (R45 to R74 in ``doc/design_review.rst``), the spare flops
+as ordinary clock sinks (port skew 38.1 ps against 47.4 ps in run AA), the macro tree level (insertion
+322.3 ps against 348.7 ps), the loadless ties (``cells_added`` 0 on the revision and the trial), the
+record, the revision's timing on the base, the masks of a revision with their M1 via pads, the mapper's
+clock rule with its fault, the pclk spare flops, and mutant 96's prefetch edge by a check.
 
 Open, each with its record in ``runs/``:
 
-- the base's port skew and clock aims: two spare flops at 47.4 ps from the mean arrival (limit 44.45 ps),
-  insertion 348.7 ps and skew 71.0 ps at SS against the aims of 320 and 70 ps. The spare flops sit alone
-  on the free tree among gated registers, and one of them is the tree's latest sink. The fix, an ECO
-  move of each late spare flop's clock pin to an earlier leaf, was not run (``runs/r37``);
-- ``runs/signoff.csv`` is 1.2's until the base passes;
-- the metal revision's setup at SS (-103.1 ps on the tone-flag cone of x1 spares up to 27.6 um apart),
-  its sign-off (``signoff/pic_metal.toml``, first with ``--record``, then ``--release``) and its views;
-- the revision's GDS changes M1 by 0.009 um2 in 49 polygons (the V1 via cells' M1 pads) besides M2 to
-  M7 and V1 to V6, so it is not a change of M2 to M7 and their vias alone;
-- mutant 96 stays a survivor, with its clock gate half proved and its prefetch half undecided
-  (``runs/r34``);
-- the spares' limits: no spare flop on ``pclk``, LVT only, no base cell sized in metal;
-- the trial of a spare flop through the stage (``make metal-trial``) was run by the stage's development
-  on a stand-in base, not on run AA (``runs/r36``);
+- ``equiv`` on both databases: 27 unused spare flops behind synthesis clock gates are undecided, a
+  ``tool:`` row in ``signoff/pending`` with the floorplan check standing in (``runs/r38``);
+- the insertion aim: 322.3 ps against 320 ps at SS (``runs/r38``);
+- the trial: the stage repairs hold only at changed data endpoints, so a moved spare flop's scan input
+  misses hold by 21.6 ps at FF, and the trial's patches leave out the bench's ID (``runs/r36``);
+- mutant 96 stays in the sign-off's survivor list, caught only by the prefetch-edge check, and its
+  proof's prefetch step is undecided (``runs/r34``);
+- the spares' limits: LVT only, no base cell sized in metal, two ``pclk`` spare flops;
 - 1.2's open items stand: the cell-count aim, the SAT miter, the 300-load gate copies, the margins of
   one database and the worked-round OpenROAD faults.
 

@@ -1658,9 +1658,9 @@ A metal revision can do only what these spares allow:
 - Signals of the base route on M2 to M7 alone (the floorplan check holds the routing layers), so every
   pin is reached through a VIA12, whose M1 landing pad is drawn with it. A moved pin takes a new VIA12, so
   a metal revision changes M1 as well, in the via pads of the moved pins only. Its masks are M1, V1 to V6
-  and M2 to M7. The base layers, V7, V8, M8 and M9 stay as they are. Run AA's first revision (14 spares,
-  ``runs/r36``) changed 13 of 49 GDS layers against run AA's ``final.gds`` (``scripts/compare_masks.py``),
-  M1 by 0.009 um2 of via pads in 49 polygons.
+  and M2 to M7. The base layers, V7, V8, M8 and M9 stay as they are. Run AC's revision (30 spare gates
+  and a port buffer, ``runs/r36``) changed 13 of 49 GDS layers against run AC's ``final.gds``
+  (``scripts/compare_masks.py``), M1 by 0.0214 um2 of via pads in 113 polygons.
 - A new register takes a free spare flop on its own clock, which is its domain and its clock gate, or a
   free-running leaf for an ungated register. Where no such spare flop is within reach, the revision takes
   the nearest free spare flop of the same domain and moves its clock pin onto the nearest existing leaf net

@@ -411,6 +411,26 @@ stage that gives the figure was not reached.
      -
      -
      - r37
+   * - AC, first try, spare flops on their nearest register's leaf
+     - ``dae8a36`` without the macro clustering
+     - routing, stopped (estimated insertion 355.2 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r38
+   * - AC, the base of 1.3 with its clocks fixed, and its metal revision
+     - ``dae8a36`` (stages), ``a5a899e`` (sign-off and revision)
+     - sign-off OPEN (28 passed; equiv open, a tool row), revision FAIL on equiv alone before its row
+     - +4.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 11,687 (sign-off's figure)
+     - r38, r36
 
 The RTL was frozen at ``0dd2607`` (r09) and changed once after it, at ``39bed57`` and ``3609677``
 (carry-select adders, r19). The RTL of release 1.2 was frozen at ``26b0974``.
@@ -425,5 +445,5 @@ E's hold cells went), r15 (proofs of the surviving mutants), r16 (CI step times)
 stops the flow), r18 (a shorter logic goal for ABC), r19 (carry-select adders), r20 (run H), r21 (run X at one commit, and run Y), r22 (run Z, the closing run, and the release run), r24 (a repeatable rebuild), r25 (the window-start ECO on the
 release database), r26 (run R, the release run of 1.1), r27 (where the area of 1.2 goes, by unit and resource),
 r28 (hold cells cut at their causes, trials on run R's placement), r29 (the outline rule of 1.2), r30 and r31 (the reworked
-re-estimation and normalization), r32 (run S), r33 (the port skew at its cause, the ECO route in sessions of its own, runs V and W), r37 (runs AA and AB, the base of 1.3),
-r34 (the surviving mutants of 1.2, the blend unit bench and the bench check of the prefetch edge that catches mutant 96), r36 (the metal revision of 1.3: dry runs, a spare flop trial and the revision on run AA).
+re-estimation and normalization), r32 (run S), r33 (the port skew at its cause, the ECO route in sessions of its own, runs V and W), r37 (runs AA and AB, the base of 1.3), r38 (the clock tree with spare flops, run AA read against run V, and run AC),
+r34 (the surviving mutants of 1.2, the blend unit bench and the bench check of the prefetch edge that catches mutant 96), r36 (the metal revision of 1.3: dry runs, a spare flop trial and the revision on runs AA and AC).

@@ -454,3 +454,71 @@ drive nets of their own the count is to read 0, which the new base's run is to s
 Not run here: the trial on the new base, the bench, equiv and the other sign-off groups on the trial,
 a routed layout with a clock pin moved, ``make metal-eco`` (the revision's plan was checked with ``make
 metal-plan``), ``make metal-dry-runs`` in full, and the mask comparison of the trial's GDS.
+
+The revision and the trial on run AC
+------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at ``a5a899e`` (stage inputs of ``dae8a36`` for the base, the
+stage as merged at ``a5a899e``) built the revision on run AC's final database, whose spare flops hang on
+their nearest register's leaf and whose ties drive loadless nets (``runs/r38``)::
+
+    spares used 30 (30 gates, 0 flops, 0 ties), unmapped gates 0, largest distance 37.5 um (reach 48 um)
+    31 spares used (0 hold buffers), 73 pins moved (2 of them ID pins, 0 clock pins, 3 endpoints), 70 nets to route again
+    nets routed again 70, detailed route violations 0, antenna violations 0, blocked pins 0
+
+The 31st spare is the buffer at the ``tone_valid`` port. The stage's timing on the extracted wires met
+both modes at every corner: setup at SS +6.6 ps in function and +644.0 ps in shift, hold +25.9, +13.5
+and +10.0 ps at SS, TT and FF. ``signoff run signoff/pic_metal.toml --record`` gave::
+
+    PASS  frozen       7 of 7 items passed, 262 s
+    PASS  slack        42 of 42 items passed, 274 s
+    PASS  clocks       16 of 16 items passed, 874 s
+    ERROR equiv        5 of 6 items passed, 181 s
+            error registers: 27 of 11168 registers' next states are undecided: spare_00_SDFH_0, spare_09_SDFH_0, spare_11_SDFH_1, spare_12_SDFH_0, spare_12_SDFH_1 and 22 more
+    SIGNOFF FAIL pic-metal (not signed off): 28 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen figures were ``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0
+and ``nets_rerouted`` 71, so the two partners that the ID change uses count as present now. Sign-off's
+setup slack at SS is +5.0 ps and hold at FF +10.0 ps. The undecided registers are the base's spare
+flops behind synthesis clock gates (``runs/r38``), none of which the revision uses; the item stands in
+``signoff/pending`` for both configurations. The revision's scan shift and floorplan check passed.
+
+``scripts/compare_masks.py build/pic/final.gds build/metal/pic/final.gds`` (2 minutes)::
+
+    layer 19/0: changed, xor 0.0214 um2, 113 polygons
+    layer 20/0: changed, xor 4.0411 um2, 2473 polygons
+    ...
+    layer 70/0: changed, xor 0.2035 um2, 12 polygons
+    13 of 49 layers changed
+
+M1 (19) changes only in the VIA12 landing pads of moved pins, besides M2 to M7 and V1 to V6. V7, M8, M9
+and every base layer compare equal.
+
+The trial (``make metal-trial``, 51 minutes on 4 threads beside the revision) took ``spare_05_SDFH_0``,
+which sits on a leaf of ``norm.clk``'s gate, and moved its clock pin onto a free-running leaf::
+
+    flop config_sync.idle_delayed_q on clk, free-running: spare_05_SDFH_0, clock pin moved to clknet_leaf_59_clk_regs (8.2 um)
+    10 spares used (3 hold buffers), 23 pins moved (2 of them ID pins, 1 clock pins, 2 endpoints), 27 nets to route again
+    metal route: 0 violations, 0 antenna violations, 0 changed nets unrouted, 0 with M1 wires
+
+``signoff run signoff/pic_metal.toml -D revision=metal_trial --out build/signoff_trial`` (recorded here,
+not with ``--record``) failed these, each a finding of the trial:
+
+- ``frozen``: ``clock_tree: 1 changes: spare_05_SDFH_0 (was on clkbuf_leaf_51_norm.clk.Y, is on
+  clkbuf_leaf_59_clk_regs.Y)``, as the specification says a clock pin move does. The shared
+  configuration lists no ``except`` for it, because an entry that matches no change fails the tone
+  revision. ``cells_added`` read 0 with the spare tie and both ID partners in use;
+- ``slack``: hold -11.9, -17.2 and -21.6 ps at SS, TT and FF in both modes on the scan hop
+  ``norm.reciprocal.refine_sum_q[12]/QN`` to ``spare_05_SDFH_0/SI``. The moved clock pin makes the flop
+  later than its chain predecessor by more than the hop's hold buffers allow, and the stage repairs hold
+  only at changed data endpoints. A moved spare flop's scan input and its successor's must join the
+  stage's hold repair; that was not done;
+- ``bench``, ``coverage``, ``mutants`` and ``gatesim``: ``+test=apb`` and ``+test=apb_reset`` read ID
+  0x50494302 against the locked bench's 0x50494301, because the trial's patches leave out the revision's
+  bench patch;
+- ``equiv``: the 27 undecided spare flops, as in the base;
+- ``record``: the trial has no row in ``runs/signoff.csv``, since it is not recorded there.
+
+The verdict was ``SIGNOFF FAIL pic-metal_trial (not signed off): 22 passed; failed: bench, coverage,
+mutants, gatesim, equiv, frozen, slack, record``. Setup met at every corner (+3.1 ps at SS in the
+stage's timing), and ``clocks`` passed with the moved leaf.

@@ -121,3 +121,38 @@ flops now end inside the spread of the ordinary registers, and the port skew pas
 stays 2.3 ps over the aim of 320 ps, with the latest registers on the staging word's gate copy, 8.4 ps
 over run V: the macro net's clusters of five gates hang more wire on each cluster buffer than run V's
 clusters of four. Setup at SS is 3.9 ps below run V's.
+
+Sign-off of run AC
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at ``a5a899e`` passed every project check (floorplan and scan
+check, scan shift with both faults, four-state reset, clock report, feed points, the late-window sweeps
+of base and revision with 2,842 of 2,842 points each, the prefetch-edge check, and the views) and
+renewed ``runs/signoff.csv``. Its sign-off run failed three checks::
+
+    ERROR equiv        5 of 6 items passed, 256 s
+            error registers: 27 of 11168 registers' next states are undecided: spare_00_SDFH_0, spare_09_SDFH_0, spare_11_SDFH_1, spare_12_SDFH_0, spare_12_SDFH_1 and 22 more
+    FAIL  clocks       16 of 17 items passed, 934 s
+            fail pending/port_skew/*: nothing fails under the pending row pic:clocks:port_skew/*: remove the row
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row pic:record: remove the row
+
+Both rows left ``signoff/pending``. The 27 undecided registers are unused spare flops, every one behind
+a clock gate that synthesis made, where the next state is the gate's enable choosing between the tie and
+the flop's own output. The check decides the other 39 spare flops: those on the free tree, under the
+three branch gates, and four behind synthesis gates. Run AA, with every spare flop on the free tree, had
+none undecided. A run with ``patience = 4`` gave the same 27 in 42 s, so the limit is not a time-out
+(the check's ABC script runs ``&sat`` with a conflict limit). We take it for a limit of the check, since
+the flops have no counterpart in the RTL and no path to a compared point. The row in
+``signoff/pending`` starts with ``tool:``, and the floorplan check stands in for it on the final
+database: an unused spare flop's output must reach, through buffers, only scan inputs and ``scan_out``
+ports (``spares.cells``). It passes on run AC and fails on a copy with a spare flop driving a spare
+inverter's input (``make check-floorplan-flop-fault``). Moving the spare flops off synthesis gates
+would rebuild the tree and was not tried.
+
+``signoff run signoff/pic.toml`` then gave ``SIGNOFF OPEN pic (not signed off): 28 passed; open:
+equiv``, and ``--release`` gave ``SIGNOFF FAIL pic (not signed off): 28 passed; failed: equiv``,
+because the release bars count a pending row as failed.
+
+What was not done: the insertion aim of 320 ps (322.3 ps), and a tree stage that keeps the spare
+flops off synthesis clock gates.
