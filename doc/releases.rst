@@ -41,7 +41,8 @@ The verdicts of the release procedure, run AC at ``a5a899e`` with the stage inpu
   passed; open: equiv``, and ``--release`` fails on that open row;
 - metal revision: ``make metal-eco`` met setup and hold in both modes at every corner, ``signoff run
   signoff/pic_metal.toml --record`` failed only ``equiv`` on the same spare flops, with ``frozen`` 7 of 7
-  and no cell added; ``--release`` then gave ``SIGNOFF FAIL pic-metal (not signed off): 29 passed;
+  and no cell added; with its row pending the plain run gave ``SIGNOFF OPEN pic-metal (not signed off):
+  29 passed; open: equiv``, and ``--release`` ``SIGNOFF FAIL pic-metal (not signed off): 29 passed;
   failed: equiv``; its scan shift, floorplan check, clock report and views passed;
 - the trial of a spare flop: ``SIGNOFF FAIL pic-metal_trial``, with the moved clock pin in ``frozen``,
   hold on the moved flop's scan input and the bench's ID check (``runs/r36``);
