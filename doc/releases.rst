@@ -47,7 +47,8 @@ The verdicts of the release procedure, run AC at ``a5a899e`` with the stage inpu
 - the trial of a spare flop: ``SIGNOFF FAIL pic-metal_trial``, with the moved clock pin in ``frozen``,
   hold on the moved flop's scan input and the bench's ID check (``runs/r36``);
 - ``signoff lock``: LOCK PASS;
-- CI: 24 of 24 steps with an empty ``HOME`` at ``e32f2e0`` (875 s).
+- CI: 24 of 24 steps with an empty ``HOME`` at ``e32f2e0`` (875 s);
+- run AD, a clean clone of ``dc29f84``, equal to run AC at every stage but for the synthesis log.
 
 State at release 1.3
 ~~~~~~~~~~~~~~~~~~~~

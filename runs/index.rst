@@ -431,6 +431,16 @@ stage that gives the figure was not reached.
      - 0
      - 11,687 (sign-off's figure)
      - r38, r36
+   * - AD, clean clone of ``dc29f84``
+     - ``dc29f84``
+     - finish, equal to run AC
+     -
+     -
+     -
+     -
+     -
+     -
+     - r38
 
 The RTL was frozen at ``0dd2607`` (r09) and changed once after it, at ``39bed57`` and ``3609677``
 (carry-select adders, r19). The RTL of release 1.2 was frozen at ``26b0974``.

@@ -156,3 +156,9 @@ because the release bars count a pending row as failed.
 
 What was not done: the insertion aim of 320 ps (322.3 ps), and a tree stage that keeps the spare
 flops off synthesis clock gates.
+
+Run AD, a clean clone of ``dc29f84`` (the stage inputs of ``dae8a36``) built with ``make finish`` in a
+build folder of its own, equals run AC by ``scripts/compare_builds.py``: every stage database, the final
+netlist, DEF and GDS, and the SPEF files (time stamps aside) compare equal, and of the logs only
+``synth.log`` differs, where ABC prints the path of its constraint file. Its routing was stopped once
+by the kernel's out-of-memory killer while four other jobs ran, and restarted from that stage.
