@@ -322,7 +322,7 @@ CI_FRONT_JOBS ?= 4
 CI_EARLY_JOBS ?= 4
 SHORT_STEPS := model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault \
                late-window late-window-fault norm-unit norm-unit-fault blend-unit blend-unit-fault \
-               late-window-prefetch late-window-prefetch-fault metal-clock-fault
+               late-window-prefetch late-window-prefetch-fault metal-clock-fault metal-clock-choice metal-branch-fault
 PLACED_STEPS := early check-floorplan check-floorplan-fault check-floorplan-spare-fault check-floorplan-tie-fault check-floorplan-flop-fault
 CI_STEPS := front $(SHORT_STEPS) global $(PLACED_STEPS)
 
@@ -348,6 +348,8 @@ ci-step-blend-unit-fault: | ci-step-blend-unit
 ci-step-late-window-prefetch: | ci-step-blend-unit-fault
 ci-step-late-window-prefetch-fault: | ci-step-late-window-prefetch
 ci-step-metal-clock-fault: | ci-step-late-window-prefetch-fault
+ci-step-metal-clock-choice: | ci-step-metal-clock-fault
+ci-step-metal-branch-fault: | ci-step-metal-clock-choice
 
 $(addprefix ci-step-,$(PLACED_STEPS)): | ci-step-global
 

@@ -638,22 +638,26 @@ def match_gates(old_sinks, new_sinks, old_gates, new_gates):
 
 
 # CLOCK OF A NEW REGISTER
-# The clock port and the clock gate (by its name in the base netlist, none when free-running) that a new
-# register needs. A spare flop samples on the rising edge, so an inverted clock or one from logic fails.
+# The clock port and every clock gate between it and the register, innermost first, by the base netlist's
+# names of those gates (none when free-running). A lane register sits below a gate of its own that hangs
+# on the lane gate's clock, so both are listed. A spare flop samples on the rising edge, so an inverted
+# clock or one from logic fails.
 def register_clock(netlist, gate_names, name):
     kind, pins = netlist.instances[name]
     if 'CLK' not in pins:
         raise SystemExit(f'new register {name} has no clock pin')
     source, origin, inverted = netlist.clock_source(pins['CLK'])
-    gate = ''
-    if source == 'gate':
-        gate = gate_names[origin]
+    gates = []
+    while source == 'gate':
+        if len(gates) == 8:
+            raise SystemExit(f'new register {name} sits below more than eight clock gates')
+        gates.append(gate_names[origin])
         source, origin, more = netlist.clock_source(netlist.instances[origin][1]['CLK'])
         inverted ^= more
     if source != 'port' or inverted:
         raise SystemExit(f'new register {name} is clocked from {source} {origin}'
                          + (' inverted' if inverted else '') + ', which no spare flop can take')
-    return {'port': origin, 'gate': gate}
+    return {'port': origin, 'gate': gates[0] if gates else '', 'gates': gates}
 
 
 # BASE DATABASE

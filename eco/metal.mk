@@ -1,4 +1,5 @@
-.PHONY: metal-source metal-synth metal-plan metal-eco metal-dry-runs metal-trial metal-clock-fault
+.PHONY: metal-source metal-synth metal-plan metal-eco metal-dry-runs metal-trial metal-clock-fault metal-clock-choice \
+        metal-branch-fault
 
 # METAL REVISION
 # The patches in eco/ change a copy of the sources. The copy is synthesized with the release's script, the
@@ -25,6 +26,7 @@ metal_run = mkdir -p $(1)/logs && $(2) > $(1)/logs/$(3).log 2>&1 || { tail -40 $
 $(METAL_DIR)/base_cells.csv: $(METAL_BASE_DB) eco/metal_cells.tcl eco/metal_procs.tcl
 	mkdir -p $(@D)
 	$(call metal_run,$(METAL_DIR),METAL_CELLS_DB=$< METAL_CELLS_CSV=$@ METAL_TAPS_CSV=$(@D)/base_taps.csv METAL_CLOCKS_CSV=$(@D)/base_clocks.csv \
+	  METAL_GATES_CSV=$(@D)/base_gates.csv \
 	  $(OPENROAD) eco/metal_cells.tcl,cells)
 
 # PATCHED SOURCES AND THEIR SYNTHESIS
@@ -60,7 +62,8 @@ METAL_DRY := $(METAL_DIR)/dry
 $(eval $(call metal_variant,$(METAL_DRY)/tone,eco/tone_full_on_last_beat.patch))
 $(eval $(call metal_variant,$(METAL_DRY)/id,eco/id_revision.patch))
 $(eval $(call metal_variant,$(METAL_DRY)/window,tests/late_window/release_1_0_rtl.patch))
-$(eval $(call metal_variant,$(METAL_DRY)/gated,eco/trial/weight_gated.patch))
+$(eval $(call metal_variant,$(METAL_DRY)/gated,eco/trial/weight_inverse_gated.patch))
+$(eval $(call metal_variant,$(METAL_DRY)/lane,eco/trial/lane_accumulator_copy.patch))
 
 metal-source: $(METAL_DIR)/design.json
 metal-synth: $(METAL_DIR)/synth/synth.v
@@ -76,7 +79,8 @@ $(1)/patch.blif: $(2) $(3) $(4) eco/cones.py
 
 $(1)/plan.tcl: $(1)/patch.blif $$(METAL_SPARES) $(4) eco/spares.py
 	python3 eco/spares.py --liberty $$(METAL_LIBERTY) --patch $(1)/patch.blif --spares $$(METAL_SPARES) --cells $(4) \
-	  --taps $$(dir $(4))base_taps.csv --clocks $$(dir $(4))base_clocks.csv --clock-reach $$(METAL_CLOCK_REACH) \
+	  --taps $$(dir $(4))base_taps.csv --clocks $$(dir $(4))base_clocks.csv --gates $$(dir $(4))base_gates.csv \
+	  --clock-reach $$(METAL_CLOCK_REACH) \
 	  --reach $$(METAL_REACH) --work $(1)/work --log $(1)/assignment.csv --table $(1)/table.txt --plan $$@
 endef
 
@@ -132,40 +136,74 @@ METAL_DRY_DB ?= $(METAL_BASE_DB)
 $(METAL_DRY)/base_cells.csv: $(METAL_DRY_DB) eco/metal_cells.tcl eco/metal_procs.tcl
 	mkdir -p $(@D)
 	$(call metal_run,$(METAL_DRY),METAL_CELLS_DB=$< METAL_CELLS_CSV=$@ METAL_TAPS_CSV=$(@D)/base_taps.csv METAL_CLOCKS_CSV=$(@D)/base_clocks.csv \
+	  METAL_GATES_CSV=$(@D)/base_gates.csv \
 	  $(OPENROAD) eco/metal_cells.tcl,cells)
 
 $(eval $(call metal_plan,$(METAL_DRY)/tone,$(METAL_BASE)/synth.v,$(METAL_DRY)/tone/synth/synth.v,$(METAL_DRY)/base_cells.csv,old))
 $(eval $(call metal_plan,$(METAL_DRY)/id,$(METAL_BASE)/synth.v,$(METAL_DRY)/id/synth/synth.v,$(METAL_DRY)/base_cells.csv,old))
 $(eval $(call metal_plan,$(METAL_DRY)/gated,$(METAL_BASE)/synth.v,$(METAL_DRY)/gated/synth/synth.v,$(METAL_DRY)/base_cells.csv,old))
+$(eval $(call metal_plan,$(METAL_DRY)/lane,$(METAL_BASE)/synth.v,$(METAL_DRY)/lane/synth/synth.v,$(METAL_DRY)/base_cells.csv,old))
 $(eval $(call metal_plan,$(METAL_DRY)/window,$(METAL_DRY)/window/synth/synth.v,$(METAL_BASE)/synth.v,$(METAL_DRY)/base_cells.csv,new))
 
 # The tone flag and window-start changes must map with every gate on a spare within reach (eco/spares.py
-# fails otherwise). The ID change must move exactly two pins, with no changed register and no gate.
-metal-dry-runs: $(addsuffix /plan.tcl,$(addprefix $(METAL_DRY)/,tone window id gated))
-	@for run in tone window id gated; do \
+# fails otherwise). The ID change must move exactly two pins, with no changed register and no gate. The
+# register under the configuration's gate must take a free-running spare flop through the recirculating
+# choice and move no clock pin. Each of the four lane registers sits two gates deep in the patched
+# netlist, and its choice must select on the merged enable that the tree stage gave its gate, so this
+# check holds only on a database after the tree stage.
+METAL_DRY_RUNS := tone window id gated lane
+metal-dry-runs: $(addsuffix /plan.tcl,$(addprefix $(METAL_DRY)/,$(METAL_DRY_RUNS)))
+	@for run in $(METAL_DRY_RUNS); do \
 	  echo "=== $$run"; sed -n '$$p' $(METAL_DRY)/$$run/changes.txt; cat $(METAL_DRY)/$$run/table.txt; \
 	done | tee $(METAL_DRY)/dry_runs.txt
 	@grep -q '^total  *0$$' $(METAL_DRY)/id/table.txt && \
 	  grep -q '^changed registers 0, new registers 0, ID pins moved 2$$' $(METAL_DRY)/id/table.txt && \
 	  grep -q '^spares used 0 ' $(METAL_DRY)/id/table.txt && \
-	  grep -q '^clock pins moved [1-9]' $(METAL_DRY)/gated/table.txt && \
-	  echo "dry runs: PASS (the ID change moves two pins and copies no cone, the gated register moves a clock pin)"
+	  grep -q '^flop config_sync.weight_inverse_q on clk below gate [^ ]*: spare_[0-9]*_SDFH_[0-9]* on [^ ]* (clk, free-running), choice on config_sync.apply (tap ' \
+	    $(METAL_DRY)/gated/table.txt && \
+	  grep -q '^clock pins moved 0 ' $(METAL_DRY)/gated/table.txt && \
+	  [ $$(grep -c '^flop g_lane\[[0-3]\]\.lane_datapath\.z_inverse_q on clk below gate [^ ]* inside lane_gate\.gate: .*, choice on clock_enable_merged_[0-9]* (tap ' \
+	    $(METAL_DRY)/lane/table.txt) -eq 4 ] && \
+	  echo "dry runs: PASS (the ID change moves two pins and copies no cone, the gated and lane registers take their whole enable)"
 
-# CLOCK FAULT
-# A new register below a clock gate, with a free pclk spare flop beside the gate's leaf and the only free
-# clk spare flop within reach 38 um or more from every leaf of that gate. The mapper must refuse both. It reads
-# the case's own tables, so no database is needed.
-METAL_CLOCK_CASE := tests/cases/metal_clock_fault
+# SPARE FLOP CASES
+# Each case gives the mapper tables of its own in tests/cases, so no database is needed.
+metal_case = rm -rf build/$(1) && mkdir -p build/$(1) && python3 eco/spares.py --liberty $(METAL_LIBERTY) \
+  --patch tests/cases/$(1)/patch.blif --spares tests/cases/$(1)/spares.csv --cells tests/cases/$(1)/cells.csv \
+  --taps tests/cases/$(1)/taps.csv --clocks tests/cases/$(1)/clocks.csv --gates tests/cases/$(1)/gates.csv \
+  --clock-reach $(METAL_CLOCK_REACH) --reach $(METAL_REACH) --work build/$(1) --table build/$(1)/table.txt \
+  --plan build/$(1)/plan.tcl > build/$(1)/spares.log 2>&1
+
+# A new register below a clock gate whose enable the case gives, with a free pclk spare flop beside it and
+# no clk spare flop within reach. The mapper must refuse the pclk flop and fail.
 metal-clock-fault:
-	@mkdir -p build/metal_clock_fault; \
-	  python3 eco/spares.py --liberty $(METAL_LIBERTY) --patch $(METAL_CLOCK_CASE)/patch.blif \
-	  --spares $(METAL_CLOCK_CASE)/spares.csv --cells $(METAL_CLOCK_CASE)/cells.csv --taps $(METAL_CLOCK_CASE)/taps.csv \
-	  --clocks $(METAL_CLOCK_CASE)/clocks.csv --clock-reach $(METAL_CLOCK_REACH) --reach $(METAL_REACH) \
-	  --work build/metal_clock_fault --plan build/metal_clock_fault/plan.tcl > build/metal_clock_fault/spares.log 2>&1; \
-	  status=$$?; cat build/metal_clock_fault/spares.log; \
+	@$(call metal_case,metal_clock_fault); status=$$?; cat build/metal_clock_fault/spares.log; \
 	  [ $$status -eq 1 ] && [ ! -e build/metal_clock_fault/plan.tcl ] && \
 	  grep -q '^no free spare flop for apb.status_delayed_q on clk below gate _070001_: ' build/metal_clock_fault/spares.log && \
-	  echo "metal clock fault: the mapper refuses a register that no spare flop of its clock can reach, as it must"
+	  grep -q 'spare_01_SDFH_0 is on pclk, another domain' build/metal_clock_fault/spares.log && \
+	  echo "metal clock fault: the mapper refuses a register that no spare flop of its domain can reach, as it must"
+
+# The same register with a free-running clk spare flop 35 um away. It must take that flop through the
+# recirculating choice on its gate's enable, tapped beside the gate, and move no clock pin.
+metal-clock-choice:
+	@$(call metal_case,metal_clock_choice) || { cat build/metal_clock_choice/spares.log; exit 1; }; \
+	  cat build/metal_clock_choice/spares.log; \
+	  grep -q '^flop apb.status_delayed_q on clk below gate _070001_: spare_02_SDFH_0 on clknet_leaf_1_clk_regs (clk, free-running), choice on _001210_ (tap spare_01_BUF_0 beside _070001_)$$' \
+	    build/metal_clock_choice/table.txt && \
+	  grep -q '^clock pins moved 0 ' build/metal_clock_choice/table.txt && \
+	  grep -q '{spare_01_BUF_0 BUFx2_ASAP7_75t_L {{A {enable _070001_ _001210_}}}' build/metal_clock_choice/plan.tcl && \
+	  grep -q '^set metal_enable_taps {{spare_01_BUF_0 _070001_ _001210_}}$$' build/metal_clock_choice/plan.tcl && \
+	  echo "metal clock choice: the free-running flop takes the gated register through the recirculating choice"
+
+# A configuration register beside a spare flop on a normalization leaf, with no free-running flop within
+# reach. A flop on a branch leaf loads only while that branch is enabled, so the mapper must refuse it.
+metal-branch-fault:
+	@$(call metal_case,metal_branch_fault); status=$$?; cat build/metal_branch_fault/spares.log; \
+	  [ $$status -eq 1 ] && [ ! -e build/metal_branch_fault/plan.tcl ] && \
+	  grep -q '^no free spare flop for config_sync.idle_delayed_q on clk, free-running: ' build/metal_branch_fault/spares.log && \
+	  grep -q 'spare_31_SDFH_0 is on a leaf of branch gate norm_gate.gate, which the register is not below' \
+	    build/metal_branch_fault/spares.log && \
+	  echo "metal branch fault: the mapper refuses a branch-leaf flop to a register outside that branch, as it must"
 
 # TRIAL OF A SPARE FLOP, A SPARE TIE AND AN ID BIT
 # One register more on the idle status path takes a spare flop on its own clock, a clear of the

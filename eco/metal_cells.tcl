@@ -64,10 +64,11 @@ proc centre_um {inst} {
 }
 
 set file [open $::env(METAL_CLOCKS_CSV) w]
-puts $file net,driver,x_um,y_um,port,gate,registers,farthest_um
+puts $file net,driver,x_um,y_um,port,gate,registers,farthest_um,gates
 set leaves 0
 dict for {net registers} $clocked {
   lassign [clock_origin $net] port gate
+  set gates [lmap inst [clock_gates $net] { string map {\\ ""} [$inst getName] }]
   set driver [$net getFirstOutput]
   if {$driver ne "NULL"} {
     set source [string map {\\ ""} [[$driver getInst] getName]]
@@ -85,9 +86,42 @@ dict for {net registers} $clocked {
     lassign [centre_um $inst] register_x register_y
     set farthest [expr {max($farthest, abs($register_x - $x) + abs($register_y - $y))}]
   }
-  puts $file [format "%s,%s,%.3f,%.3f,%s,%s,%d,%.3f" [string map {\\ ""} [$net getName]] $source $x $y $port \
-    [string map {\\ ""} $gate] [llength $registers] $farthest]
+  puts $file [format "%s,%s,%.3f,%.3f,%s,%s,%d,%.3f,%s" [string map {\\ ""} [$net getName]] $source $x $y $port \
+    [string map {\\ ""} $gate] [llength $registers] $farthest [join $gates " "]]
   incr leaves
 }
 close $file
 puts "$leaves clock leaves written to $::env(METAL_CLOCKS_CSV)"
+
+# CLOCK GATES
+# Every clock gate with its centre, the gate above it, its clock port, the net on its enable pin and the
+# terms of that enable. The tree stage hangs a gate below a branch gate on the branch's own clock, with
+# the AND of both enables (clock_enable_merge_<k>), so such an enable lists the nets into the AND. Nets
+# are named at the root of their buffer trees, where every copy of a gate meets.
+set file [open $::env(METAL_GATES_CSV) w]
+puts $file instance,master,x_um,y_um,parent,port,enable,terms
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  lassign [centre_um $inst] x y
+  set clock [[$inst findITerm CLK] getNet]
+  set parent [lindex [clock_gates $clock] 0]
+  lassign [clock_origin $clock] port
+  set enable [[$inst findITerm ENA] getNet]
+  if {$enable eq "NULL"} {
+    error "clock gate [$inst getName] has no enable net"
+  }
+  set terms [list [net_root $enable]]
+  set driver [[net_root $enable] getFirstOutput]
+  if {$driver ne "NULL" && [string match clock_enable_merge_* [[$driver getInst] getName]]} {
+    set terms [lmap term [[$driver getInst] getITerms] {
+      expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? [net_root [$term getNet]] : [continue]}
+    }]
+  }
+  puts $file [format "%s,%s,%.3f,%.3f,%s,%s,%s,%s" [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName] \
+    $x $y [expr {$parent eq "" ? "" : [string map {\\ ""} [$parent getName]]}] $port \
+    [string map {\\ ""} [$enable getName]] [join [lmap net $terms { string map {\\ ""} [$net getName] }] " "]]
+  incr count
+}
+close $file
+puts "$count clock gates written to $::env(METAL_GATES_CSV)"

@@ -87,3 +87,35 @@ proc clock_origin {net} {
   }
   return [list "" $gate]
 }
+
+# The clock gates above a clock net, through buffers, nearest first.
+proc clock_gates {net} {
+  set gates {}
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend gates $inst
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $gates
+}
+
+# The net at the root of a buffer tree that repeats the net given.
+proc net_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input eq "NULL"} break
+    set net $input
+  }
+  return $net
+}

@@ -16,6 +16,7 @@ SPARE_MASTERS = ['NAND2x1', 'NOR2x1', 'AOI21x1', 'AOI22x1', 'OAI21x1', 'OAI22x1'
 KIT_SUFFIX = '_ASAP7_75t_L'
 FLOP_MASTER = 'SDFHx1' + KIT_SUFFIX
 TIE_NAME = re.compile(r'spare_\d+_TIE(HI|LO)_\d+$')
+BRANCH_GATE = re.compile(r'.+_gate\.gate$')
 
 
 # SPARE-ONLY MAPPING
@@ -72,6 +73,56 @@ def map_to_spares(library, liberty, network, folder):
         if kind not in allowed:
             raise SystemExit(f'the mapping used {kind} for {name}, which is no spare master')
     return netlist
+
+
+# The leaves that each output of a network reads.
+def read_network(path):
+    with open(path) as file:
+        lines = file.read().split('\n')
+    outputs = next(line.split()[1:] for line in lines if line.startswith('.outputs'))
+    fanin = {}
+    for line in lines:
+        if line.startswith('.names'):
+            words = line.split()[1:]
+            fanin[words[-1]] = words[:-1]
+    support = {}
+    for label in outputs:
+        found = set()
+        stack = [label]
+        seen = set()
+        while stack:
+            node = stack.pop()
+            if node in seen:
+                continue
+            seen.add(node)
+            if node in fanin:
+                stack += fanin[node]
+            else:
+                found.add(node)
+        support[label] = found
+    return support
+
+
+# The outputs named are replaced by their complements (<label>_inverse), which the recirculating choice of a
+# spare flop takes.
+def invert_outputs(path, labels, folder):
+    if not labels:
+        return path
+    with open(path) as file:
+        lines = file.read().rstrip('\n').split('\n')
+    body = []
+    for line in lines:
+        if line.startswith('.outputs'):
+            line = '.outputs ' + ' '.join(f'{w}_inverse' if w in labels else w for w in line.split()[1:])
+        if line == '.end':
+            continue
+        body.append(line)
+    for label in sorted(labels):
+        body.append(f'.names {label} {label}_inverse\n0 1')
+    network = os.path.join(folder, 'inverted.blif')
+    with open(network, 'w') as file:
+        file.write('\n'.join(body + ['.end']) + '\n')
+    return network
 
 
 # LATE INPUTS
@@ -154,9 +205,10 @@ def gate_identity(name, known):
     return found.pop()
 
 
-def clock_text(clock):
-    port, gate = clock
-    return f'{port} below gate {gate}' if gate else f'{port}, free-running'
+def clock_text(port, gates):
+    if not gates:
+        return f'{port}, free-running'
+    return f'{port} below gate {gates[0]}' + ''.join(f' inside {gate}' for gate in gates[1:])
 
 
 def distance(a, b):
@@ -187,6 +239,7 @@ def main():
     parser.add_argument('--cells', required=True, help='the cells of the base database (eco/metal_cells.tcl)')
     parser.add_argument('--taps', required=True, help='the buffer trees of the base database (eco/metal_cells.tcl)')
     parser.add_argument('--clocks', required=True, help='the clock leaves of the base database (eco/metal_cells.tcl)')
+    parser.add_argument('--gates', required=True, help='the clock gates of the base database (eco/metal_cells.tcl)')
     parser.add_argument('--reach', type=float, default=48.0, help='farthest spare in um from a gate\'s pins')
     parser.add_argument('--clock-reach', type=float, default=20.0,
                         help='farthest leaf buffer in um from a spare flop whose clock pin moves')
@@ -204,9 +257,12 @@ def main():
             taps.setdefault((row['instance'], row['pin']), []).append((float(row['x_um']), float(row['y_um'])))
     with open(arguments.patch.rsplit('.', 1)[0] + '.json') as file:
         plan = json.load(file)
-    late = sorted(label for label, reference in plan['leaves'].items() if reference['kind'] == 'port')
-    network, split = split_late_inputs(arguments.patch, late, arguments.work)
-    mapped = map_to_spares(library, arguments.liberty, network, arguments.work)
+    targets = {t['output']: t for t in plan['targets']}
+    flops = {f['output']: f for f in plan['flops']}
+    clock_gates = {}
+    with open(arguments.gates) as file:
+        for row in csv.DictReader(file):
+            clock_gates[row['instance']] = row
 
     # FREE SPARES
     spares = {}
@@ -235,12 +291,212 @@ def main():
         taken.add(best[0])
         return best
 
+    def gate_place(row):
+        return (float(row['x_um']), float(row['y_um']))
+
     def place_of(reference):
         if reference['kind'] == 'pin':
             return (float(cells[reference['instance']]['x_um']), float(cells[reference['instance']]['y_um']))
         if reference['kind'] == 'port':
             return (float(cells[reference['name']]['x_um']), float(cells[reference['name']]['y_um']))
+        if reference['kind'] == 'enable':
+            return gate_place(clock_gates[reference['instance']])
         return None
+
+    # CLOCK LEAVES
+    # Each leaf net of the base by its clock port and the gates above it (base netlist names, innermost
+    # first), and each free spare flop by the leaf it hangs on. A leaf behind logic has no port and is
+    # never used.
+    known_gates = set(plan['clock_gates'])
+    leaves = {}
+    with open(arguments.clocks) as file:
+        for row in csv.DictReader(file):
+            if not row['port'] or not flops:
+                continue
+            names = row['gates'].split() if row.get('gates') else [row['gate']] if row['gate'] else []
+            leaves[row['net']] = {'port': row['port'], 'gates': [gate_identity(n, known_gates) for n in names],
+                                  'place': (float(row['x_um']), float(row['y_um']))}
+
+    def leaf_of(name):
+        return leaves.get(cells[name].get('clock') or '')
+
+    def innermost(gates):
+        return gates[0] if gates else ''
+
+    # A spare flop on the register's own clock needs nothing more. One on the free-running tree of its
+    # domain, or on a leaf of a branch gate that the register sits below, needs the recirculating choice.
+    # Every other leaf is refused, since a flop there would load only while a gate that the register does
+    # not sit below is open, and the equivalence check cannot decide a flop behind a synthesis gate.
+    def flop_fit(leaf, port, gates):
+        if leaf is None or leaf['port'] != port:
+            return None
+        own = innermost(leaf['gates'])
+        if own == innermost(gates):
+            return 'own'
+        if not own or (BRANCH_GATE.match(own) and own in gates[1:]):
+            return 'choice'
+        return None
+
+    def refusal(name, port, gates):
+        leaf = leaf_of(name)
+        if leaf is None:
+            return f'{name} hangs on no leaf with a clock port'
+        if leaf['port'] != port:
+            return f'{name} is on {leaf["port"]}, another domain'
+        own = innermost(leaf['gates'])
+        if BRANCH_GATE.match(own):
+            return f'{name} is on a leaf of branch gate {own}, which the register is not below'
+        return f'{name} is on a leaf of clock gate {own}, which synthesis made'
+
+    # The point that a new register's flop is chosen around: the placed leaves of its own cone and the
+    # changed endpoints that read it.
+    support = read_network(arguments.patch)
+
+    def flop_point(label, flop):
+        points = [place_of(plan['leaves'][leaf]) for leaf in support[label]
+                  if plan['leaves'].get(leaf, {}).get('kind') in ('pin', 'port')]
+        for target_label, target in targets.items():
+            if any(plan['leaves'].get(leaf, {}).get('kind') == 'flop' and plan['leaves'][leaf]['name'] == flop['name']
+                   for leaf in support[target_label]):
+                points.append(place_of(target))
+        if not points:
+            points = [place_of(r) for r in plan['leaves'].values() if r['kind'] in ('pin', 'port')]
+            points += [place_of(t) for t in plan['targets']]
+        if not points:
+            raise SystemExit(f'new register {flop["name"]} has no placed pin nearby')
+        return centre(points)
+
+    # WHOLE ENABLE
+    # The select of a recirculating choice is the register's whole enable as the base database has it:
+    # the enable nets of the gate copy nearest to the flop and of every gate above it there. Each gate of
+    # the patched netlist's clock path must be one of those gates, or its enable a term of their enables
+    # (the tree stage's AND of a branch enable and an inner gate's enable).
+    def gate_name(instance):
+        try:
+            return gate_identity(instance, known_gates)
+        except SystemExit:
+            return ''
+
+    def whole_enable(flop, gates, place):
+        rows = [row for row in clock_gates.values() if gate_name(row['instance']) == gates[0]]
+        if not rows:
+            raise SystemExit(f'clock gate {gates[0]} of {flop["name"]} is not in the base database')
+        path = [min(rows, key=lambda row: distance(gate_place(row), place))]
+        while path[-1]['parent']:
+            path.append(clock_gates[path[-1]['parent']])
+        names = [gate_name(row['instance']) for row in path]
+        terms = {term for row in path for term in row['terms'].split()}
+        for name in names:
+            if name not in gates:
+                raise SystemExit(f'{flop["name"]}: the base database has clock gate {name} above it, which the '
+                                 f'patched netlist does not')
+        for name in gates:
+            outer = [row for row in clock_gates.values() if gate_name(row['instance']) == name]
+            if name not in names and not any(set(row['terms'].split()) <= terms for row in outer):
+                raise SystemExit(f'{flop["name"]}: the enable of clock gate {gates[0]} in the base database does not '
+                                 f'hold the enable of {name}, which the register also sits below')
+        if len(path) > 2:
+            raise SystemExit(f'{flop["name"]}: a choice on {len(path)} enables is not built')
+        return path
+
+    # SPARE FLOPS
+    # A new register takes the nearest free spare flop of its own domain within reach that it may take
+    # (above), one on its own clock first. Only where there is none does a spare flop of its domain move
+    # its clock pin onto a leaf of the register's clock whose leaf buffer lies within the clock reach of
+    # the spare. A spare flop never changes domain.
+    extra_gates = {}
+    assignment = {}
+    places = {}
+    enable_taps = {}
+    selects = {}
+    choices = {}
+    flop_assignment = {}
+    clock_moves = {}
+    flop_lines = []
+    for label, flop in sorted(flops.items()):
+        port = flop['clock']['port']
+        gates = flop['clock'].get('gates') or ([flop['clock']['gate']] if flop['clock']['gate'] else [])
+        point = flop_point(label, flop)
+        candidates = sorted((distance(place, point), name, place) for name, place in spares.get(FLOP_MASTER, [])
+                            if name not in taken and distance(place, point) <= arguments.reach)
+        fits = [(flop_fit(leaf_of(name), port, gates), name, place) for _, name, place in candidates]
+        found = next((f for f in fits if f[0] == 'own'), None) or next((f for f in fits if f[0] == 'choice'), None)
+        leaf = ''
+        if found is None:
+            for _, name, place in candidates:
+                if leaf_of(name) is None or leaf_of(name)['port'] != port:
+                    continue
+                reached = sorted((distance(other['place'], place), net) for net, other in leaves.items()
+                                 if other['port'] == port and innermost(other['gates']) == innermost(gates)
+                                 and distance(other['place'], place) <= arguments.clock_reach)
+                if reached:
+                    found = ('moved', name, place)
+                    leaf = reached[0][1]
+                    break
+        if found is None:
+            refused = '; '.join(refusal(name, port, gates) for _, name, _ in candidates[:4])
+            raise SystemExit(f'no free spare flop for {flop["name"]} on {clock_text(port, gates)}: none that it may '
+                             f'take within {arguments.reach:g} um, and none of {port} within {arguments.reach:g} um '
+                             f'has a leaf of its clock within {arguments.clock_reach:g} um'
+                             + (f' ({refused})' if refused else ''))
+        fit, name, place = found
+        taken.add(name)
+        flop_assignment[flop['name']] = name
+        places['flop:' + flop['name']] = place
+        text = f'flop {flop["name"]} on {clock_text(port, gates)}: {name}'
+        if fit == 'moved':
+            clock_moves[flop['name']] = leaf
+            flop_lines.append(f'{text}, clock pin moved to {leaf} ({distance(leaves[leaf]["place"], place):.1f} um)')
+            continue
+        flop_leaf = leaf_of(name)
+        text += f' on {cells[name]["clock"]} ({clock_text(port, flop_leaf["gates"][:1])})'
+        if fit == 'own':
+            flop_lines.append(text)
+            continue
+
+        # RECIRCULATING CHOICE
+        # D = EN ? D_new : Q, as an AOI22 of EN with the complement of D_new and of its inverse with QN.
+        # Each enable net is tapped once, by the nearest free spare buffer beside its gate, so that the
+        # net gains one pin.
+        tapped = []
+        for row in whole_enable(flop, gates, place):
+            if row['enable'] not in enable_taps:
+                buffer = nearest('BUFx2' + KIT_SUFFIX, gate_place(row))
+                if buffer is None:
+                    raise SystemExit(f'no free spare buffer within {arguments.reach:g} um of clock gate '
+                                     f'{row["instance"]} to tap its enable {row["enable"]}')
+                tap = f'enable_tap_{len(enable_taps)}'
+                plan['leaves'][f'{tap}_source'] = {'kind': 'enable', 'instance': row['instance'], 'net': row['enable']}
+                extra_gates[tap] = {'master': 'BUFx2' + KIT_SUFFIX, 'inputs': {'A': f'{tap}_source'},
+                                    'output': ('Y', f'{tap}_net')}
+                assignment[tap] = buffer[0]
+                places[tap] = buffer[1]
+                enable_taps[row['enable']] = (tap, row['instance'])
+            tapped.append(row['enable'])
+        key = tuple(tapped)
+        if key not in selects:
+            select = f'choice_select_{len(selects)}'
+            nets = [f'{enable_taps[net][0]}_net' for net in key]
+            if len(nets) == 1:
+                extra_gates[f'{select}_inverse'] = {'master': 'INVx1' + KIT_SUFFIX, 'inputs': {'A': nets[0]},
+                                                    'output': ('Y', f'{select}_low')}
+                selects[key] = (nets[0], f'{select}_low')
+            else:
+                extra_gates[f'{select}_nand'] = {'master': 'NAND2x1' + KIT_SUFFIX,
+                                                 'inputs': {'A': nets[0], 'B': nets[1]}, 'output': ('Y', f'{select}_low')}
+                extra_gates[f'{select}_inverse'] = {'master': 'INVx1' + KIT_SUFFIX, 'inputs': {'A': f'{select}_low'},
+                                                    'output': ('Y', f'{select}_high')}
+                selects[key] = (f'{select}_high', f'{select}_low')
+        plan['leaves'][f'{label}_state'] = {'kind': 'flop', 'name': flop['name'], 'pin': 'QN'}
+        choices[label] = selects[key]
+        flop_lines.append(f'{text}, choice on {" and ".join(key)} (tap '
+                          + ', '.join(f'{assignment[enable_taps[net][0]]} beside {enable_taps[net][1]}' for net in key) + ')')
+
+    # SPARE-ONLY MAPPING
+    late = sorted(label for label, reference in plan['leaves'].items() if reference['kind'] == 'port')
+    network = invert_outputs(arguments.patch, set(choices), arguments.work)
+    network, split = split_late_inputs(network, late, arguments.work)
+    mapped = map_to_spares(library, arguments.liberty, network, arguments.work)
 
     # A buffered net can be tapped at its root or at any buffer of its tree, and eco/metal_apply.tcl takes
     # the copy nearest to the spare, so the choices of such a leaf come after the fixed pins.
@@ -275,9 +531,15 @@ def main():
     def output_root(label):
         return root_of.get(label) or mapped.find(label)
 
+    gates.update(extra_gates)
+    for label, (high, low) in sorted(choices.items()):
+        gates[f'choice_{label}'] = {'master': 'AOI22x1' + KIT_SUFFIX,
+                                    'inputs': {'A1': high, 'A2': output_root(f'{label}_inverse'), 'B1': low,
+                                               'B2': f'{label}_state'},
+                                    'output': ('Y', f'{label}_chosen')}
+        root_of[label] = f'{label}_chosen'
+
     driver_of = {gate['output'][1]: name for name, gate in gates.items()}
-    targets = {t['output']: t for t in plan['targets']}
-    flops = {f['output']: f for f in plan['flops']}
     loads = {}
     for name, gate in gates.items():
         for root in gate['inputs'].values():
@@ -285,9 +547,7 @@ def main():
     for label in list(targets) + list(flops):
         loads.setdefault(output_root(label), []).append(('output', label))
 
-    places = {}
     unmapped = []
-    assignment = {}
 
     def leaf_choices(root):
         if root in plan['leaves']:
@@ -318,65 +578,10 @@ def main():
                           for c in choices if c and len(c) > 1]
         return points, len(choices)
 
-    # CLOCK LEAVES
-    # Each leaf net of the base by its clock port and gate, and each free spare flop by the leaf it hangs on.
-    # A leaf behind logic has no port and is never used.
-    leaves = {}
-    with open(arguments.clocks) as file:
-        for row in csv.DictReader(file):
-            if row['port'] and flops:
-                leaves[row['net']] = ((row['port'], gate_identity(row['gate'], set(plan['clock_gates']))),
-                                      (float(row['x_um']), float(row['y_um'])))
-
-    def spare_clock(name):
-        leaf = leaves.get(cells[name].get('clock') or '')
-        return leaf[0] if leaf else None
-
-    # SPARE FLOPS
-    # A new register takes the free spare flop on its own clock (port and gate) nearest to the placed pins
-    # of its cone and of its loads. Where none is within reach, the nearest free spare flop of its domain
-    # whose clock pin can move onto a leaf of that clock is taken: the leaf buffer must lie within the
-    # clock reach of the spare. A spare flop never changes domain.
-    flop_assignment = {}
-    clock_moves = {}
-    flop_lines = []
-    for label, flop in flops.items():
-        points = [place_of(r) for r in plan['leaves'].values() if r['kind'] in ('pin', 'port')]
-        points += [place_of(t) for t in plan['targets']]
-        if not points:
-            raise SystemExit(f'new register {flop["name"]} has no placed pin nearby')
-        point = centre(points)
-        clock = (flop['clock']['port'], flop['clock']['gate'])
-        candidates = sorted((distance(place, point), name, place) for name, place in spares.get(FLOP_MASTER, [])
-                            if name not in taken and distance(place, point) <= arguments.reach
-                            and spare_clock(name) is not None and spare_clock(name)[0] == clock[0])
-        found = next(((name, place, '') for _, name, place in candidates if spare_clock(name) == clock), None)
-        if found is None:
-            for _, name, place in candidates:
-                reached = sorted((distance(leaf_place, place), net) for net, (leaf_clock, leaf_place) in leaves.items()
-                                 if leaf_clock == clock and distance(leaf_place, place) <= arguments.clock_reach)
-                if reached:
-                    found = (name, place, reached[0][1])
-                    break
-        if found is None:
-            raise SystemExit(f'no free spare flop for {flop["name"]} on {clock_text(clock)}: none on that clock '
-                             f'within {arguments.reach:g} um, and none of {clock[0]} within {arguments.reach:g} um '
-                             f'has a leaf of that clock within {arguments.clock_reach:g} um')
-        name, place, leaf = found
-        taken.add(name)
-        flop_assignment[flop['name']] = name
-        places['flop:' + flop['name']] = place
-        if leaf:
-            clock_moves[flop['name']] = leaf
-            flop_lines.append(f'flop {flop["name"]} on {clock_text(clock)}: {name}, clock pin moved to {leaf} '
-                              f'({distance(leaves[leaf][1], place):.1f} um)')
-        else:
-            flop_lines.append(f'flop {flop["name"]} on {clock_text(clock)}: {name} on {cells[name]["clock"]}')
-
     # NEAREST FREE SPARE
     # Gates are placed one at a time, each when the most of its pins are placed, at the spare nearest to
     # the centre of those pins.
-    pending = set(gates)
+    pending = set(gates) - set(assignment)
     while pending:
         scored = []
         for name in sorted(pending):
@@ -440,6 +645,7 @@ def main():
     table.append(f'spares used {used} ({len(assignment)} gates, {len(flop_assignment)} flops, {len(ties)} ties), '
                  f'unmapped gates {len(unmapped)}, largest distance {largest:.1f} um (reach {arguments.reach:g} um)')
     table += flop_lines
+    table.append(f'recirculating choices {len(choices)}, enable nets tapped {len(enable_taps)}')
     table.append(f'clock pins moved {len(clock_moves)} (clock reach {arguments.clock_reach:g} um)')
     text = '\n'.join(table)
     print(text)
@@ -467,6 +673,8 @@ def main():
                 return ['pin', leaf['instance'], leaf['pin']]
             if leaf['kind'] == 'port':
                 return ['port', leaf['name']]
+            if leaf['kind'] == 'enable':
+                return ['enable', leaf['instance'], leaf['net']]
             return ['pin', flop_assignment[leaf['name']], leaf['pin']]
         if root in driver_of:
             return ['net', net_name(root)]
@@ -489,6 +697,7 @@ def main():
         flop_entries.append([flop_assignment[flop['name']], flop['name'], reference(output_root(label), ('output', label)),
                              clock_moves.get(flop['name'], '')])
     id_entries = [[m['tie'], m['partner'], m['to']] for m in plan['id_moves']]
+    tap_entries = [[assignment[tap], instance, net] for net, (tap, instance) in sorted(enable_taps.items())]
     with open(arguments.plan, 'w') as file:
         file.write('# Written by eco/spares.py for eco/metal_apply.tcl.\n')
         file.write(f'set metal_changed_registers {{{tcl_list(plan["changed_registers"])}}}\n')
@@ -496,8 +705,9 @@ def main():
         file.write(f'set metal_flops {{{tcl_list(flop_entries)}}}\n')
         file.write(f'set metal_endpoints {{{tcl_list(endpoint_entries)}}}\n')
         file.write(f'set metal_id_moves {{{tcl_list(id_entries)}}}\n')
+        file.write(f'set metal_enable_taps {{{tcl_list(tap_entries)}}}\n')
     print(f'plan: {len(gate_entries)} spare gates, {len(flop_entries)} spare flops, {len(ties)} spare ties, '
-          f'{len(endpoint_entries)} endpoints, {len(id_entries)} ID bits')
+          f'{len(endpoint_entries)} endpoints, {len(id_entries)} ID bits, {len(tap_entries)} enable taps')
 
 
 if __name__ == '__main__':
