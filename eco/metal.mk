@@ -117,7 +117,8 @@ $(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.gds &: $(1)/eco2.odb flow/
 	$$(call metal_run,$(1),BUILD_DIR=$(1) $$(OPENROAD) flow/finish.tcl,finish)
 
 $(1)/reports/metal_timing.txt: $(1)/final.odb eco/metal_timing.tcl $$(SDC_FILES)
-	$$(call metal_run,$(1),METAL_TIMING_DB=$$< METAL_TIMING_REPORT=$$@ $$(OPENROAD) eco/metal_timing.tcl,timing)
+	$$(call metal_run,$(1),METAL_TIMING_DB=$$< METAL_TIMING_REPORT=$$@ METAL_ENDPOINTS=$(1)/reports/metal_endpoints.txt \
+	  $$(OPENROAD) eco/metal_timing.tcl,timing)
 endef
 
 $(eval $(call metal_layout,$(METAL_PIC),$(METAL_DIR)/plan.tcl))

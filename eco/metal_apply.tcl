@@ -20,6 +20,22 @@ proc cell_places {} {
 }
 set places_before [cell_places]
 
+# PARASITICS
+# New nets are estimated and every other net takes the base's extracted wires.
+proc read_parasitics {} {
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(METAL_SPEF)
+  read_spef -corner fast $::env(METAL_SPEF)
+}
+
+proc input_terms {net} {
+  return [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+}
+
+proc pin_name {term} {
+  return [[$term getInst] getName]/[[$term getMTerm] getName]
+}
+
 # The incremental global route starts before the first edit, so that it routes every net that the
 # stage changes.
 global_route -start_incremental
@@ -134,6 +150,13 @@ proc reference_net {reference load} {
       }
       return $net
     }
+    enable {
+      set net [[[find_cell $name] findITerm ENA] getNet]
+      if {$net eq "NULL" || [string map {\\ ""} [$net getName]] ni [list $pin ${pin}_net]} {
+        error "clock gate $name has no enable net $pin in the database"
+      }
+      return $net
+    }
     port {
       set port [$block findBTerm $name]
       if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -155,12 +178,22 @@ proc reference_net {reference load} {
       }
       set buffers {}
       foreach inst [$block getInsts] {
-        if {[regexp {^spare_\d+_BUF_\d+$} [$inst getName]] && [spare_is_free $inst]} {
+        if {[regexp {^spare_\d+_BUF_\d+$} [$inst getName]] && [spare_is_free $inst] && [$inst getName] ni $spare_cells} {
           lappend buffers $inst
         }
       }
-      # A port whose net fans out at once (scan_en) is taken at its pin.
+      # A port whose net fans out at once (scan_en) is taken at the net of its buffer tree nearest to the
+      # load. At the port's own net the spare buffer became a third load beside the branch gates' test
+      # enables, which missed setup at SS by 2.7 ps in run AA's trial (runs/r36).
       set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set tree [tree_buffers $net]
+        if {[llength $tree]} {
+          lassign [nearest_cell $tree $load] nearest
+          set net [[$nearest findITerm Y] getNet]
+          set driver [$net getFirstOutput]
+        }
+      }
       if {$driver ne "NULL"} {
         lassign [nearest_cell $buffers [$driver getInst]] buffer
       } else {
@@ -192,6 +225,23 @@ proc free_spare {name master} {
     error "spare $name is in use already"
   }
   return $inst
+}
+
+# ENABLE NETS OF THE BASE
+# Every load of an enable net that the plan taps, timed before any edit.
+suppress_message STA 1651
+set enable_before [dict create]
+if {[llength $metal_enable_taps]} {
+  read_parasitics
+  foreach entry $metal_enable_taps {
+    lassign $entry tap gate net_name
+    set net [[[find_cell $gate] findITerm ENA] getNet]
+    dict set enable_before $net_name loads [llength [input_terms $net]]
+    foreach term [input_terms $net] {
+      set pin [get_pins [pin_name $term]]
+      dict set enable_before $net_name [pin_name $term] [list [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+  }
 }
 
 # SPARE GATES
@@ -281,16 +331,12 @@ foreach entry $metal_id_moves {
 # HOLD ON SPARE HOLD BUFFERS
 # The changed endpoints lose the hold buffers that the base put in front of them. Each endpoint under the
 # margin at the fast corner gets the nearest free spare hold buffer (HB1 to HB4) in front of it, one at a
-# time, while its setup slack stays above the margin. The new nets are estimated and every other net
-# takes the base's extracted wires.
+# time, while its setup slack stays above the margin. A used spare flop counts with its scan input and
+# the scan inputs that its output reaches through buffers, since a moved clock pin shifts both hops (in
+# run AC's trial the hop into the moved flop missed hold by 21.6 ps at FF).
 set hold_margin 10
 set setup_margin 10
 set hold_buffers {}
-proc read_parasitics {} {
-  estimate_parasitics -placement
-  read_spef -corner slow $::env(METAL_SPEF)
-  read_spef -corner fast $::env(METAL_SPEF)
-}
 
 proc free_hold_buffers {} {
   set free {}
@@ -302,8 +348,28 @@ proc free_hold_buffers {} {
   return $free
 }
 
+# The scan inputs that an output reaches through buffers.
+proc scan_successors {term} {
+  set found {}
+  set nets [list [$term getNet]]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set following {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach load [input_terms $net] {
+        set inst [$load getInst]
+        if {[[$load getMTerm] getName] eq "SI"} {
+          lappend found [list $inst SI]
+        } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend following [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $following
+  }
+  return $found
+}
 
-suppress_message STA 1651
 read_parasitics
 set endpoint_pins {}
 foreach entry $metal_endpoints {
@@ -313,7 +379,23 @@ foreach entry $metal_endpoints {
   }
 }
 foreach entry $metal_flops {
-  lappend endpoint_pins [list [find_cell [lindex $entry 0]] D]
+  set inst [find_cell [lindex $entry 0]]
+  lappend endpoint_pins [list $inst D] [list $inst SI] {*}[scan_successors [$inst findITerm QN]]
+}
+
+# The other loads of a net that gained a spare buffer's input, an enable net or a port's, are timed with
+# the changed endpoints but get no hold buffer, since the new load only slows them.
+set timed_pins {}
+set tapped_nets [lmap entry $metal_enable_taps { [[find_cell [lindex $entry 0]] findITerm A] getNet }]
+dict for {name buffered} $port_nets {
+  lappend tapped_nets [[[[$buffered getFirstOutput] getInst] findITerm A] getNet]
+}
+foreach net $tapped_nets {
+  foreach term [input_terms $net] {
+    if {[lsearch -exact $spare_cells [[$term getInst] getName]] < 0} {
+      lappend timed_pins [list [$term getInst] [[$term getMTerm] getName]]
+    }
+  }
 }
 set free_buffers [free_hold_buffers]
 set micron [$block getDbUnitsPerMicron]
@@ -343,11 +425,76 @@ foreach entry $endpoint_pins {
   puts [format "endpoint %s/%s: hold %.1f ps, setup %.1f ps" [string map {\\ ""} [$inst getName]] $pin \
     [get_property $name slack_min] [get_property $name slack_max]]
 }
-unsuppress_message STA 1651
 set file [open $report_dir/metal_hold.txt w]
 puts $file [join $hold_buffers \n]
 close $file
 puts "hold: [llength $hold_buffers] spare hold buffers inserted"
+
+# ENABLE TAPS
+# A tapped enable net gains exactly one pin, the spare buffer's input. Its gates are clocked 150 to 250 ps
+# ahead of their registers, so every other load of the net is timed again, and the stage stops on one
+# that misses setup at the slow corner.
+set enable_lines {}
+set enable_misses {}
+foreach entry $metal_enable_taps {
+  lassign $entry tap gate net_name
+  set net [[[find_cell $tap] findITerm A] getNet]
+  set loads [input_terms $net]
+  if {[llength $loads] != [dict get $enable_before $net_name loads] + 1} {
+    error "enable net $net_name has [llength $loads] loads, not one more than the base's [dict get $enable_before $net_name loads]"
+  }
+  foreach term $loads {
+    if {[[$term getInst] getName] eq $tap} continue
+    set name [pin_name $term]
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    set base "a hold buffer's input"
+    if {[dict exists $enable_before $net_name $name]} {
+      set base [format "base %.1f and %.1f ps" {*}[dict get $enable_before $net_name $name]]
+    }
+    lappend enable_lines [format "enable %s %s: setup %.1f ps, hold %.1f ps (%s)" $net_name \
+      [string map {\\ ""} $name] $setup $hold $base]
+    if {$setup < 0} {
+      lappend enable_misses [string map {\\ ""} $name]
+    }
+  }
+}
+unsuppress_message STA 1651
+set file [open $report_dir/metal_enables.txt w]
+puts $file [join $enable_lines \n]
+close $file
+puts [join $enable_lines \n]
+if {[llength $enable_misses]} {
+  error "the enable taps leave [llength $enable_misses] loads short of setup at the slow corner: [lrange $enable_misses 0 9]"
+}
+
+# CHANGED ENDPOINTS
+# The routed timing reads each of them again in every mode and corner. A load that only shares a net
+# with a new spare buffer is on a path of the base, so a setup miss there stops the stage.
+set shared_misses {}
+foreach entry $timed_pins {
+  lassign $entry inst pin
+  set setup [get_property [get_pins [$inst getName]/$pin] slack_max]
+  if {$setup < 0} {
+    lappend shared_misses [format "%s/%s %.1f ps" [string map {\\ ""} [$inst getName]] $pin $setup]
+  }
+}
+if {[llength $shared_misses]} {
+  error "loads beside a new spare buffer miss setup at the slow corner: [lrange $shared_misses 0 9]"
+}
+set file [open $report_dir/metal_endpoints.txt w]
+foreach entry [lsort -unique [concat $endpoint_pins $timed_pins]] {
+  lassign $entry inst pin
+  puts $file [$inst getName]/$pin
+}
+foreach entry $metal_endpoints {
+  lassign $entry kind name pin
+  if {$kind eq "port"} {
+    puts $file [[[[$block findBTerm $name] getNet] getFirstOutput] getInst] getName]/A
+  }
+}
+close $file
 
 # NOTHING PLACED
 dict for {name place} [cell_places] {
