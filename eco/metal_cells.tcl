@@ -94,12 +94,12 @@ close $file
 puts "$leaves clock leaves written to $::env(METAL_CLOCKS_CSV)"
 
 # CLOCK GATES
-# Every clock gate with its centre, the gate above it, its clock port, the net on its enable pin and the
-# terms of that enable. The tree stage hangs a gate below a branch gate on the branch's own clock, with
+# Every clock gate with its centre, the gate above it, its clock port, the net on its enable pin with its
+# driver, and the terms of that enable. The tree stage hangs a gate below a branch gate on the branch's own clock, with
 # the AND of both enables (clock_enable_merge_<k>), so such an enable lists the nets into the AND. Nets
 # are named at the root of their buffer trees, where every copy of a gate meets.
 set file [open $::env(METAL_GATES_CSV) w]
-puts $file instance,master,x_um,y_um,parent,port,enable,terms
+puts $file instance,master,x_um,y_um,parent,port,enable,driver,terms
 set count 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -111,16 +111,21 @@ foreach inst [$block getInsts] {
   if {$enable eq "NULL"} {
     error "clock gate [$inst getName] has no enable net"
   }
+  set driver ""
+  if {[$enable getFirstOutput] ne "NULL"} {
+    set output [$enable getFirstOutput]
+    set driver [string map {\\ ""} [[$output getInst] getName]]/[[$output getMTerm] getName]
+  }
   set terms [list [net_root $enable]]
-  set driver [[net_root $enable] getFirstOutput]
-  if {$driver ne "NULL" && [string match clock_enable_merge_* [[$driver getInst] getName]]} {
-    set terms [lmap term [[$driver getInst] getITerms] {
+  set root_driver [[net_root $enable] getFirstOutput]
+  if {$root_driver ne "NULL" && [string match clock_enable_merge_* [[$root_driver getInst] getName]]} {
+    set terms [lmap term [[$root_driver getInst] getITerms] {
       expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? [net_root [$term getNet]] : [continue]}
     }]
   }
-  puts $file [format "%s,%s,%.3f,%.3f,%s,%s,%s,%s" [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName] \
+  puts $file [format "%s,%s,%.3f,%.3f,%s,%s,%s,%s,%s" [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName] \
     $x $y [expr {$parent eq "" ? "" : [string map {\\ ""} [$parent getName]]}] $port \
-    [string map {\\ ""} [$enable getName]] [join [lmap net $terms { string map {\\ ""} [$net getName] }] " "]]
+    [string map {\\ ""} [$enable getName]] $driver [join [lmap net $terms { string map {\\ ""} [$net getName] }] " "]]
   incr count
 }
 close $file

@@ -408,6 +408,7 @@ def main():
     assignment = {}
     places = {}
     enable_taps = {}
+    tapped_drivers = {}
     selects = {}
     choices = {}
     flop_assignment = {}
@@ -472,6 +473,8 @@ def main():
                 assignment[tap] = buffer[0]
                 places[tap] = buffer[1]
                 enable_taps[row['enable']] = (tap, row['instance'])
+                if row['driver']:
+                    tapped_drivers[tuple(row['driver'].rsplit('/', 1))] = f'{tap}_net'
             tapped.append(row['enable'])
         key = tuple(tapped)
         if key not in selects:
@@ -531,6 +534,19 @@ def main():
     def output_root(label):
         return root_of.get(label) or mapped.find(label)
 
+    # A changed cone that reads a tapped enable net takes it from the tap as well, so that the net gains
+    # the tap's pin alone.
+    def tapped(root):
+        leaf = plan['leaves'].get(root)
+        if leaf and leaf['kind'] == 'pin':
+            return tapped_drivers.get((leaf['instance'], leaf['pin']), root)
+        return root
+
+    for gate in gates.values():
+        gate['inputs'] = {pin: tapped(root) for pin, root in gate['inputs'].items()}
+    for label in list(targets) + list(flops):
+        if tapped(output_root(label)) != output_root(label):
+            root_of[label] = tapped(output_root(label))
     gates.update(extra_gates)
     for label, (high, low) in sorted(choices.items()):
         gates[f'choice_{label}'] = {'master': 'AOI22x1' + KIT_SUFFIX,
