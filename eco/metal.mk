@@ -206,12 +206,15 @@ metal-branch-fault:
 	    build/metal_branch_fault/spares.log && \
 	  echo "metal branch fault: the mapper refuses a branch-leaf flop to a register outside that branch, as it must"
 
-# TRIAL OF A SPARE FLOP, A SPARE TIE AND AN ID BIT
-# One register more on the idle status path takes a spare flop on its own clock, a clear of the
-# configuration acknowledge in shift takes a spare tie, and the ID change moves two pins. The trial is
-# laid out like the revision, from the same base database.
+# TRIAL OF SPARE FLOPS, A SPARE TIE AND AN ID BIT
+# One register more on the idle status path takes a free-running spare flop, one more under the
+# configuration's clock gate takes a free-running spare flop through the recirculating choice, a clear of
+# the configuration acknowledge in shift takes a spare tie, and the ID change moves two pins. The bench
+# takes the ID change alone, since the tone revision's bench patch also moves the tone link's bound. The
+# trial is laid out like the revision, from the same base database.
 METAL_TRIAL := build/metal_trial
-METAL_TRIAL_PATCHES := eco/trial/idle_pipeline.patch eco/trial/acknowledge_scan_clear.patch eco/id_revision.patch
+METAL_TRIAL_PATCHES := eco/trial/idle_pipeline.patch eco/trial/acknowledge_scan_clear.patch eco/trial/weight_inverse_gated.patch \
+  eco/id_revision.patch eco/trial/id_bench.patch
 $(eval $(call metal_variant,$(METAL_TRIAL),$(METAL_TRIAL_PATCHES)))
 $(eval $(call metal_plan,$(METAL_TRIAL),$(METAL_BASE)/synth.v,$(METAL_TRIAL)/synth/synth.v,$(METAL_DIR)/base_cells.csv,old))
 $(eval $(call metal_layout,$(METAL_TRIAL)/pic,$(METAL_TRIAL)/plan.tcl))
