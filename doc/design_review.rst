@@ -15,7 +15,8 @@ seven findings before the base's flow run (R45 to R51), and the changed sections
 and the interface specification were then reviewed from the requirements alone, once at limits, errors
 and mode changes and once against the budgets (R52 to R63). R64 came from the mutant check of release
 1.2, not from a review of the plan. R65 to R69 came from runs AA and AC, and R70 to R74 were worked
-through against the plan that closed release 1.3 before its runs. The last column names a test only once it exists; its status is in
+through against the plan that closed release 1.3 before its runs. R80 to R83 came from the mapper's rework for a base
+whose spare flops hang only on clock nets that the equivalence check decides. The last column names a test only once it exists; its status is in
 the README and in ``runs/``.
 
 .. list-table::
@@ -530,6 +531,42 @@ the README and in ``runs/``.
      - The record is renewed first, a row leaves ``signoff/pending`` as soon as its item passes, and a
        row that must stay gives SIGNOFF OPEN with the release going ahead unsigned.
      - run AC's sign-off runs, ``runs/r38``
+   * - R80
+     - Metal revision. A spare flop on a leaf of a branch gate, given to a register outside that branch
+       (a configuration register beside a flop on a normalization leaf), loads only while the branch is
+       enabled, so the register misses every update made while normalization is idle.
+     - serious
+     - A flop on a branch leaf goes only to a register below that branch gate in the patched netlist.
+       Any other register takes a free-running flop of its domain, or a flop on its own clock, and the
+       mapper fails where none is in reach.
+     - the mapper's domain and branch rule, ``make metal-branch-fault`` (must refuse)
+   * - R81
+     - Metal revision. A lane, normalization or re-estimation register sits two gates deep in the
+       synthesized netlist. A mapper that follows one gate takes only the inner enable, so a new lane
+       register on a free-running flop loads while the lane gate is shut.
+     - serious
+     - The mapper follows every gate up to the clock port and selects on the enable nets that the base
+       database has, the merged enable of the tree stage for such a register, and fails where one gate's
+       enable is missing from them.
+     - ``make metal-dry-runs`` (the dry run of a new lane register must select on
+       ``clock_enable_merged_<k>``)
+   * - R82
+     - Metal revision. The recirculating choice puts a new load on a clock gate's enable net. Timed only
+       at the new flop, which is clocked 150 to 250 ps after the gate, it hides a setup miss at the gate's
+       own enable pin, where the base had a few ps at SS.
+     - serious
+     - The net is tapped once by a spare buffer beside the gate. The apply stage times every other load
+       of the net before and after the tap and stops on a setup miss at SS, and the routed timing reads
+       them with the changed endpoints in both modes and every corner.
+     - ``make metal-trial`` (its timing of the gate's enable pins at SS)
+   * - R83
+     - Metal revision. Under the rule of R80 the free-running ``clk`` flop of the clock fault case (about
+       37 um from the register) becomes a legal choice, so the case passes and tests nothing.
+     - moderate
+     - The case has no ``clk`` flop within 48 um, gives the gate's enable and keeps the ``pclk`` flop
+       beside the register, so the domain rule refuses. A second case must pass with a free-running flop
+       through the recirculating choice.
+     - ``make metal-clock-fault`` (must refuse), ``make metal-clock-choice`` (must pass)
 
 The review of the ECO worked these cases through and found them safe:
 

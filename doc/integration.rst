@@ -311,10 +311,20 @@ Each revision bit is ``apb.revision_bit[<bit>].tie.revision_tie`` on net ``apb.r
 with ``revision_partner_<bit>`` of the other value beside it. A later revision flips a bit by moving the
 one load pin of that net to the partner.
 
-A later revision that adds a register takes a spare flop on the register's own clock. Where none is in
-reach, the clock pin of a spare flop of the same domain moves onto an existing leaf net of that clock
-whose leaf buffer lies within 15 um (specification, section Spare cells). That leaf is routed again and
-gains a sink, so its skew is to be checked in the revision's timing.
+A later revision that adds a register takes a spare flop of its own domain on the register's own clock,
+on the free-running tree, or on a leaf of a branch gate that the register sits below (specification,
+section New registers). A gated register on a free-running or branch flop gets a recirculating choice
+on its data input: the flop loads D = EN ? D_new : Q through one spare AOI22, where EN is the register's
+whole enable as the base database has it (for a lane, normalization or re-estimation register the
+merged enable of its gate) and is tapped by one spare buffer beside the gate. No clock pin moves, so the
+clock tree, its insertion delay and its skew are those of the base. The revision's timing reads every
+load of a tapped enable net and every changed endpoint, scan inputs of the used spare flops included, in
+both modes at SS, TT and FF.
+
+Only where no such flop is in reach does the clock pin of a spare flop of the same domain move onto an
+existing leaf net of the register's clock whose leaf buffer lies within 15 um. Such a revision changes
+the base's clock tree: that leaf is routed again and gains a sink, so its skew is to be checked in the
+revision's timing, and the frozen check lists the flop as a changed sink.
 
 The first revision keeps every cell, fill cell and placement of the base. On run AC it uses 30 spare
 gates (NOR2x1 8, INVx1 6, NAND2x1 6, OAI21x1 3, OAI22x1 3, AOI21x1 2, AOI22x1 1, XNOR2x1 1) for the next
@@ -391,6 +401,11 @@ M1 changes by 0.0214 um2 in 113 polygons, although no wire was routed on M1. The
 their M1 landing pads, which move with the redrawn vias, so the M1 mask of a revision differs from the
 base's in those pads alone. The frozen check therefore holds M8 and M9 and not M1, and the metal route
 fails on any M1 wire of a rerouted net.
+
+A revision that adds a register through the recirculating choice changes the same masks, since the
+choice, its select and the enable tap are spares wired in M2 to M7 and the flop keeps its clock pin. A
+revision that moves a clock pin changes the same layers too, but among its wires are those of a clock
+leaf.
 
 Hand-off views
 --------------

@@ -1661,16 +1661,9 @@ A metal revision can do only what these spares allow:
   and M2 to M7. The base layers, V7, V8, M8 and M9 stay as they are. Run AC's revision (30 spare gates
   and a port buffer, ``runs/r36``) changed 13 of 49 GDS layers against run AC's ``final.gds``
   (``scripts/compare_masks.py``), M1 by 0.0214 um2 of via pads in 113 polygons.
-- A new register takes a free spare flop on its own clock, which is its domain and its clock gate, or a
-  free-running leaf for an ungated register. Where no such spare flop is within reach, the revision takes
-  the nearest free spare flop of the same domain and moves its clock pin onto the nearest existing leaf net
-  of the register's clock (a free-running leaf, or a leaf of a copy of the register's gate) whose leaf
-  buffer lies within 15 um of the spare. In run AA 99% of the registers lie within 9.4 um of their leaf
-  buffer, and the tree stage keeps every leaf buffer within 20 um of its registers' centre. The leaf so
-  used is touched and routed again, and the spare flop becomes one of its sinks. The sign-off frozen
-  check's ``clock_tree`` item reports each moved spare flop as a changed sink, so a revision that moves
-  clock pins lists exactly those spare flops under the check's ``except``, with the reason. A ``clk`` register never takes a ``pclk`` spare flop,
-  nor the reverse, and the revision fails where no leaf is within the bound.
+- A new register takes a spare flop under the rules of section New registers below. Where no flop that
+  it may take is within reach, the revision moves the clock pin of a spare flop of the same domain, which
+  changes the base's clock tree.
 - Two spare flops stand on ``pclk``, both in the cluster nearest the APB registers. A new synchronizer
   needs two flops of the receiving domain near each other.
 - ASAP7 scan flops have no reset. A register with an enable and a synchronous reset takes an AOI22, three
@@ -1683,6 +1676,66 @@ A metal revision can do only what these spares allow:
 - A spare flop is balanced with the registers of the leaf it joined, within the skew window of the whole
   tree. A spare flop whose clock pin a revision moves is balanced with nothing, so its new leaf's arrival
   must be read again before it drives an SRAM input or a port.
+
+New registers
+~~~~~~~~~~~~~
+
+A new register takes a free spare flop of its own domain, ``clk`` or ``pclk``, within 48 um of the placed
+pins of its cone and of the changed endpoints that read it. It may take only a flop whose clock net the
+equivalence check decides:
+
+- a flop on the register's own clock (its innermost gate or a copy of that gate, or the free-running
+  tree for an ungated register), which is used as it stands;
+- a flop on the free-running tree of its domain, for any register;
+- a flop on a leaf of a branch gate (``lane_gate.gate``, ``norm_gate.gate``, ``reest_gate.gate`` or a
+  copy ``<gate>_<n>``), only for a register that sits below that branch gate in the patched netlist.
+
+A flop on another branch's leaf would load only while that branch is enabled, and a flop behind a gate
+that synthesis made is never taken. A ``clk`` register never takes a ``pclk`` flop, nor the reverse. A
+flop on the register's own clock is preferred, and otherwise the nearest flop that the register may take.
+
+A gated register on a free-running flop, or on a leaf of a branch gate above its own gate, keeps its value
+through its data input instead of its clock. This recirculating choice loads D = EN ? D_new : Q, where EN
+is the register's whole enable and D_new its next state when enabled. The kit has no 2:1 mux and AO22 is
+no spare, so the choice is one ``AOI22x1`` with EN and the complement of D_new on one pair, and the
+complement of EN and the flop's QN on the other. ``SDFHx1`` has only QN, the complement of Q, so the
+AOI22's output is the choice itself. The complement of EN takes an ``INVx1``, and the complement of D_new
+comes from the spare-only mapping of the cone. The equivalence check proves a clock gate as an enable, so
+it proves this choice the same way.
+
+EN is the register's whole enable: the AND of every clock gate's enable between the register and its clock
+port in the patched netlist. A lane, normalization or re-estimation register sits two gates deep there,
+below a gate of its own and the branch gate. The select is taken from the nets that the base database has.
+The mapper takes the copy of the register's innermost gate nearest to the flop, with every gate above it
+in the database, and selects on their enable nets. The tree stage hangs each gate below a branch gate on
+the branch's own clock and drives its enable with the AND of both enables (``clock_enable_merge_<k>`` on
+``clock_enable_merged_<k>``), so such a register selects on that one net. Each gate of the patched
+netlist's path must be one of the database's gates or drive an input of that AND, and the mapper fails
+otherwise. On a database before the tree stage the path holds both gates, and the select becomes a
+``NAND2x1`` of both enables and an inverter.
+
+Each enable net is tapped once, by the free spare ``BUFx2`` nearest to the gate, and a changed cone that
+reads the same net takes it from that buffer too, so the net gains exactly one pin. The gates are clocked
+150 to 250 ps ahead of their registers, and the base meets setup at SS by only a few ps. The apply stage
+therefore times every other load of a tapped net (the enable pins of the gate and its copies, and the
+logic that the net feeds) before and after the tap, and stops on a setup miss at SS. The routed timing
+reads these pins again, with every changed endpoint, in both modes at SS, TT and FF, and the stage fails
+on a miss among them. A miss can be repaired with spares alone. The same holds for the loads of a port's
+net that gains a spare buffer, and a port whose net fans out at once (``scan_en``) is taken at the net of
+its buffer tree nearest to the new logic.
+
+Only where no flop that the register may take stands within reach does the revision take the nearest free
+spare flop of its domain within 48 um and move its clock pin onto the nearest leaf net of the register's
+own clock whose leaf buffer lies within 15 um of the spare. In run AA 99% of the registers lie within 9.4
+um of their leaf buffer, and the tree stage keeps every leaf buffer within 20 um of its registers' centre.
+The leaf so used is touched and routed again, and the spare flop becomes one of its sinks, so a revision
+that moves a clock pin changes the base's clock tree. The sign-off frozen check's ``clock_tree`` item
+reports each moved spare flop as a changed sink, and such a revision lists exactly those spare flops under
+the check's ``except``, with the reason. The revision fails where no leaf is within the bound.
+
+The hold repair of the apply stage covers the data input of every spare flop that a revision uses, its
+scan input, and the scan inputs that its output reaches through buffers, since a moved clock pin shifts
+both scan hops.
 
 Power
 -----
