@@ -36,6 +36,18 @@ proc pin_name {term} {
   return [[$term getInst] getName]/[[$term getMTerm] getName]
 }
 
+# A cell of the base whose output lost its last load to the revision, as the old next state of a changed
+# register does, ends no path.
+proc drives_nothing {inst} {
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    if {[llength [[$term getNet] getBTerms]] || [llength [input_terms [$term getNet]]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # The incremental global route starts before the first edit, so that it routes every net that the
 # stage changes.
 global_route -start_incremental
@@ -392,7 +404,7 @@ dict for {name buffered} $port_nets {
 }
 foreach net $tapped_nets {
   foreach term [input_terms $net] {
-    if {[lsearch -exact $spare_cells [[$term getInst] getName]] < 0} {
+    if {[lsearch -exact $spare_cells [[$term getInst] getName]] < 0 && ![drives_nothing [$term getInst]]} {
       lappend timed_pins [list [$term getInst] [[$term getMTerm] getName]]
     }
   }
@@ -446,6 +458,10 @@ foreach entry $metal_enable_taps {
   foreach term $loads {
     if {[[$term getInst] getName] eq $tap} continue
     set name [pin_name $term]
+    if {[drives_nothing [$term getInst]]} {
+      lappend enable_lines "enable $net_name [string map {\\ {}} $name]: drives nothing after the change"
+      continue
+    }
     set pin [get_pins $name]
     set setup [get_property $pin slack_max]
     set hold [get_property $pin slack_min]
