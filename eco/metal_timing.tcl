@@ -36,7 +36,9 @@ if {![info exists ::env(METAL_TIMING_CORNER)]} {
 
   # CHANGED ENDPOINTS
   # Each pin that the revision changed, its spare flops' scan hops and every load of a tapped enable
-  # net, with the worst of them in each mode and corner. A miss among them stops the stage.
+  # net, with the worst of them in each mode and corner. A miss among them stops the stage, and so does
+  # a pin that the function mode leaves untimed. Shift holds scan_en at 1, which leaves data and scan
+  # enable pins without a path, so those are counted there instead.
   set misses {}
   set details {}
   if {[info exists ::env(METAL_ENDPOINTS)]} {
@@ -47,9 +49,17 @@ if {![info exists ::env(METAL_TIMING_CORNER)]} {
         }
         set worst_setup {}
         set worst_hold {}
+        set untimed 0
         dict for {pin slacks} [dict get $endpoints "$mode $corner"] {
           lassign $slacks setup hold
           lappend details [format "%-5s %s %s setup %s hold %s" $mode $corner $pin $setup $hold]
+          if {$setup eq "inf" || $hold eq "inf"} {
+            incr untimed
+            if {$mode eq "func"} {
+              lappend misses "$mode $corner $pin untimed"
+            }
+            continue
+          }
           if {$worst_setup eq "" || $setup < [lindex $worst_setup 0]} {
             set worst_setup [list $setup $pin]
           }
@@ -60,8 +70,12 @@ if {![info exists ::env(METAL_TIMING_CORNER)]} {
             lappend misses "$mode $corner $pin"
           }
         }
-        lappend lines [format "endpoints %-5s %s: %d changed, setup %7.1f ps at %s, hold %7.1f ps at %s" $mode $corner \
-          [dict size [dict get $endpoints "$mode $corner"]] {*}$worst_setup {*}$worst_hold]
+        set line [format "endpoints %-5s %s: %d changed, %d untimed" $mode $corner \
+          [dict size [dict get $endpoints "$mode $corner"]] $untimed]
+        if {$worst_setup ne ""} {
+          append line [format ", setup %7.1f ps at %s, hold %7.1f ps at %s" {*}$worst_setup {*}$worst_hold]
+        }
+        lappend lines $line
       }
     }
     set file [open [file rootname $::env(METAL_TIMING_REPORT)]_endpoints.txt w]
