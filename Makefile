@@ -21,6 +21,7 @@ SESSION := flow/setup.tcl flow/session.tcl flow/report.tcl flow/clock.tcl
         mutant-proofs-hold mutant-proofs-hold-fault mutant-proofs-noise mutant-proofs-noise-fault \
         mutant-proofs-reest mutant-proofs-reest-fault mutant-proofs-seq96-gate mutant-proofs-seq96-gate-fault \
         feed-points feed-points-check outline scan-shift-spare-fault check-floorplan-spare-fault check-floorplan-tie-fault check-floorplan-flop-fault \
+        check-floorplan-flop-clock-fault \
         metal-signoff-run metal-scan-shift metal-check-final metal-clock-report metal-views \
         signoff signoff-run check-final scan-shift scan-shift-fault clean FORCE
 
@@ -126,6 +127,13 @@ check-floorplan-flop-fault: $(BUILD_DIR)/global.odb
 	  [ $$status -eq 1 ] && grep -q "^FAIL   spares.cells.*spare_05_SDFH_0 drives spare_05_INV_0/A, not a scan input" \
 	    $(BUILD_DIR)/logs/check_floorplan_flop_fault.log && \
 	  echo "the floorplan check fails on a spare flop that drives a functional pin, as it must"
+
+check-floorplan-flop-clock-fault: $(BUILD_DIR)/global.odb
+	@FLOORPLAN_DB=$< FLOORPLAN_EDIT=tests/faults/spare_flops_undecided.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD_DIR)/logs/check_floorplan_flop_clock_fault.log 2>&1; status=$$?; cat $(BUILD_DIR)/logs/check_floorplan_flop_clock_fault.log; \
+	  [ $$status -eq 1 ] && grep -q "^FAIL   spares.flop_clocks.*1 on a gated clock of clk" $(BUILD_DIR)/logs/check_floorplan_flop_clock_fault.log && \
+	  grep -q "^FAIL   spares.flop_clocks.*free clk 1000000000.0 um" $(BUILD_DIR)/logs/check_floorplan_flop_clock_fault.log && \
+	  echo "the floorplan check fails on a spare flop behind a synthesis gate and on clk without free-running spare flops, as it must"
 
 check-floorplan-tie-fault: $(BUILD_DIR)/global.odb
 	@FLOORPLAN_DB=$< FLOORPLAN_EDIT=tests/faults/spares_open_ties.tcl $(OPENROAD) scripts/check_floorplan.tcl \
@@ -323,7 +331,8 @@ CI_EARLY_JOBS ?= 4
 SHORT_STEPS := model-test frame-table frame-table-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault \
                late-window late-window-fault norm-unit norm-unit-fault blend-unit blend-unit-fault \
                late-window-prefetch late-window-prefetch-fault metal-clock-fault
-PLACED_STEPS := early check-floorplan check-floorplan-fault check-floorplan-spare-fault check-floorplan-tie-fault check-floorplan-flop-fault
+PLACED_STEPS := early check-floorplan check-floorplan-fault check-floorplan-spare-fault check-floorplan-tie-fault check-floorplan-flop-fault \
+                check-floorplan-flop-clock-fault
 CI_STEPS := front $(SHORT_STEPS) global $(PLACED_STEPS)
 
 ci-step-%:

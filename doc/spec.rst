@@ -1589,12 +1589,39 @@ Connection
   chained, restitched with the tree and shifted like any other scan flop. A spare flop with a tied clock
   would stop its chain, one with SE tied low would load its tied D in every shift cycle, and the floorplan
   check fails an unchained scan flop.
-- Each spare flop is clocked like the register nearest to it in its own domain. The spares are inserted
-  on the free-running ``clk``, and in the tree stage each spare flop's clock pin leaves that net for the
-  clock net of the nearest register of its domain, gated or free-running (the leaf of a clock gate's
-  register group, or a leaf of the free-running tree). Every clock gate has ``scan_en`` on its test
-  enable, so a spare flop on a gated leaf still shifts. A revision then finds a spare flop on the clock
-  that most new registers need, the one of the logic around them.
+- A spare flop takes a clock that the equivalence check decides: the free-running clock of its domain,
+  or a branch gate's (``lane_gate``, ``norm_gate``, ``reest_gate`` and their copies). It never joins the
+  leaf of a gate that synthesis made. Behind such gates the check left the next state of 27 unused spare
+  flops undecided in run AC, and such a flop could serve only a register under that one enable.
+- Global placement decides each flop before the chains are stitched, in this order:
+
+  - a flop with a free-running register of its domain within 9.4 um stays on the free-running clock, and
+    one with such a register within 15 um moves beside it. In run AA, 99% of the registers stood within
+    9.4 um of their leaf buffer (``runs/r36``), so the tree builder puts the flop on that register's leaf;
+  - while a cell lies more than 48 um (the mapper's reach) from every free-running flop of its domain,
+    the flop nearest that cell stays free-running at its site;
+  - every other flop joins the branch gate of a register within 9.4 um, or moves beside one within
+    15 um, and a flop with neither stays free-running at its site.
+
+  The free-running ``clk`` tree has only 454 registers, most of them in the loader and sequencer in the
+  north-west and the centre, and cells in the south lie up to 88 um from the nearest one. Free-running
+  flops that joined those registers alone would leave such cells out of the mapper's reach, which is why
+  the second rule keeps flops of their own there.
+- A free-running flop with no register of its clock within 9.4 um leaves the clock while the tree is
+  built, so that the builder makes no leaf of spare flops alone, which in run AA gave the four latest
+  leaves (``runs/r38``). Afterwards the flops of each such cluster get a leaf buffer of their own, fed
+  like the SRAMs from the net above the nearest register leaf, and a tap that is moved up the tree or
+  delayed by a buffer towards the registers' mean arrival at SS.
+- Every clock gate has ``scan_en`` on its test enable, so a spare flop under a branch gate still shifts.
+  A flop on a branch gate's leaf is clocked only while that branch is enabled, so it can take only a
+  register under the same branch gate. A free-running flop can take any register of its domain, a gated
+  one through a recirculating choice on the register's enable.
+- Reach is judged by kind. Every cell lies within 48 um of a free-running spare flop of its domain (for
+  ``pclk``, every ``pclk`` register), and every register under a branch gate within 48 um of a spare flop
+  of that branch or a free-running one. The floorplan check fails a spare flop on any other clock and a
+  reach above 48 um, at global placement and on the final database, and ``reports/spare_reach.txt`` lists
+  the flops of each kind with their reach. The clock report fails a spare flop that arrives outside the
+  spread of the other flops of its clock.
 - The cluster nearest the APB registers holds two spare flops on ``pclk`` (``spare_<cluster>_SDFH_<k>``
   like the others), stitched into the ``pclk`` chain. Every other spare flop is on ``clk``.
 - The tree builder stops on a dont_touch flop, and the resizer cannot buffer a scan hop whose load is a

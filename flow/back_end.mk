@@ -67,6 +67,13 @@ clock-report: $(BUILD_DIR)/final.odb
 	@mkdir -p $(BUILD_DIR)/reports
 	REPORT_DB=$< $(OPENROAD) scripts/report_clock_and_ports.tcl | tee $(BUILD_DIR)/reports/clock_and_ports.txt
 
-# The fault tightens the port slack limit beyond any design, so a pass here is an error.
+# The fault tightens the port slack limit and the spare flops' margin inside the spread beyond any design,
+# so a pass here is an error, and so is a spare flop line that passes.
 clock-report-fault: $(BUILD_DIR)/final.odb
-	! env $$(grep -v '^#' tests/faults/clock_report_limits.env) REPORT_DB=$< $(OPENROAD) scripts/report_clock_and_ports.tcl
+	@mkdir -p $(BUILD_DIR)/logs
+	@! env $$(grep -v '^#' tests/faults/clock_report_limits.env) REPORT_DB=$< $(OPENROAD) scripts/report_clock_and_ports.tcl \
+	  > $(BUILD_DIR)/logs/clock_report_fault.log 2>&1 || { cat $(BUILD_DIR)/logs/clock_report_fault.log; exit 1; }
+	@cat $(BUILD_DIR)/logs/clock_report_fault.log
+	@grep -q '^SS clk spare_inside_ps .* FAIL' $(BUILD_DIR)/logs/clock_report_fault.log && \
+	  ! grep -q '^SS clk spare_inside_ps .* PASS' $(BUILD_DIR)/logs/clock_report_fault.log && \
+	  echo "the clock report fails on port slack and on the spare flops' margin, as it must"

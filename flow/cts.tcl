@@ -3,6 +3,7 @@ source flow/session.tcl
 source flow/report.tcl
 source flow/clock.tcl
 source flow/chains.tcl
+source flow/spares.tcl
 open_stage placed
 
 set block [ord::get_db_block]
@@ -200,45 +201,52 @@ foreach gate [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst get
 puts "$spread_gates clock gates over $gate_span um copied, $gate_copies copies added"
 detailed_placement
 
-# SPARE FLOPS AMONG THEIR NEIGHBOURS
-# Spare flops on the free clock stood alone among gated registers. In run AA the tree builder gave them
-# leaves of their own two or three flops, its free tree took a level more, and the latest spare flop ended
-# 47.4 ps after the mean arrival (runs/r38). Each spare flop therefore joins the clock net of the nearest
-# register of its own domain, gated or free, so that the tree balances it among its neighbours. Every
-# clock gate's test enable is scan_en, so a spare flop behind a gate still shifts with its chain.
-set domain_registers [dict create]
-set spare_flops {}
+# SPARE FLOPS
+# Global placement gave each spare flop a free-running or branch gate clock (flow/spares.tcl). A flop with
+# no register of its net within leaf distance leaves the net while the tree is built, so that the builder
+# makes no leaf for it alone, and is hung at the leaf level afterwards like the SRAMs. Flops of a cluster
+# share one leaf.
+set flop_faults {}
+set alone_groups {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
-  if {[$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
-  if {[regexp {^spare_\d+_SDFH_\d+$} [$inst getName]]} {
-    lappend spare_flops $inst
+  if {![is_spare_flop $inst]} continue
+  set term [$inst findITerm CLK]
+  set net [$term getNet]
+  lassign [clock_net_kind $net] kind port
+  if {$kind ni {free branch}} {
+    lappend flop_faults "[$inst getName] on [$net getName] ($kind)"
     continue
   }
-  lassign [$inst getLocation] x y
-  dict lappend domain_registers [clock_source $inst] [list $x $y [[$inst findITerm CLK] getNet]]
-}
-set spare_nets [dict create]
-foreach spare $spare_flops {
-  set domain [clock_source $spare]
-  lassign [$spare getLocation] x y
-  set best ""
-  set best_distance 1e30
-  foreach register [dict get $domain_registers $domain] {
-    lassign $register register_x register_y net
-    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  lassign [spare_flop_centre $inst] x y
+  set near 0
+  foreach other [$net getITerms] {
+    set cell [$other getInst]
+    set master [$cell getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] || [is_spare_flop $cell]} continue
+    lassign [spare_flop_centre $cell] other_x other_y
+    if {abs($other_x - $x) + abs($other_y - $y) <= $spare_flop_leaf} {
+      set near 1
+      break
     }
   }
-  set term [$spare findITerm CLK]
-  $term disconnect
-  $term connect $best
-  dict incr spare_nets [expr {[llength [$best getBTerms]] ? "free $domain" : "gated $domain"}]
+  if {$near} continue
+  regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster
+  set index [lsearch -index 0 $alone_groups $cluster]
+  if {$index < 0} {
+    lappend alone_groups [list $cluster $net [list $term]]
+  } else {
+    lset alone_groups $index 2 [concat [lindex $alone_groups $index 2] [list $term]]
+  }
 }
-puts "spare flops on the clock net of their nearest register: [join [lmap {kind count} $spare_nets { list $count $kind }] {, }]"
+if {[llength $flop_faults]} {
+  error "spare flops on undecided clocks: [join $flop_faults {, }]"
+}
+foreach group $alone_groups {
+  foreach term [lindex $group 2] {
+    $term disconnect
+  }
+}
+puts "[llength $alone_groups] spare flop groups with no register near, [llength [concat {*}[lmap group $alone_groups { lindex $group 2 }]]] flops"
 
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own, clocked well ahead of the registers. The SRAM clock
@@ -296,8 +304,9 @@ proc register_leaves {root} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set flops [lmap term [$net getITerms] {
-      set master [[$term getInst] getMaster]
-      expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] ? $term : [continue]}
+      set cell [$term getInst]
+      set master [$cell getMaster]
+      expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] && ![is_spare_flop $cell] ? $term : [continue]}
     }]
     if {[llength $flops] && [tree_root $net] eq $root} {
       lappend leaves [$driver getInst]
@@ -306,8 +315,17 @@ proc register_leaves {root} {
   return $leaves
 }
 
-foreach {term net} $sram_clocks {
-  lassign [$term getAvgXY] found x y
+# Hangs clock pins on a buffer of their own at their centre, fed from the net above the register leaf of
+# their old net that lies nearest.
+proc hang_at_leaf_level {terms net master name} {
+  set block [ord::get_db_block]
+  set x 0.0
+  set y 0.0
+  foreach term $terms {
+    lassign [$term getAvgXY] found term_x term_y
+    set x [expr {$x + $term_x / [llength $terms]}]
+    set y [expr {$y + $term_y / [llength $terms]}]
+  }
   set best ""
   set best_distance 1e30
   foreach buffer [register_leaves $net] {
@@ -319,18 +337,32 @@ foreach {term net} $sram_clocks {
     }
   }
   if {$best eq ""} {
-    error "no register leaf of [$net getName] found for [[$term getInst] getName]"
+    error "no register leaf of [$net getName] found for $name"
   }
-  set name [[$term getInst] getName]
-  set sram_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_sram_[string map {. _} $name]]
-  set sram_net [odb::dbNet_create $block clknet_sram_[string map {. _} $name]]
-  $sram_net setSigType CLOCK
-  [$sram_buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$sram_buffer findITerm Y] connect $sram_net
-  $term connect $sram_net
-  $sram_buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $sram_buffer setPlacementStatus PLACED
-  puts [format "%s clock from a buffer beside it, fed beside %s" $name [$best getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+  set leaf_net [odb::dbNet_create $block clknet_$name]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $leaf_net
+  foreach term $terms {
+    $term connect $leaf_net
+  }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clock from a buffer beside it, fed beside %s, %.1f um away" $name [$best getName] \
+    [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
+  return $buffer
+}
+
+foreach {term net} $sram_clocks {
+  hang_at_leaf_level [list $term] $net BUFx16f_ASAP7_75t_L sram_[string map {. _} [[$term getInst] getName]]
+}
+
+# SPARE FLOPS AT THE LEAF LEVEL
+set spare_leaves {}
+foreach group $alone_groups {
+  lassign $group cluster net terms
+  lappend spare_leaves [hang_at_leaf_level $terms $net BUFx8_ASAP7_75t_L ${cluster}_flops]
 }
 detailed_placement
 
@@ -504,7 +536,7 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "$swapped clock buffers and gates on SLVT"
 
-# SRAM CLOCKS EARLY
+# SRAM CLOCKS EARLY AND SPARE FLOPS AT THE MEAN
 # An SRAM input needs 50 ps of hold at every corner, and its address and write data come from registers
 # near the mean clock arrival. Each SRAM clock is therefore brought to the start of the window that the
 # skew target leaves below the latest register, with a few ps to spare. A buffer at a tap on the SRAM's
@@ -515,15 +547,13 @@ puts "$swapped clock buffers and gates on SLVT"
 set sram_target_spare 6
 set latencies [slow_latencies clk]
 set sram_target [expr {[tcl::mathfunc::max {*}[dict values $latencies]] - $skew_target + $sram_target_spare}]
-set taps [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set sram_buffer [lindex [clock_path $inst] 0]
-  set name [string map {. _} [$inst getName]]
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_sram_tap_$name]
-  set tap_net [odb::dbNet_create $block clknet_sram_tap_$name]
+
+proc add_clock_tap {leaf_buffer name} {
+  set block [ord::get_db_block]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_${name}_tap]
+  set tap_net [odb::dbNet_create $block clknet_${name}_tap]
   $tap_net setSigType CLOCK
-  set input [$sram_buffer findITerm A]
+  set input [$leaf_buffer findITerm A]
   set feed_net [$input getNet]
   [$tap findITerm A] connect $feed_net
   [$tap findITerm Y] connect $tap_net
@@ -531,7 +561,25 @@ foreach inst [$block getInsts] {
   $input connect $tap_net
   $tap setLocation {*}[[[$feed_net getFirstOutput] getInst] getLocation]
   $tap setPlacementStatus PLACED
-  dict set taps $inst [list $tap 0]
+  return $tap
+}
+
+set taps [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set tap [add_clock_tap [lindex [clock_path $inst] 0] sram_[string map {. _} [$inst getName]]]
+  dict set taps $inst [list $tap 0 $sram_target]
+}
+
+# A spare flop's own leaf aims at the mean arrival of the registers, so that it ends inside their spread.
+set register_latencies [dict values [dict filter $latencies script {inst latency} {
+  expr {![is_spare_flop $inst] && ![[$inst getMaster] isBlock]}
+}]]
+set register_mean [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
+foreach leaf $spare_leaves {
+  set first [[lindex [lmap term [[[$leaf findITerm Y] getNet] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0] getInst]
+  set tap [add_clock_tap $leaf [string range [$leaf getName] 7 end]]
+  dict set taps $first [list $tap 0 $register_mean]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -540,14 +588,14 @@ for {set round 0} {$round < 8} {incr round} {
   set latencies [slow_latencies clk]
   set changed 0
   dict for {inst state} $taps {
-    lassign $state tap pads
+    lassign $state tap pads target
     set latency [dict get $latencies $inst]
     set input [$tap findITerm A]
     for {set index 0} {$index < $pads} {incr index} {
       set input [[[[$input getNet] getFirstOutput] getInst] findITerm A]
     }
     set driver [[[$input getNet] getFirstOutput] getInst]
-    if {$latency > $sram_target + 6 && !$pads && [string match BUF* [[$driver getMaster] getName]]} {
+    if {$latency > $target + 6 && !$pads && [string match BUF* [[$driver getMaster] getName]]} {
       set upper [[$driver findITerm A] getNet]
       if {[llength [$upper getBTerms]]} continue
       $input disconnect
@@ -555,9 +603,9 @@ for {set round 0} {$round < 8} {incr round} {
       $tap setLocation {*}[[[$upper getFirstOutput] getInst] getLocation]
       puts [format "%s at %.1f ps, tap moves above %s" [$inst getName] $latency [$driver getName]]
       incr changed
-    } elseif {$latency < $sram_target - 6} {
+    } elseif {$latency < $target - 6} {
       pad_clock_input [$tap findITerm A] $latency [expr {$latency + 1.0}]
-      dict set taps $inst [list $tap [incr pads]]
+      dict set taps $inst [list $tap [incr pads] $target]
       puts [format "%s at %.1f ps, one delay buffer in front of its tap" [$inst getName] $latency]
       incr changed
     }
@@ -568,7 +616,7 @@ for {set round 0} {$round < 8} {incr round} {
 }
 set latencies [slow_latencies clk]
 dict for {inst state} $taps {
-  puts [format "%s clock at %.1f ps, target %.1f ps, %d delay buffers" [$inst getName] [dict get $latencies $inst] $sram_target [lindex $state 1]]
+  puts [format "%s clock at %.1f ps, target %.1f ps, %d delay buffers" [$inst getName] [dict get $latencies $inst] [lindex $state 2] [lindex $state 1]]
 }
 
 # EARLY BRANCHES

@@ -20,10 +20,11 @@ buffer_ports -inputs -outputs -buffer_cell [lindex $buffer_cell 0]
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 # SPARE CELLS
-# Placed once the logic has found its place, so that the control groups follow it. They join the chains
-# below like any other flop.
+# Placed once the logic has found its place, so that the control groups follow it and each spare flop
+# finds registers to share its clock with. They join the chains below like any other flop.
 insert_spares
 insert_revision_partners
+assign_spare_flop_clocks
 
 # SCAN CHAINS
 stitch_scan_chains

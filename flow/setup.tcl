@@ -68,6 +68,9 @@ set spare_channel_mix {INVx1 2 BUFx2 2 HB1xp67 1 HB2xp67 1 HB3xp67 1 HB4xp67 1 N
 set spare_control_units {loader seq staging apb config_sync}
 set spare_control_cells 100     ;# control cells nearest a cluster that earn it the control group
 set spare_pclk_flops 2          ;# spare flops on pclk in the cluster nearest the APB registers
+set spare_flop_leaf 9.4         ;# joins a register's clock within this, 99% of registers to their leaf buffer
+set spare_flop_move 15.0        ;# or moves next to a register within this
+set spare_flop_reach 48.0       ;# every cell to a free-running spare flop of its domain, the mapper's reach
 
 # LIBRARIES
 proc kit_libs {corner {flavours ""}} {

@@ -4,8 +4,7 @@
 # channels. Combinational spares have their inputs on tie cells of their cluster and are dont_touch.
 # Spare flops are left free for the tree builder, which stops on a dont_touch flop, and take their
 # domain's clock, scan_en and a tied D, so that the chain scripts stitch them like any other scan flop.
-# The tree stage moves each onto the clock net of its nearest register. The cluster nearest the APB
-# registers also holds spare flops on pclk.
+# The cluster nearest the APB registers also holds spare flops on pclk.
 # Every spare tie and revision partner drives a net of its own with no load. A cell with no signal
 # connection at all drops out of a netlist reader's cell list, and the first revision that gave it a load
 # then counted it as a cell added.
@@ -437,6 +436,215 @@ proc insert_revision_partners {} {
   puts "revision ties: 8, each with a partner of the other value"
 }
 
+# SPARE FLOP CLOCKS
+# A spare flop takes a clock net that the equivalence check decides: the free-running net of its domain
+# or a branch gate's. Behind a gate that synthesis made, an unused flop's next state was left undecided.
+# It joins registers within leaf distance, so that the tree builder gives it no leaf of its own, and the
+# free-running net comes first, because any register of the domain can take such a flop through a
+# recirculating choice. Where no free-running register lies near, the flop joins a branch gate's
+# registers, unless a cell would then lie beyond the mapper's reach from every free-running flop of its
+# domain. Such a flop, and one with no register near at all, stays free-running at its site, and the
+# tree stage hangs it at the leaf level.
+
+# Kind of a clock net (free, branch, gated or none), its clock port and its first gate. A gate below
+# another counts as gated, and a branch gate's copies count as the gate itself.
+proc clock_net_kind {net} {
+  set kind free
+  set gate ""
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [list $kind [[lindex [$net getBTerms] 0] getName] $gate]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      if {$gate eq "" && [regexp {^(.*_gate\.gate)(_[0-9]+)?$} [$cell getName] -> branch]} {
+        set kind branch
+        set gate $branch
+      } else {
+        set kind gated
+        if {$gate eq ""} {
+          set gate [$cell getName]
+        }
+      }
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      set net [[$cell findITerm A] getNet]
+    }
+  }
+  return [list none none $gate]
+}
+
+proc is_spare_flop {inst} {
+  regexp {^spare_[0-9]+_SDFH_[0-9]+$} [$inst getName]
+}
+
+# Registers that are no spare, as centre x, y in um, clock net, kind, port and gate.
+proc clock_registers {} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] || [is_spare_flop $inst]} continue
+    set term [$inst findITerm CLK]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    set box [$inst getBBox]
+    lappend registers [list [um_of [expr {([$box xMin] + [$box xMax]) / 2}]] [um_of [expr {([$box yMin] + [$box yMax]) / 2}]] \
+      [$term getNet] {*}[clock_net_kind [$term getNet]]]
+  }
+  return $registers
+}
+
+proc nearest_register {x y registers} {
+  set best [list 1e9 0 0 NULL]
+  foreach register $registers {
+    lassign $register register_x register_y net
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$distance < [lindex $best 0]} {
+      set best [list $distance $register_x $register_y $net]
+    }
+  }
+  return $best
+}
+
+proc spare_flop_centre {inst} {
+  set box [$inst getBBox]
+  list [um_of [expr {([$box xMin] + [$box xMax]) / 2}]] [um_of [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Cells that a domain's free-running flops must reach: every standard cell for clk, the registers of
+# any other domain.
+proc domain_bins {domain registers bins} {
+  if {$domain eq "clk"} {
+    return $bins
+  }
+  set domain_bins [dict create]
+  foreach register $registers {
+    lassign $register x y net kind port
+    if {$port eq $domain} {
+      dict set domain_bins "[expr {int($x)}] [expr {int($y)}]" 0
+    }
+  }
+  return $domain_bins
+}
+
+# The largest distance from a domain's cells to its free-running spare flops, in um.
+proc free_flop_reach {domain registers bins flops} {
+  set sites [lmap {flop state} $flops { expr {[lindex $state 0] in {free alone} && [lindex $state 1] eq $domain ? [lrange $state 2 3] : [continue]} }]
+  if {![llength $sites]} {
+    return [list 1e9 {}]
+  }
+  set cells [domain_bins $domain $registers $bins]
+  set distances [bin_distances $cells $sites]
+  set worst [list -1.0 {}]
+  foreach in_channel {0 1} {
+    set far [farthest_bin $cells $distances $in_channel]
+    if {[lindex $far 0] > [lindex $worst 0]} {
+      set worst $far
+    }
+  }
+  return $worst
+}
+
+proc assign_spare_flop_clocks {} {
+  global spare_flop_leaf spare_flop_move spare_flop_reach
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set registers [clock_registers]
+  set free [dict create]
+  set branch {}
+  foreach register $registers {
+    lassign $register x y net kind port
+    if {$kind eq "free"} {
+      dict lappend free $port $register
+    } elseif {$kind eq "branch"} {
+      lappend branch $register
+    }
+  }
+
+  # Free-running registers near
+  set flops [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_spare_flop $inst]} continue
+    lassign [spare_flop_centre $inst] x y
+    set port [lindex [clock_net_kind [[$inst findITerm CLK] getNet]] 1]
+    lassign [nearest_register $x $y [dict get $free $port]] distance register_x register_y
+    if {$distance <= $spare_flop_leaf} {
+      dict set flops $inst [list free $port $x $y]
+    } elseif {$distance <= $spare_flop_move} {
+      dict set flops $inst [list free $port $register_x $register_y]
+    } else {
+      dict set flops $inst [list open $port $x $y]
+    }
+  }
+
+  # Reach of the free-running flops
+  set bins [spare_cell_bins [spare_channel_boxes]]
+  foreach port [lsort -unique [lmap {flop state} $flops { lindex $state 1 }]] {
+    while {1} {
+      lassign [free_flop_reach $port $registers $bins $flops] worst where
+      if {$worst <= $spare_flop_reach} break
+      lassign $where far_x far_y
+      set best ""
+      set best_distance 1e9
+      dict for {flop state} $flops {
+        lassign $state kind flop_port x y
+        if {$kind ne "open" || $flop_port ne $port} continue
+        set distance [expr {abs($x - $far_x) + abs($y - $far_y)}]
+        if {$distance < $best_distance} {
+          set best $flop
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        error [format "a $port cell at %.1f %.1f lies %.1f um from every free-running spare flop" $far_x $far_y $worst]
+      }
+      dict set flops $best [lreplace [dict get $flops $best] 0 0 alone]
+    }
+  }
+
+  # Branch gate registers near, for the rest
+  dict for {flop state} $flops {
+    lassign $state kind port x y
+    if {$kind ne "open"} continue
+    lassign [nearest_register $x $y $branch] distance register_x register_y net
+    if {$distance <= $spare_flop_leaf} {
+      dict set flops $flop [list branch $port $x $y $net]
+    } elseif {$distance <= $spare_flop_move} {
+      dict set flops $flop [list branch $port $register_x $register_y $net]
+    } else {
+      dict set flops $flop [list alone $port $x $y]
+    }
+  }
+
+  # Connections and sites
+  set counts [dict create]
+  set largest_move 0.0
+  dict for {flop state} $flops {
+    lassign $state kind port x y net
+    lassign [spare_flop_centre $flop] old_x old_y
+    set move [expr {abs($x - $old_x) + abs($y - $old_y)}]
+    set largest_move [expr {max($largest_move, $move)}]
+    if {$move > 0.0} {
+      set width [[$flop getMaster] getWidth]
+      set height [[$flop getMaster] getHeight]
+      $flop setLocation [expr {round($x * $dbu - $width / 2)}] [expr {round($y * $dbu - $height / 2)}]
+    }
+    if {$kind eq "branch"} {
+      set term [$flop findITerm CLK]
+      $term disconnect
+      $term connect $net
+    }
+    dict incr counts "$kind $port"
+  }
+  foreach port [lsort -unique [lmap {flop state} $flops { lindex $state 1 }]] {
+    lassign [free_flop_reach $port $registers $bins $flops] worst
+    puts [format "spare flops on %s: free-running reach %.1f um" $port $worst]
+  }
+  puts [format "spare flop clocks: %s, largest move %.1f um" \
+    [join [lmap key [lsort [dict keys $counts]] { list [dict get $counts $key] $key }] {, }] $largest_move]
+}
+
 # SPARE LIST AND REACH
 proc write_spare_list {file} {
   set out [open $file w]
@@ -481,6 +689,45 @@ proc spare_reach {} {
   return $result
 }
 
+# Spare flops by kind: free-running by domain, with the largest distance from a cell of the domain, and
+# under each branch gate, with the largest distance from a register of the branch to a flop of the branch
+# or a free-running one. Rows of kind, port or gate, flop count and reach in um.
+proc spare_flop_reach {} {
+  set registers [clock_registers]
+  set flops [dict create]
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_spare_flop $inst]} continue
+    lassign [clock_net_kind [[$inst findITerm CLK] getNet]] kind port gate
+    dict set flops $inst [list $kind $port {*}[spare_flop_centre $inst] $gate]
+    dict incr counts "$kind $port $gate"
+  }
+  set bins [spare_cell_bins [spare_channel_boxes]]
+  set rows {}
+  foreach port [lsort -unique [lmap {flop state} $flops { lindex $state 1 }]] {
+    set count [expr {[dict exists $counts "free $port "] ? [dict get $counts "free $port "] : 0}]
+    lappend rows [list free $port $count [lindex [free_flop_reach $port $registers $bins $flops] 0]]
+  }
+  set free_sites [lmap {flop state} $flops { expr {[lrange $state 0 1] eq {free clk} ? [lrange $state 2 3] : [continue]} }]
+  foreach gate [lsort -unique [lmap register $registers { expr {[lindex $register 3] eq "branch" ? [lindex $register 5] : [continue]} }]] {
+    set sites [concat $free_sites [lmap {flop state} $flops { expr {[lindex $state 0] eq "branch" && [lindex $state 4] eq $gate ? [lrange $state 2 3] : [continue]} }]]
+    set worst 0.0
+    foreach register $registers {
+      lassign $register x y net kind port register_gate
+      if {$kind ne "branch" || $register_gate ne $gate} continue
+      set worst [expr {max($worst, [nearest $x $y $sites])}]
+    }
+    set count [expr {[dict exists $counts "branch clk $gate"] ? [dict get $counts "branch clk $gate"] : 0}]
+    lappend rows [list branch $gate $count $worst]
+  }
+  dict for {key count} $counts {
+    if {[lindex $key 0] ni {free branch}} {
+      lappend rows [list {*}[lrange $key 0 1] $count 1e9]
+    }
+  }
+  return $rows
+}
+
 proc report_spare_reach {file} {
   set out [open $file w]
   puts $out [format "%-8s %8s %8s %16s %16s" function cells clusters "reach_um" "channels_um"]
@@ -495,6 +742,12 @@ proc report_spare_reach {file} {
     lassign $row function outside inside_channels
     puts $out [format "%-8s %8d %8d %16.1f %16.1f" $function [dict get $counts $function] \
       [dict size [dict get $clusters $function]] $outside $inside_channels]
+  }
+  puts $out ""
+  puts $out [format "%-8s %-16s %8s %16s" flops "clock" cells "reach_um"]
+  foreach row [spare_flop_reach] {
+    lassign $row kind clock count reach
+    puts $out [format "%-8s %-16s %8d %16.1f" $kind $clock $count $reach]
   }
   close $out
   puts [read [open $file]]

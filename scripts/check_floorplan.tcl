@@ -501,6 +501,23 @@ foreach row [spare_reach] {
 judge spares.reach [expr {[llength $reach_faults] == 0}] [expr {[llength $reach_faults] ? [join [lrange $reach_faults 0 3] {, }] : \
   [format "%.1f um outside the channels, %.1f and %.1f um in them" $worst_outside $worst_channel $worst_channel_other]}]
 
+# Spare flops on free-running and branch gate clocks only, each kind within the mapper's reach
+set flop_faults {}
+set flop_figures {}
+foreach row [spare_flop_reach] {
+  lassign $row kind clock count reach
+  if {$kind ni {free branch}} {
+    lappend flop_faults "$count on a $kind clock of $clock"
+    continue
+  }
+  lappend flop_figures [format "%s %s %d at %.1f um" $kind $clock $count $reach]
+  if {$reach > $spare_flop_reach} {
+    lappend flop_faults [format "%s %s %.1f um" $kind $clock $reach]
+  }
+}
+judge spares.flop_clocks [expr {[llength $flop_faults] == 0}] \
+  [expr {[llength $flop_faults] ? [join [lrange $flop_faults 0 3] {, }] : [join $flop_figures {, }]}]
+
 # The revision ties, each with a partner of the other value beside it and one load. Both drive a net.
 set revision_faults {}
 set revision_ties [dict create]

@@ -5,12 +5,13 @@ set corners {SS FF}
 
 # LIMITS
 # A limit may be tightened by its environment variable, never loosened.
-set limits [dict create insertion_ps 350 skew_ps 80 port_slack_ps 0]
-foreach {name variable} {insertion_ps INSERTION_LIMIT_PS skew_ps SKEW_LIMIT_PS port_slack_ps PORT_SLACK_LIMIT_PS} {
+set limits [dict create insertion_ps 350 skew_ps 80 port_slack_ps 0 spare_inside_ps 0]
+foreach {name variable} {insertion_ps INSERTION_LIMIT_PS skew_ps SKEW_LIMIT_PS port_slack_ps PORT_SLACK_LIMIT_PS
+    spare_inside_ps SPARE_INSIDE_LIMIT_PS} {
   if {![info exists ::env($variable)]} continue
   set value $::env($variable)
   set numeric [string is double -strict $value]
-  if {!$numeric || ($name eq "port_slack_ps" ? $value < [dict get $limits $name] : $value > [dict get $limits $name])} {
+  if {!$numeric || ($name in {port_slack_ps spare_inside_ps} ? $value < [dict get $limits $name] : $value > [dict get $limits $name])} {
     puts "ERROR $variable=$value is no tightening of the specification's [dict get $limits $name]"
     exit 1
   }
@@ -107,7 +108,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 # INSERTION DELAY AND SKEW
 worst_slack -max
 set latencies [dict create]
+set spare_latencies [dict create]
+set flop_latencies [dict create]
 foreach pin $sinks {
+  set cell [get_cells -of_objects $pin]
+  set kind [expr {[regexp {^spare_[0-9]+_SDFH_[0-9]+$} [get_full_name $cell]] ? "spare" :
+    [[[sta::sta_to_db_inst $cell] getMaster] isBlock] ? "macro" : "flop"}]
   set vertex [lindex [$pin vertices] 0]
   set times [dict create]
   foreach side {min max} {
@@ -120,7 +126,13 @@ foreach pin $sinks {
     $paths finish
   }
   dict for {clock arrivals} $times {
-    dict lappend latencies $clock [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2 * 1e12}]
+    set latency [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2 * 1e12}]
+    dict lappend latencies $clock $latency
+    if {$kind eq "spare"} {
+      dict lappend spare_latencies $clock $latency
+    } elseif {$kind eq "flop"} {
+      dict lappend flop_latencies $clock $latency
+    }
   }
 }
 foreach clock {clk pclk} {
@@ -136,6 +148,22 @@ foreach clock {clk pclk} {
   figure "$clock insertion_ps" [format %.1f $latest] [dict get $limits insertion_ps] \
     [expr {$latest <= [dict get $limits insertion_ps]}] "  ([llength $values] sinks, earliest [format %.1f $earliest])"
   figure "$clock skew_ps" [format %.1f $skew] [dict get $limits skew_ps] [expr {$skew <= [dict get $limits skew_ps]}]
+
+  # Spare flops inside the spread of the other flops, by the margin to its nearer end
+  if {![dict exists $spare_latencies $clock] || ![dict exists $flop_latencies $clock]} {
+    figure "$clock spare_inside_ps" missing [dict get $limits spare_inside_ps] 0 "  (no spare flop or no other flop)"
+    continue
+  }
+  set spares [dict get $spare_latencies $clock]
+  set flops [dict get $flop_latencies $clock]
+  set flop_latest [tcl::mathfunc::max {*}$flops]
+  set flop_earliest [tcl::mathfunc::min {*}$flops]
+  set spare_latest [tcl::mathfunc::max {*}$spares]
+  set spare_earliest [tcl::mathfunc::min {*}$spares]
+  set inside [expr {min($flop_latest - $spare_latest, $spare_earliest - $flop_earliest)}]
+  figure "$clock spare_inside_ps" [format %.1f $inside] [dict get $limits spare_inside_ps] \
+    [expr {$inside >= [dict get $limits spare_inside_ps]}] [format "  (%d spare flops from %.1f to %.1f, other flops from %.1f to %.1f)" \
+    [llength $spares] $spare_earliest $spare_latest $flop_earliest $flop_latest]
 }
 
 # REGISTER FILE PORTS
