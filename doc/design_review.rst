@@ -15,7 +15,8 @@ seven findings before the base's flow run (R45 to R51), and the changed sections
 and the interface specification were then reviewed from the requirements alone, once at limits, errors
 and mode changes and once against the budgets (R52 to R63). R64 came from the mutant check of release
 1.2, not from a review of the plan. R65 to R69 came from runs AA and AC, and R70 to R74 were worked
-through against the plan that closed release 1.3 before its runs. The last column names a test only once it exists; its status is in
+through against the plan that closed release 1.3 before its runs. R75 to R77 came from run AC's
+equivalence check and the measurements that set the spare flops' clocks for release 1.3.1. The last column names a test only once it exists; its status is in
 the README and in ``runs/``.
 
 .. list-table::
@@ -530,6 +531,34 @@ the README and in ``runs/``.
      - The record is renewed first, a row leaves ``signoff/pending`` as soon as its item passes, and a
        row that must stay gives SIGNOFF OPEN with the release going ahead unsigned.
      - run AC's sign-off runs, ``runs/r38``
+   * - R75
+     - Spares. A spare flop behind a clock gate that synthesis made has an unused next state that the
+       equivalence check cannot decide, and it can serve only a register under that one enable. In run AC
+       27 of the 66 spare flops stood so, and ``equiv`` failed on both databases.
+     - serious
+     - Each spare flop takes the free-running clock of its domain or a branch gate's, decided at global
+       placement, and the tree stage stops on any other.
+     - ``spares.flop_clocks`` in the floorplan check with ``make check-floorplan-flop-clock-fault``, and
+       ``equiv`` on the tree stage's netlist of run AE (``runs/r39``)
+   * - R76
+     - Spares. The free-running ``clk`` tree has 454 registers, most in the north-west and the centre, and
+       cells in the south lie up to 88 um from the nearest. Free-running flops that only join those
+       registers leave such cells beyond the mapper's 48 um.
+     - moderate
+     - While a cell lies beyond 48 um, the flop nearest it stays free-running at its site. Such flops,
+       and flops with no register near, get leaves of their own after the tree is built, fed from the
+       net above the nearest register leaf and tuned towards the mean arrival.
+     - the reach of each kind of flop in ``spares.flop_clocks``, at global placement in CI and on the
+       final database, and ``spare_inside_ps`` in the clock report
+   * - R77
+     - Spares. A spare flop moved to a register far from its cluster breaks the 25 um reach of the flops,
+       and a join across a long distance brings back leaves of spare flops alone, run AA's late leaves.
+     - moderate
+     - A flop moves only next to a register within 15 um, and a flop with no register within 9.4 um gets
+       its own leaf at the leaf level rather than a join.
+     - ``spares.reach`` (flops within 25 um) and ``spares.flop_clocks`` on the global placement in CI and
+       on the final database, and ``spare_inside_ps`` in the clock report, which fails a spare flop
+       outside the other flops' spread (``make clock-report-fault``)
 
 The review of the ECO worked these cases through and found them safe:
 

@@ -286,8 +286,11 @@ views list them in ``spare_cells.csv`` (instance, master, function, cluster and 
 the finish stage writes from the final database. A spare whose inputs are on its cluster's
 ``spare_<cluster>_tie_net_<k>`` and whose output is open is free; the floorplan check counts used ones.
 Spare flops are chained and clocked like every other flop, so a metal revision keeps the chains. Each
-spare flop hangs on the clock leaf of the nearest register of its domain, gated or free-running, and the
-cluster nearest the APB registers holds two spare flops on ``pclk``, in the ``pclk`` chain. Every spare
+spare flop is clocked by the free-running tree of its domain or under a branch gate, never behind a gate
+that synthesis made. ``reports/spare_reach.txt`` lists the flops of each kind with their reach; in run AE
+37 ``clk`` flops and both ``pclk`` flops are free-running, and 27 stand under the lane, normalization and
+re-estimation gates. The cluster nearest the APB registers holds the two ``pclk`` flops, in the ``pclk``
+chain. Every spare
 tie drives a net of its own without load (``<instance>_h`` or ``<instance>_l``), and so does every
 revision partner (``revision_partner_net_<bit>``), so that a revision adds loads to nets and no cell
 appears in the frozen check's netlist that the base lacked.

@@ -1616,9 +1616,13 @@ Connection
   A flop on a branch gate's leaf is clocked only while that branch is enabled, so it can take only a
   register under the same branch gate. A free-running flop can take any register of its domain, a gated
   one through a recirculating choice on the register's enable.
-- Reach is judged by kind. Every cell lies within 48 um of a free-running spare flop of its domain (for
-  ``pclk``, every ``pclk`` register), and every register under a branch gate within 48 um of a spare flop
-  of that branch or a free-running one. The floorplan check fails a spare flop on any other clock and a
+- Reach is judged by kind. Every cell outside the channels lies within 48 um of a free-running spare flop
+  of its domain (for ``pclk``, every ``pclk`` register), and every register under a branch gate within
+  48 um of a spare flop of that branch or a free-running one. No spare flop stands in a channel, so a
+  channel cell has the 60 um of the other functions. Hold repair adds buffers deep in the channels, and
+  run AE's free-running ``clk`` flops reach 46.8 um outside the channels at global placement and on the
+  final database, and 54.5 um inside them on the final database, where the nearest spare flop of any kind
+  also lies. A new register deep in a channel is therefore beyond the mapper's reach. The floorplan check fails a spare flop on any other clock and a
   reach above 48 um, at global placement and on the final database, and ``reports/spare_reach.txt`` lists
   the flops of each kind with their reach. The clock report fails a spare flop that arrives outside the
   spread of the other flops of its clock.
@@ -1707,9 +1711,12 @@ A metal revision can do only what these spares allow:
 - The reach above is to the nearest spare of a function. A change of release 1.1's size (73 cells) needs
   the spares of several clusters, so its gates stand farther apart. The mapper's dry run of that change
   gives the distances that such an ECO meets (``runs/r36``).
-- A spare flop is balanced with the registers of the leaf it joined, within the skew window of the whole
-  tree. A spare flop whose clock pin a revision moves is balanced with nothing, so its new leaf's arrival
-  must be read again before it drives an SRAM input or a port.
+- A spare flop is balanced with the registers of the leaf it joined, or on a leaf of its own towards the
+  registers' mean arrival, and the clock report holds it inside the spread of the other flops. A spare
+  flop whose clock pin a revision moves is balanced with nothing, so its new leaf's arrival must be read
+  again before it drives an SRAM input or a port.
+- Spare flops under a branch gate (27 in run AE) are clocked only while that branch is enabled, and serve
+  only registers under the same branch gate.
 
 Power
 -----

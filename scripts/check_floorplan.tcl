@@ -501,13 +501,37 @@ foreach row [spare_reach] {
 judge spares.reach [expr {[llength $reach_faults] == 0}] [expr {[llength $reach_faults] ? [join [lrange $reach_faults 0 3] {, }] : \
   [format "%.1f um outside the channels, %.1f and %.1f um in them" $worst_outside $worst_channel $worst_channel_other]}]
 
-# Spare flops on free-running and branch gate clocks only, each kind within the mapper's reach
+# Spare flops on free-running and branch gate clocks only, each kind within the mapper's reach. No spare
+# flop stands in a channel, so a channel cell has the 60 um of the other functions there.
 set flop_faults {}
 set flop_figures {}
+set channel_limit 60.0
+set flop_sites [dict create]
+foreach inst [$block getInsts] {
+  if {![is_spare_flop $inst]} continue
+  lassign [clock_net_kind [[$inst findITerm CLK] getNet]] kind port
+  if {$kind eq "free"} {
+    dict lappend flop_sites $port [spare_flop_centre $inst]
+  }
+}
+set registers [clock_registers]
+set bins [spare_cell_bins [spare_channel_boxes]]
 foreach row [spare_flop_reach] {
   lassign $row kind clock count reach
   if {$kind ni {free branch}} {
     lappend flop_faults "$count on a $kind clock of $clock"
+    continue
+  }
+  if {$kind eq "free" && $count} {
+    set cells [domain_bins $clock $registers $bins]
+    set distances [bin_distances $cells [dict get $flop_sites $clock]]
+    set outside [lindex [farthest_bin $cells $distances 0] 0]
+    set in_channels [lindex [farthest_bin $cells $distances 1] 0]
+    lappend flop_figures [format "%s %s %d at %.1f um%s" $kind $clock $count $outside \
+      [expr {$in_channels < 0 ? "" : [format ", %.1f um in the channels" $in_channels]}]]
+    if {$outside > $spare_flop_reach || $in_channels > $channel_limit} {
+      lappend flop_faults [format "%s %s %.1f um, %.1f um in the channels" $kind $clock $outside $in_channels]
+    }
     continue
   }
   lappend flop_figures [format "%s %s %d at %.1f um" $kind $clock $count $reach]
