@@ -1,18 +1,18 @@
 name,figure,value
 pic,bench_tone_cycles,13
-pic,cell_area_um2,11687.3
+pic,cell_area_um2,11678.8
 pic,core_area_um2,34689
 pic,die_area_um2,34808.2
 pic,excepted_endpoints,718
 pic,exceptions,7
-pic,hold_slack_ns,0.010036
+pic,hold_slack_ns,0.000375
 pic,max_delays_ns,0.889
 pic,period_ns,0.889
-pic,power_mw,80.5147
-pic,setup_slack_ns,0.004905
+pic,power_mw,80.78
+pic,setup_slack_ns,0.003437
 pic,synth_cells,67293
 pic,timed_endpoints,59283
-pic,wire_length_um,509239
+pic,wire_length_um,510078
 pic-eco,bench_tone_cycles,13
 pic-eco,cell_area_um2,12707.6
 pic-eco,core_area_um2,36619.1
