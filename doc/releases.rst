@@ -5,6 +5,47 @@ Each release is a tagged commit that ``make signoff`` rebuilds from a clean chec
 current status and its figures; this page keeps what each release changed, its verdicts, and the state of
 the work at releases 1.2 and 1.1, with what stayed open.
 
+Release 1.3.1
+~~~~~~~~~~~~~
+
+Release 1.3.1 keeps 1.3's RTL, constraints, spare mix, outline and metal revision, and changes only the
+spare flops' clocks and what follows from them. It is tagged ``v1.3.1``:
+
+- each spare flop takes the free-running clock of its domain or a branch gate's, decided at global
+  placement, so that the equivalence check decides every register (in 1.3 it left 27 spare flops
+  behind synthesis gates undecided). Flops with no register near get leaves of their own, tuned towards
+  the mean arrival, so no builder leaf holds spare flops alone (``runs/r39``);
+- the floorplan check judges each kind of spare flop's reach and fails a flop on any other clock, and
+  the clock report fails a spare flop outside the other flops' spread;
+- the mapper takes only flops on decided clocks: a branch leaf only for a register below that branch
+  gate, and a free-running flop for any register, a gated one through a recirculating choice (AOI22 and
+  inverters) on its whole enable as the base database has it, with the enable net tapped once by a spare
+  buffer and its other loads timed. The clock pin move stays a fallback (specification, section New
+  registers).
+
+The verdicts, run AE with the stage inputs of ``12bc11e``:
+
+- base: ``make signoff SIGNOFF_FLAGS=--record`` passed all 18 project steps and its sign-off run gave
+  ``SIGNOFF PASS pic: 28 passed`` with ``signoff/pending`` empty; ``--release`` at ``2c799e0`` gave
+  ``SIGNOFF PASS pic: 29 passed``;
+- metal revision: ``make metal-eco`` used the same 30 spare gates and routed with 0 violations;
+  ``signoff run signoff/pic_metal.toml --record`` gave ``SIGNOFF FAIL pic-metal (not signed off): 28
+  passed; failed: goals`` on 827 nets rerouted (goal 100), with ``equiv`` decided, ``frozen`` 7 of 7
+  and no cell added; its scan shift, floorplan check, clock report and views passed, and its plain and
+  ``--release`` runs were not made;
+- the clean clone (run AF) equals run AE from synthesis to the clock stage, and its route was stopped
+  twice by the out-of-memory killer; the trial's layout was not finished.
+
+State at release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Closed: spare flops on decided clocks with every register decided by ``equiv`` (R75 to R77), the
+mapper's branch and domain rule, the whole enable and the enable tap (R80 to R83), and the base's
+sign-off. Open: the revision's rerouted nets goal, the revision's plain and ``--release`` runs, the
+trial's layout and sign-off, the clean clone past the clock stage, hold at FF of +0.4 ps at the SRAM
+inputs, the insertion aim (322.8 ps), the channel reach of the spare flops, mutant 96 in the sign-off's
+list and 1.2's open items (``runs/r39``, ``runs/r40``).
+
 Release 1.3
 ~~~~~~~~~~~
 

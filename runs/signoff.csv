@@ -28,16 +28,16 @@ pic-eco,synth_cells,75162
 pic-eco,timed_endpoints,62458
 pic-eco,wire_length_um,548923
 pic-metal,bench_tone_cycles,13
-pic-metal,cell_area_um2,11687.3
+pic-metal,cell_area_um2,11678.8
 pic-metal,core_area_um2,34689
 pic-metal,die_area_um2,34808.2
 pic-metal,excepted_endpoints,718
 pic-metal,exceptions,7
-pic-metal,hold_slack_ns,0.009997
+pic-metal,hold_slack_ns,0.000406
 pic-metal,max_delays_ns,0.889
 pic-metal,period_ns,0.889
-pic-metal,power_mw,80.5184
-pic-metal,setup_slack_ns,0.005032
+pic-metal,power_mw,80.7849
+pic-metal,setup_slack_ns,0.00342
 pic-metal,synth_cells,67291
 pic-metal,timed_endpoints,59283
-pic-metal,wire_length_um,510538
+pic-metal,wire_length_um,511515
