@@ -13,7 +13,7 @@ METAL_SPARES ?= $(METAL_BASE)/reports/spare_cells.csv
 METAL_PATCHES ?= $(sort $(wildcard eco/*.patch))
 METAL_SOURCES = $(shell find rtl tb tests model -type f ! -name '*.pyc' | sort) design.json
 METAL_LIBERTY = $(shell echo 'source flow/setup.tcl; puts [concat [kit_libs SS [lindex $$vt_flavours 0]] [macro_libs]]' | tclsh)
-METAL_REACH ?= 48
+METAL_REACH ?= $(shell echo 'source flow/setup.tcl; puts $$spare_flop_reach' | tclsh)
 # A spare flop whose clock pin moves takes a leaf buffer within 15 um. In run AA 99% of the registers sit
 # within 9.4 um of their leaf buffer and the tree stage moves a leaf buffer that lies 20 um from its
 # registers, so the moved pin's wire stays within the base's own leaf wires (runs/r36).
