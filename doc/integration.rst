@@ -406,7 +406,10 @@ base's in those pads alone. The frozen check therefore holds M8 and M9 and not M
 fails on any M1 wire of a rerouted net.
 
 A revision that adds a register through the recirculating choice changes the same masks, since the
-choice, its select and the enable tap are spares wired in M2 to M7 and the flop keeps its clock pin. A
+choice, its select and the enable tap are spares wired in M2 to M7 and the flop keeps its clock pin. The
+metal trial on run AE (two new registers, one through the choice, a spare tie and the ID bits) changed
+11 of 49 layers against run AE's ``final.gds``: M1 by 0.0144 um2 of via pads in 76 polygons, M2 to M6
+and V1 to V5. Its wires needed no M7. A
 revision that moves a clock pin changes the same layers too, but among its wires are those of a clock
 leaf.
 

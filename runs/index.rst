@@ -461,6 +461,17 @@ stage that gives the figure was not reached.
      -
      -
      - r39
+   * - metal trial on run AE (two new registers, one through the recirculating choice)
+     - ``29c5903`` (stage), ``c15d0d3`` (sign-off)
+     - sign-off FAIL on the rerouted nets goal alone (802 against 100); first route stopped by the
+       out-of-memory killer
+     - +3.4
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 11,679 (sign-off's figure)
+     - r40
 
 The RTL was frozen at ``0dd2607`` (r09) and changed once after it, at ``39bed57`` and ``3609677``
 (carry-select adders, r19). The RTL of release 1.2 was frozen at ``26b0974``.
@@ -475,5 +486,7 @@ E's hold cells went), r15 (proofs of the surviving mutants), r16 (CI step times)
 stops the flow), r18 (a shorter logic goal for ABC), r19 (carry-select adders), r20 (run H), r21 (run X at one commit, and run Y), r22 (run Z, the closing run, and the release run), r24 (a repeatable rebuild), r25 (the window-start ECO on the
 release database), r26 (run R, the release run of 1.1), r27 (where the area of 1.2 goes, by unit and resource),
 r28 (hold cells cut at their causes, trials on run R's placement), r29 (the outline rule of 1.2), r30 and r31 (the reworked
-re-estimation and normalization), r32 (run S), r33 (the port skew at its cause, the ECO route in sessions of its own, runs V and W), r37 (runs AA and AB, the base of 1.3), r38 (the clock tree with spare flops, run AA read against run V, and run AC), r39 (spare flops on decided clocks, runs AE and AF),
+re-estimation and normalization), r32 (run S), r33 (the port skew at its cause, the ECO route in sessions of its own, runs V and W), r37 (runs AA and AB, the base of 1.3), r38 (the clock tree with spare flops, run AA read against run V, and run AC), r39 (spare flops on decided clocks, runs AE and AF), r40 (the revision
+stage for those spare flops: the recirculating choice on the whole enable, the enable tap, the dry runs
+of a gated and a lane register, and the trial on run AE),
 r34 (the surviving mutants of 1.2, the blend unit bench and the bench check of the prefetch edge that catches mutant 96), r36 (the metal revision of 1.3: dry runs, a spare flop trial and the revision on runs AA and AC).

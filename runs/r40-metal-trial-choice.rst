@@ -52,8 +52,8 @@ The three cases read tables of their own in ``tests/cases`` and run in CI in abo
 Dry runs
 --------
 
-``make metal-dry-runs METAL_BASE=/work/main/build/pic`` at ``29c5903`` on the new base's final database
-(sha256 ``d0807b7a``, spare list ``36e88cff``) passed in 2.4 minutes::
+``make metal-dry-runs METAL_BASE=/work/main/build/pic`` at ``29c5903`` on run AE's final database (sha256
+``d0807b7a``, spare list ``36e88cff``) passed in 2.4 minutes::
 
     flop config_sync.weight_inverse_q on clk below gate _058898_: spare_00_SDFH_1 on clknet_leaf_62_clk_regs (clk, free-running), choice on config_sync.apply (tap spare_00_BUF_0 beside _058898__copy_0)
     flop g_lane[0].lane_datapath.z_inverse_q on clk below gate _065413_ inside lane_gate.gate: spare_27_SDFH_0 on clknet_leaf_41_clk_regs (clk, free-running), choice on clock_enable_merged_43 (tap spare_27_BUF_1 beside _065413_)
@@ -164,9 +164,123 @@ only hold buffer went to ``spare_00_SDFH_1/D``, where the flop's own QN returns 
 ps before, 16.9 ps after, at FF). The scan inputs of both spare flops and of their chain successors
 (``seq.corr_antenna[0]``, ``seq.current_q[12]``) met the 10 ps margin without one.
 
-The trial's layout was not finished. Its first detailed route on run AE's final database was stopped
-by the kernel's out-of-memory killer while the base's sign-off, the revision and the clean clone ran
-beside it, and the second had not ended when release 1.3.1 was tagged. So the trial has no routed
-timing, no verdict of ``signoff run signoff/pic_metal.toml -D revision=metal_trial --record`` and no
-``frozen`` count yet; what stands is its plan, the apply stage's timing above and its bench on the
-patched sources.
+The first route session was killed by the kernel's out-of-memory killer at 60% of its second pass (51
+markers left), after 70 minutes, while other jobs on the machine held about 30 GB. ``make metal-trial``
+then took the route again from the apply's database, and the apply's plan and database were not made
+again. That session routed the 48 touched nets clean in 79 minutes on 4 threads (101, 2, then 0
+markers, 13.7 GB at the peak)::
+
+    metal route: 0 violations, 0 antenna violations, 0 changed nets unrouted, 0 with M1 wires
+    nets routed again 48, detailed route violations 0, antenna violations 0, blocked pins 0
+
+Timing on the extracted wires (``eco/metal_timing.tcl``, one session a mode and corner), with the base
+from the same script on the start database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS, base (ps)
+     - setup WNS, trial (ps)
+     - hold WNS, base (ps)
+     - hold WNS, trial (ps)
+   * - func SS
+     - +3.4
+     - +3.4
+     - +7.0
+     - +7.0
+   * - func TT
+     - +120.2
+     - +120.2
+     - +9.3
+     - +9.3
+   * - func FF
+     - +178.1
+     - +178.2
+     - -6.5
+     - -6.5
+   * - shift SS
+     - +647.6
+     - +644.6
+     - +26.4
+     - +26.5
+   * - shift TT
+     - +727.7
+     - +725.3
+     - +15.9
+     - +15.9
+   * - shift FF
+     - +769.3
+     - +767.4
+     - +0.4
+     - +0.4
+
+The hold miss at FF in function (-6.5 ps, TNS -15.2 ps) is the base's, the same before and after the
+trial. Each of the 34 changed pins (the three changed registers' data inputs, both spare flops' data and
+scan inputs, the two chain successors, the enable net's loads and the loads of the ``scan_en`` leaf net
+that took the port's spare buffer) met setup and hold in every mode and corner::
+
+    endpoints func  SS: 34 changed, 0 untimed, setup   120.2 ps at config_sync.config_acknowledge$_SDFF_PP0_/D, hold    40.1 ps at spare_00_SDFH_1/SI
+    endpoints func  FF: 34 changed, 0 untimed, setup   277.9 ps at config_sync.config_acknowledge$_SDFF_PP0_/D, hold    14.5 ps at spare_00_SDFH_1/SI
+    endpoints shift SS: 34 changed, 22 untimed, setup  3232.2 ps at spare_00_SDFH_1/D, hold    40.1 ps at spare_00_SDFH_1/SI
+
+The enable pins of the configuration gate and its copy read +145.6 and +151.6 ps of setup at SS in
+function and +3256.6 and +3262.6 ps in shift. The routed figure is 32.5 ps under the apply stage's,
+because the whole net was routed again with the tap. In shift, 22 of the 34 pins have no path, since
+``scan_en`` is held at 1. The trial's report was written before the script counted untimed pins, so the
+lines above come from its endpoint file through the same code (``c15d0d3``).
+
+
+Sign-off of the trial
+---------------------
+
+``signoff run signoff/pic_metal.toml -D revision=metal_trial --record --out build/signoff/trial`` at
+``c15d0d3``, with ``build/pic/final.odb`` a copy of run AE's final database (the same sha256), took 39
+minutes on 6 jobs::
+
+    PASS  equiv        6 of 6 items passed, 296 s
+    PASS  frozen       7 of 7 items passed, 438 s
+    PASS  slack        42 of 42 items passed, 564 s
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail nets_rerouted: 802 (at most 100)
+    SIGNOFF FAIL pic-metal_trial (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on the trial
+   * - ``equiv`` against ``build/metal_trial/synth/synth.v``
+     - PASS: 11,159 of 11,159 next states, the recirculating choice of ``spare_00_SDFH_1`` and every
+       unused spare flop among them
+   * - ``frozen``
+     - PASS, 7 of 7 (clock tree with no change, M8, M9); ``cells_added``, ``cells_removed``,
+       ``cells_resized`` and ``cells_moved`` 0
+   * - ``crossings``, ``clocks``
+     - PASS; port skew 38.8 ps at SS on ``clk``
+   * - ``slack``, ``corners``
+     - PASS; setup +3.4 ps at SS, hold +0.4 ps at FF
+   * - ``bench``, ``gatesim``, ``coverage``, ``mutants``
+     - PASS; bench 16 of 16 with the trial's own ID patch, mutants 28 of 30 and 17 of 20
+   * - ``drc``, ``lvs``, ``routing``, ``ir``, ``power`` and the rest
+     - PASS
+   * - ``goals``
+     - FAIL on ``nets_rerouted``: 802 against at most 100
+
+The trial fails the rerouted nets goal alone, as the revision on run AE does (827 nets, a pending row of
+``pic-metal``). Its route touched 48 nets, and the detailed route's repair of 101 markers after its first
+pass moved the wires of the nets around them. The trial is not released, and the row in
+``signoff/pending`` covers the revision only, so the trial's verdict is FAIL. The run wrote the
+trial's figures to ``runs/signoff.csv`` under ``pic-metal_trial``.
+
+Against release 1.3's trial on run AC, the three findings of that run are gone: no clock pin moved, so
+``frozen`` passes its clock tree item with no ``except``; the scan hops of the used spare flops meet hold
+(+14.5 ps at FF on ``spare_00_SDFH_1/SI``, where run AC's trial read -21.6 ps on its moved flop); and
+the bench, coverage, mutants and gate simulation pass with the bench's ID change.
+
+``scripts/compare_masks.py`` of run AE's ``final.gds`` against the trial's (9 minutes) found 11 of 49
+layers changed: M1 (0.0144 um2 of via pads in 76 polygons), V1 to V5 and M2 to M6. V6, M7 and the
+other layers compare equal.
+
+Not run: the trial's scan shift simulation and floorplan check, and a layout of the lane dry run, so
+``equiv`` was not run on a register two gates deep.

@@ -41,3 +41,17 @@ pic-metal,setup_slack_ns,0.00342
 pic-metal,synth_cells,67291
 pic-metal,timed_endpoints,59283
 pic-metal,wire_length_um,511515
+pic-metal_trial,bench_tone_cycles,13
+pic-metal_trial,cell_area_um2,11678.8
+pic-metal_trial,core_area_um2,34689
+pic-metal_trial,die_area_um2,34808.2
+pic-metal_trial,excepted_endpoints,718
+pic-metal_trial,exceptions,7
+pic-metal_trial,hold_slack_ns,0.000376
+pic-metal_trial,max_delays_ns,0.889
+pic-metal_trial,period_ns,0.889
+pic-metal_trial,power_mw,80.7808
+pic-metal_trial,setup_slack_ns,0.003445
+pic-metal_trial,synth_cells,67312
+pic-metal_trial,timed_endpoints,59286
+pic-metal_trial,wire_length_um,510339
