@@ -34,7 +34,8 @@ The verdicts, run AE with the stage inputs of ``12bc11e``:
   and no cell added; its scan shift, floorplan check, clock report and views passed, and its plain and
   ``--release`` runs were not made;
 - the clean clone (run AF) equals run AE from synthesis to the clock stage, and its route was stopped
-  twice by the out-of-memory killer; the trial's layout was not finished.
+  twice by the out-of-memory killer; the trial routed clean and gave ``SIGNOFF FAIL pic-metal_trial:
+  28 passed; failed: goals`` (802 nets rerouted), with ``equiv`` decided and no cell added.
 
 State at release 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -42,7 +43,7 @@ State at release 1.3.1
 Closed: spare flops on decided clocks with every register decided by ``equiv`` (R75 to R77), the
 mapper's branch and domain rule, the whole enable and the enable tap (R80 to R83), and the base's
 sign-off. Open: the revision's rerouted nets goal, the revision's plain and ``--release`` runs, the
-trial's layout and sign-off, the clean clone past the clock stage, hold at FF of +0.4 ps at the SRAM
+trial's rerouted nets, the clean clone past the clock stage, hold at FF of +0.4 ps at the SRAM
 inputs, the insertion aim (322.8 ps), the channel reach of the spare flops, mutant 96 in the sign-off's
 list and 1.2's open items (``runs/r39``, ``runs/r40``).
 
