@@ -194,8 +194,8 @@ resets, with Reset of one domain alone and Link restart rule) and in the interfa
 - From ``rst_n`` low until two ``clk`` edges after it rises, no link takes or offers a beat. The tone and
   channel links then stay closed until the core holds a configuration.
 - From ``presetn`` low until two ``pclk`` edges after it rises, ``apb_ready`` is low.
-- ``rst_n`` is asserted only with a restart of the front end, the decoder and the demapper at a window
-  boundary, because the links carry no markers.
+- ``rst_n`` may be asserted at any time, and the front end, the decoder and the demapper are restarted
+  with it, because the links carry no markers.
 
 Software follows the configuration transfer of the specification (section Configuration transfer) and
 the register map of the interface specification (section APB):

@@ -179,23 +179,23 @@ fall while valid is high. Beats follow a fixed order and carry no markers.
 
 The tone and channel links are independent of each other. ``tone_ready`` and ``chan_ready`` are high
 while the link's buffer for its next window is free and the core holds a configuration. The decoder
-sends the soft set of pass p+1 of a window after it has had the results of pass p. It may send the words
-of a set as soon as ``soft_ready`` takes them, and the block reads a tone's soft word only after it has
-been written. ``res_valid`` stays high until the beat moves, with the data unchanged.
+may send each soft set, in the order of the table, as soon as ``soft_ready`` takes its words, before or
+after the results of the pass before. ``res_valid`` stays high until the beat moves, with the data
+unchanged.
 
 Throughput
 ~~~~~~~~~~
 
 With every input offered as soon as it can be taken and ``res_ready`` high, the block computes one tone
-of one pass every 13 cycles (ceil(52 / ``LANES``)), and the result link carries four beats in each
-13-cycle frame. Windows run back to back when the next window is loaded while the current one runs.
+of one pass every 13 cycles, and the result link carries four beats in each 13-cycle frame. Windows run
+back to back when the next window is loaded while the current one runs.
 
 Back to back means that the first result beat of the next window (pass 0, tone 0, layer 0) moves exactly
 13 cycles after the first result beat of the current window's last tone (tone 191 of pass P-1, beat
 768P - 4 of the window), as tone follows tone within a window. The rule below counts rising edges of
-``clk``, each beat at the edge where it moves. It holds at four lanes (``LANES`` = 4, a 13-cycle frame)
-for every pass count (1 to 4) with the other inputs offered as soon as they can be taken, ``res_ready``
-high, no core reset and the same pass count for both windows.
+``clk``, each beat at the edge where it moves. It holds for every pass count (1 to 4) with the other
+inputs offered as soon as they can be taken, ``res_ready`` high, no core reset and the same pass count for
+both windows.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +232,8 @@ APB
 
 APB (AMBA 3 protocol, 32-bit data, 12-bit address) on ``pclk``. ``apb_ready`` is driven from a register
 and is high in the access phase of every transfer, so transfers take no wait states while the APB side is
-out of reset. ``apb_slverr`` is valid with ``apb_ready``. Reads of unmapped addresses return 0 without
-error, and writes to unmapped or read-only addresses return ``apb_slverr`` and change nothing.
+out of reset. ``apb_slverr`` is valid with ``apb_ready``. Reads of unmapped addresses and of COMMIT return
+0 without error, and writes to unmapped or read-only addresses return ``apb_slverr`` and change nothing.
 
 .. list-table::
    :header-rows: 1
@@ -295,9 +295,9 @@ error, and writes to unmapped or read-only addresses return ``apb_slverr`` and c
      - the held copy, in the layout of the programming registers
 
 Bits of a register above its fields read 0 and are ignored on write. The core's status bits (CONFIGURED,
-IDLE, APPLIED) pass through two-flop synchronizers that ``presetn`` clears, so they read 0 for a few
-``pclk`` cycles after an APB reset. HELD_* read an unknown value before the first commit, because the
-held copy has no reset.
+IDLE, APPLIED) pass through two-flop synchronizers that ``presetn`` clears, so an access whose setup
+phase ends at or before the fourth ``pclk`` edge after ``presetn`` rises reads them as 0. HELD_* read an
+unknown value before the first commit, because the held copy has no reset.
 
 The revision field of ID is set in metal. Each of its bits comes from a tie cell in the base layers, and
 a metal revision flips a bit by moving one pin to a tie of the other value beside it. The base layers
@@ -339,11 +339,12 @@ STATUS:
      - the core holds a configuration
    * - 4
      - IDLE
-     - the core has no window loaded, loading or running
+     - the core has no window loaded, loading (from its first tone or channel beat) or running, and every
+       result beat has moved. Soft words do not count.
    * - 5
      - APPLIED
-     - the last committed configuration is the one that the core applies (no transfer open, and the core
-       holds no shadow waiting for a window start)
+     - the configuration last committed since the last APB reset is the one that the core applies (no
+       transfer open, and the core holds no shadow waiting for a window start)
 
 A commit with a pass count outside 1 to 4 returns ``apb_slverr`` and changes nothing. A commit while a
 transfer is open (request or acknowledge high) returns ``apb_slverr`` and changes nothing. A commit while
@@ -359,14 +360,18 @@ Where requests meet
      - outcome
    * - loader write and sequencer prefetch, blend read or blend write on the channel SRAM, same cycle
      - the sequencer's access wins. The loader keeps its assembled word and writes it in the next cycle
-       without a sequencer access. The loader has one word register, so ``chan_ready`` is low from the
-       acceptance of an RB's fourth row until that word is written.
+       without a sequencer access. The loader has one word register, so ``chan_ready`` is low for one
+       cycle after an RB's fourth row, or for up to three when sequencer accesses hold the port.
    * - soft word read and soft word write on one soft SRAM, same cycle
      - the sequencer's read wins. The writer keeps its word and writes it later. ``soft_ready`` is low
-       while the writer's register is full, so the soft link takes at most one word every two cycles.
+       for one cycle after each beat, two when a read holds the buffer, and longer only while the buffer
+       of the word's set is not yet free, so the soft link takes at most one word every two cycles.
    * - soft word read of tone t and its write
      - the read happens only in a frame that starts after the word has been written. A frame whose
-       next tone's soft word is missing runs without the next tone's loads.
+       next tone's soft word is missing runs without the next tone's loads. A word that moves at edge S
+       is written at S + 1 (S + 2 when a read holds its buffer). The first decision that sees it is the
+       first cycle 10 at or after the edge after the write, and the tone's first result beat moves 39
+       cycles after that decision.
    * - commit and window start
      - a configuration captured by the core before the frame that loads tone 0 of pass 0 of a window
        applies to that window. One captured in that frame's first cycle or later applies to the next
@@ -374,6 +379,9 @@ Where requests meet
        protocol of the specification.
    * - commit during an open transfer
      - ``apb_slverr``, held copy unchanged, BUSY set. Software repeats the commit.
+   * - APB reset during an open transfer
+     - the core keeps the configuration that it holds, which is the new copy if it captured the request
+       before the reset and the old one otherwise. Software commits again after an APB reset.
    * - RB-boundary rewrite of H and the reads of the old H
      - row a of the old H is last read at frame cycle 9 + a, and the new row a loads in cycles 9 + a to
        12 + a. Both orders hold by the frame table and no arbitration is needed.

@@ -20,8 +20,7 @@ The modem carries six instances for two 100 MHz carriers at 30 kHz spacing and t
   With ``LANES`` = 4 lanes a frame of 13 cycles handles one tone, which at 889 ps is 86.5 M tone-passes/s.
   An instance is therefore loaded to 71%. The rest covers the decoder's turnaround between passes, about
   2,000 cycles a window.
-- With another lane count the frame is ceil(52 / ``LANES``) cycles. ``LANES`` = 4 is the planned value,
-  and 3 to 6 are allowed.
+- The RTL is built for ``LANES`` = 4 alone, with one frame table, and the parameter takes no other value.
 
 Number formats
 --------------
@@ -904,7 +903,7 @@ Frame table
 -----------
 
 A frame is 13 cycles and starts tone k. Frame cycles 13 and up belong to the next frame's cycles 0 and
-up. With four lanes the slots are:
+up. The slots are:
 
 .. list-table::
    :header-rows: 1
@@ -1087,8 +1086,10 @@ Buffer ownership:
 
 - Window w needs tone buffer w mod 2 and channel slot w mod 2. The loader fills them while window w-1
   runs, and waits while window w-2 still owns them. A window's buffers are released when its last pass
-  has loaded its last tone.
-- Soft set n needs buffer n mod 2. The writer fills it when set n-2 has been read to its end.
+  has loaded its last tone, in the frame that loads that tone, and the first beat into them can move at
+  the edge that ends cycle 2 of that frame.
+- Soft set n needs buffer n mod 2. The writer fills it when set n-2 has been read to its end. Set n takes
+  the buffer at the edge that ends cycle 2 of the frame that loads set n-2's last tone.
 - Pass 0 of a window starts when all 192 tones and 64 channel beats of the window are in.
 
 Results leave in order: window by window, every pass of a window, tones in order, layers in order. The
@@ -1101,8 +1102,8 @@ Window start
 A window's first frame is the load frame of tone 0 of pass 0. Like every frame it is decided in cycle 10
 of the slot before, and the decision needs the window's tone buffer full, all its channel beats in, and
 the staging register holding RB 0 of the window with its channel powers formed (section Load and drain
-frames). The edges below are those of the 13-cycle frame at four lanes. Below we count rising edges of
-``clk``. A beat is counted at the edge where it moves, and a cycle is named by the edge that ends it.
+frames). Below we count rising edges of ``clk``. A beat is counted at the edge where it moves, and a
+cycle is named by the edge that ends it.
 
 RB 0 takes the following path from the edge b at which its fourth row moves:
 
@@ -1319,9 +1320,9 @@ Link restart rule
 ~~~~~~~~~~~~~~~~~
 
 The links carry no markers. Windows, passes and tones move in a fixed order, so a core reset restarts
-all four links. The modem asserts ``rst_n`` only together with restarting the front end, the decoder and
-the demapper at a window boundary. After the reset the front end starts with a new window, the decoder
-with that window's first soft set, and the demapper expects that window's first result.
+all four links. The modem may assert ``rst_n`` at any time, and restarts the front end, the decoder and
+the demapper with it. After the reset the front end starts with a new window, the decoder with that
+window's first soft set, and the demapper expects that window's first result.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1329,8 +1330,9 @@ Configuration transfer
 Pass count, blend weight and four noise values are written into programming registers on ``pclk``. A
 write to COMMIT copies them into the held copy, sets its valid flag and raises a four-phase request with
 the data held. The core captures the copy into its shadow on the request, acknowledges, and applies the
-shadow at once while it is idle (no window loaded, loading or running), and otherwise at its next window
-start. While a request or its acknowledge is open, a commit gets
+shadow at once while it is idle (as STATUS IDLE defines it in the interface specification, section APB),
+and otherwise at its next window start. With the core out of reset, a transfer closes within ten ``pclk``
+cycles of the commit. While a request or its acknowledge is open, a commit gets
 ``apb_slverr`` and changes nothing, and STATUS shows BUSY, so software repeats the commit. After a core
 reset the copy is sent again only if its valid flag is set, so a core never runs on a copy that nobody
 committed. The configuration and the status bits from the core cross through two-flop synchronizers, and
