@@ -195,8 +195,8 @@ the README and in ``runs/``.
      - Review of the ECO. The rule's offsets (27, 28, 39, 40 and the 13-cycle grid) hold only for the
        13-cycle frame, while the specification allows three to six lanes.
      - low
-     - The rule and its derivation are stated for four lanes. Other lane counts would need their own
-       derivation and sweep.
+     - The rule and its derivation are stated for four lanes, the only lane count that the RTL builds
+       (specification, section Sizing).
      - none; the sweep runs at four lanes only
    * - R27
      - Area plan of release 1.2. Re-estimation was to reach 6,000 cells, but the blend's 32 real products
