@@ -528,26 +528,20 @@ proc domain_bins {domain registers bins} {
   return $domain_bins
 }
 
-# The largest distance from a domain's cells to its free-running spare flops, in um.
+# The largest distance from a domain's cells to its free-running spare flops, in um, with the cell where
+# it falls, outside the channels and then inside them (-1 where a domain has no cell there).
 proc free_flop_reach {domain registers bins flops} {
   set sites [lmap {flop state} $flops { expr {[lindex $state 0] in {free alone} && [lindex $state 1] eq $domain ? [lrange $state 2 3] : [continue]} }]
   if {![llength $sites]} {
-    return [list 1e9 {}]
+    return [list 1e9 {} 1e9 {}]
   }
   set cells [domain_bins $domain $registers $bins]
   set distances [bin_distances $cells $sites]
-  set worst [list -1.0 {}]
-  foreach in_channel {0 1} {
-    set far [farthest_bin $cells $distances $in_channel]
-    if {[lindex $far 0] > [lindex $worst 0]} {
-      set worst $far
-    }
-  }
-  return $worst
+  concat [farthest_bin $cells $distances 0] [farthest_bin $cells $distances 1]
 }
 
 proc assign_spare_flop_clocks {} {
-  global spare_flop_leaf spare_flop_move spare_flop_reach
+  global spare_flop_leaf spare_flop_move spare_flop_reach spare_flop_channel_reach
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set registers [clock_registers]
@@ -582,8 +576,16 @@ proc assign_spare_flop_clocks {} {
   set bins [spare_cell_bins [spare_channel_boxes]]
   foreach port [lsort -unique [lmap {flop state} $flops { lindex $state 1 }]] {
     while {1} {
-      lassign [free_flop_reach $port $registers $bins $flops] worst where
-      if {$worst <= $spare_flop_reach} break
+      lassign [free_flop_reach $port $registers $bins $flops] outside outside_where inside inside_where
+      if {$outside > $spare_flop_reach} {
+        set worst $outside
+        set where $outside_where
+      } elseif {$inside > $spare_flop_channel_reach} {
+        set worst $inside
+        set where $inside_where
+      } else {
+        break
+      }
       lassign $where far_x far_y
       set best ""
       set best_distance 1e9
@@ -638,8 +640,8 @@ proc assign_spare_flop_clocks {} {
     dict incr counts "$kind $port"
   }
   foreach port [lsort -unique [lmap {flop state} $flops { lindex $state 1 }]] {
-    lassign [free_flop_reach $port $registers $bins $flops] worst
-    puts [format "spare flops on %s: free-running reach %.1f um" $port $worst]
+    lassign [free_flop_reach $port $registers $bins $flops] outside - inside
+    puts [format "spare flops on %s: free-running reach %.1f um, %.1f um in the channels" $port $outside $inside]
   }
   puts [format "spare flop clocks: %s, largest move %.1f um" \
     [join [lmap key [lsort [dict keys $counts]] { list [dict get $counts $key] $key }] {, }] $largest_move]
@@ -706,7 +708,8 @@ proc spare_flop_reach {} {
   set rows {}
   foreach port [lsort -unique [lmap {flop state} $flops { lindex $state 1 }]] {
     set count [expr {[dict exists $counts "free $port "] ? [dict get $counts "free $port "] : 0}]
-    lappend rows [list free $port $count [lindex [free_flop_reach $port $registers $bins $flops] 0]]
+    lassign [free_flop_reach $port $registers $bins $flops] outside - inside
+    lappend rows [list free $port $count [expr {max($outside, $inside)}]]
   }
   set free_sites [lmap {flop state} $flops { expr {[lrange $state 0 1] eq {free clk} ? [lrange $state 2 3] : [continue]} }]
   foreach gate [lsort -unique [lmap register $registers { expr {[lindex $register 3] eq "branch" ? [lindex $register 5] : [continue]} }]] {

@@ -505,7 +505,7 @@ judge spares.reach [expr {[llength $reach_faults] == 0}] [expr {[llength $reach_
 # flop stands in a channel, so a channel cell has the 60 um of the other functions there.
 set flop_faults {}
 set flop_figures {}
-set channel_limit 60.0
+set channel_limit $spare_flop_channel_reach
 set flop_sites [dict create]
 foreach inst [$block getInsts] {
   if {![is_spare_flop $inst]} continue
