@@ -540,11 +540,11 @@ proc free_flop_reach {domain registers bins flops} {
   concat [farthest_bin $cells $distances 0] [farthest_bin $cells $distances 1]
 }
 
-proc assign_spare_flop_clocks {} {
+# Each spare flop's clock and site: a free-running register of its domain near, then free-running flops
+# wherever a cell is out of reach, then a branch gate register near, and otherwise free-running where it
+# stands. Flops in fixed keep their sites. Returns a dict of flop to kind, port, x, y and branch net.
+proc decide_spare_flops {registers bins fixed} {
   global spare_flop_leaf spare_flop_move spare_flop_reach spare_flop_channel_reach
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set registers [clock_registers]
   set free [dict create]
   set branch {}
   foreach register $registers {
@@ -558,14 +558,14 @@ proc assign_spare_flop_clocks {} {
 
   # Free-running registers near
   set flops [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![is_spare_flop $inst]} continue
     lassign [spare_flop_centre $inst] x y
     set port [lindex [clock_net_kind [[$inst findITerm CLK] getNet]] 1]
     lassign [nearest_register $x $y [dict get $free $port]] distance register_x register_y
     if {$distance <= $spare_flop_leaf} {
       dict set flops $inst [list free $port $x $y]
-    } elseif {$distance <= $spare_flop_move} {
+    } elseif {$distance <= $spare_flop_move && $inst ni $fixed} {
       dict set flops $inst [list free $port $register_x $register_y]
     } else {
       dict set flops $inst [list open $port $x $y]
@@ -573,7 +573,6 @@ proc assign_spare_flop_clocks {} {
   }
 
   # Reach of the free-running flops
-  set bins [spare_cell_bins [spare_channel_boxes]]
   foreach port [lsort -unique [lmap {flop state} $flops { lindex $state 1 }]] {
     while {1} {
       lassign [free_flop_reach $port $registers $bins $flops] outside outside_where inside inside_where
@@ -612,14 +611,58 @@ proc assign_spare_flop_clocks {} {
     lassign [nearest_register $x $y $branch] distance register_x register_y net
     if {$distance <= $spare_flop_leaf} {
       dict set flops $flop [list branch $port $x $y $net]
-    } elseif {$distance <= $spare_flop_move} {
+    } elseif {$distance <= $spare_flop_move && $flop ni $fixed} {
       dict set flops $flop [list branch $port $register_x $register_y $net]
     } else {
       dict set flops $flop [list alone $port $x $y]
     }
   }
+  return $flops
+}
+
+# A move must leave every cell outside the channels within reach of a spare flop, so while one is out of
+# reach the moved flop that stood nearest it keeps its site, and the clocks are decided again. The moves
+# of run AG's global placement took that reach from 23.2 to 27.6 um, against the specification's 25 um.
+proc assign_spare_flop_clocks {} {
+  global spare_flop_cover spare_flop_channel_reach
+  set registers [clock_registers]
+  set bins [spare_cell_bins [spare_channel_boxes]]
+  set fixed {}
+  while {1} {
+    set flops [decide_spare_flops $registers $bins $fixed]
+    set sites [lmap {flop state} $flops { lrange $state 2 3 }]
+    set distances [bin_distances $bins $sites]
+    lassign [farthest_bin $bins $distances 0] outside outside_where
+    lassign [farthest_bin $bins $distances 1] inside inside_where
+    if {$outside > $spare_flop_cover} {
+      lassign $outside_where far_x far_y
+    } elseif {$inside > $spare_flop_channel_reach} {
+      lassign $inside_where far_x far_y
+    } else {
+      break
+    }
+    set best ""
+    set best_distance 1e9
+    dict for {flop state} $flops {
+      lassign [spare_flop_centre $flop] x y
+      if {[lrange $state 2 3] eq [list $x $y]} continue
+      set distance [expr {abs($x - $far_x) + abs($y - $far_y)}]
+      if {$distance < $best_distance} {
+        set best $flop
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error [format "a cell at %.1f %.1f lies %.1f um from every spare flop" $far_x $far_y \
+        [expr {max($outside, $inside)}]]
+    }
+    lappend fixed $best
+  }
+  puts [format "spare flops: reach %.1f um, %.1f um in the channels, %d kept at their sites for it" \
+    $outside $inside [llength $fixed]]
 
   # Connections and sites
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set counts [dict create]
   set largest_move 0.0
   dict for {flop state} $flops {
