@@ -72,7 +72,8 @@ set spare_flop_leaf 9.4         ;# joins a register's clock within this, 99% of 
 set spare_flop_move 15.0        ;# or moves next to a register within this
 set spare_flop_reach 48.0       ;# every cell to a free-running spare flop of its domain, the mapper's reach
 set spare_flop_channel_reach 60.0   ;# the same from a channel cell, the other functions' reach there
-set spare_flop_cover 24.0       ;# any cell outside the channels to a spare flop after the moves, 1 um for legalization
+set spare_flop_cover 25.0       ;# any cell outside the channels to a spare flop after the moves
+set spare_flop_margin 2.0       ;# kept below the three reaches above at global placement, for legalization
 
 # LIBRARIES
 proc kit_libs {corner {flavours ""}} {
