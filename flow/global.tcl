@@ -24,6 +24,9 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 # finds registers to share its clock with. They join the chains below like any other flop.
 insert_spares
 insert_revision_partners
+# A cluster can overlap a macro's keep-out, and legalization then moves its cells up to 10 um. The clocks
+# are decided on legal sites.
+detailed_placement
 assign_spare_flop_clocks
 
 # SCAN CHAINS
