@@ -1,4 +1,4 @@
-.PHONY: tree cts route eco eco2 finish clock-report clock-report-fault
+.PHONY: tree cts route eco eco2 eco3 finish clock-report clock-report-fault
 
 # STAGE INPUTS
 $(BUILD_DIR)/tree.sha256: $(BUILD_DIR)/placed.odb FORCE
@@ -16,7 +16,10 @@ $(BUILD_DIR)/eco.sha256: $(BUILD_DIR)/route.odb FORCE
 $(BUILD_DIR)/eco2.sha256: $(BUILD_DIR)/eco.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/names.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl $(SDC_FILES))
 
-$(BUILD_DIR)/final.sha256: $(BUILD_DIR)/eco2.odb FORCE
+$(BUILD_DIR)/eco3.sha256: $(BUILD_DIR)/eco2.odb FORCE
+	@$(call stamp,$< $(SESSION) flow/names.tcl flow/eco_skew.tcl flow/eco_route.tcl $(SDC_FILES))
+
+$(BUILD_DIR)/final.sha256: $(BUILD_DIR)/eco3.odb FORCE
 	@$(call stamp,$< $(SESSION) flow/names.tcl flow/spares.tcl flow/finish.tcl $(SDC_FILES))
 
 # ECO ROUTE
@@ -51,14 +54,21 @@ $(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2.sha256
 	$(call run,ECO_ROUND=2 $(OPENROAD) flow/eco_apply.tcl,eco2_apply)
 	@$(call eco_route,2,eco2_route)
 
+# A third round on the second's database speeds up branches that end too late for the port budgets, and
+# saves it unchanged when none does.
+$(BUILD_DIR)/eco3.odb: $(BUILD_DIR)/eco3.sha256
+	$(call run,$(OPENROAD) flow/eco_skew.tcl,eco3)
+	@$(call eco_route,3,eco3_route)
+
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DIR)/final.sha256
-	$(call run,$(OPENROAD) flow/finish.tcl,finish)
+	$(call run,FINISH_STAGE=eco3 $(OPENROAD) flow/finish.tcl,finish)
 
 tree: $(BUILD_DIR)/tree.odb
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
 eco2: $(BUILD_DIR)/eco2.odb
+eco3: $(BUILD_DIR)/eco3.odb
 finish: $(BUILD_DIR)/final.gds
 
 # CLOCK AND PORT REPORT

@@ -3,7 +3,8 @@ source flow/session.tcl
 source flow/names.tcl
 source flow/spares.tcl
 set ::clock_tree_built 1
-open_stage eco2
+# The base finishes its third ECO round's database, and a metal revision its own rewired eco2.odb.
+open_stage [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "eco2"}]
 
 # FILLERS
 # Plain fillers only, because decap cells placed among routed wires break the spacing to them. Each
