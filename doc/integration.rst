@@ -4,13 +4,13 @@ Holsworthy-PIC integration notes
 ``pic`` is a flat hard block on ASAP7, placed six times in the modem. Each instance takes its tones and
 channel estimates from the front end on the west edge, soft symbols from the decoder on the north edge,
 and gives results to the demapper on the east edge. APB, clocks, resets and scan enter on the south edge.
-These notes give what the modem's top level must provide and may assume. They are release 1.3's: the
-base, which is release 1.2's block with spare cells and an ID revision field in the base layers, and
-its first metal revision. Ports, registers, outline, pins, feed points and port budgets are those of
+These notes give what the modem's top level must provide and may assume. They are release 1.3.2's:
+the base, which is release 1.2's block with spare cells and an ID revision field in the base layers,
+and its first metal revision. Ports, registers, outline, pins, feed points and port budgets are those of
 release 1.2, and the revision changes only the tone link's back-to-back bound and the ID. Figures come
-from run AC, the base of 1.3 (``runs/r38``), and from release 1.2's run V (``runs/r33``) where the base
-did not change them; the revision's are in ``runs/r36``. Neither 1.3 database is signed off (see Open
-items).
+from run AK, the base of 1.3.2 (``runs/r41``), and from release 1.2's run V (``runs/r33``) where the base
+did not change them; the revision's are in ``runs/r36`` and ``runs/r39``. The base is signed off, and
+the revision is not (see Open items).
 
 Outline and placement
 ---------------------
@@ -63,7 +63,7 @@ Clocks
 
 ``clk`` (889 ps) drives the core and ``pclk`` (5 ns) the APB slave. The two are asynchronous. Inside
 the block every crossing is a two-flop synchronizer, or data held still behind a synchronized request.
-``clk`` enters one ``BUFx12f`` beside its pin. Measured on run V's final database with extracted
+``clk`` enters one ``BUFx12f`` beside its pin. Measured on run AK's final database with extracted
 parasitics (``make clock-report``, and the sign-off's mean register arrival):
 
 .. list-table::
@@ -75,30 +75,30 @@ parasitics (``make clock-report``, and the sign-off's mean register arrival):
      - mean register arrival (ps)
      - sinks
    * - ``clk``, SS
-     - 313.9
-     - 60.9 (limit 80)
-     - 279.3
-     - 10,927
+     - 324.5
+     - 64.6 (limit 80)
+     - 283.8
+     - 10,990
    * - ``clk``, FF
-     - 220.0
-     - 49.1
-     - 185.8
-     - 10,927
+     - 224.6
+     - 51.7
+     - 190.0
+     - 10,990
    * - ``pclk``, SS
-     - 146.8
-     - 12.9
-     - 141.5
-     - 184
+     - 149.5
+     - 16.9
+     - 141.8
+     - 186
    * - ``pclk``, FF
-     - 86.4
-     - 8.8
-     - 83.1
-     - 184
+     - 88.5
+     - 11.6
+     - 83.5
+     - 186
 
 The front end and the demapper are balanced to the same insertion, so these are the figures to balance
 to. The mean register arrival is the sign-off's, and every port budget below counts from it. Every
-register on a port path stands within 34.6 ps of that mean at SS (33.7 ps at TT, 34.1 ps at FF), inside
-the sign-off's 44.45 ps, and no register clock pin reads over 21.2 ps of slew at TT, inside 60 ps.
+register on a port path stands within 40.8 ps of that mean at SS (36.7 ps at TT, 34.6 ps at FF), inside
+the sign-off's 44.45 ps, and no register clock pin reads over 21.4 ps of slew at TT, inside 60 ps.
 Release 1.1 (run R) read 338.1 ps and 71.3 ps at SS, a mean of 294.8 ps and 43.2 ps from it: a top
 balanced to 1.1 must move its insertion target by the difference.
 
@@ -281,14 +281,14 @@ timed (r13). The block's Liberty models are written in func mode only.
 Spare cells and metal revisions
 -------------------------------
 
-The base layers carry 1,474 spare cells in 65 clusters (specification, section Spare cells). The hand-off
+The base layers carry 1,454 spare cells in 64 clusters (specification, section Spare cells). The hand-off
 views list them in ``spare_cells.csv`` (instance, master, function, cluster and centre in um), which
 the finish stage writes from the final database. A spare whose inputs are on its cluster's
 ``spare_<cluster>_tie_net_<k>`` and whose output is open is free; the floorplan check counts used ones.
 Spare flops are chained and clocked like every other flop, so a metal revision keeps the chains. Each
 spare flop is clocked by the free-running tree of its domain or under a branch gate, never behind a gate
-that synthesis made. ``reports/spare_reach.txt`` lists the flops of each kind with their reach; in run AE
-37 ``clk`` flops and both ``pclk`` flops are free-running, and 27 stand under the lane, normalization and
+that synthesis made. ``reports/spare_reach.txt`` lists the flops of each kind with their reach; in run AK
+33 ``clk`` flops and both ``pclk`` flops are free-running, and 30 stand under the lane, normalization and
 re-estimation gates. The cluster nearest the APB registers holds the two ``pclk`` flops, in the ``pclk``
 chain. Every spare
 tie drives a net of its own without load (``<instance>_h`` or ``<instance>_l``), and so does every
@@ -463,16 +463,18 @@ release 1.1's, the ECO database (``make eco-views``, under ``build/eco/pic/views
 sign-off report), each read back. Run V's views were all written by its ``make signoff`` at ``83fbdf5``
 and read back, and the faulty SDC and LEF were refused. Run AC's ``make signoff`` at ``a5a899e`` wrote
 and read back the base's views (``make views``, with the faulty SDC and LEF refused) and the metal
-revision's (``make metal-views``, under ``build/metal/pic/views``), each with the spare list. The views
-to integrate are 1.3's, run AC's, the revision's for a die built with it.
+revision's (``make metal-views``, under ``build/metal/pic/views``), each with the spare list. Run AK's
+``make signoff`` at ``9f627c0`` wrote and read back the base's views, and the faulty SDC and LEF were
+refused. The views to integrate are 1.3.2's, run AK's. No revision was built on run AK.
 
 Open items
 ----------
 
-Neither 1.3 database is signed off. ``signoff/pending`` holds one row for each: the sign-off's
-equivalence check leaves undecided the next state of 27 unused spare flops behind synthesis clock gates
-(``runs/r38``). They have no function, and the floorplan check holds that their outputs reach only scan
-inputs and ``scan_out``. These items stand in the README and in the runs with their figures.
+The base (run AK) is signed off. The metal revision was last built on run AE under the older 50 ps
+macro checks and is not signed off: it rerouted 827 nets against the goal of 100 (``signoff/pending``).
+Its rebuild on run AK was not finished. Hold at FF, +4.8 ps, falls on an SRAM input and rests on the
+typical-only macro view, so it is an estimate. These items stand in the README and in the runs with their
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -481,8 +483,8 @@ inputs and ``scan_out``. These items stand in the README and in the runs with th
      - figure
      - limit
    * - size
-     - 76,236 placed cells (run AC), 67,293 synthesized
+     - 76,320 placed cells (run AK), 67,293 synthesized
      - about 50,000 placed
    * - clock insertion at SS
-     - 322.3 ps (run AC)
+     - 324.5 ps (run AK)
      - aim 320 ps, cap 350 ps

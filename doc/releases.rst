@@ -3,7 +3,36 @@ Releases
 
 Each release is a tagged commit that ``make signoff`` rebuilds from a clean checkout. The README gives the
 current status and its figures; this page keeps what each release changed, its verdicts, and the state of
-the work at releases 1.2 and 1.1, with what stayed open.
+the work at each release, with what stayed open.
+
+Release 1.3.2
+~~~~~~~~~~~~~
+
+Release 1.3.2 keeps 1.3.1's RTL, spare mix, outline and metal revision scripts. Its constraints give the
+SRAM macros' setup and hold checks the 10% margin that their typical-only views carry
+(``-cell_check``, 55 ps in place of 50 ps), and the base is laid out again under them (``runs/r41``):
+
+- the global stage decides the spare flops' clocks on legal sites, holds channel cells to 60 um of a
+  free-running spare flop as the floorplan check does, and keeps a moved flop at its site where the move
+  would leave a cell beyond 25 um of every spare flop;
+- a third ECO round speeds up clock branches that end more than 41 ps after the mean arrival, with a
+  stronger gate or smaller delay buffers on the same wires.
+
+The verdicts, run AK, built at ``79bd1ce`` and finished at ``9f627c0``:
+
+- base: ``make signoff SIGNOFF_FLAGS=--record`` passed the 17 project steps that it ran, and its sign-off
+  run gave ``SIGNOFF PASS pic: 28 passed``, setup +6.4 ps at SS and hold +4.8 ps at FF at an SRAM input
+  (an estimate). Before the third round it gave ``SIGNOFF FAIL`` on port skew (46.4 ps against 44.45 ps);
+- metal revision: ``make metal-eco`` on run AK mapped the same change onto 30 spare gates, and its route,
+  views and sign-off had not ended at the release.
+
+State at release 1.3.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Closed: the macro check margin in the constraints and on the base layout. Open: the metal revision on
+run AK, the revision's rerouted nets goal on run AE, a plain and ``--release`` sign-off of run AK, the
+insertion aim (324.5 ps), the channel reach of the spare flops, mutant 96 in the sign-off's list and 1.2's
+open items.
 
 Release 1.3.1
 ~~~~~~~~~~~~~

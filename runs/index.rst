@@ -472,6 +472,46 @@ stage that gives the figure was not reached.
      - 0
      - 11,679 (sign-off's figure)
      - r40
+   * - AG (the SRAM check margin)
+     - ``97967cf``
+     - global placement, stopped on a channel cell 49.5 um from every free-running spare flop
+     -
+     -
+     -
+     -
+     -
+     -
+     - r41
+   * - AH and AI (CI's clone)
+     - ``2ff2cd1``, ``88c2a07``
+     - global placement; floorplan check failed on the spare flops' reach (27.6 and 25.0 um)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r41
+   * - AJ
+     - ``d9b82b7``
+     - global placement; floorplan check failed on the spare flops' reach (25.0 um)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r41
+   * - AK
+     - ``79bd1ce`` (to eco2), ``9f627c0`` (eco3, sign-off)
+     - sign-off PASS after the third ECO round (FAIL on port skew, 46.4 ps, before it)
+     - +6.4
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 11,704 (sign-off's figure)
+     - r41
 
 The RTL was frozen at ``0dd2607`` (r09) and changed once after it, at ``39bed57`` and ``3609677``
 (carry-select adders, r19). The RTL of release 1.2 was frozen at ``26b0974``.
@@ -488,5 +528,6 @@ release database), r26 (run R, the release run of 1.1), r27 (where the area of 1
 r28 (hold cells cut at their causes, trials on run R's placement), r29 (the outline rule of 1.2), r30 and r31 (the reworked
 re-estimation and normalization), r32 (run S), r33 (the port skew at its cause, the ECO route in sessions of its own, runs V and W), r37 (runs AA and AB, the base of 1.3), r38 (the clock tree with spare flops, run AA read against run V, and run AC), r39 (spare flops on decided clocks, runs AE and AF), r40 (the revision
 stage for those spare flops: the recirculating choice on the whole enable, the enable tap, the dry runs
-of a gated and a lane register, and the trial on run AE),
+of a gated and a lane register, and the trial on run AE), r41 (the SRAM check margin, the spare flop rules that its placement needed, the third ECO
+round on port skew, and runs AG to AK),
 r34 (the surviving mutants of 1.2, the blend unit bench and the bench check of the prefetch edge that catches mutant 96), r36 (the metal revision of 1.3: dry runs, a spare flop trial and the revision on runs AA and AC).

@@ -1,18 +1,18 @@
 name,figure,value
 pic,bench_tone_cycles,13
-pic,cell_area_um2,11678.8
+pic,cell_area_um2,11704.4
 pic,core_area_um2,34689
 pic,die_area_um2,34808.2
 pic,excepted_endpoints,718
 pic,exceptions,7
-pic,hold_slack_ns,0.000375
+pic,hold_slack_ns,0.00478
 pic,max_delays_ns,0.889
 pic,period_ns,0.889
-pic,power_mw,80.78
-pic,setup_slack_ns,0.003437
+pic,power_mw,80.9544
+pic,setup_slack_ns,0.006409
 pic,synth_cells,67293
-pic,timed_endpoints,59283
-pic,wire_length_um,510078
+pic,timed_endpoints,59298
+pic,wire_length_um,514512
 pic-eco,bench_tone_cycles,13
 pic-eco,cell_area_um2,12707.6
 pic-eco,core_area_um2,36619.1
