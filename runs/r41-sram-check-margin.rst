@@ -175,5 +175,5 @@ Not run
   route, views and sign-off were not finished, so release 1.3.1's revision on run AE is the last one built,
   and it rests on the old constraints.
 - A plain ``signoff run`` and ``--release`` on run AK were not made.
-- The CI run on ``79bd1ce`` (27 of 27 steps passed) came before the third ECO round, which CI does not
-  reach.
+- CI passed 27 of 27 steps on clones of ``79bd1ce`` and ``fa9f487``. It runs the flow to global
+  placement only, so it does not reach the third ECO round.
