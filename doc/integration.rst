@@ -9,8 +9,7 @@ the base, which is release 1.2's block with spare cells and an ID revision field
 and its first metal revision. Ports, registers, outline, pins, feed points and port budgets are those of
 release 1.2, and the revision changes only the tone link's back-to-back bound and the ID. Figures come
 from run AK, the base of 1.3.2 (``runs/r41``), and from release 1.2's run V (``runs/r33``) where the base
-did not change them; the revision's are in ``runs/r36`` and ``runs/r39``. The base is signed off, and
-the revision is not (see Open items).
+did not change them; the revision's are in ``runs/r36`` and ``runs/r41``. Both are signed off.
 
 Outline and placement
 ---------------------
@@ -465,15 +464,14 @@ and read back, and the faulty SDC and LEF were refused. Run AC's ``make signoff`
 and read back the base's views (``make views``, with the faulty SDC and LEF refused) and the metal
 revision's (``make metal-views``, under ``build/metal/pic/views``), each with the spare list. Run AK's
 ``make signoff`` at ``9f627c0`` wrote and read back the base's views, and the faulty SDC and LEF were
-refused. The views to integrate are 1.3.2's, run AK's. No revision was built on run AK.
+refused, and ``make metal-views`` wrote and read back the revision's. The views to integrate are
+1.3.2's, run AK's, the revision's for a die built with it.
 
 Open items
 ----------
 
-The base (run AK) is signed off. The metal revision was last built on run AE under the older 50 ps
-macro checks and is not signed off: it rerouted 827 nets against the goal of 100 (``signoff/pending``).
-Its rebuild on run AK was not finished. Hold at FF, +4.8 ps, falls on an SRAM input and rests on the
-typical-only macro view, so it is an estimate. These items stand in the README and in the runs with their
+The base and the metal revision of run AK are signed off, and ``signoff/pending`` is empty. Hold at FF,
++4.8 ps, falls on an SRAM input and rests on the typical-only macro view, so it is an estimate. These items stand in the README and in the runs with their
 figures.
 
 .. list-table::

@@ -23,14 +23,15 @@ The verdicts, run AK, built at ``79bd1ce`` and finished at ``9f627c0``:
 - base: ``make signoff SIGNOFF_FLAGS=--record`` passed the 17 project steps that it ran, and its sign-off
   run gave ``SIGNOFF PASS pic: 28 passed``, setup +6.4 ps at SS and hold +4.8 ps at FF at an SRAM input
   (an estimate). Before the third round it gave ``SIGNOFF FAIL`` on port skew (46.4 ps against 44.45 ps);
-- metal revision: ``make metal-eco`` on run AK mapped the same change onto 30 spare gates, and its route,
-  views and sign-off had not ended at the release.
+- metal revision: ``make metal-eco`` on run AK mapped the same change onto 30 spare gates and routed 69
+  nets with 0 violations; its sign-off rerouted 81 nets (goal 100) and, once run AE's pending row had
+  gone, gave ``SIGNOFF PASS pic-metal: 29 passed``.
 
 State at release 1.3.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Closed: the macro check margin in the constraints and on the base layout. Open: the metal revision on
-run AK, the revision's rerouted nets goal on run AE, a plain and ``--release`` sign-off of run AK, the
+Closed: the macro check margin in the constraints and on the base layout and the revision, and the
+revision's rerouted nets goal. Open: a plain and ``--release`` sign-off of both databases, the
 insertion aim (324.5 ps), the channel reach of the spare flops, mutant 96 in the sign-off's list and 1.2's
 open items.
 

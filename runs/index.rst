@@ -512,6 +512,16 @@ stage that gives the figure was not reached.
      - 0
      - 11,704 (sign-off's figure)
      - r41
+   * - metal revision on run AK
+     - ``9f627c0``
+     - sign-off PASS (29 passed) after the pending row of run AE's miss was removed; 81 nets rerouted
+     - +6.4
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 11,704 (sign-off's figure)
+     - r41
 
 The RTL was frozen at ``0dd2607`` (r09) and changed once after it, at ``39bed57`` and ``3609677``
 (carry-select adders, r19). The RTL of release 1.2 was frozen at ``26b0974``.

@@ -167,13 +167,30 @@ estimates. The SRAM setup figure is ``report_checks`` on the final database with
 parasitics, which gives the sign-off's hold figure to the 0.01 ps. The clock figures come from ``make
 clock-report``, the others from the sign-off run.
 
+Metal revision
+--------------
+
+``make metal-eco`` on run AK mapped the tone flag change onto 30 spare gates (largest distance 37.4 um,
+no clock pin moved), moved the two ID pins and routed 69 nets with 0 violations. Its own timing equals
+the base's in both modes at SS, TT and FF (func: setup +6.4 ps, hold +4.8 ps at FF). The masks
+(``scripts/compare_masks.py``) change on 13 of 49 layers, M1 by 0.0239 um2 in 125 via pads.
+``signoff run signoff/pic_metal.toml --record`` gave::
+
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail pending/nets_rerouted: nothing fails under the pending row pic-metal:goals:nets_rerouted: remove the row
+    SIGNOFF FAIL pic-metal (not signed off): 28 passed; failed: goals
+
+with 81 nets rerouted against the goal of 100 (run AE's revision: 827), ``equiv`` 6 of 6 and ``frozen``
+7 of 7 with no cell added, removed, moved or resized. The row was removed, ``signoff/pending`` is empty,
+and the same command then gave ``SIGNOFF PASS pic-metal: 29 passed``. Its scan shift, floorplan check and
+clock report passed, and ``make metal-views`` wrote and read back its views after the second run (the
+first attempt ran beside the sign-off and stopped on the missing sign-off report). Why this route moved
+81 nets where run AE's moved 827 was not looked into.
+
 Not run
 -------
 
-- The metal revision on run AK: ``make metal-eco`` mapped the tone flag change onto 30 spare gates
-  (largest distance 37.4 um), moved the two ID pins and was routing when this record was written. Its
-  route, views and sign-off were not finished, so release 1.3.1's revision on run AE is the last one built,
-  and it rests on the old constraints.
-- A plain ``signoff run`` and ``--release`` on run AK were not made.
+- A plain ``signoff run`` and ``--release`` on run AK and its revision were not made.
 - CI passed 27 of 27 steps on clones of ``79bd1ce`` and ``fa9f487``. It runs the flow to global
   placement only, so it does not reach the third ECO round.
+- The trial on run AE (``runs/r40``) was not built again on run AK.

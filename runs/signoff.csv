@@ -28,19 +28,19 @@ pic-eco,synth_cells,75162
 pic-eco,timed_endpoints,62458
 pic-eco,wire_length_um,548923
 pic-metal,bench_tone_cycles,13
-pic-metal,cell_area_um2,11678.8
+pic-metal,cell_area_um2,11704.4
 pic-metal,core_area_um2,34689
 pic-metal,die_area_um2,34808.2
 pic-metal,excepted_endpoints,718
 pic-metal,exceptions,7
-pic-metal,hold_slack_ns,0.000406
+pic-metal,hold_slack_ns,0.00478
 pic-metal,max_delays_ns,0.889
 pic-metal,period_ns,0.889
-pic-metal,power_mw,80.7849
-pic-metal,setup_slack_ns,0.00342
+pic-metal,power_mw,80.9594
+pic-metal,setup_slack_ns,0.006434
 pic-metal,synth_cells,67291
-pic-metal,timed_endpoints,59283
-pic-metal,wire_length_um,511515
+pic-metal,timed_endpoints,59298
+pic-metal,wire_length_um,516042
 pic-metal_trial,bench_tone_cycles,13
 pic-metal_trial,cell_area_um2,11678.8
 pic-metal_trial,core_area_um2,34689
