@@ -1087,9 +1087,10 @@ Buffer ownership:
 - Window w needs tone buffer w mod 2 and channel slot w mod 2. The loader fills them while window w-1
   runs, and waits while window w-2 still owns them. A window's buffers are released when its last pass
   has loaded its last tone, in the frame that loads that tone, and the first beat into them can move at
-  the edge that ends cycle 2 of that frame.
-- Soft set n needs buffer n mod 2. The writer fills it when set n-2 has been read to its end. Set n takes
-  the buffer at the edge that ends cycle 2 of the frame that loads set n-2's last tone.
+  the edge that ends cycle 3 of that frame.
+- Soft set n needs buffer n mod 2. The writer fills it when set n-2 has been read to its end. The first
+  word of set n can wait in the writer's register, and its second word can move at the edge that ends
+  cycle 3 of the frame that loads set n-2's last tone.
 - Pass 0 of a window starts when all 192 tones and 64 channel beats of the window are in.
 
 Results leave in order: window by window, every pass of a window, tones in order, layers in order. The
